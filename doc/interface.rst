@@ -1,0 +1,299 @@
+CUESTA-JTA interface
+====================
+
+This page gives what is seen at the ports and registers of ``cuesta_jta``. It is complete enough to write a
+testbench or a driver from. The internal design is in the specification.
+
+Ports
+-----
+
+All inputs are sampled on the rising edge of the clock in the last column. Every output comes straight from a flop
+except ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``fe_clk``
+     - in
+     - 1
+     -
+     - Clock forwarded with the symbol bus. 132.8125 MHz in mode A, up to 137.5 MHz in mode B.
+   * - ``sym_data``
+     - in
+     - 40
+     - fe_clk
+     - Four 10-bit symbols. Bits 39:30 hold the first symbol in time.
+   * - ``sym_phase``
+     - in
+     - 8
+     - fe_clk
+     - Phase of the injected jitter tone. Only the value on a first beat is used.
+   * - ``sym_first``
+     - in
+     - 1
+     - fe_clk
+     - Marks the first beat of a codeword.
+   * - ``sym_valid``
+     - in
+     - 1
+     - fe_clk
+     - The capture block offers a beat.
+   * - ``sym_ready``
+     - out
+     - 1
+     - fe_clk
+     - The analyzer takes the beat on this edge.
+   * - ``ref_clk``
+     - in
+     - 1
+     -
+     - Synthesizer clock, 137.5 MHz. Clocks the pass-through and, in mode B, the core.
+   * - ``pt_in``
+     - in
+     - 257
+     - ref_clk
+     - Pass-through input from the pattern generator.
+   * - ``pt_out``
+     - out
+     - 257
+     - ref_clk
+     - ``pt_in`` delayed by exactly two ref_clk cycles.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz.
+   * - ``ahb_hsel`` ... ``ahb_hwdata``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs: ``hsel``, ``haddr[13:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hwdata[31:0]``. ``hburst``, ``hprot`` and
+       ``hmastlock`` are not used.
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Resets the decoder, the FIFO, the bins, the core clock mux control and the MODE and CODE registers.
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - async
+     - Resets the AHB bus state only.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - High in scan test. Every clock tree then runs from ``scan_clk`` and the reset synchronizers are bypassed.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - Scan shift enable.
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan clock, 25 MHz, used only with ``test_mode`` high.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan_clk
+     - Eight scan chains. ``scan_out`` is low while ``test_mode`` is low.
+
+Symbol bus
+----------
+
+A beat transfers on a rising edge of ``fe_clk`` at which ``sym_valid`` and ``sym_ready`` are both high. The
+capture block holds a beat until it transfers. ``sym_ready`` is low while the analyzer is in reset and until the
+clear that follows reset has ended. At other times it falls only when the rate FIFO is full. In mode A, with one
+beat offered every cycle, ``sym_ready`` stays high once the FIFO has filled.
+
+A codeword is 136 beats for RS(544,514) and 132 beats for RS(528,514). Its first beat has ``sym_first`` high
+and carries the phase. The code of a codeword is the CODE register as seen in the fe_clk domain at the edge where
+its first beat transfers. Within beat *b* of a codeword (counting from 0), symbol *s* (0 to 3, 0 in bits 39:30)
+is the coefficient of degree n - 1 - 4b - s of the received polynomial.
+
+Framing is taken from ``sym_first`` alone:
+
+* A beat with ``sym_first`` high always starts a new codeword. A codeword that had not yet received all its beats
+  is abandoned. It is neither decoded nor counted.
+* A beat with ``sym_first`` low that arrives when no codeword is open is taken and dropped.
+
+Pass-through
+------------
+
+``pt_out`` at every ref_clk edge equals ``pt_in`` as it was two ref_clk edges earlier, in every mode and through
+either reset. The pass-through has no reset, so ``pt_out`` is unknown only for the first two ref_clk cycles after
+power-up.
+
+Decoding and counting
+---------------------
+
+The code is the one of IEEE 802.3 clauses 91 and 119, over GF(2^10) with the field polynomial x^10 + x^3 + 1
+and generator roots alpha^0 to alpha^(2t-1). RS(544,514) corrects t = 15 symbols, RS(528,514) t = 7.
+
+For each codeword the decoder finds the error locator Lambda by Berlekamp-Massey and takes its length *L* as the
+number of symbol errors. It then searches the n positions for roots of Lambda. The codeword is uncorrectable if
+*L* > t or if the number of roots found differs from *L*. No error values are computed.
+
+The bin of a codeword is ``sym_phase[7:2]`` of its first beat, one of 64. Each bin holds 32 counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Incremented once for each codeword that
+   * - 0 to 15
+     - was correctable with that many corrected symbols (0 counts error-free codewords)
+   * - 16
+     - was uncorrectable
+   * - 17 to 31
+     - had a burst of length counter - 16: a maximal run of consecutive corrected positions. Each run adds one.
+
+An uncorrectable codeword increments counter 16 only. A correctable one increments counter *L* and one burst
+counter for each run. Every counter is 32 bits and saturates at 2^32 - 1.
+
+Note that a received word more than t symbols away from every codeword can lie within t symbols of another
+codeword. It is then miscorrected and counted as correctable, as any bounded-distance decoder does.
+
+The codeword counter (register CODEWORDS) counts codewords whose updates have all been written to the bins since
+the last clear.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit transfers (``hsize`` = 2) at word-aligned addresses. A transfer is taken when ``hsel``,
+``hready`` and ``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY response. Bursts are taken
+as single transfers. A transfer with another size, an unaligned address or an address outside the map gets a
+two-cycle ERROR response.
+
+Register accesses complete with no wait state. A bin access waits until the core has done it, about eight hclk
+cycles. An access that needs the core while the core is in reset gets an ERROR response at once (see Resets).
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 14 14 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x0000
+     - MODE
+     - RW
+     - Bit 0 selects the core clock: 0 for fe_clk (mode A), 1 for ref_clk (mode B). Other bits read 0.
+   * - 0x0004
+     - CODE
+     - RW
+     - Bit 0 selects the code: 0 for RS(544,514), 1 for RS(528,514). Other bits read 0.
+   * - 0x0008
+     - CLEAR
+     - RW
+     - Writing 1 to bit 0 starts a clear of all bins. Writing 0 does nothing. Bit 0 reads 1 while a clear is
+       pending or running.
+   * - 0x000C
+     - STATUS
+     - RO
+     - Bit 0 RESET: the core is held in reset by ``rst_n``. Bit 1 CLEARING: a clear is pending or running.
+       Bit 2 SOURCE: the core clock source that the mux has enabled, 0 for fe_clk and 1 for ref_clk.
+   * - 0x0010
+     - CODEWORDS
+     - RO
+     - Codewords counted since the last clear, 32 bits, wrapping. Reads 0 while a clear is pending or running.
+   * - 0x2000 to 0x3FFC
+     - BINS
+     - RW
+     - Counter *c* of bin *b* at 0x2000 + 128 *b* + 4 *c*. A read returns the counter. A write replaces it
+       (a preload).
+
+MODE and CODE are reset by ``rst_n`` to 0. Writes to STATUS and CODEWORDS are ignored with an OKAY response.
+
+Clear
+-----
+
+A clear is requested by a write to CLEAR, and by the end of every ``rst_n`` reset. The decoder then stops taking
+beats before the next first beat, the codewords already inside finish their updates, and all bins are zeroed in
+256 core_clk cycles. The decoder then resumes with the beats waiting in the FIFO. CODEWORDS reads 0 from the
+write to CLEAR until the clear ends, and then counts only codewords decoded after it. A write to CLEAR while a
+clear is pending or running has no further effect.
+
+The bin window answers ERROR while a clear is pending or running. Poll STATUS.CLEARING or CLEAR until it falls.
+
+Requests that meet
+------------------
+
+Each bank of the bin memory does one operation a cycle, in the order in which it takes them. An update adds 1
+with saturation, a bin read returns the value, a preload replaces it and a clear writes 0. Consecutive operations
+on one counter always see each other's results, so no update is lost or counted twice.
+
+* Update and bin read on one counter: the read returns a value that includes every codeword that CODEWORDS
+  showed before the read's address phase. Whether it includes a codeword still being counted is free.
+* Update and preload on one counter: the preload replaces the value. Updates taken after it add to the preloaded
+  value. Whether an update of a codeword still being counted lands before or after the preload is free.
+* Clear and traffic: codewords whose first beat was taken out of the FIFO before the clear request was seen are
+  counted before the zeroing and are lost with it. The rest are counted after it. CODEWORDS gives the count
+  after the clear, so the bins hold exactly the last CODEWORDS codewords, in the order in which they transferred.
+* CODE written under traffic: a codeword whose first beat transfers before the write's data phase ends uses the
+  old code. One whose first beat transfers more than 2 hclk cycles plus 3 fe_clk cycles after it uses the new
+  code. Between the two, either code may be used, but the whole codeword uses one.
+* MODE written under traffic: core_clk stops for a few cycles of the old and new source while the mux changes
+  over, and no beat, update or bin access is lost. Every core_clk pulse is at least 3.3 ns long.
+* An access that needs the core and ``rst_n``: see Resets.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in each clock domain. Clocks
+``fe_clk``, ``ref_clk`` and ``hclk`` must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n`` alone
+     - 100 ns
+     - Resets the FIFO, decoder, bins pipeline, clock mux control, MODE, CODE, CLEAR and the codeword counter.
+       core_clk stops low while it is low, with no short pulse, and restarts from fe_clk after release. Beats
+       inside the analyzer are lost, and the bins are undefined until the clear that follows the release has
+       ended. ``sym_ready`` is low from assertion to the end of that clear. The AHB bus state is not touched.
+   * - ``ahb_hresetn`` alone
+     - 2 hclk cycles
+     - Resets the slave's bus state: a transfer in progress is dropped and HREADYOUT is high. MODE, CODE, the bins,
+       the decoder and the clock source are untouched. A bin operation that the slave had already passed to the
+       core still completes in the core (a preload takes effect), and the next access that needs the core waits
+       for it.
+   * - both
+     - 100 ns
+     - As ``rst_n`` and ``ahb_hresetn`` together.
+
+While ``rst_n`` is low, and until the second hclk rising edge after it rises, every access except a read of
+STATUS gets an ERROR response with no wait state. A bin access already waiting when ``rst_n`` falls ends at once
+with an ERROR response and its request is dropped. From the second hclk rising edge after ``rst_n`` rises, MODE,
+CODE, CLEAR and CODEWORDS answer normally, and the bin window answers ERROR until the clear after reset has ended.
+
+``ahb_hresetn`` takes effect at once and ends at the second hclk rising edge after it rises. That edge is the
+first at which the slave takes an address phase. Masters reset by the same signal keep HTRANS at IDLE until then,
+and a transfer offered earlier is ignored.
+
+Test mode
+---------
+
+With ``test_mode`` high every clock tree runs from ``scan_clk``, the reset synchronizers pass ``rst_n`` and
+``ahb_hresetn`` straight through, and ``scan_en`` selects the scan path of the eight chains. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``.
