@@ -1,0 +1,108 @@
+# CUESTA-JTA build
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
+FLOW_VARIANT = base
+
+override WORK_HOME := $(abspath $(WORK_HOME))
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
+OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
+SETTINGS = $(WORK_HOME)/settings
+SCRIPTS = $(CURDIR)/flow/scripts
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=
+
+RTL = $(wildcard rtl/*.sv) $(wildcard design.json)
+SDC = $(or $(SDC_FILE),flow/constraints/cuesta_jta_flow.sdc)
+
+.PHONY: synth floorplan place cts route final ci-flow check-floorplan check-setup check-floorplan-fails \
+        image clean-flow
+.DELETE_ON_ERROR:
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+# Split settings by stage
+# Each stage depends on its own part of flow/config.mk, so a changed setting restarts the flow
+# from its stage. A part is rewritten only when its text changes.
+STAGE_HEADINGS = Synthesis Floorplan Placement Clock tree Routing Reports
+$(SETTINGS)/%.mk: flow/config.mk
+	@mkdir -p $(SETTINGS)
+	@awk -v stage='$*' 'BEGIN { part = "design" } \
+	  /^# (Synthesis|Floorplan|Placement|Clock tree|Routing|Reports)$$/ { part = tolower(substr($$0, 3)); gsub(/ /, "_", part) } \
+	  part == stage' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETTINGS)/design.mk $(SETTINGS)/synthesis.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Size the core from the synthesized area
+$(WORK_HOME)/floorplan_area.mk: $(RESULTS)/1_synth.odb $(SCRIPTS)/core_area.tcl $(SETTINGS)/floorplan.mk
+	$(ORFS_RUN)$(SCRIPTS)/core_area.tcl RUN_LOG_NAME_STEM=2_0_core_area
+
+# Floorplan, macros, scan flops and power grid
+FLOORPLAN_SCRIPTS = floorplan_geometry.tcl pin_placement.tcl make_tracks.tcl scan_common.tcl scan_replace.tcl \
+                    macro_placement.tcl pass_through_placement.tcl tapcell.tcl pdn.tcl fastroute.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(WORK_HOME)/floorplan_area.mk $(SETTINGS)/floorplan.mk \
+                            $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS))
+	$(ORFS) do-floorplan
+
+# Global placement and scan stitching
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk $(SCRIPTS)/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SETTINGS)/reports.mk
+	$(ORFS) do-finish
+
+# Continuous integration
+# The flow runs through global placement, then the constraints, the legality of the macros, the
+# supply connections and the floorplan and scan targets are checked on that database.
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_SETTINGS ?= $(OBJECTS)/vars.tcl
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-setup check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+
+check-setup:
+	$(ORFS_RUN)$(SCRIPTS)/check_setup.tcl RUN_LOG_NAME_STEM=check_setup CHECK_DB=$(abspath $(CHECK_DB))
+
+$(OBJECTS)/vars.tcl: flow/config.mk $(WORK_HOME)/floorplan_area.mk
+	$(ORFS) vars
+
+check-floorplan: $(CHECK_SETTINGS)
+	$(ORFS_RUN)$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS))
+
+# Show that the floorplan check catches a moved macro and a wrong setting
+check-floorplan-fails: $(CHECK_SETTINGS)
+	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
+	  OUT=$(WORK_HOME)/bad_inputs MAKE="$(MAKE)" tests/check_floorplan/run_bad_inputs.sh
+
+# Layout picture
+IMAGE_DB ?= $(RESULTS)/3_place.odb
+image:
+	$(ORFS_RUN)$(SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=save_image IMAGE_DB=$(abspath $(IMAGE_DB)) \
+	  IMAGE_FILE=$(WORK_HOME)/layout.png
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,281 @@
+CUESTA-JTA specification
+========================
+
+CUESTA-JTA is the FEC jitter-tolerance analyzer of the PAM4 error-detector ASIC. It decodes every codeword that
+the capture block forwards from the lane under test, RS(544,514) or RS(528,514), and counts for each phase of the
+injected jitter tone how many symbols were corrected, how many codewords failed and how long the error bursts
+were. It also carries the pattern generator's 257-bit bus across the die with a fixed two-cycle latency. The
+block is one flat level in IHP SG13G2 with eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs, signed off at 137.5 MHz
+in mode A, mode B and scan shift.
+
+The ports, registers and the outcome of every request that can meet another are specified in the interface
+document (CUESTA-JTA interface). This page gives the design behind them, its budgets and the reasons for them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock
+     - 137.5 MHz (7.273 ns) in mode B, 132.8125 MHz (7.529 ns) in mode A, 25 MHz in shift
+   * - Throughput
+     - one codeword per 136 core_clk cycles for RS(544,514), 132 for RS(528,514), sustained
+   * - Latency
+     - at most 265 core_clk cycles from a codeword's last beat to its bins updated
+   * - Setup and hold uncertainty
+     - 220 ps at 137.5 MHz, 600 ps on hclk, 50 ps hold
+   * - Clock skew
+     - 0.6 ns on core_clk and ref_clk, in each mode
+   * - Insertion delay
+     - 2.7 ns from the fe_clk or ref_clk pin to any core_clk sink
+   * - Static IR drop
+     - 3% of the supply on each rail
+   * - Floorplan
+     - 52% starting utilization, outline 1.6:1 with the long side west-east
+   * - Layers
+     - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, no TopMetal2
+
+All timing targets hold at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold is also checked at
+the fast corner.
+
+Data flow
+---------
+
+Beats enter at the south edge on ``fe_clk`` and pass through the rate FIFO into the core clock domain. The
+syndrome unit, the key-equation solver, the Chien search and the burst tracker form the decoder. The bin engine
+turns the tracker's update events into read-add-write operations on the eight SRAM banks. The AHB-Lite slave on
+``hclk`` sets the mode and code, starts clears and reads and preloads the bins through a handshake into the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - Clock and reset
+     - all
+     - glitch-free core clock mux, test clock muxes, reset synchronizers
+   * - Rate FIFO
+     - fe_clk, core_clk
+     - input register, 16 x 50-bit asynchronous FIFO with Gray pointers, ``sym_ready``
+   * - Syndrome
+     - core_clk
+     - 30 syndromes (14 for RS(528,514)), four symbols a beat, double-buffered result
+   * - Key-equation solver
+     - core_clk
+     - inversionless Berlekamp-Massey with MULTIPLIERS GF(2^10) multipliers
+   * - Chien search
+     - core_clk
+     - four positions a cycle, root count against the locator length
+   * - Burst tracker
+     - core_clk
+     - runs of consecutive corrected positions, update events
+   * - Bin engine
+     - core_clk
+     - eight read-change-write bank pipelines with forwarding, clear, codeword counter
+   * - AHB slave
+     - hclk
+     - registers, bin window, handshakes into core_clk, codeword counter mirror
+   * - Pass-through
+     - ref_clk
+     - 257 bits, two flop stages, no reset
+
+Decoder
+-------
+
+The code in use is taken from each codeword's first beat at the pins and travels with the codeword through the
+FIFO, so a change of CODE never splits a codeword and its effect does not depend on FIFO occupancy.
+
+Syndromes
+   Each beat updates the 2t syndromes S_j = r(alpha^j) by one Horner step over four symbols,
+   S_j <- S_j alpha^(4j) + r0 alpha^(3j) + r1 alpha^(2j) + r2 alpha^j + r3, with constant multipliers. The
+   finished set is copied into a holding register at the codeword's last beat, so the next codeword accumulates
+   while the solver works.
+
+Key-equation solver
+   The inversionless Berlekamp-Massey algorithm runs 2t steps. Each step forms the discrepancy (t + 1 products),
+   gamma Lambda and delta x B, 3(t + 1) = 48 products for RS(544,514). With MULTIPLIERS = 48 a step takes one
+   cycle, with 24 it takes two. The product of the discrepancy and B is formed as an AND-XOR of the discrepancy's
+   bits against B alpha^j, which is registered in the step before, to shorten the loop that no pipeline can break:
+   each step needs the previous step's discrepancy. The length register L is the locator degree. The solver holds
+   Lambda, L, the code and the phase until the Chien search takes them.
+
+Chien search
+   Four positions are tested a cycle, so a codeword takes exactly n/4 cycles, and the next codeword starts in the
+   cycle after the last test. A codeword is uncorrectable if L > t or the number of roots among the n positions
+   differs from L. The locator degree is taken from L rather than from the highest nonzero coefficient, because an
+   error pattern such as g(x)/(x - 1) leaves a constant locator with L = 1 and no root, which the degree rule would
+   count as error-free.
+
+Burst tracker
+   It follows runs of consecutive error positions across the four-position groups, and after the search emits the
+   codeword's updates: counter L (or 16 if uncorrectable), then counter 16 + length for each run, the last one
+   marked. The update list is double-buffered, so one codeword's updates drain while the next is searched.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The Chien search is busy n/4 cycles of every n/4, so every unit takes a new codeword with no idle cycle. A
+RS(528,514) codeword that follows a RS(544,514) one reaches the Chien search up to about 20 cycles before the
+search is free. The solver then holds its result until the search takes it. Later RS(528,514) codewords keep that
+lag, which the latency budget below covers.
+
+The budget from the edge that takes a codeword's last beat at the pins, for RS(544,514):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - 48 multipliers
+     - 24 multipliers
+   * - Input register, FIFO write and Gray-pointer crossing
+     - 4
+     - 4
+   * - Syndrome hand-over
+     - 2
+     - 2
+   * - Solver, 30 steps
+     - 31
+     - 61
+   * - Chien search
+     - 136
+     - 136
+   * - Updates, at most 16, through the four-stage bank pipeline
+     - 20
+     - 20
+   * - Wait behind a code change
+     - 20
+     - 20
+   * - Total at the SRAM
+     - 213
+     - 243
+
+The bench figure bin_latency adds the codeword counter's crossing into hclk and the polling interval, about ten
+core_clk cycles.
+
+Bin engine
+----------
+
+Bin b = ``sym_phase[7:2]`` lies in bank b[5:3] at words {b[2:0], counter}, so each bank holds eight bins of 32
+counters and all updates of one codeword go to one bank.
+
+Each bank has one read-change-write pipeline, and every access to it, whether update, bin read, preload or
+clear, is an operation of that pipeline. The SRAM's two ports have no conflict handling, so port A only reads and
+port B only writes, and the pipeline keeps them apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - k - 1
+     - operation loaded into the port A address flops
+   * - k
+     - SRAM read
+   * - k + 1
+     - read data captured in a register next to the SRAM pins
+   * - k + 2
+     - changed value (sum with saturation, replacement or zero) loaded into the port B flops
+   * - k + 3
+     - SRAM write
+
+A later operation on the same word reads at k + 1, k + 2 or k + 3, before the word is written, so it takes the
+forwarded value, newest first. Port A is not enabled at k + 3, the edge where port B writes that word. The SRAM's
+clock-to-output is 5.25 to 5.55 ns at the slow corner, so nothing but the capture register is on the read path.
+The SRAM pins are driven from flops with no asynchronous reset, so a reset cannot move an address within its hold
+time.
+
+A decoder update has the bank slot every cycle unless an AHB operation or a clear takes it. A clear stops the
+decoder before its next codeword, waits until the decoder and the bank pipelines are empty, and then zeroes all
+eight banks at once in 256 cycles. The codeword counter is zeroed when the zeroing starts and counts a codeword
+when its last update is written.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 46
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - fe_clk
+     - south pin
+     - 7.529 ns (A), 7.273 ns (B)
+     - FIFO write side and ``sym_ready``, with a short local tree for the 0.5 ns input hold
+   * - ref_clk
+     - north pin, central gap
+     - 7.273 ns
+     - pass-through stages at the west and east edges, core clock mux
+   * - core_clk
+     - central mux
+     - as its source
+     - every core register and the 16 SRAM clock pins
+   * - hclk
+     - north pin, west end
+     - 20 ns
+     - AHB slave
+   * - scan_clk
+     - south pin, west end
+     - 40 ns
+     - every tree through its test mux, shift only
+
+The core clock mux is a two-source glitch-free mux. The MODE register drives its select through a synchronizer
+in each source domain, and each source is enabled by a flop on its falling edge only after the other source's
+enable has fallen, so core_clk stops low for a few cycles during a change and never carries a pulse shorter than
+the faster source's high time. ``rst_n`` asserts the mux's enables off at a falling edge of each source, so
+core_clk also stops cleanly in reset. A test mux after it selects ``scan_clk`` in test mode.
+
+The mux is placed at the centroid of the core_clk sinks, and both source nets reach it through buffer trunks of
+matched delay, so the one tree below it meets skew and insertion delay in both modes.
+
+Crossings are the FIFO's Gray pointers, the AHB request and clear handshakes (toggles, with the request fields held
+stable while a toggle is pending), the codeword counter's Gray mirror, the mux selects and the resets. Each has a
+synchronizer and a ``set_max_delay`` no longer than the receiving clock's period.
+
+Resets
+------
+
+``rst_n`` and ``ahb_hresetn`` are asserted asynchronously and released through a two-flop synchronizer in each
+domain. Their effects, minimum lengths and the port behaviour during and after them are in the interface
+document. The minimum length of ``rst_n``, 100 ns, covers the two source-clock cycles that the mux needs to
+switch its enables off at a falling edge and the two hclk edges that the core-in-reset flag needs.
+
+Floorplan
+---------
+
+The SRAMs are 702.83 by 136.97 um. They stand in two columns of four along the north edge, centred, with a 40 um
+channel between the columns. From the north edge down, the rows are R0 (pins down), a 90 um bank channel, MX (pins
+up), a 10 um gap, R0, a 90 um bank channel and MX. The stack is 4 x 136.97 + 2 x 90 + 10 = 737.9 um tall. Each bank
+channel holds the pipelines of the four SRAMs that face it.
+
+The decoder fills the southern band in data-flow order, from the FIFO at the centre of the south edge through the
+syndrome unit and the solver to the Chien search and the burst tracker below the SRAM block. The solver is one
+compact cluster so that its discrepancy broadcast stays short. The AHB slave sits in the north-west strip below its
+pins. Pass-through stage 1 sits near the west pins and stage 2 near the east pins, and the bus between them runs on
+Metal3 and Metal5 in the southern band, which holds no SRAM.
+
+Power grid
+----------
+
+The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical straps, with the VDD and VSS block
+pins on TopMetal1. TopMetal2 is left to the chip. Metal5 straps cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS!
+pins. The static IR drop target is 3% on each rail at the workload's power.
+
+Test
+----
+
+Eight scan chains of sg13g2_sdfrbp_1 flops, balanced in length and including the pass-through flops, are stitched
+by location after placement. A chain stays within one clock tree or has a lockup latch where it crosses, and no
+chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed and every tree runs
+from ``scan_clk``. Shift mode holds ``test_mode`` high and leaves ``scan_en`` free, so shift and stuck-at capture
+paths are both timed at 40 ns.

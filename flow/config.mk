@@ -1,0 +1,87 @@
+# CUESTA-JTA flow configuration
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = cuesta_jta
+export DESIGN_NICKNAME = cuesta_jta
+export PLATFORM = ihp-sg13g2
+
+# Sources
+ifneq ($(wildcard $(PROJECT_DIR)/design.json),)
+  DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+  export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+else
+  export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(FLOW_DIR)/constraints/cuesta_jta_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# SRAM views
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# Corners
+# The SRAM has no view at -40 C, so its -55 C view stands in at the fast corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_MARGIN = 10
+export SRAM_COLUMN_GAP = 40
+export SRAM_BANK_CHANNEL = 90
+export SRAM_ROW_GAP = 10
+export SRAM_HALO = 20 10
+export PASS_THROUGH_STRIP = 45
+-include $(WORK_HOME)/floorplan_area.mk
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/pass_through_placement.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export TIE_SEPARATION = 5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export SCAN_LOCKUP = sg13g2_dllrq_1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,13 @@
+# Timing repair after the clock tree
+
+# Read the SDC again now that the tree exists, so that port budgets count from the real clock
+# arrival, then repair setup and hold at both corners
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,225 @@
+// Inversionless Berlekamp-Massey solver
+
+module cuesta_key_solver
+  import cuesta_gf_pkg::*;
+#(
+  parameter int MULTIPLIERS = 48
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             load,
+  input  logic [29:0][9:0] syndromes,
+  input  logic             load_code,
+  input  logic [5:0]       load_bin,
+  output logic             ready,
+  output logic             result_valid,
+  input  logic             result_take,
+  output logic [15:0][9:0] locator,
+  output logic [4:0]       locator_length,
+  output logic             result_code,
+  output logic [5:0]       result_bin
+);
+
+  // Any count below 48 builds the two-cycle step on 24 multipliers, and counts outside 24 to 48 are
+  // clamped, because no other split of the 48 products fits a step.
+  localparam bit SINGLE_CYCLE = (MULTIPLIERS >= 48);
+
+  localparam int COEFFICIENTS = 16;
+
+  logic                 running;
+  logic                 finished;
+  logic [4:0]           step;
+  logic [4:0]           length;
+  logic                 code;
+  logic [5:0]           bin;
+  logic [15:0][9:0]     lambda;
+  logic [14:0][9:0]     correction;
+  logic [9:0]           gamma;
+  logic [15:0][9:0]     window;
+  logic [26:0][9:0]     pending;
+  logic [15:0][9:0]     lambda_next;
+  logic [9:0]           discrepancy;
+  logic                 step_done;
+  logic                 last_step;
+  logic                 lengthen;
+  logic                 first_nonzero;
+  logic                 second_nonzero;
+
+  // Steps 0 and 1 need no multiplier, so they are folded into the load
+  assign first_nonzero = |syndromes[0];
+  assign second_nonzero = |syndromes[1];
+
+  // Step on 48 multipliers
+  if (SINGLE_CYCLE) begin : g_single_cycle
+    logic [15:0][9:0] discrepancy_terms;
+
+    always_comb begin
+      discrepancy = '0;
+      for (int i = 0; i < COEFFICIENTS; i++) begin
+        discrepancy_terms[i] = gf_mul(lambda[i], window[i]);
+        discrepancy = discrepancy ^ discrepancy_terms[i];
+      end
+    end
+
+    always_comb begin
+      lambda_next[0] = gf_mul(gamma, lambda[0]);
+      for (int i = 1; i < COEFFICIENTS; i++) begin
+        lambda_next[i] = gf_mul(gamma, lambda[i]) ^ gf_mul(discrepancy, correction[i - 1]);
+      end
+    end
+
+    assign step_done = running;
+
+  // Step on 24 multipliers over two cycles
+  end else begin : g_two_cycle
+    logic [15:0][9:0] shared_late;
+    logic [15:0][9:0] shared_early;
+    logic [15:0][9:0] shared_product;
+    logic [7:0][9:0]  scale_input;
+    logic [7:0][9:0]  scaled;
+    logic [7:0][9:0]  scaled_low;
+    logic [9:0]       discrepancy_sum;
+    logic [9:0]       discrepancy_held;
+    logic             half;
+
+    // Share the 16 multipliers between the discrepancy and the correction term
+    always_comb begin
+      shared_late[0] = lambda[0];
+      shared_early[0] = window[0];
+      for (int i = 1; i < COEFFICIENTS; i++) begin
+        shared_late[i] = half ? discrepancy_held : lambda[i];
+        shared_early[i] = half ? correction[i - 1] : window[i];
+      end
+      for (int i = 0; i < COEFFICIENTS; i++) begin
+        shared_product[i] = gf_mul(shared_late[i], shared_early[i]);
+      end
+    end
+
+    always_comb begin
+      discrepancy_sum = '0;
+      for (int i = 0; i < COEFFICIENTS; i++) begin
+        discrepancy_sum = discrepancy_sum ^ shared_product[i];
+      end
+    end
+
+    // Scale the low half of lambda first, then the high half
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        scale_input[k] = half ? lambda[k + 8] : lambda[k];
+        scaled[k] = gf_mul(gamma, scale_input[k]);
+      end
+    end
+
+    always_comb begin
+      lambda_next[0] = scaled_low[0];
+      for (int i = 1; i < 8; i++) begin
+        lambda_next[i] = scaled_low[i] ^ shared_product[i];
+      end
+      for (int i = 8; i < COEFFICIENTS; i++) begin
+        lambda_next[i] = scaled[i - 8] ^ shared_product[i];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half <= 1'b0;
+      end else if (load) begin
+        half <= 1'b0;
+      end else if (running) begin
+        half <= !half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (running && !half) begin
+        discrepancy_held <= discrepancy_sum;
+        scaled_low <= scaled;
+      end
+    end
+
+    assign discrepancy = discrepancy_held;
+    assign step_done = running && half;
+  end
+
+  // Decide on a length change
+  assign lengthen = (discrepancy != '0) && ({length, 1'b0} <= {1'b0, step});
+  assign last_step = (step == (code ? 5'd13 : 5'd29));
+
+  // Sequence the steps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      finished <= 1'b0;
+      step <= '0;
+      length <= '0;
+    end else if (load) begin
+      running <= 1'b1;
+      finished <= 1'b0;
+      step <= 5'd2;
+      if (first_nonzero) begin
+        length <= 5'd1;
+      end else if (second_nonzero) begin
+        length <= 5'd2;
+      end else begin
+        length <= 5'd0;
+      end
+    end else if (step_done) begin
+      running <= !last_step;
+      finished <= last_step;
+      step <= step + 5'd1;
+      if (lengthen) begin
+        length <= step + 5'd1 - length;
+      end
+    end else if (result_take) begin
+      finished <= 1'b0;
+    end
+  end
+
+  // Load the polynomials after step 1
+  always_ff @(posedge clk) begin
+    if (load) begin
+      lambda <= '0;
+      correction <= '0;
+      if (first_nonzero) begin
+        lambda[0] <= syndromes[0];
+        lambda[1] <= syndromes[1];
+        correction[1] <= 10'd1;
+        gamma <= syndromes[0];
+      end else if (second_nonzero) begin
+        lambda[0] <= 10'd1;
+        lambda[2] <= syndromes[1];
+        correction[0] <= 10'd1;
+        gamma <= syndromes[1];
+      end else begin
+        lambda[0] <= 10'd1;
+        correction[2] <= 10'd1;
+        gamma <= 10'd1;
+      end
+      window <= '0;
+      window[0] <= syndromes[2];
+      window[1] <= syndromes[1];
+      window[2] <= syndromes[0];
+      pending <= syndromes[29:3];
+      code <= load_code;
+      bin <= load_bin;
+    end else if (step_done) begin
+      lambda <= lambda_next;
+      if (lengthen) begin
+        correction <= lambda[14:0];
+        gamma <= discrepancy;
+      end else begin
+        correction <= {correction[13:0], 10'd0};
+      end
+      window <= {window[14:0], pending[0]};
+      pending <= {10'd0, pending[26:1]};
+    end
+  end
+
+  assign ready = !running && !finished;
+  assign result_valid = finished;
+  assign locator = lambda;
+  assign locator_length = length;
+  assign result_code = code;
+  assign result_bin = bin;
+
+endmodule
