@@ -19,8 +19,8 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=
 RTL = $(wildcard rtl/*.sv) $(wildcard design.json)
 SDC = $(or $(SDC_FILE),flow/constraints/cuesta_jta_flow.sdc)
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan check-setup check-floorplan-fails \
-        image clean-flow
+.PHONY: synth floorplan place cts route final ci-flow check-place check-setup check-floorplan \
+        check-floorplan-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.odb
@@ -62,7 +62,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/detail_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl
@@ -83,6 +83,10 @@ CHECK_SETTINGS ?= $(OBJECTS)/vars.tcl
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-setup check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
 
+# The same checks on the legalized placement, with the cells on their rows
+check-place: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-setup check-floorplan CHECK_DB=$(RESULTS)/3_place.odb CHECK_LEGAL=1
+
 check-setup:
 	$(ORFS_RUN)$(SCRIPTS)/check_setup.tcl RUN_LOG_NAME_STEM=check_setup CHECK_DB=$(abspath $(CHECK_DB))
 
@@ -98,11 +102,18 @@ check-floorplan-fails: $(CHECK_SETTINGS)
 	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	  OUT=$(WORK_HOME)/bad_inputs MAKE="$(MAKE)" tests/check_floorplan/run_bad_inputs.sh
 
+# Slack by clock and corner
+TIMING_DB ?= $(RESULTS)/3_place.odb
+timing:
+	$(ORFS_RUN)$(SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=report_timing TIMING_DB=$(abspath $(TIMING_DB))
+
 # Layout picture
-IMAGE_DB ?= $(RESULTS)/3_place.odb
-image:
-	$(ORFS_RUN)$(SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=save_image IMAGE_DB=$(abspath $(IMAGE_DB)) \
-	  IMAGE_FILE=$(WORK_HOME)/layout.png
+# The flow's own gallery script draws the placed DEF in KLayout.
+image: $(RESULTS)/3_place.odb
+	$(ORFS) do-klayout 3_place.odb.def
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gallery_json=$(CURDIR)/flow/gallery.json \
+	  -rd tech_file=$(OBJECTS)/klayout.lyt -rd results_path=$(RESULTS) -rm $(FLOW_HOME)/util/createGallery.py
+	@echo "Picture: $(RESULTS)/gallery_placement.png"
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -180,7 +180,7 @@ The slave takes 32-bit transfers (``hsize`` = 2) at word-aligned addresses. A tr
 as single transfers. A transfer with another size, an unaligned address or an address outside the map gets a
 two-cycle ERROR response.
 
-Register accesses complete with no wait state. A bin access waits until the core has done it, about eight hclk
+Register accesses complete with no wait state. A bin access waits until the core has done it, about six hclk
 cycles. An access that needs the core while the core is in reset gets an ERROR response at once (see Resets).
 
 .. list-table:: Register map
@@ -282,12 +282,12 @@ Both resets are asserted asynchronously and released through a synchronizer in e
      - 100 ns
      - As ``rst_n`` and ``ahb_hresetn`` together.
 
-While ``rst_n`` is low, and until the second hclk rising edge after it rises, every access except a read of
+While ``rst_n`` is low, and until the third hclk rising edge after it rises, every access except a read of
 STATUS gets an ERROR response with no wait state. A bin access already waiting when ``rst_n`` falls ends at once
-with an ERROR response and its request is dropped. From the second hclk rising edge after ``rst_n`` rises, MODE,
+with an ERROR response and its request is dropped. From the third hclk rising edge after ``rst_n`` rises, MODE,
 CODE, CLEAR and CODEWORDS answer normally, and the bin window answers ERROR until the clear after reset has ended.
 
-``ahb_hresetn`` takes effect at once and ends at the second hclk rising edge after it rises. That edge is the
+``ahb_hresetn`` takes effect at once and ends at the third hclk rising edge after it rises. That edge is the
 first at which the slave takes an address phase. Masters reset by the same signal keep HTRANS at IDLE until then,
 and a transfer offered earlier is ignored.
 

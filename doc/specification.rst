@@ -250,6 +250,35 @@ domain. Their effects, minimum lengths and the port behaviour during and after t
 document. The minimum length of ``rst_n``, 100 ns, covers the two source-clock cycles that the mux needs to
 switch its enables off at a falling edge and the two hclk edges that the core-in-reset flag needs.
 
+Size
+----
+
+The plan sizes the block at about 30,000 cells and lets the solver's multiplier count move within 24 to 48 to come
+nearest that figure. The first synthesis of the whole design (runs r01 and r02, flow synthesis at the slow corner)
+counted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - MULTIPLIERS
+     - All cells
+     - Buffers and ties
+     - Logic cells
+   * - 48
+     - 39,677
+     - 7,423
+     - 32,246
+   * - 24
+     - 34,971
+     - 7,014
+     - 27,949
+
+All cells include the eight SRAMs, and the logic cells leave them out. At 24 the logic count is 2,051 from 30,000, at 48 it is 2,246, so MULTIPLIERS
+is 24. A count between 25 and 47 builds the same two-cycle step as 24, so it would add no speed. At 24 the solver
+takes 56 cycles for RS(544,514) and the decoder's measured latency from the last beat taken to the last update is
+209 cycles.
+
 Floorplan
 ---------
 

@@ -64,6 +64,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_FLOP = sg13g2_sdfrbp_1
 export SCAN_LOCKUP = sg13g2_dllrq_1

@@ -77,7 +77,7 @@ module cuesta_ahb_slave (
 
   logic        op_outstanding;
   logic        clear_pending;
-  logic        op_issue;
+  logic        op_launch;
 
   // Synchronize the core-side signals
   cuesta_sync #(.STAGES(2)) u_op_ack_sync (
@@ -160,7 +160,7 @@ module cuesta_ahb_slave (
   end
 
   // Pass a bin operation once the previous one has been acknowledged
-  assign op_issue = (bus_state == BUS_BIN_DATA) && core_rst_n && !op_outstanding;
+  assign op_launch = (bus_state == BUS_BIN_DATA) && core_rst_n && !op_outstanding;
 
   // Run the bus
   always_ff @(posedge clk or negedge bus_rst_n) begin
@@ -183,7 +183,7 @@ module cuesta_ahb_slave (
           if (!core_rst_n) begin
             bus_state <= BUS_ERROR;
             ahb_hresp <= 1'b1;
-          end else if (op_issue) begin
+          end else if (op_launch) begin
             bus_state <= BUS_BIN_WAIT;
           end
         end
@@ -252,7 +252,7 @@ module cuesta_ahb_slave (
       op_bin <= 6'd0;
       op_counter <= 5'd0;
       op_wdata <= 32'd0;
-    end else if (op_issue) begin
+    end else if (op_launch) begin
       op_req_toggle <= ~op_req_toggle;
       op_write <= bin_write_q;
       op_bin <= bin_address_q[10:5];

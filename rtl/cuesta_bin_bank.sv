@@ -5,10 +5,10 @@ module cuesta_bin_bank
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        issue_valid,
-  input  bin_op_t     issue_op,
-  input  logic [7:0]  issue_word,
-  input  logic        issue_last,
+  input  logic        slot_valid,
+  input  bin_op_t     slot_op,
+  input  logic [7:0]  slot_word,
+  input  logic        slot_last,
   input  logic [31:0] preload_data,
   output logic        busy,
   output logic        last_written,
@@ -47,27 +47,23 @@ module cuesta_bin_bank
   logic [31:0] written_q;
   logic [31:0] s2_forward_q;
 
-  logic [2:0]  issue_match;
-  logic        issue_reads;
-  logic [31:0] older_value;
-  logic [31:0] newest_increment;
-  logic [31:0] older_increment;
+  logic [2:0]  slot_match;
+  logic        slot_reads;
   logic [31:0] base_value;
-  logic [31:0] increment_value;
   logic [31:0] next_value;
 
   // Compare with the three operations ahead
-  // Bit 0 is the operation just ahead. The operation in stage 2 writes at the edge where this one would read, so the read is
-  // dropped and its value comes from the forwarding path instead.
-  assign issue_match[0] = s0_valid && (read_address_q == issue_word);
-  assign issue_match[1] = s1_valid && (s1_word == issue_word);
-  assign issue_match[2] = s2_valid && (s2_word == issue_word);
-  assign issue_reads = (issue_op == BIN_UPDATE) || (issue_op == BIN_READ);
+  // Bit 0 is the operation just ahead. The operation in stage 2 writes at the edge where this one would read, so
+  // the read is dropped and its value comes from the forwarding path instead.
+  assign slot_match[0] = s0_valid && (read_address_q == slot_word);
+  assign slot_match[1] = s1_valid && (s1_word == slot_word);
+  assign slot_match[2] = s2_valid && (s2_word == slot_word);
+  assign slot_reads = (slot_op == BIN_UPDATE) || (slot_op == BIN_READ);
 
   // Load the port A pins
   always_ff @(posedge clk) begin
-    read_enable_q <= issue_valid && issue_reads && !issue_match[2];
-    read_address_q <= issue_word;
+    read_enable_q <= slot_valid && slot_reads && !slot_match[2];
+    read_address_q <= slot_word;
   end
 
   // Track operations through the stages
@@ -89,10 +85,10 @@ module cuesta_bin_bank
       s3_valid <= 1'b0;
       s3_last <= 1'b0;
     end else begin
-      s0_valid <= issue_valid;
-      s0_op <= issue_op;
-      s0_last <= issue_valid && issue_last;
-      s0_match <= issue_valid ? issue_match : 3'b000;
+      s0_valid <= slot_valid;
+      s0_op <= slot_op;
+      s0_last <= slot_valid && slot_last;
+      s0_match <= slot_valid ? slot_match : 3'b000;
       s1_valid <= s0_valid;
       s1_op <= s0_op;
       s1_last <= s0_last;
@@ -132,20 +128,14 @@ module cuesta_bin_bank
   end
 
   // Pick the newest value of the word
-  assign older_value = s2_forward_hit ? s2_forward_q : read_capture_q;
-  assign base_value = s2_match_newest ? write_data_q : older_value;
-
-  // Add one to both candidates in parallel
-  // The select for the operation just ahead drives every bit, so it is applied after the adders to keep its
-  // buffer tree off the carry path.
-  assign newest_increment = (&write_data_q) ? write_data_q : write_data_q + 32'd1;
-  assign older_increment = (&older_value) ? older_value : older_value + 32'd1;
-  assign increment_value = s2_match_newest ? newest_increment : older_increment;
+  assign base_value = s2_match_newest ? write_data_q
+                    : s2_forward_hit ? s2_forward_q
+                    : read_capture_q;
 
   // Change the value
   always_comb begin
     case (s2_op)
-      BIN_UPDATE: next_value = increment_value;
+      BIN_UPDATE: next_value = (&base_value) ? base_value : base_value + 32'd1;
       BIN_READ: next_value = base_value;
       BIN_PRELOAD: next_value = preload_data;
       default: next_value = 32'd0;

@@ -64,13 +64,13 @@ module cuesta_bin_engine
   logic [31:0]  cw_count_next;
   logic         cw_increment;
 
-  // Bank issue
+  // Bank slot
   logic               update_take;
   logic [7:0]         update_word;
-  bin_op_t            issue_op;
-  logic [7:0]         issue_word;
-  logic               issue_last;
-  logic [BANKS-1:0]   issue_valid;
+  bin_op_t            slot_op;
+  logic [7:0]         slot_word;
+  logic               slot_last;
+  logic [BANKS-1:0]   slot_valid;
   logic [BANKS-1:0]   bank_busy;
   logic [BANKS-1:0]   bank_last_written;
   logic [31:0]        bank_write_value [BANKS];
@@ -206,36 +206,36 @@ module cuesta_bin_engine
 
   always_comb begin
     if (zeroing) begin
-      issue_op = BIN_CLEAR;
-      issue_word = zero_word;
-      issue_last = 1'b0;
+      slot_op = BIN_CLEAR;
+      slot_word = zero_word;
+      slot_last = 1'b0;
     end else if (bus_grant && bus_write) begin
-      issue_op = BIN_PRELOAD;
-      issue_word = bus_word;
-      issue_last = 1'b0;
+      slot_op = BIN_PRELOAD;
+      slot_word = bus_word;
+      slot_last = 1'b0;
     end else if (bus_grant) begin
-      issue_op = BIN_READ;
-      issue_word = bus_word;
-      issue_last = 1'b0;
+      slot_op = BIN_READ;
+      slot_word = bus_word;
+      slot_last = 1'b0;
     end else begin
-      issue_op = BIN_UPDATE;
-      issue_word = update_word;
-      issue_last = upd_last;
+      slot_op = BIN_UPDATE;
+      slot_word = update_word;
+      slot_last = upd_last;
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign issue_valid[b] = zeroing
+    assign slot_valid[b] = zeroing
                          || (bus_grant && bus_bank == b)
                          || (update_take && upd_bin[5:3] == b);
 
     cuesta_bin_bank u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
-      .issue_valid  (issue_valid[b]),
-      .issue_op     (issue_op),
-      .issue_word   (issue_word),
-      .issue_last   (issue_last),
+      .slot_valid  (slot_valid[b]),
+      .slot_op     (slot_op),
+      .slot_word   (slot_word),
+      .slot_last   (slot_last),
       .preload_data (bus_data),
       .busy         (bank_busy[b]),
       .last_written (bank_last_written[b]),

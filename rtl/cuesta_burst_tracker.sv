@@ -103,7 +103,9 @@ module cuesta_burst_tracker (
   assign root_count_next = root_count + 5'(flag_count);
 
   // Judge the codeword at its last group
-  assign uncorrectable = (flags_length > (flags_code ? 5'd7 : 5'd15)) || (root_count_next != flags_length);
+  // Lambda has at most 15 roots, so a length above 15 never matches the count and only the
+  // RS(528,514) bound of 7 needs its own test.
+  assign uncorrectable = (root_count_next != flags_length) || (flags_code && (flags_length > 5'd7));
   assign head_counter = uncorrectable ? 5'd16 : flags_length;
 
   // Stall the search while the previous codeword still drains

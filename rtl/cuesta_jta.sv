@@ -1,7 +1,7 @@
 // CUESTA-JTA top
 
 module cuesta_jta #(
-  parameter int MULTIPLIERS = 48
+  parameter int MULTIPLIERS = 24
 ) (
   input  logic         fe_clk,
   input  logic [39:0]  sym_data,

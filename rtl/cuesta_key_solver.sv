@@ -20,8 +20,9 @@ module cuesta_key_solver
   output logic [5:0]       result_bin
 );
 
-  // Any count below 48 builds the two-cycle step on 24 multipliers, and counts outside 24 to 48 are
-  // clamped, because no other split of the 48 products fits a step.
+  // A count of 48 or more builds the one-cycle step and any smaller count the two-cycle step on 24
+  // multipliers. Counts outside 24 to 48 are clamped rather than rejected, because the RTL carries no
+  // elaboration checks.
   localparam bit SINGLE_CYCLE = (MULTIPLIERS >= 48);
 
   localparam int COEFFICIENTS = 16;
@@ -45,7 +46,7 @@ module cuesta_key_solver
   logic                 first_nonzero;
   logic                 second_nonzero;
 
-  // Steps 0 and 1 need no multiplier, so they are folded into the load
+  // Fold steps 0 and 1 into the load, as they need no multiplier
   assign first_nonzero = |syndromes[0];
   assign second_nonzero = |syndromes[1];
 

@@ -27,10 +27,6 @@ module cuesta_syndrome
   logic [7:0]           beat_count;
   logic                 code;
   logic [5:0]           bin;
-  logic                 staged;
-  logic                 staged_first;
-  logic                 staged_last;
-  logic [39:0]          staged_data;
   logic [29:0][9:0]     accumulator;
   logic [29:0][9:0]     horner;
   logic                 take;
@@ -44,7 +40,23 @@ module cuesta_syndrome
   assign start = take && beat_first;
   assign extend = take && !beat_first && open;
 
-  // Frame the beats as they are taken
+  // Four Horner steps per beat, highest degree first
+  for (genvar j = 0; j < SYNDROMES; j++) begin : g_horner
+    localparam symbol_t POWER_1 = gf_pow(j);
+    localparam symbol_t POWER_2 = gf_pow(2 * j);
+    localparam symbol_t POWER_3 = gf_pow(3 * j);
+    localparam symbol_t POWER_4 = gf_pow(4 * j);
+    logic [9:0] previous;
+
+    assign previous = accumulator[j] & {10{!beat_first}};
+    assign horner[j] = gf_mul(POWER_4, previous)
+                     ^ gf_mul(POWER_3, beat_data[39:30])
+                     ^ gf_mul(POWER_2, beat_data[29:20])
+                     ^ gf_mul(POWER_1, beat_data[19:10])
+                     ^ beat_data[9:0];
+  end
+
+  // Frame the beats
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
@@ -61,21 +73,10 @@ module cuesta_syndrome
     end
   end
 
-  // Register the framed beat
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staged <= 1'b0;
-      staged_last <= 1'b0;
-    end else begin
-      staged <= start || extend;
-      staged_last <= extend && last_beat;
-    end
-  end
-
+  // Accumulate the open codeword
   always_ff @(posedge clk) begin
     if (start || extend) begin
-      staged_first <= beat_first;
-      staged_data <= beat_data;
+      accumulator <= horner;
     end
     if (start) begin
       code <= beat_code;
@@ -83,33 +84,9 @@ module cuesta_syndrome
     end
   end
 
-  // Four Horner steps per beat, highest degree first
-  for (genvar j = 0; j < SYNDROMES; j++) begin : g_horner
-    localparam symbol_t POWER_1 = gf_pow(j);
-    localparam symbol_t POWER_2 = gf_pow(2 * j);
-    localparam symbol_t POWER_3 = gf_pow(3 * j);
-    localparam symbol_t POWER_4 = gf_pow(4 * j);
-    logic [9:0] previous;
-
-    assign previous = accumulator[j] & {10{!staged_first}};
-    assign horner[j] = gf_mul(POWER_4, previous)
-                     ^ gf_mul(POWER_3, staged_data[39:30])
-                     ^ gf_mul(POWER_2, staged_data[29:20])
-                     ^ gf_mul(POWER_1, staged_data[19:10])
-                     ^ staged_data[9:0];
-  end
-
-  // Accumulate the open codeword
-  always_ff @(posedge clk) begin
-    if (staged) begin
-      accumulator <= horner;
-    end
-  end
-
-  // The closing beat loads the solver in the cycle after it is taken, while code and bin still
-  // belong to its codeword even if the next first beat is being taken.
-  assign busy = open || staged;
-  assign done = staged_last;
+  // Hand the closing beat's Horner result straight to the solver
+  assign busy = open;
+  assign done = extend && last_beat;
   assign syndromes = horner;
   assign done_code = code;
   assign done_bin = bin;

@@ -77,7 +77,7 @@ module cuesta_ahb_master (
 
   function automatic void protocol_error(string text);
     protocol_errors++;
-    if (protocol_errors <= 10) $display("ERROR %0t ns: AHB protocol: %s", $realtime, text);
+    if (protocol_errors <= 10) $display("ERROR %0.1f ns: AHB protocol: %s", $realtime, text);
   endfunction
 
   function automatic void finish(int number, response_t response);
@@ -127,25 +127,34 @@ module cuesta_ahb_master (
     hmastlock = ($urandom_range(0, 7) == 0);
   endtask
 
+  // Drop every transfer in flight when the bus is reset
+  task automatic drop_all();
+    if (address_busy) begin
+      dropped_response = fresh_response();
+      dropped_response.dropped = 1;
+      finish(address_number, dropped_response);
+    end
+    if (data_busy) begin
+      data_response.dropped = 1;
+      finish(data_number, data_response);
+    end
+    address_busy = 0;
+    data_busy = 0;
+    sampled = 0;
+    if (!raw_mode) begin
+      drive_idle();
+      hwdata = $urandom;
+    end
+  endtask
+
+  always @(negedge hresetn) drop_all();
+
   // Engine: decide at each falling edge what the next rising edge does
   always @(negedge hclk) begin
     if (raw_mode) begin
       sampled = 0;
     end else if (!hresetn) begin
-      if (address_busy) begin
-        dropped_response = fresh_response();
-        dropped_response.dropped = 1;
-        finish(address_number, dropped_response);
-      end
-      if (data_busy) begin
-        data_response.dropped = 1;
-        finish(data_number, data_response);
-      end
-      address_busy = 0;
-      data_busy = 0;
-      sampled = 0;
-      drive_idle();
-      hwdata = $urandom;
+      drop_all();
     end else begin
 
       // Settle the rising edge that has just passed
@@ -232,7 +241,7 @@ module cuesta_ahb_master (
   endtask
 
   // Back-to-back transfers, one address phase after another
-  task automatic sequence(input request_t requests[$], output response_t responses[$]);
+  task automatic pipeline(input request_t requests[$], output response_t responses[$]);
     int numbers[$];
     response_t response;
     responses.delete();

@@ -98,4 +98,20 @@ package cuesta_bench_pkg;
     return value > COUNTER_MAX ? COUNTER_MAX : value;
   endfunction
 
+  // Run log, kept in a class so that its checks compile once rather than at every call
+  class bench_report;
+    static int failures = 0;
+    static int most_shown = 30;
+    static string test_name = "";
+
+    static function void fail(string text);
+      failures++;
+      if (failures <= most_shown) $display("ERROR %0.1f ns: %s: %s", $realtime, test_name, text);
+    endfunction
+
+    static function void note(string text);
+      $display("%10.3f us  %s: %s", $realtime / 1000.0, test_name, text);
+    endfunction
+  endclass
+
 endpackage

@@ -10,6 +10,9 @@ package cuesta_bin_model_pkg;
     record_t records[$];
     preload_t preloads[$];
 
+    // A variable bound keeps Verilator from unrolling the table loops
+    int table_size = 64 * 32;
+
     function void restart();
       records.delete();
       preloads.delete();
@@ -74,10 +77,10 @@ package cuesta_bin_model_pkg;
       int bin;
       int counter;
       int index;
-      foreach (preload_index[b, c]) begin
-        preload_index[b][c] = -1;
-        low[b][c] = 0;
-        high[b][c] = 0;
+      for (int i = 0; i < table_size; i++) begin
+        preload_index[i / 32][i % 32] = -1;
+        low[i / 32][i % 32] = 0;
+        high[i / 32][i % 32] = 0;
       end
 
       // Take the last preload of each counter
@@ -105,9 +108,9 @@ package cuesta_bin_model_pkg;
           end
         end
       end
-      foreach (low[b, c]) begin
-        low[b][c] = saturate(low[b][c]);
-        high[b][c] = saturate(high[b][c]);
+      for (int i = 0; i < table_size; i++) begin
+        low[i / 32][i % 32] = saturate(low[i / 32][i % 32]);
+        high[i / 32][i % 32] = saturate(high[i / 32][i % 32]);
       end
     endfunction
   endclass

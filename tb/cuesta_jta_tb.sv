@@ -64,7 +64,6 @@ module cuesta_jta_tb;
 
   // Run state
   string test_name = "";
-  int failures = 0;
   bin_model model;
   int mode_now = 0;
   int next_tag = 0;
@@ -182,12 +181,12 @@ module cuesta_jta_tb;
   // Reporting
 
   function automatic void note(string text);
-    $display("%10.3f us  %s: %s", $realtime / 1000.0, test_name, text);
+    bench_report::note(text);
   endfunction
 
   task automatic finish_run();
     int total;
-    total = failures + u_source.errors + u_master.protocol_errors;
+    total = bench_report::failures + u_source.errors + u_master.protocol_errors;
     note($sformatf("%0d codewords complete at the pins, %0d abandoned, %0d stray beats, %0d cycles held by sym_ready",
                    u_source.completed, u_source.abandoned, u_source.stray_beats, u_source.held_cycles));
     if (total == 0) begin
@@ -195,20 +194,19 @@ module cuesta_jta_tb;
       $display("BENCH PASS");
     end else begin
       note($sformatf("%0d checks failed (%0d bench, %0d symbol bus, %0d AHB protocol)",
-                     total, failures, u_source.errors, u_master.protocol_errors));
+                     total, bench_report::failures, u_source.errors, u_master.protocol_errors));
       $display("BENCH FAIL");
     end
     $finish;
   endtask
 
   function automatic void fail(string text);
-    failures++;
-    if (failures <= MOST_ERRORS) $display("ERROR %0t ns: %s: %s", $realtime, test_name, text);
+    bench_report::fail(text);
   endfunction
 
   // Stop early once the run has plainly failed
   always @(posedge hclk) begin
-    if (failures + u_source.errors + u_master.protocol_errors > MOST_ERRORS) begin
+    if (bench_report::failures + u_source.errors + u_master.protocol_errors > MOST_ERRORS) begin
       note("too many failures, stopping");
       finish_run();
     end
@@ -366,7 +364,7 @@ module cuesta_jta_tb;
     foreach (bin_list[i]) begin
       requests.delete();
       for (int counter = 0; counter < 32; counter++) requests.push_back(read_request(bin_address(bin_list[i], counter)));
-      u_master.sequence(requests, responses);
+      u_master.pipeline(requests, responses);
       for (int counter = 0; counter < 32; counter++) begin
         compared++;
         if (responses[counter].dropped || responses[counter].error) begin
@@ -460,11 +458,11 @@ module cuesta_jta_tb;
   function automatic void random_codeword(int code, ref word_t word);
     foreach (word[i]) word[i] = 0;
     for (int degree = code_parity(code); degree < code_length(code); degree++) word[degree] = $urandom_range(0, 1023);
-    encode(code, word);
+    reed_solomon::encode(code, word);
   endfunction
 
   function automatic void add_errors(ref word_t word, const ref int positions[$]);
-    foreach (positions[i]) word[positions[i]] ^= random_symbol();
+    foreach (positions[i]) word[positions[i]] ^= reed_solomon::random_symbol();
   endfunction
 
   function automatic void scattered_positions(int length, int count, ref int positions[$]);
@@ -531,13 +529,13 @@ module cuesta_jta_tb;
     return 4 * bin + $urandom_range(0, 3);
   endfunction
 
-  // Push a codeword with the given error positions; expect is the counter its errors call for, or -1
-  function automatic longint push_with_errors(int code, int bin, const ref int positions[$], input int expect, input int gap);
+  // Push a codeword with the given error positions; expected_counter is the counter its errors call for, or -1
+  function automatic longint push_with_errors(int code, int bin, const ref int positions[$], input int expected_counter, input int gap);
     word_t word;
     random_codeword(code, word);
     add_errors(word, positions);
     next_tag++;
-    return u_source.push_codeword(word, code, phase_of(bin), next_tag, expect, gap);
+    return u_source.push_codeword(word, code, phase_of(bin), next_tag, expected_counter, gap);
   endfunction
 
   function automatic longint push_random(int code, int bin, int kind, int gap);
@@ -546,19 +544,19 @@ module cuesta_jta_tb;
     int roll;
     int count;
     int strength;
-    int expect;
+    int expected_counter;
     strength = code_strength(code);
     roll = $urandom_range(0, 99);
     positions.delete();
-    expect = 0;
+    expected_counter = 0;
     if (kind == KIND_RACE) begin
       race_lengths($urandom_range(0, 6), lengths);
       burst_positions(code_length(code), lengths, 3, -1, positions);
-      expect = sum_of(lengths);
+      expected_counter = sum_of(lengths);
     end else if (kind == KIND_LIGHT || roll < 12) begin
       count = kind == KIND_LIGHT ? $urandom_range(0, 3) : 0;
       scattered_positions(code_length(code), count, positions);
-      expect = count;
+      expected_counter = count;
     end else if (roll < 82) begin
       count = $urandom_range(1, strength);
       if (roll < 47) scattered_positions(code_length(code), count, positions);
@@ -566,13 +564,13 @@ module cuesta_jta_tb;
         random_lengths(count, lengths);
         burst_positions(code_length(code), lengths, 8, -1, positions);
       end
-      expect = count;
+      expected_counter = count;
     end else begin
       count = $urandom_range(strength + 1, strength + 12);
       scattered_positions(code_length(code), count, positions);
-      expect = -1;
+      expected_counter = -1;
     end
-    return push_with_errors(code, bin, positions, expect, gap);
+    return push_with_errors(code, bin, positions, expected_counter, gap);
   endfunction
 
   // Keep the source fed while stream_remaining is above zero
@@ -737,7 +735,7 @@ module cuesta_jta_tb;
     requests.push_back(read_request(CODEWORDS_ADDRESS));
     requests.push_back(read_request(CLEAR_ADDRESS));
     requests.push_back(read_request(STATUS_ADDRESS));
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     foreach (responses[i]) if (responses[i].error || responses[i].dropped) fail($sformatf("clear request: transfer %0d got ERROR", i));
     if (responses[1].rdata != 0) fail($sformatf("CODEWORDS reads %0d right after the write to CLEAR", responses[1].rdata));
     if (responses[2].rdata != 1) fail($sformatf("CLEAR reads %0d right after the write to CLEAR", responses[2].rdata));
@@ -754,7 +752,7 @@ module cuesta_jta_tb;
     requests.delete();
     requests.push_back(read_request(bin_address(0, 0)));
     requests.push_back(read_request(STATUS_ADDRESS));
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     if (!responses[0].error && responses[1].rdata[STATUS_CLEARING]) fail("a bin read was answered OKAY during a clear");
 
     // CODEWORDS reads 0 until the clear ends
@@ -762,7 +760,7 @@ module cuesta_jta_tb;
     requests.push_back(read_request(CODEWORDS_ADDRESS));
     requests.push_back(read_request(CLEAR_ADDRESS));
     for (polls = 0; polls < 300; polls++) begin
-      u_master.sequence(requests, responses);
+      u_master.pipeline(requests, responses);
       if (responses[1].rdata == 1 && responses[0].rdata != 0) fail($sformatf("CODEWORDS reads %0d during a clear", responses[0].rdata));
       if (responses[1].rdata == 0) break;
       wait_ns(100);
@@ -863,7 +861,7 @@ module cuesta_jta_tb;
       end
 
       // Miscorrection: t + 1 coefficients of a shifted generator, so another codeword is t away
-      generator(code, g);
+      reed_solomon::generator(code, g);
       for (int i = 0; i < 3; i++) begin
         shift = $urandom_range(0, length - 2 * strength - 1);
         indices.delete();
@@ -876,7 +874,7 @@ module cuesta_jta_tb;
       end
 
       // g(x)/(x+1): 2t errors with every syndrome but the first zero
-      generator_quotient(code, quotient);
+      reed_solomon::generator_quotient(code, quotient);
       for (int i = 0; i < 2; i++) begin
         shift = i == 0 ? 0 : $urandom_range(1, length - 2 * strength);
         random_codeword(code, word);
@@ -1032,6 +1030,8 @@ module cuesta_jta_tb;
     int preload_last[int];
     int reads;
     int preloads;
+    int contested;
+    int pending_updates;
     longint unsigned low;
     longint unsigned high;
     bit [31:0] value;
@@ -1064,10 +1064,11 @@ module cuesta_jta_tb;
     latest_count = 0;
     reads = 0;
     preloads = 0;
+    contested = 0;
     for (int operation = 0; operation < 48; operation++) begin
       index = model.size();
       while (model.size() == index) @(negedge fe_clk);
-      target = model.records[index].last_time + visible_delay - 2 * HCLK_PERIOD - (operation % 16) * 10.0;
+      target = model.records[index].last_time + visible_delay - 2 * HCLK_PERIOD - (operation % 16) * 15.0;
       delay = target - HCLK_PERIOD - $realtime;
       if (delay > 0) wait_ns(delay);
       bin = model.records[index].bin;
@@ -1091,11 +1092,16 @@ module cuesta_jta_tb;
         if (kind == 2) requests.push_back(read_request(bin_address(bin, counter)));
       end
       requests.push_back(read_request(CODEWORDS_ADDRESS));
-      u_master.sequence(requests, responses);
+      u_master.pipeline(requests, responses);
       foreach (responses[i]) if (responses[i].error || responses[i].dropped) fail($sformatf("race operation %0d: transfer %0d got ERROR", operation, i));
       if (responses[$].rdata < responses[0].rdata) fail("CODEWORDS went down");
       latest_count = responses[$].rdata;
       pin_bound = complete_before(responses[$ - 1].end_time);
+
+      // Count operations that met a codeword still being counted on the same counter
+      pending_updates = 0;
+      for (int i = responses[0].rdata; i < pin_bound; i++) pending_updates += model.updates_of(i, bin, counter);
+      if (pending_updates > 0) contested++;
       if (kind == 0) begin
         model.counter_range(bin, counter, 0, responses[0].rdata, pin_bound, preload_count, low, high);
         if (responses[1].rdata < low || responses[1].rdata > high)
@@ -1113,7 +1119,8 @@ module cuesta_jta_tb;
           reads++;
         end
       end
-      if (operation % 12 == 11) note($sformatf("%0d reads and %0d preloads against live counters", reads, preloads));
+      if (operation % 12 == 11)
+        note($sformatf("%0d reads and %0d preloads, %0d of them with a codeword for that counter still being counted", reads, preloads, contested));
     end
     stream_remaining = 0;
     drain(count);
@@ -1127,7 +1134,7 @@ module cuesta_jta_tb;
     int count;
     int cut;
     int bin_list[$];
-    bit [31:0] before;
+    bit [31:0] count_before;
     bit [31:0] data;
     realtime clear_start;
     realtime clear_end;
@@ -1139,13 +1146,13 @@ module cuesta_jta_tb;
     end
 
     // Writing 0 starts nothing
-    ahb_read(CODEWORDS_ADDRESS, before);
+    ahb_read(CODEWORDS_ADDRESS, count_before);
     ahb_write(CLEAR_ADDRESS, 0);
     check_register(CLEAR_ADDRESS, 0, "CLEAR after writing 0");
     ahb_read(STATUS_ADDRESS, data);
     if (data[STATUS_CLEARING]) fail("writing 0 to CLEAR started a clear");
     ahb_read(CODEWORDS_ADDRESS, data);
-    if (data < before) fail("writing 0 to CLEAR reset CODEWORDS");
+    if (data < count_before) fail("writing 0 to CLEAR reset CODEWORDS");
 
     while (model.size() < 50) @(negedge fe_clk);
     stream_remaining = 0;
@@ -1164,7 +1171,7 @@ module cuesta_jta_tb;
     bit [31:0] data;
     bit [31:0] quiet_value;
     bit [31:0] new_value;
-    bit [31:0] before;
+    bit [31:0] count_before;
     realtime fall_time;
     realtime release_time;
     int count;
@@ -1201,7 +1208,7 @@ module cuesta_jta_tb;
     requests.delete();
     requests.push_back(read_request(bin_address(2, 3)));
     requests.push_back(read_request(STATUS_ADDRESS));
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     if (!responses[0].error && responses[1].rdata[STATUS_CLEARING]) fail("a bin read was answered OKAY during the clear after reset");
     wait_clear_done("rst_n alone");
     wait_status(STATUS_SOURCE, 0, 100, "core clock source after rst_n");
@@ -1223,7 +1230,7 @@ module cuesta_jta_tb;
     ahb_read(CODEWORDS_ADDRESS, data);
     if (data != 0) fail($sformatf("CODEWORDS reads %0d during the clear after reset", data));
     wait_clear_done("rst_n alone, second edge");
-    note("rst_n alone passed twice; now ahb_hresetn over the cycles of a bin access");
+    note("rst_n alone applied twice; now ahb_hresetn over the cycles of a bin access");
 
     // ahb_hresetn alone, swept over the cycles of a bin access, in mode B and RS(528,514)
     write_mode(1);
@@ -1233,7 +1240,7 @@ module cuesta_jta_tb;
     start_stream(1000, KIND_WORKLOAD, 0, 0, 7);
     quiet_value = 32'h0BAD_F00D;
     preload_counter(40, 9, quiet_value);
-    ahb_read(CODEWORDS_ADDRESS, before);
+    ahb_read(CODEWORDS_ADDRESS, count_before);
     for (int k = 0; k < 10; k++) begin
       new_value = 32'h2000_0000 + k;
       @(posedge hclk);
@@ -1246,25 +1253,27 @@ module cuesta_jta_tb;
       wait_clear_of_edges();
       ahb_hresetn = 0;
       fall_time = $realtime;
-      repeat (2) begin
-        @(negedge hclk);
-        if (!ahb_hreadyout) fail("HREADYOUT low during ahb_hresetn");
+
+      // Offer a write of CODE while the bus is in reset and on the first edge after it: both must be ignored
+      @(negedge hclk);
+      if (!ahb_hreadyout) fail("HREADYOUT low during ahb_hresetn");
+      if (k % 2 == 0) begin
+        u_master.raw_begin();
+        u_master.raw_drive(write_request(CODE_ADDRESS, 0));
+        u_master.raw_data(0);
       end
+      @(negedge hclk);
+      if (!ahb_hreadyout) fail("HREADYOUT low during ahb_hresetn");
       wait_ns(fall_time + 2 * HCLK_PERIOD - $realtime);
       wait_clear_of_edges();
       ahb_hresetn = 1;
       u_master.wait_for(operation_number, response);
       if (!response.dropped && (response.error || (k % 2 == 1 && response.rdata != quiet_value)))
         fail($sformatf("bin access finished before ahb_hresetn went wrong (data %08h)", response.rdata));
-
-      // Offer a write one edge too early: it must be ignored
       if (k % 2 == 0) begin
-        u_master.raw_begin();
-        u_master.raw_drive(write_request(CODE_ADDRESS, 0));
         @(posedge hclk);
         @(negedge hclk);
         u_master.raw_idle();
-        u_master.raw_data(0);
         u_master.raw_end();
       end
 
@@ -1284,9 +1293,9 @@ module cuesta_jta_tb;
       if (data != quiet_value) fail($sformatf("bin 40 counter 9 changed to %08h after ahb_hresetn", data));
     end
     ahb_read(CODEWORDS_ADDRESS, data);
-    if (data < before) fail("CODEWORDS went back across ahb_hresetn");
+    if (data < count_before) fail("CODEWORDS went back across ahb_hresetn");
     check_register(STATUS_ADDRESS, 1 << STATUS_SOURCE, "STATUS after ahb_hresetn");
-    note("ahb_hresetn passed at ten points of a bin access; now both resets together");
+    note("ahb_hresetn applied at ten points of a bin access; now both resets together");
 
     // Both resets together
     wait_ns($urandom_range(100, 900));
@@ -1307,7 +1316,7 @@ module cuesta_jta_tb;
     ahb_write(CLEAR_ADDRESS, 1);
     wait_ns($urandom_range(50, 800));
     ahb_read(STATUS_ADDRESS, data);
-    if (!data[STATUS_CLEARING]) fail("the clear ended before rst_n could meet it");
+    if (!data[STATUS_CLEARING]) fail("the clear ended count_before rst_n could meet it");
     pulse_core_reset(CORE_RESET_LENGTH);
     wait_clear_done("rst_n during a clear");
     note("rst_n met a clear; now rst_n over the cycles of a bin read");
@@ -1345,7 +1354,7 @@ module cuesta_jta_tb;
   endtask
 
   // CODE written under a continuous stream, timed against first beats
-  task automatic timed_code_write(int code, longint first_sequence, bit old_side, output realtime write_end);
+  task automatic timed_code_write(int code, longint first_serial, bit old_side, output realtime write_end);
     realtime window;
     realtime predicted;
     realtime data_end;
@@ -1354,7 +1363,7 @@ module cuesta_jta_tb;
     forever begin
       @(posedge hclk);
       wait_ns(1);
-      predicted = u_source.last_transfer_time + (first_sequence - u_source.last_sequence) * fe_period;
+      predicted = u_source.last_transfer_time + (first_serial - u_source.last_serial) * fe_period;
       data_end = hclk_rise + 2 * HCLK_PERIOD;
       if (old_side && data_end > predicted + 0.5 && data_end <= predicted + HCLK_PERIOD + 0.5) break;
       if (!old_side && predicted - data_end > window + 0.5 && predicted - data_end <= window + HCLK_PERIOD + 0.5) break;
@@ -1378,7 +1387,7 @@ module cuesta_jta_tb;
     int target[4];
     int new_code[4];
     bit old_side[4];
-    longint first_sequence[16];
+    longint first_serial[16];
     realtime write_end[4];
     realtime margin;
     int offset;
@@ -1392,18 +1401,18 @@ module cuesta_jta_tb;
       if (round == 1) write_mode(1);
       note($sformatf("continuous stream in mode %s with four CODE changes", round ? "B" : "A"));
       offset = model.size();
-      foreach (first_sequence[i]) first_sequence[i] = -1;
+      foreach (first_serial[i]) first_serial[i] = -1;
       fork
         begin
           for (int i = 0; i < 16; i++) begin
             while (u_source.beats.size() > 150) @(negedge fe_clk);
-            first_sequence[i] = push_random(codes[i], 16 * round + i, KIND_WORKLOAD, 0);
+            first_serial[i] = push_random(codes[i], 16 * round + i, KIND_WORKLOAD, 0);
           end
         end
       join_none
       for (int change = 0; change < 4; change++) begin
-        while (first_sequence[target[change]] < 0) @(negedge fe_clk);
-        timed_code_write(new_code[change], first_sequence[target[change]], old_side[change], write_end[change]);
+        while (first_serial[target[change]] < 0) @(negedge fe_clk);
+        timed_code_write(new_code[change], first_serial[target[change]], old_side[change], write_end[change]);
       end
       wait_stream_sent();
       drain(count);
@@ -1412,9 +1421,9 @@ module cuesta_jta_tb;
       // Confirm how each write fell against the first beats
       for (int change = 0; change < 4; change++) begin
         margin = model.records[offset + target[change]].first_time - write_end[change];
-        if (old_side[change] && margin >= 0) fail("bench: CODE write ended before the first beat it should follow");
+        if (old_side[change] && margin >= 0) fail("bench: CODE write ended count_before the first beat it should follow");
         if (!old_side[change] && margin <= 2 * HCLK_PERIOD + 3 * fe_period) fail("bench: CODE write too close to the next first beat");
-        note($sformatf("CODE %0d written, first beat of codeword %0d at %+0.1f ns from the end of the write", new_code[change],
+        note($sformatf("CODE %0d written, first beat of codeword %0d at %0.1f ns from the end of the write", new_code[change],
                        target[change], margin));
       end
     end
@@ -1471,7 +1480,7 @@ module cuesta_jta_tb;
     requests.push_back(write_request(14'h0040, 1));
     requests.push_back(write_request(CODE_ADDRESS, 1));
     requests.push_back(read_request(CODE_ADDRESS));
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     if (!responses[0].error || responses[1].error || responses[1].rdata != 0 || !responses[2].error || responses[3].error ||
         responses[4].error || responses[4].rdata != 1)
       fail("transfers behind an ERROR response went wrong");
@@ -1492,7 +1501,7 @@ module cuesta_jta_tb;
     requests.push_back(read_request(CODE_ADDRESS));
     requests.push_back(write_request(MODE_ADDRESS, 32'hFFFF_FFFF));
     requests.push_back(read_request(MODE_ADDRESS));
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     foreach (responses[i]) if (responses[i].error || responses[i].waits != 0) fail($sformatf("register transfer %0d was not a zero-wait OKAY", i));
     if (responses[1].rdata != 0 || responses[3].rdata != 1 || responses[5].rdata != 0 || responses[7].rdata != 1)
       fail($sformatf("CODE and MODE read back %0d, %0d, %0d, %0d, expected 0, 1, 0, 1", responses[1].rdata, responses[3].rdata,
@@ -1510,7 +1519,7 @@ module cuesta_jta_tb;
       request.burst = BURST_INCR4;
       requests.push_back(request);
     end
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     foreach (responses[i]) if (responses[i].error) fail("INCR4 preload got ERROR");
     for (int i = 0; i < 4; i++) model.add_preload(50, i, 32'hA000_0000 + i, 0, 0);
     requests.delete();
@@ -1525,7 +1534,7 @@ module cuesta_jta_tb;
         requests.push_back(request);
       end
     end
-    u_master.sequence(requests, responses);
+    u_master.pipeline(requests, responses);
     foreach (responses[i]) if (responses[i].error) fail("INCR burst read got ERROR");
     if (responses[0].rdata != 32'hA000_0000 || responses[1].rdata != 32'hA000_0001 || responses[2].rdata != 32'hA000_0002 ||
         responses[3].waits != 0 || responses[4].rdata != 32'hA000_0003 || responses[5].rdata != 0 || responses[6].rdata != 0)
@@ -1557,27 +1566,115 @@ module cuesta_jta_tb;
     compare_bins(bin_list, 0, model.size(), "bins 0 to 3 and 50");
   endtask
 
+  // Each run is its own process, so that Verilator compiles every run as a function of its own
+  bit runs_may_start = 0;
+  bit run_finished = 0;
+
   initial begin
+    wait (runs_may_start);
+    if (test_name == "workload_544") begin
+      run_workload(0);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "workload_528") begin
+      run_workload(1);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "mode_b") begin
+      run_mode_b();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "switch") begin
+      run_switch();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "errors") begin
+      run_errors();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "saturate") begin
+      run_saturate();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "race") begin
+      run_race();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "clear") begin
+      run_clear();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "resets") begin
+      run_resets();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "code_change") begin
+      run_code_change();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (runs_may_start);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    string known[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload_544";
+    bench_report::test_name = test_name;
     if ($value$plusargs("period_ns=%f", stated_period)) note($sformatf("stated clock period %0.4f ns", stated_period));
-    build_tables();
+    known = '{"workload_544", "workload_528", "mode_b", "switch", "errors", "saturate", "race", "clear", "resets",
+              "code_change", "ahb"};
+    reed_solomon::build_tables();
     model = new;
     u_source.attach(model);
     power_up();
-    case (test_name)
-      "workload_544": run_workload(0);
-      "workload_528": run_workload(1);
-      "mode_b": run_mode_b();
-      "switch": run_switch();
-      "errors": run_errors();
-      "saturate": run_saturate();
-      "race": run_race();
-      "clear": run_clear();
-      "resets": run_resets();
-      "code_change": run_code_change();
-      "ahb": run_ahb();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (known.find(name) with (name == test_name).size() == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    runs_may_start = 1;
+    wait (run_finished);
     finish_run();
   end
 

@@ -20,7 +20,7 @@ module cuesta_symbol_source (
     bit first;
     int gap;
     int tag;
-    longint sequence;
+    longint serial;
   } beat_t;
 
   // Beats waiting to be offered
@@ -33,7 +33,7 @@ module cuesta_symbol_source (
   // Transfer log
   longint cycle = 0;
   longint transfers = 0;
-  longint last_sequence = -1;
+  longint last_serial = -1;
   realtime last_transfer_time = 0;
   longint held_cycles = 0;
   int steady_transfers = 0;
@@ -76,38 +76,38 @@ module cuesta_symbol_source (
 
   function automatic void error(string text);
     errors++;
-    if (errors <= 10) $display("ERROR %0t ns: symbol bus: %s", $realtime, text);
+    if (errors <= 10) $display("ERROR %0.1f ns: symbol bus: %s", $realtime, text);
   endfunction
 
   task automatic attach(bin_model target);
     model = target;
   endtask
 
-  // Queue a codeword, or beats from_beat to to_beat - 1 of it; returns the sequence number of its first beat
+  // Queue a codeword, or beats from_beat to to_beat - 1 of it; returns the serial number of its first beat
   function automatic longint push_beats(const ref word_t word, input int code, input int phase, input int tag,
                                         input int from_beat, input int to_beat, input int gap);
     beat_t beat;
     int length;
-    longint first_sequence;
+    longint first_serial;
     length = code_length(code);
-    first_sequence = pushed;
+    first_serial = pushed;
     for (int b = from_beat; b < to_beat; b++) begin
       for (int s = 0; s < 4; s++) beat.data[39 - 10 * s -: 10] = 10'(word[length - 1 - 4 * b - s]);
       beat.first = (b == 0);
       beat.phase = beat.first ? 8'(phase) : 8'($urandom);
       beat.gap = (b == from_beat) ? gap : 0;
       beat.tag = tag;
-      beat.sequence = pushed;
+      beat.serial = pushed;
       pushed++;
       beats.push_back(beat);
     end
-    return first_sequence;
+    return first_serial;
   endfunction
 
   function automatic longint push_codeword(const ref word_t word, input int code, input int phase, input int tag,
-                                           input int expect_counter, input int gap);
+                                           input int expected_counter, input int gap);
     tag_code[tag] = code;
-    tag_expect[tag] = expect_counter;
+    tag_expect[tag] = expected_counter;
     return push_beats(word, code, phase, tag, 0, code_length(code) / 4, gap);
   endfunction
 
@@ -120,7 +120,7 @@ module cuesta_symbol_source (
       beat.first = 0;
       beat.gap = (i == 0) ? gap : 0;
       beat.tag = -1;
-      beat.sequence = pushed;
+      beat.serial = pushed;
       pushed++;
       beats.push_back(beat);
     end
@@ -140,7 +140,7 @@ module cuesta_symbol_source (
   function automatic void complete();
     record_t record;
     outcome_t outcome;
-    outcome = decode(open_code, open_word);
+    outcome = reed_solomon::decode(open_code, open_word);
     record.code = open_code;
     record.phase = open_phase;
     record.bin = open_phase >> 2;
@@ -219,7 +219,7 @@ module cuesta_symbol_source (
     if (sym_valid && ready_sample && rst_n && offered) begin
       took = 1;
       transfers++;
-      last_sequence = beats[0].sequence;
+      last_serial = beats[0].serial;
       last_transfer_time = $realtime;
       frame(beats[0]);
       if (steady_transfers < 1000000) steady_transfers++;

@@ -32,7 +32,7 @@ bench=(tb/cuesta_ref_pkg.sv tb/cuesta_bench_pkg.sv tb/cuesta_bin_model_pkg.sv tb
 mkdir -p "$build"
 echo "building cuesta_jta_tb in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps --top-module cuesta_jta_tb \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MODDUP \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-SPECIFYIGN \
     -DFUNCTIONAL --x-initial unique --x-assign unique \
     --Mdir "$build/obj" --build-jobs 4 -CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2" \
     "${rtl[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then

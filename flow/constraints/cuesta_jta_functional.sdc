@@ -21,12 +21,13 @@ set_input_delay -clock hclk -min 0.0 $bus_inputs
 set_output_delay -clock hclk -max 9.0 $bus_outputs
 set_output_delay -clock hclk -min 0.0 $bus_outputs
 
-# Crossing bounds
+# Crossings
 # Every crossing is bounded by the period of the clock that captures it, as the mode sets it, with clock latency
 # left out. It has no hold check, because the clocks on either side keep no fixed phase.
 
 # Asynchronous resets
-# rst_n and ahb_hresetn are released through a synchronizer in each domain, and the shortest period bounds them all.
+# rst_n and ahb_hresetn are asserted at any time and released through a synchronizer in each domain. The shortest
+# period bounds them all.
 set resets [get_ports {rst_n ahb_hresetn}]
 set reset_bound [expr {min($fe_period, $ref_period, $core_period, $hclk_period)}]
 set_max_delay -ignore_clock_latency $reset_bound -from $resets -to [all_clocks]
@@ -80,3 +81,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $bin_results
 set source_sync [get_cells u_ahb.u_source_sync*]
 set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks ref_clk] -to $source_sync
 set_false_path -hold -from [get_clocks ref_clk] -to $source_sync
+
+# Scan data
+# With scan_en low every scan flop takes its functional input, so the checks on its scan input are disabled. The
+# chains run across clock domains, and their links would otherwise be timed as crossings.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbp_1]

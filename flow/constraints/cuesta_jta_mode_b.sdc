@@ -22,7 +22,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Functional operation
 # test_mode, scan_en and scan_clk are low in functional operation, so the test muxes pass the functional clocks and
-# the scan inputs reach no flop.
+# every scan flop ignores its scan input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]

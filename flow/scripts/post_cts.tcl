@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -32,12 +32,12 @@ proc clock_source {iterm} {
   return [list "undriven" $inverted]
 }
 
-# Follow a data net back through buffers to the pin that drives it
+# Follow a data net back through buffers to the cell pin that drives it, if a cell does
 proc data_driver {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return $bterm
+        return ""
       }
     }
     set driver ""
@@ -59,6 +59,84 @@ proc data_driver {net} {
   return ""
 }
 
+# Input port that drives a net through buffers, if one does
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc is_flip_flop {inst} {
   return [regexp {^sg13g2_s?dfrbpq?_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Input pins that a net reaches through buffers
+proc net_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[net_sinks [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Second stage of a synchronizer whose first stage is this flip-flop, if it is one
+# A first stage takes D from a tie cell or from a flip-flop on another clock, and drives nothing
+# but the D pin of one flip-flop on its own clock (scan inputs aside).
+proc second_stage {inst} {
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL" || [llength [$q getBTerms]] != 0} {
+    return ""
+  }
+  set sinks {}
+  foreach sink [net_sinks $q] {
+    if {[[$sink getMTerm] getName] ne "SCD"} {
+      lappend sinks $sink
+    }
+  }
+  if {[llength $sinks] != 1} {
+    return ""
+  }
+  set sink [lindex $sinks 0]
+  set next [$sink getInst]
+  set root [lindex [clock_source [$inst findITerm CLK]] 0]
+  if {[[$sink getMTerm] getName] ne "D" || ![is_flip_flop $next] ||
+      [lindex [clock_source [$next findITerm CLK]] 0] ne $root} {
+    return ""
+  }
+  set driver [data_driver [[$inst findITerm D] getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set source [$driver getInst]
+  if {[string match sg13g2_tie* [[$source getMaster] getName]] ||
+      ([is_flip_flop $source] && [lindex [clock_source [$source findITerm CLK]] 0] ne $root)} {
+    return $next
+  }
+  return ""
 }

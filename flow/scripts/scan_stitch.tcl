@@ -41,38 +41,13 @@ foreach inst [$block getInsts] {
 }
 
 # Find the first stages of synchronizers
-# A first stage takes D from a tie cell or from a flip-flop on another clock, and drives only the
-# D pin of one flip-flop on its own clock. It is kept right before its second stage, so that a
-# chain neither ends on it nor loads it with another scan input.
+# Each is kept right before its second stage, so that a chain neither ends on it nor loads it
+# with another scan input.
 set second_of {}
 set first_of {}
 dict for {inst root} $root_of {
-  set q [[$inst findITerm Q] getNet]
-  if {$q eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  foreach iterm [$q getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {[llength $sinks] != 1 || [llength [$q getBTerms]] != 0} {
-    continue
-  }
-  set sink [lindex $sinks 0]
-  set next [$sink getInst]
-  if {[[$sink getMTerm] getName] ne "D" || ![dict exists $root_of $next] || [dict get $root_of $next] ne $root} {
-    continue
-  }
-  set driver [data_driver [[$inst findITerm D] getNet]]
-  if {$driver eq "" || [$driver getObjectType] ne "dbITerm"} {
-    continue
-  }
-  set source [$driver getInst]
-  set source_master [[$source getMaster] getName]
-  if {[string match sg13g2_tie* $source_master] ||
-      ([is_flip_flop $source] && [lindex [clock_source [$source findITerm CLK]] 0] ne $root)} {
+  set next [second_stage $inst]
+  if {$next ne "" && [dict exists $root_of $next]} {
     dict set second_of $inst $next
     dict set first_of $next $inst
   }
@@ -196,3 +171,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 puts "Scan: $total flops in $chain_count chains with $lockups lockup latches"
+
+# Connect the supplies of the port buffers, latches and ties added since the grid was built
+global_connect

@@ -387,7 +387,8 @@ module bins_unit_tb;
     end else begin
       if (data_busy) begin
         if (ready_seen) begin
-          responses[data_request.id] = '{rdata: rdata_seen, error: resp_seen, dropped: 1'b0, waits: data_waits, grant: grants};
+          responses[data_request.id] = '{rdata: rdata_seen, error: resp_seen, dropped: 1'b0, waits: data_waits,
+                                         grant: grants};
           data_busy = 1'b0;
         end else begin
           data_waits++;
@@ -578,7 +579,7 @@ module bins_unit_tb;
     end
   endtask
 
-  // Reset helpers
+  // Reset tasks
   task automatic pulse_rst_n(input realtime length);
     rst_n = 1'b0;
     #(length);
@@ -595,7 +596,7 @@ module bins_unit_tb;
     check(core_ready, $sformatf("%s: core_ready after the clear that follows reset (%0d cycles)", label, cycles));
   endtask
 
-  // Directed update list helpers
+  // Directed update lists
   task automatic push_codeword(input int bin, input int counters [$]);
     for (int i = 0; i < counters.size(); i++) begin
       directed.push_back('{bin: 6'(bin), counter: 5'(counters[i]), last: (i == counters.size() - 1)});

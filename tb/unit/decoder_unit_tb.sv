@@ -21,6 +21,8 @@ module decoder_unit_tb;
   localparam int QUOTIENT = 8;
   localparam int EDGES = 9;
   localparam int MISCORRECT = 10;
+  localparam int LONG_LOCATOR = 11;
+  localparam int NULL_SYNDROMES = 12;
 
   typedef struct packed {
     logic [39:0] data;
@@ -48,6 +50,8 @@ module decoder_unit_tb;
     int counters [16];
     int count;
     int injected;
+    int found_length;
+    int found_roots;
     int flagged;
     int miscorrected;
     int faults;
@@ -249,6 +253,41 @@ module decoder_unit_tb;
             end
           end
         end
+        LONG_LOCATOR: begin
+          long_locator(code);
+        end
+        NULL_SYNDROMES: begin
+          // Multiply (x - 1), and maybe (x - alpha), by random factors, so S0 or S0 and S1 are zero
+          int factor [16];
+          int zeros;
+          int degree;
+          int value;
+          zeros = $urandom_range(2, 1);
+          degree = zeros + $urandom_range(t - 1 - zeros);
+          for (int i = 0; i < 16; i++) begin
+            factor[i] = 0;
+          end
+          factor[0] = 1;
+          for (int i = 0; i < degree; i++) begin
+            int root;
+            root = (i < zeros) ? power(i) : random_symbol();
+            for (int k = i + 1; k > 0; k--) begin
+              factor[k] = factor[k - 1] ^ mult(factor[k], root);
+            end
+            factor[0] = mult(factor[0], root);
+          end
+          value = random_symbol();
+          start = $urandom_range(n - 1 - degree);
+          for (int i = 0; i <= degree; i++) begin
+            add_error(code, start + i, mult(value, factor[i]));
+          end
+          for (int j = 0; j < zeros; j++) begin
+            if (syndrome(code, j) != 0) begin
+              $display("ERROR null syndrome pattern gives a nonzero S%0d", j);
+              faults = faults + 1;
+            end
+          end
+        end
         QUOTIENT: begin
           // Add g(x) / (x - 1), so S0 is nonzero and S1 .. S29 are zero
           int quotient [30];
@@ -276,6 +315,97 @@ module decoder_unit_tb;
       injected = 0;
       for (int i = 0; i < n; i++) begin
         injected = injected + error_at[i];
+      end
+    endfunction
+
+    // Give RS(528,514) a word whose locator has degree 8 and 8 roots among the positions
+    function void long_locator(int code);
+      int positions [8];
+      int locator [9];
+      int target [14];
+      int matrix [14][15];
+      int located;
+      int pivot;
+      int scale;
+      int candidate;
+      located = 0;
+      while (located == 0) begin
+        // Choose 7 positions and derive the 8th so that the x^7 term cancels
+        for (int i = 0; i < 7; i++) begin
+          positions[i] = $urandom_range(length(code) - 1);
+        end
+        for (int i = 0; i <= 8; i++) begin
+          locator[i] = 0;
+        end
+        locator[0] = 1;
+        for (int i = 0; i < 7; i++) begin
+          for (int k = i + 1; k > 0; k--) begin
+            locator[k] = locator[k] ^ mult(locator[k - 1], power(positions[i]));
+          end
+        end
+        if (locator[6] == 0 || locator[7] == 0) begin
+          continue;
+        end
+        candidate = mult(locator[7], inverse(locator[6]));
+        positions[7] = gf_log[candidate];
+        located = (positions[7] < length(code)) ? 1 : 0;
+        for (int i = 0; i < 7; i++) begin
+          for (int k = i + 1; k < 8; k++) begin
+            if (positions[i] == positions[k]) begin
+              located = 0;
+            end
+          end
+        end
+      end
+      for (int k = 8; k > 0; k--) begin
+        locator[k] = locator[k] ^ mult(locator[k - 1], power(positions[7]));
+      end
+
+      // Let the syndromes follow that locator from S7 on, with S0 .. S6 zero
+      for (int j = 0; j < 7; j++) begin
+        target[j] = 0;
+      end
+      target[7] = locator[8];
+      for (int j = 8; j < 14; j++) begin
+        target[j] = 0;
+        for (int i = 1; i <= 8; i++) begin
+          target[j] = target[j] ^ mult(locator[i], target[j - i]);
+        end
+      end
+
+      // Solve for errors at degrees 0 .. 13 that give those syndromes
+      for (int j = 0; j < 14; j++) begin
+        for (int d = 0; d < 14; d++) begin
+          matrix[j][d] = power(j * d);
+        end
+        matrix[j][14] = target[j];
+      end
+      for (int column = 0; column < 14; column++) begin
+        pivot = column;
+        while (matrix[pivot][column] == 0) begin
+          pivot = pivot + 1;
+        end
+        for (int d = 0; d < 15; d++) begin
+          int swap;
+          swap = matrix[column][d];
+          matrix[column][d] = matrix[pivot][d];
+          matrix[pivot][d] = swap;
+        end
+        scale = inverse(matrix[column][column]);
+        for (int d = 0; d < 15; d++) begin
+          matrix[column][d] = mult(matrix[column][d], scale);
+        end
+        for (int j = 0; j < 14; j++) begin
+          if (j != column && matrix[j][column] != 0) begin
+            scale = matrix[j][column];
+            for (int d = 0; d < 15; d++) begin
+              matrix[j][d] = matrix[j][d] ^ mult(scale, matrix[column][d]);
+            end
+          end
+        end
+      end
+      for (int d = 0; d < 14; d++) begin
+        add_error(code, d, matrix[d][14]);
       end
     endfunction
 
@@ -365,6 +495,8 @@ module decoder_unit_tb;
         end
       end
 
+      found_length = degree_bound;
+      found_roots = roots;
       if (degree_bound > t || roots != degree_bound) begin
         counters[0] = 16;
         count = 1;
@@ -723,7 +855,7 @@ module decoder_unit_tb;
   endtask
 
   // Latency from the edge taking the last beat to the edge taking the last update
-  localparam int LATENCY_BOUND = (MULTIPLIERS >= 48) ? 185 : 212;
+  localparam int LATENCY_BOUND = (MULTIPLIERS >= 48) ? 181 : 209;
 
   // Test sequence
   int seed;
@@ -757,7 +889,7 @@ module decoder_unit_tb;
     start_test("correctable patterns");
     valid_percent = 80;
     for (int k = 0; k < 60; k++) begin
-      add_codeword(k % 2, (k % 12 < 2) ? CLEAN : RANDOM);
+      add_codeword(k % 2, (k % 12 < 2) ? CLEAN : ((k % 12 < 6) ? NULL_SYNDROMES : RANDOM));
       add_codeword(k % 2, BURST);
       add_codeword(k % 2, (k % 3 == 0) ? LONGEST_BURST : CROSSING);
       add_codeword(k % 2, (k % 4 < 2) ? SCATTERED : EDGES);
@@ -775,6 +907,13 @@ module decoder_unit_tb;
     end
     for (int k = 0; k < 8; k++) begin
       add_codeword(k % 2, MISCORRECT);
+    end
+    for (int k = 0; k < 6; k++) begin
+      add_codeword(1, LONG_LOCATOR);
+      if (model.found_length != 8 || model.found_roots != 8) begin
+        $display("ERROR long locator word gives length %0d with %0d roots", model.found_length, model.found_roots);
+        failures = failures + 1;
+      end
     end
     for (int k = 0; k < 4; k++) begin
       add_codeword(0, QUOTIENT);
@@ -839,7 +978,7 @@ module decoder_unit_tb;
     drain();
     end_test();
 
-    // Hold: the open codeword finishes, nothing new enters, idle rises
+    // Let the open codeword finish under hold, take nothing new and wait for idle
     start_test("hold and idle");
     valid_percent = 100;
     for (int k = 0; k < 6; k++) begin
@@ -880,6 +1019,23 @@ module decoder_unit_tb;
     @(negedge clk);
     hold = 1'b1;
     repeat (600) @(posedge clk);
+    @(negedge clk);
+    hold = 1'b0;
+    drain();
+
+    // Keep the next first beat out under hold while a cut codeword is open
+    add_codeword(0, RANDOM, 100);
+    add_codeword(1, RANDOM);
+    while (!(model_open && model_count > 20)) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    hold = 1'b1;
+    repeat (300) @(posedge clk);
+    if (!model_open || stream.size() != 132) begin
+      $display("ERROR the first beat after a cut codeword was taken under hold");
+      failures = failures + 1;
+    end
     @(negedge clk);
     hold = 1'b0;
     drain();
