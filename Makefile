@@ -8,7 +8,6 @@ FLOW_VARIANT = base
 override WORK_HOME := $(abspath $(WORK_HOME))
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
 OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
-LOGS = $(WORK_HOME)/logs/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)
 SETTINGS = $(WORK_HOME)/settings
 SCRIPTS = $(CURDIR)/flow/scripts
 
@@ -17,7 +16,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=
 
 RTL = $(wildcard rtl/*.sv) $(wildcard design.json)
-SDC = $(or $(SDC_FILE),flow/constraints/cuesta_jta_flow.sdc)
+SDC = $(abspath $(or $(SDC_FILE),flow/constraints/cuesta_jta_flow.sdc))
+
+# Keep the hand-written SDC in every stage
+# write_sdc drops the -to list of an exception that names cells, which turns each crossing bound
+# into a bound on every path from its clock and removes their hold checks. So after each step the
+# stage SDCs are replaced by the flow SDC itself, read with the tree built from the clock tree on.
+define keep_sdc
+	@for file in $(RESULTS)/[123]_*.sdc; do [ -e "$$file" ] && cp $(SDC) "$$file"; done; true
+	@for file in $(RESULTS)/[456]_*.sdc; do \
+	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
+endef
 
 .PHONY: synth floorplan place cts route final ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails timing image clean-flow
@@ -33,11 +42,10 @@ final: $(RESULTS)/6_final.odb
 # Split settings by stage
 # Each stage depends on its own part of flow/config.mk, so a changed setting restarts the flow
 # from its stage. A part is rewritten only when its text changes.
-STAGE_HEADINGS = Synthesis Floorplan Placement Clock tree Routing Reports
 $(SETTINGS)/%.mk: flow/config.mk
 	@mkdir -p $(SETTINGS)
 	@awk -v stage='$*' 'BEGIN { part = "design" } \
-	  /^# (Synthesis|Floorplan|Placement|Clock tree|Routing|Reports)$$/ { part = tolower(substr($$0, 3)); gsub(/ /, "_", part) } \
+	  /^# (Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { part = tolower(substr($$0, 3)); gsub(/ /, "_", part) } \
 	  part == stage' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -45,6 +53,7 @@ $(SETTINGS)/%.mk: flow/config.mk
 $(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETTINGS)/design.mk $(SETTINGS)/synthesis.mk
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	$(keep_sdc)
 
 # Size the core from the synthesized area
 $(WORK_HOME)/floorplan_area.mk: $(RESULTS)/1_synth.odb $(SCRIPTS)/core_area.tcl $(SETTINGS)/floorplan.mk
@@ -56,23 +65,36 @@ FLOORPLAN_SCRIPTS = floorplan_geometry.tcl pin_placement.tcl make_tracks.tcl sca
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(WORK_HOME)/floorplan_area.mk $(SETTINGS)/floorplan.mk \
                             $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS))
 	$(ORFS) do-floorplan
+	$(keep_sdc)
 
 # Global placement and scan stitching
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk $(SCRIPTS)/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk $(SCRIPTS)/scan_stitch.tcl \
+                             $(SCRIPTS)/scan_common.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(keep_sdc)
 
 # Repair and detailed placement
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/detail_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(keep_sdc)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl
 	$(ORFS) do-cts
+	$(keep_sdc)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(keep_sdc)
+	$(ORFS) do-5_2_route
+	$(keep_sdc)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(keep_sdc)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(SETTINGS)/reports.mk
-	$(ORFS) do-finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(keep_sdc)
+	$(ORFS) do-6_final.sdc do-6_report
+	$(keep_sdc)
 
 # Continuous integration
 # The flow runs through global placement, then the constraints, the legality of the macros, the
@@ -97,7 +119,7 @@ check-floorplan: $(CHECK_SETTINGS)
 	$(ORFS_RUN)$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS))
 
-# Show that the floorplan check catches a moved macro and a wrong setting
+# Show that the floorplan check catches a moved macro, a broken chain and a wrong setting
 check-floorplan-fails: $(CHECK_SETTINGS)
 	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	  OUT=$(WORK_HOME)/bad_inputs MAKE="$(MAKE)" tests/check_floorplan/run_bad_inputs.sh
@@ -117,3 +139,8 @@ image: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# Checks run on every landing
+ci:
+	tests/run_ci.sh
+.PHONY: ci

@@ -62,11 +62,14 @@
     "files": [
       "tb/cuesta_ref_pkg.sv",
       "tb/cuesta_bench_pkg.sv",
+      "tb/cuesta_bin_model_pkg.sv",
+      "tb/cuesta_ahb_master.sv",
+      "tb/cuesta_symbol_source.sv",
       "tb/cuesta_jta_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload_544",
       "+test=workload_528",

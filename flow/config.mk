@@ -37,7 +37,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Synthesis
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export SYNTH_MEMORY_MAX_BITS = 16384
+export ABC_CLOCK_PERIOD_IN_PS = 7273
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.52
@@ -47,7 +47,6 @@ export SRAM_COLUMN_GAP = 40
 export SRAM_BANK_CHANNEL = 90
 export SRAM_ROW_GAP = 10
 export SRAM_HALO = 20 10
-export PASS_THROUGH_STRIP = 45
 -include $(WORK_HOME)/floorplan_area.mk
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
@@ -76,13 +75,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# Reports
-export SKIP_REPORT_METRICS = 0

@@ -114,6 +114,7 @@ module cuesta_bin_bank
 
   cuesta_sram_2p u_sram (
     .clk           (clk),
+    .rst_n         (rst_n),
     .read_enable   (read_enable_q),
     .read_address  (read_address_q),
     .read_data     (read_data),

@@ -2,6 +2,7 @@
 
 module cuesta_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
@@ -49,9 +50,10 @@ module cuesta_sram_2p (
   );
 
   // Catch a read of the word written at the same edge
-  // The macro has no collision handling, so such a read returns undefined data in silicon.
+  // The macro has no collision handling, so such a read returns undefined data in silicon. The pin flops have no
+  // reset, so the check starts once reset has ended; the clear after reset overwrites whatever they did before.
   always @(posedge clk) begin
-    if (read_enable && write_enable) begin
+    if (rst_n && read_enable && write_enable) begin
       assert (read_address != write_address)
         else $error("cuesta_sram_2p: port A reads word %0d while port B writes it", read_address);
     end

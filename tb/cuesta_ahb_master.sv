@@ -180,7 +180,7 @@ module cuesta_ahb_master (
       end
 
       // Choose the next address phase
-      if (!address_busy && edges_since_release >= 1) begin
+      if (!address_busy && edges_since_release >= 2) begin
         if (pending.size() > 0) begin
           address_request = pending.pop_front();
           address_number = pending_number.pop_front();

@@ -56,6 +56,8 @@ package cuesta_bench_pkg;
     realtime last_time;
     longint first_cycle;
     longint last_cycle;
+    longint first_transfer;
+    longint last_transfer;
     bit uncorrectable;
     int corrected;
     int updates;

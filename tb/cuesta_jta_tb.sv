@@ -21,12 +21,14 @@ module cuesta_jta_tb;
   logic fe_clk = 0;
   logic ref_clk = 0;
   logic hclk = 0;
-  logic scan_clk = 0;
   realtime fe_half = MODE_A_PERIOD / 2;
   realtime fe_rise = 0;
   realtime fe_period = MODE_A_PERIOD;
   realtime ref_rise = 0;
   realtime hclk_rise = 0;
+
+  // scan_clk stands still, since test_mode stays low in every run
+  logic scan_clk = 0;
 
   // Resets and static inputs
   logic rst_n = 0;
@@ -75,6 +77,7 @@ module cuesta_jta_tb;
   int stream_kind = KIND_WORKLOAD;
   int stream_bins[$];
   int stream_gap_percent = 0;
+  int stream_stray_percent = 0;
 
   // Bin ranges from the model
   longint unsigned expected_low[64][32];
@@ -140,7 +143,6 @@ module cuesta_jta_tb;
     .hresp     (ahb_hresp)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // Clock generators
 
   initial begin
@@ -177,7 +179,6 @@ module cuesta_jta_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Reporting
 
   function automatic void note(string text);
@@ -218,7 +219,6 @@ module cuesta_jta_tb;
     finish_run();
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Pass-through and scan checks, in every cycle of every run
 
   logic [256:0] pt_history[2];
@@ -240,7 +240,6 @@ module cuesta_jta_tb;
     if (scan_out !== 8'h00) fail($sformatf("scan_out is %02h with test_mode low", scan_out));
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Timing helpers
 
   function automatic bit near_edge(realtime rise, realtime period);
@@ -263,8 +262,13 @@ module cuesta_jta_tb;
     if (delay > 0) #(delay);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // AHB helpers
+
+  function automatic string outcome_text(response_t response);
+    if (response.dropped) return "no response";
+    if (response.error) return "ERROR";
+    return "OKAY";
+  endfunction
 
   function automatic bit is_register(bit [13:0] address);
     return address < 14'h0014;
@@ -274,14 +278,14 @@ module cuesta_jta_tb;
     response_t response;
     u_master.transfer(read_request(address), response);
     data = response.rdata;
-    if (response.dropped || response.error) fail($sformatf("read of 0x%04h got %s", address, response.dropped ? "no response" : "ERROR"));
+    if (response.dropped || response.error) fail($sformatf("read of 0x%04h got %s", address, outcome_text(response)));
     else if (is_register(address) && response.waits != 0) fail($sformatf("read of register 0x%04h waited %0d cycles", address, response.waits));
   endtask
 
   task automatic ahb_write(bit [13:0] address, bit [31:0] data);
     response_t response;
     u_master.transfer(write_request(address, data), response);
-    if (response.dropped || response.error) fail($sformatf("write of 0x%04h got %s", address, response.dropped ? "no response" : "ERROR"));
+    if (response.dropped || response.error) fail($sformatf("write of 0x%04h got %s", address, outcome_text(response)));
     else if (is_register(address) && response.waits != 0) fail($sformatf("write of register 0x%04h waited %0d cycles", address, response.waits));
   endtask
 
@@ -297,7 +301,7 @@ module cuesta_jta_tb;
     response_t response;
     u_master.transfer(request, response);
     data = response.rdata;
-    if (response.dropped || response.error) fail($sformatf("%s: %s where OKAY was due", what, response.dropped ? "no response" : "ERROR"));
+    if (response.dropped || response.error) fail($sformatf("%s: %s where OKAY was due", what, outcome_text(response)));
     else if (response.waits != 0) fail($sformatf("%s: %0d wait cycles where none were due", what, response.waits));
   endtask
 
@@ -395,7 +399,6 @@ module cuesta_jta_tb;
     for (int bin = first; bin <= last; bin++) bin_list.push_back(bin);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
 
   task automatic core_reset_begin();
@@ -452,7 +455,6 @@ module cuesta_jta_tb;
     note("reset done, clear after reset ended");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Codeword building
 
   function automatic void random_codeword(int code, ref word_t word);
@@ -578,6 +580,7 @@ module cuesta_jta_tb;
     forever begin
       @(negedge fe_clk);
       if (stream_remaining > 0 && u_source.beats.size() < 200 && stream_bins.size() > 0) begin
+        if ($urandom_range(0, 99) < stream_stray_percent) u_source.push_stray($urandom_range(1, 3), 0);
         void'(push_random(stream_code, stream_bins[$urandom_range(0, stream_bins.size() - 1)], stream_kind,
                           $urandom_range(0, 99) < stream_gap_percent ? $urandom_range(1, 4) : 0));
         stream_remaining--;
@@ -585,10 +588,11 @@ module cuesta_jta_tb;
     end
   end
 
-  task automatic start_stream(int count, int kind, int gap_percent, int first_bin, int last_bin);
+  task automatic start_stream(int count, int kind, int gap_percent, int first_bin, int last_bin, int stray_percent = 0);
     bin_range(stream_bins, first_bin, last_bin);
     stream_kind = kind;
     stream_gap_percent = gap_percent;
+    stream_stray_percent = stray_percent;
     stream_remaining = count;
   endtask
 
@@ -616,24 +620,31 @@ module cuesta_jta_tb;
     return count;
   endfunction
 
-  // The first codeword counted after a clear must have started near or after the request, the last
-  // one counted before it near or before the request
+  // A codeword whose first beat came well before the clear request is lost with the clear, and one whose
+  // first beat came well after it is counted after it. The margins cover the FIFO and the synchronizers.
   task automatic check_clear_cut(int cut, realtime request_start, realtime request_end, realtime core_period);
+    longint waiting_beats;
     if (cut < 0 || cut > model.size()) begin
       fail($sformatf("CODEWORDS implies %0d codewords before the clear, out of %0d", cut, model.size()));
       return;
     end
-    if (cut < model.size() && model.records[cut].first_time < request_start - 60 * fe_period)
-      fail($sformatf("codeword %0d, first beat at %0.1f ns, was lost in a clear requested at %0.1f ns", cut,
+    if (cut < model.size() && model.records[cut].first_time < request_start - 24 * fe_period)
+      fail($sformatf("codeword %0d began at %0.1f ns, before the clear requested at %0.1f ns, yet was counted after it", cut,
                      model.records[cut].first_time, request_start));
     if (cut > 0 && model.records[cut - 1].first_time > request_end + 2 * HCLK_PERIOD + 20 * core_period)
-      fail($sformatf("codeword %0d, first beat at %0.1f ns, was not counted after a clear requested at %0.1f ns", cut - 1,
+      fail($sformatf("codeword %0d began at %0.1f ns, after the clear requested at %0.1f ns, yet was lost with it", cut - 1,
                      model.records[cut - 1].first_time, request_end));
     note($sformatf("clear kept codewords %0d on, the first of them began %0.1f ns after the request", cut,
                    cut < model.size() ? model.records[cut].first_time - request_start : 0.0));
+
+    // The decoder stopped after codeword cut - 1, so sym_ready may fall only once the FIFO holds 16 beats
+    if (cut > 0 && cut < model.size() && u_source.hold_transfers >= 0) begin
+      waiting_beats = u_source.hold_transfers - model.records[cut - 1].last_transfer;
+      if (waiting_beats < 16) fail($sformatf("sym_ready fell with %0d beats waiting behind the clear, the FIFO holds 16", waiting_beats));
+      else note($sformatf("sym_ready fell with %0d beats waiting behind the clear", waiting_beats));
+    end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Runs
 
   // Sustained stream: throughput, latency and every bin
@@ -730,6 +741,8 @@ module cuesta_jta_tb;
     request_t requests[$];
     response_t responses[$];
     int polls;
+    u_source.hold_transfers = -1;
+    u_source.hold_armed = 1;
     requests.delete();
     requests.push_back(write_request(CLEAR_ADDRESS, 1));
     requests.push_back(read_request(CODEWORDS_ADDRESS));
@@ -781,7 +794,7 @@ module cuesta_jta_tb;
     write_mode(1);
     set_fe_period(7.35);
     note("mode B, fe_clk 7.35 ns, beats with gaps, RS(544,514)");
-    start_stream(36, KIND_WORKLOAD, 10, 8, 23);
+    start_stream(36, KIND_WORKLOAD, 10, 8, 23, 30);
     while (model.size() < 8) @(negedge fe_clk);
     held_before = u_source.held_cycles;
     clear_under_traffic(clear_start, clear_end);
@@ -1131,6 +1144,7 @@ module cuesta_jta_tb;
 
   // Clear under traffic
   task automatic run_clear();
+    int round_start;
     int count;
     int cut;
     int bin_list[$];
@@ -1138,11 +1152,19 @@ module cuesta_jta_tb;
     bit [31:0] data;
     realtime clear_start;
     realtime clear_end;
-    start_stream(1000, KIND_WORKLOAD, 0, 48, 63);
+
+    // Each round drains the stream after its clear, so that every cut can be checked
     for (int round = 0; round < 3; round++) begin
-      while (model.size() < 8 + 14 * round) @(negedge fe_clk);
+      round_start = model.size();
+      start_stream(1000, KIND_WORKLOAD, 0, 48, 63, 40);
+      while (model.size() < round_start + 5 + round) @(negedge fe_clk);
       wait_ns($urandom_range(0, 1000));
       clear_under_traffic(clear_start, clear_end);
+      while (model.size() < round_start + 10 + round) @(negedge fe_clk);
+      stream_remaining = 0;
+      drain(count);
+      cut = model.size() - count;
+      check_clear_cut(cut, clear_start, clear_end, MODE_A_PERIOD);
     end
 
     // Writing 0 starts nothing
@@ -1152,13 +1174,8 @@ module cuesta_jta_tb;
     ahb_read(STATUS_ADDRESS, data);
     if (data[STATUS_CLEARING]) fail("writing 0 to CLEAR started a clear");
     ahb_read(CODEWORDS_ADDRESS, data);
-    if (data < count_before) fail("writing 0 to CLEAR reset CODEWORDS");
+    if (data != count_before) fail("writing 0 to CLEAR changed CODEWORDS");
 
-    while (model.size() < 50) @(negedge fe_clk);
-    stream_remaining = 0;
-    drain(count);
-    cut = model.size() - count;
-    check_clear_cut(cut, clear_start, clear_end, MODE_A_PERIOD);
     bin_range(bin_list, 48, 63);
     compare_bins(bin_list, cut, model.size(), "bins 48 to 63");
   endtask
@@ -1173,7 +1190,6 @@ module cuesta_jta_tb;
     bit [31:0] new_value;
     bit [31:0] count_before;
     realtime fall_time;
-    realtime release_time;
     int count;
     int bin_list[$];
     int operation_number;
@@ -1213,7 +1229,7 @@ module cuesta_jta_tb;
     wait_clear_done("rst_n alone");
     wait_status(STATUS_SOURCE, 0, 100, "core clock source after rst_n");
 
-    // rst_n alone, with an access at the second hclk edge after release
+    // rst_n alone, with an access at the third hclk edge after release
     while (model.size() < 3) @(negedge fe_clk);
     wait_ns($urandom_range(100, 900));
     @(posedge hclk);
@@ -1223,13 +1239,13 @@ module cuesta_jta_tb;
     wait_ns(CORE_RESET_LENGTH);
     wait_clear_of_edges();
     core_reset_end();
-    release_time = $realtime;
-    ahb_read(MODE_ADDRESS, data);
+    repeat (2) @(posedge hclk);
+    ahb_expect_okay(read_request(MODE_ADDRESS), "MODE read at the third hclk edge after rst_n rose", data);
     if (data != 0) fail("MODE is not 0 after rst_n");
     if (u_master.finished.size() != 0) fail("bench: stale AHB responses");
     ahb_read(CODEWORDS_ADDRESS, data);
     if (data != 0) fail($sformatf("CODEWORDS reads %0d during the clear after reset", data));
-    wait_clear_done("rst_n alone, second edge");
+    wait_clear_done("rst_n alone, third edge");
     note("rst_n alone applied twice; now ahb_hresetn over the cycles of a bin access");
 
     // ahb_hresetn alone, swept over the cycles of a bin access, in mode B and RS(528,514)
@@ -1278,7 +1294,7 @@ module cuesta_jta_tb;
       end
 
       // First access that the slave takes
-      check_register(CODE_ADDRESS, 1, "CODE after ahb_hresetn");
+      check_register(CODE_ADDRESS, 1, k % 2 ? "CODE read at the third hclk edge after ahb_hresetn rose" : "CODE after a write offered during ahb_hresetn");
       check_register(MODE_ADDRESS, 1, "MODE after ahb_hresetn");
       read_counter(40, 9, data, response);
       if (response.error) fail("bin read after ahb_hresetn got ERROR");

@@ -36,6 +36,8 @@ module cuesta_symbol_source (
   longint last_serial = -1;
   realtime last_transfer_time = 0;
   longint held_cycles = 0;
+  bit hold_armed = 0;
+  longint hold_transfers = -1;
   int steady_transfers = 0;
 
   // Rules on sym_ready set by the test
@@ -62,6 +64,7 @@ module cuesta_symbol_source (
   bit open_mixed = 0;
   realtime open_first_time = 0;
   longint open_first_cycle = 0;
+  longint open_first_transfer = 0;
   word_t open_word;
   int stray_beats = 0;
   int abandoned = 0;
@@ -149,6 +152,8 @@ module cuesta_symbol_source (
     record.last_time = $realtime;
     record.first_cycle = open_first_cycle;
     record.last_cycle = cycle;
+    record.first_transfer = open_first_transfer;
+    record.last_transfer = transfers;
     record.uncorrectable = outcome.uncorrectable;
     record.corrected = outcome.corrected;
     record.updates = outcome.updates;
@@ -176,6 +181,7 @@ module cuesta_symbol_source (
       open_mixed = 0;
       open_first_time = $realtime;
       open_first_cycle = cycle;
+      open_first_transfer = transfers;
       foreach (open_word[i]) open_word[i] = 0;
     end
     if (!open) begin
@@ -225,6 +231,10 @@ module cuesta_symbol_source (
       if (steady_transfers < 1000000) steady_transfers++;
     end else if (sym_valid && rst_n) begin
       held_cycles++;
+      if (hold_armed) begin
+        hold_transfers = transfers;
+        hold_armed = 0;
+      end
       if (ready_must_stay_high) error("sym_ready fell after the FIFO had filled");
     end
   end

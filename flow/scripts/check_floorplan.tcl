@@ -12,8 +12,9 @@ set bank_channel 90.0
 set row_gap 10.0
 set row_orients {R0 MX R0 MX}
 set chain_count 8
-set scan_flop sg13g2_sdfrbp_1
-set lockup_latch sg13g2_dllrq_1
+# Repair may size the scan flops and latches up, so any drive strength counts
+set scan_flop {^sg13g2_sdfrbp_[0-9]+$}
+set lockup_latch {^sg13g2_dllrq_[0-9]+$}
 set pass_through_reach 60.0
 set settings_targets {
   SYNTH_HDL_FRONTEND slang
@@ -421,7 +422,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set inst [$sink getInst]
       set master [[$inst getMaster] getName]
       set pin [[$sink getMTerm] getName]
-      if {($master eq $scan_flop && $pin eq "SCD") || ($master eq $lockup_latch && $pin eq "D") ||
+      if {([regexp $scan_flop $master] && $pin eq "SCD") || ([regexp $lockup_latch $master] && $pin eq "D") ||
           ($inst eq [dict get $gates $chain] && $pin eq "B")} {
         lappend steps $inst
       }
@@ -439,7 +440,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       break
     }
-    if {$master eq $lockup_latch} {
+    if {[regexp $lockup_latch $master]} {
       set reset [data_driver [[$inst findITerm RESET_B] getNet]]
       if {$reset eq "" || ![string match sg13g2_tiehi* [[[$reset getInst] getMaster] getName]]} {
         lappend chain_problems "lockup latch [$inst getName] has RESET_B not tied high"
@@ -491,7 +492,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [[$inst getMaster] getName]
-  if {$master ne $scan_flop} {
+  if {![regexp $scan_flop $master]} {
     if {[lindex [clock_source [$inst findITerm CLK]] 1]} {
       lappend falling [$inst getName]
     } else {

@@ -8,19 +8,26 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 puts [format "%-14s %-5s %10s %12s %8s %10s %12s %8s" clock corner "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach corner $::env(CORNERS) {
     set line [format "%-14s %-5s" $clock $corner]
     foreach delay {max min} {
-      set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-      set worst [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_group $clock \
-        -path_delay $delay -corner $corner] 0] slack]]
+      set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -sort_by_slack \
+        -group_path_count 100000 -endpoint_path_count 1]
+      set worst "-"
       set total 0.0
+      set failing 0
       foreach path $paths {
-        set total [expr {$total + [get_property $path slack]}]
+        set slack [get_property $path slack]
+        if {$worst eq "-"} {
+          set worst [format %.3f $slack]
+        }
+        if {$slack < 0.0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
       }
-      append line [format " %10s %12.3f %8d" $worst [sta::time_sta_ui $total] [llength $paths]]
+      append line [format " %10s %12.3f %8d" $worst $total $failing]
     }
     puts $line
   }

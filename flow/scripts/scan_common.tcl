@@ -106,8 +106,8 @@ proc net_sinks {net} {
 }
 
 # Second stage of a synchronizer whose first stage is this flip-flop, if it is one
-# A first stage takes D from a tie cell or from a flip-flop on another clock, and drives nothing
-# but the D pin of one flip-flop on its own clock (scan inputs aside).
+# A first stage takes D from a tie cell, a reset pin or a flip-flop on another clock, and drives
+# nothing but the D pin of one flip-flop on its own clock (scan inputs aside).
 proc second_stage {inst} {
   set q [[$inst findITerm Q] getNet]
   if {$q eq "NULL" || [llength [$q getBTerms]] != 0} {
@@ -129,7 +129,11 @@ proc second_stage {inst} {
       [lindex [clock_source [$next findITerm CLK]] 0] ne $root} {
     return ""
   }
-  set driver [data_driver [[$inst findITerm D] getNet]]
+  set data [[$inst findITerm D] getNet]
+  if {[driving_port $data] in {rst_n ahb_hresetn}} {
+    return $next
+  }
+  set driver [data_driver $data]
   if {$driver eq ""} {
     return ""
   }
