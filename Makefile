@@ -29,7 +29,7 @@ define keep_sdc
 endef
 
 .PHONY: synth floorplan place cts route final ci-flow check-place check-setup check-floorplan \
-        check-floorplan-fails timing image clean-flow
+        check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.odb
@@ -73,10 +73,12 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(keep_sdc)
 
-# Repair and detailed placement
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/detail_place.tcl
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+# Electrical repair, detailed placement and timing repair
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/global_connect.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	$(keep_sdc)
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl
 	$(ORFS) do-cts
@@ -123,6 +125,11 @@ check-floorplan: $(CHECK_SETTINGS)
 check-floorplan-fails: $(CHECK_SETTINGS)
 	CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	  OUT=$(WORK_HOME)/bad_inputs MAKE="$(MAKE)" tests/check_floorplan/run_bad_inputs.sh
+
+# Show that the constraint and legality checks catch a constraint on a missing port, an
+# unclocked register, overlapping macros and a cell without supply
+check-setup-fails:
+	CHECK_DB=$(abspath $(CHECK_DB)) OUT=$(WORK_HOME)/bad_setup MAKE="$(MAKE)" tests/check_setup/run_bad_inputs.sh
 
 # Slack by clock and corner
 TIMING_DB ?= $(RESULTS)/3_place.odb

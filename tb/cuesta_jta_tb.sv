@@ -1167,6 +1167,42 @@ module cuesta_jta_tb;
       check_clear_cut(cut, clear_start, clear_end, MODE_A_PERIOD);
     end
 
+    // Clear while codewords of bin 63 are inside the decoder
+    // Bin 63 lies in the last words of its bank, which the zeroing reaches last, so an update that slips past
+    // the start of the zeroing is wiped while CODEWORDS still counts it.
+    for (int round = 0; round < 3; round++) begin
+      round_start = model.size();
+      start_stream(1000, KIND_WORKLOAD, 0, 63, 63);
+      while (model.size() < round_start + 4) @(negedge fe_clk);
+      wait_ns($urandom_range(0, 1000));
+      clear_under_traffic(clear_start, clear_end);
+      while (model.size() < round_start + 8) @(negedge fe_clk);
+      stream_remaining = 0;
+      drain(count);
+      cut = model.size() - count;
+      check_clear_cut(cut, clear_start, clear_end, MODE_A_PERIOD);
+      bin_list.delete();
+      bin_list.push_back(63);
+      compare_bins(bin_list, cut, model.size(), "bin 63 after a clear");
+    end
+
+    // Clear while a lone codeword is half received and the rest of the decoder is empty
+    // The codeword's first beat left the FIFO long before the request, so it must be counted before the zeroing.
+    for (int round = 0; round < 2; round++) begin
+      drain(count);
+      round_start = model.size();
+      start_stream(1, KIND_WORKLOAD, 0, 63, 63);
+      wait_ns(60 * MODE_A_PERIOD);
+      clear_under_traffic(clear_start, clear_end);
+      start_stream(3, KIND_WORKLOAD, 0, 63, 63);
+      drain(count);
+      cut = model.size() - count;
+      if (cut != round_start + 1) fail($sformatf("clear during a lone codeword kept %0d codewords, expected 3", count));
+      bin_list.delete();
+      bin_list.push_back(63);
+      compare_bins(bin_list, cut, model.size(), "bin 63 after a clear during a lone codeword");
+    end
+
     // Writing 0 starts nothing
     ahb_read(CODEWORDS_ADDRESS, count_before);
     ahb_write(CLEAR_ADDRESS, 0);

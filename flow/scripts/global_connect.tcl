@@ -1,0 +1,4 @@
+# Supply connections
+
+# Connect the supplies of the cells that repair added
+global_connect
