@@ -70,6 +70,7 @@ module cuesta_key_solver
     end
 
     assign step_done = running;
+    assign lengthen = (discrepancy != '0) && ({length, 1'b0} <= {1'b0, step});
 
   // Step on 24 multipliers over two cycles
   end else begin : g_two_cycle
@@ -81,6 +82,8 @@ module cuesta_key_solver
     logic [7:0][9:0]  scaled_low;
     logic [9:0]       discrepancy_sum;
     logic [9:0]       discrepancy_held;
+    logic             lengthen_held;
+    logic             commit;
     logic             half;
 
     // Share the 16 multipliers between the discrepancy and the correction term
@@ -131,19 +134,28 @@ module cuesta_key_solver
       end
     end
 
+    // Register the commit and the length decision in the first half
+    // Both fan out to every coefficient register, so they must leave a flop with no logic behind it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        commit <= 1'b0;
+      end else begin
+        commit <= running && !half;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (running && !half) begin
         discrepancy_held <= discrepancy_sum;
+        lengthen_held <= (discrepancy_sum != '0) && ({length, 1'b0} <= {1'b0, step});
         scaled_low <= scaled;
       end
     end
 
     assign discrepancy = discrepancy_held;
-    assign step_done = running && half;
+    assign step_done = commit;
+    assign lengthen = lengthen_held;
   end
-
-  // Decide on a length change
-  assign lengthen = (discrepancy != '0) && ({length, 1'b0} <= {1'b0, step});
   assign last_step = (step == (code ? 5'd13 : 5'd29));
 
   // Sequence the steps
