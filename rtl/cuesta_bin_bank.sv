@@ -51,6 +51,9 @@ module cuesta_bin_bank
   logic        slot_reads;
   logic [31:0] base_value;
   logic [31:0] next_value;
+  logic [5:0][31:0] ones_below;
+  logic [31:0] incremented;
+  logic        saturated;
 
   // Compare with the three operations ahead
   // Bit 0 is the operation just ahead. The operation in stage 2 writes at the edge where this one would read, so
@@ -133,10 +136,30 @@ module cuesta_bin_bank
                     : s2_forward_hit ? s2_forward_q
                     : read_capture_q;
 
+  // Find the runs of ones for the increment
+  // A prefix AND in five levels (Sklansky) replaces the ripple carry that area mapping gives base + 1, because
+  // this stage closes the one-cycle forwarding loop through the port B data flops.
+  always_comb begin
+    ones_below[0] = base_value;
+    for (int level = 1; level <= 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i[level - 1]) begin
+          ones_below[level][i] = ones_below[level - 1][i] & ones_below[level - 1][((i >> (level - 1)) << (level - 1)) - 1];
+        end else begin
+          ones_below[level][i] = ones_below[level - 1][i];
+        end
+      end
+    end
+  end
+
+  // Add one, or hold at all ones
+  assign incremented = base_value ^ {ones_below[5][30:0], 1'b1};
+  assign saturated = ones_below[5][31];
+
   // Change the value
   always_comb begin
     case (s2_op)
-      BIN_UPDATE: next_value = (&base_value) ? base_value : base_value + 32'd1;
+      BIN_UPDATE: next_value = saturated ? base_value : incremented;
       BIN_READ: next_value = base_value;
       BIN_PRELOAD: next_value = preload_data;
       default: next_value = 32'd0;

@@ -82,7 +82,7 @@ module cuesta_key_solver
     logic [7:0][9:0]  scaled_low;
     logic [9:0]       discrepancy_sum;
     logic [9:0]       discrepancy_held;
-    logic             lengthen_held;
+    logic             length_ok;
     logic             commit;
     logic             half;
 
@@ -134,8 +134,9 @@ module cuesta_key_solver
       end
     end
 
-    // Register the commit and the length decision in the first half
-    // Both fan out to every coefficient register, so they must leave a flop with no logic behind it.
+    // Register the commit and the length comparison in the first half
+    // The commit fans out to every coefficient register, so it must leave a flop with no logic behind it. The
+    // discrepancy is tested in the second half, from its register, to keep the XOR tree off that path.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         commit <= 1'b0;
@@ -147,14 +148,14 @@ module cuesta_key_solver
     always_ff @(posedge clk) begin
       if (running && !half) begin
         discrepancy_held <= discrepancy_sum;
-        lengthen_held <= (discrepancy_sum != '0) && ({length, 1'b0} <= {1'b0, step});
+        length_ok <= ({length, 1'b0} <= {1'b0, step});
         scaled_low <= scaled;
       end
     end
 
     assign discrepancy = discrepancy_held;
     assign step_done = commit;
-    assign lengthen = lengthen_held;
+    assign lengthen = (discrepancy_held != '0) && length_ok;
   end
   assign last_step = (step == (code ? 5'd13 : 5'd29));
 

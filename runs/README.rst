@@ -1,0 +1,37 @@
+CUESTA-JTA runs
+===============
+
+Each run that decided something has a record in this folder. Figures are at the slow corner
+(1.08 V, 125 C) unless a column says otherwise. WNS and TNS are setup slack on core_clk in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 10 10 10 8 14
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - MULTIPLIERS = 48
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 39,677 cells
+   * - r02
+     - MULTIPLIERS = 24
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 34,971 cells
