@@ -35,3 +35,12 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      - 34,971 cells
+   * - r04
+     - MULTIPLIERS = 24, registered solver commit, prefix increment
+     - placement (3_place)
+     - -0.111 (mode B), +0.146 (mode A)
+     - -1.175 (mode B), 0 (mode A)
+     - +0.004
+     -
+     -
+     - 1,362,965 (54%)

@@ -39,3 +39,11 @@ set channel_x [expr {$stack_x0 + $sram_width + $column_gap / 2.0}]
 
 # Southern band below the stack and its halo
 set band_y1 [expr {$stack_y0 - $halo_y}]
+
+# Place an instance at a point in microns
+proc place_at {inst x y orient status} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus $status
+}

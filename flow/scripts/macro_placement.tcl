@@ -2,13 +2,6 @@
 
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 
-proc place_at {inst x y orient status} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus $status
-}
-
 # Find the banks by master and order them by name
 set banks {}
 foreach inst [$block getInsts] {

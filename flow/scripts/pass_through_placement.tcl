@@ -2,17 +2,10 @@
 
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 
-proc place_at {inst x y orient status} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus $status
-}
-
 # Pass-through stages beside their pins
-# Stage 1 goes to the west edge and stage 2 to the east edge, one row for every two bits in bit
-# order. They are held during global placement only, because the placer has no pull on them: a
-# stage sits anywhere on the straight line between its pins at the same wire length.
+# Stage 1 goes to the west edge and stage 2 to the east edge, in bit order up the band's rows.
+# They are held during global placement only, because the placer has no pull on them: a stage
+# sits anywhere on the straight line between its pins at the same wire length.
 set band_rows [expr {int(floor(($band_y1 - $core_y0) / $row_height))}]
 set row_orients {}
 foreach row [$block getRows] {

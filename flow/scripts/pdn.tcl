@@ -12,10 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Metal5 straps run over the SRAMs only. Over the rows they would block the rails' stacked vias
 # to TopMetal1 (PDN-0179), and the southern band needs Metal5 for the pass-through bus.
-# Static drop, at an estimated 50 mW (42 mA a rail, for 30,000 cells and the SRAMs at 137.5 MHz),
-# stays under 1 mV on the Metal1 rails between TopMetal1 straps and under 5 mV along a TopMetal1
-# strap fed only at its two ends, against a 3% budget of 32 mV at 1.08 V. The straps are wider
-# than that needs, for current density and for the chip's own drop above this block.
+# The TopMetal1 straps are sized for the 3% static drop budget (32 mV at 1.08 V). Fed only at
+# its two ends, a 3 um strap every 75.6 um drops about 3 mV at 80 mW, and the Metal1 rails
+# between straps add well under 1 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 75.6 -offset 13.6
