@@ -44,3 +44,12 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      - 1,362,965 (54%)
+   * - r05
+     - sign-off function checks
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -

@@ -17,11 +17,11 @@ Figures name the run that made them (records in [runs/](runs/README.rst)).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 | sign-off bench, commit of this table |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 | sign-off bench |
-| Latency to the bins, polled | 265 cycles | 231 | sign-off bench |
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 | r05 (sign-off bench) |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 | r05 |
+| Latency to the bins, polled | 265 cycles | 231 | r05 |
 | Size | about 30,000 cells | 27,949 logic cells (MULTIPLIERS = 24) | r02 |
-| Placed setup slack, slow corner | within 5% of the period (-0.36 ns) at placement | see runs table | r04 |
+| Placed setup slack, slow corner | within 5% of the period (-0.36 ns) at placement | mode_a +0.146 ns, mode_b -0.111 ns | r04 |
 | Setup and hold, every mode and corner | no negative slack | not run | |
 | Skew, core_clk and ref_clk | 0.6 ns | not run | |
 | Insertion delay from either source pin | 2.7 ns | not run | |
@@ -65,4 +65,7 @@ Open, each listed in `signoff/pending` with its figure where it has one:
 - Own scripts still to write: skew and insertion delay per mode, clock slew, scan shift through every chain,
   the four-state Icarus run, and the switching simulation on the final netlist.
 - Power and IR drop from the workload run.
-- Mutant survivors that no test reaches yet (listed in the runs record of the sign-off function checks).
+- Six mutant survivors that no test reaches yet (runs/r05_function_checks.rst).
+- Scan shift assumes the tester pulses fe_clk and ref_clk with scan_clk, because the clock mux's synchronizers
+  run from those pins and are in the chains.
+- `make ci` took 25 minutes in a fresh clone, over the 20-minute aim; the floorplan check's bad-input runs take 7.
