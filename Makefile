@@ -28,7 +28,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -38,6 +38,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Split settings by stage
 # Each stage depends on its own part of flow/config.mk, so a changed setting restarts the flow
@@ -80,11 +81,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/global_connect.tc
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl \
+                      $(SCRIPTS)/core_mux_placement.tcl
 	$(ORFS) do-cts
 	$(keep_sdc)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk $(SCRIPTS)/sram_antenna.tcl
 	$(ORFS) do-5_1_grt
 	$(keep_sdc)
 	$(ORFS) do-5_2_route
@@ -97,6 +99,9 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(keep_sdc)
 	$(ORFS) do-6_final.sdc do-6_report
 	$(keep_sdc)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # Continuous integration
 # The flow runs through global placement, then the constraints, the legality of the macros, the

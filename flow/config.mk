@@ -70,10 +70,14 @@ export SCAN_FLOP = sg13g2_sdfrbp_1
 export SCAN_LOCKUP = sg13g2_dllrq_1
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The tree builder's latency balancing pads each source net up to the core tree behind the mux, which put 22
+# delay buffers ahead of the core clock mux. -no_insertion_delay turns it off. Long buffer spacing and wide leaf
+# clusters keep the core tree to six levels, for the 2.7 ns insertion limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/core_mux_placement.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -81,4 +85,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_antenna.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

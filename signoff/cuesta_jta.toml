@@ -28,3 +28,22 @@ sdc = ["flow/constraints/cuesta_jta_shift.sdc"]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "AHB-Lite signals that a register slave with single transfers has no use for"
+
+[[allow]]
+what = "unread_input"
+names = ["sym_phase[0]", "sym_phase[1]"]
+reason = "the bins are 64 phases wide, so the two lowest phase bits are dropped"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+[power]
+mode = "mode_a"

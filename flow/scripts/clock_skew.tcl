@@ -1,0 +1,150 @@
+# Clock skew and insertion delay
+
+foreach name {SKEW_DB SKEW_MODE SKEW_CORNER SKEW_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "SKEW ERROR $name is not set"
+    exit 1
+  }
+}
+set mode $::env(SKEW_MODE)
+set corner $::env(SKEW_CORNER)
+
+# Read one corner only
+# With two corners in one session, latencies mix the corners, so each corner runs in a session of its own.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+if {![dict exists $corner_libs $corner]} {
+  puts "SKEW ERROR unknown corner $corner"
+  exit 1
+}
+lassign [dict get $corner_libs $corner] cell_lib sram_lib
+read_liberty $kit/sg13g2_stdcell/lib/$cell_lib
+read_liberty $kit/sg13g2_sram/lib/$sram_lib
+read_db $::env(SKEW_DB)
+read_sdc $::env(SKEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Load parasitics
+# A routed database is read with its extracted SPEF. Without one, placement estimates stand in, and the report
+# says so.
+if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
+  if {![file exists $::env(SKEW_SPEF)]} {
+    puts "SKEW ERROR parasitics $::env(SKEW_SPEF) not found"
+    exit 1
+  }
+  read_spef $::env(SKEW_SPEF)
+  set parasitics "extracted"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated"
+}
+
+# Walk a clock tree to its sinks
+# Buffers, inverters and the test muxes are passed through. Any other cell input, such as the core clock mux
+# gates, ends the walk without being a sink. The core clock mux's own control flops sit on the raw source pins
+# beside the gates and are timed by their own paths, so they are not counted as sinks of either tree.
+proc tree_sinks {net} {
+  set sinks {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dly|mux2)} $master]} {
+        if {[regexp {^sg13g2_mux2} $master] && ![string match *test_mux.u_mux [$inst getName]]} {
+          continue
+        }
+        if {[regexp {^sg13g2_mux2} $master] && [[$iterm getMTerm] getName] eq "S"} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[string match u_clock_reset.u_core_mux.* [$inst getName]]} {
+        continue
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {CLK$|^GATE} [[$iterm getMTerm] getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Measure each tree
+set block [ord::get_db_block]
+set core_net [[[$block findInst u_clock_reset.u_core_mux.u_test_mux.u_mux] findITerm X] getNet]
+set ref_net [[$block findBTerm ref_clk] getNet]
+set failures 0
+foreach {tree net} [list core_clk $core_net ref_clk $ref_net] {
+  set sinks [tree_sinks $net]
+  set late {}
+  set early {}
+  set worst_sink ""
+  set worst 0.0
+  set unclocked 0
+  foreach name $sinks {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "SKEW ERROR sink $name not found in the timing graph"
+      exit 1
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set arrival_early [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || $arrival_early eq ""} {
+      incr unclocked
+      continue
+    }
+    lappend late $arrival
+    lappend early $arrival_early
+    if {$arrival > $worst} {
+      set worst $arrival
+      set worst_sink $name
+    }
+  }
+  if {[llength $late] == 0} {
+    puts "SKEW ERROR $tree has no clocked sinks in $mode"
+    exit 1
+  }
+  set late [lsort -real $late]
+  set early [lsort -real $early]
+  set insertion [lindex $late end]
+  set skew [expr {[lindex $late end] - [lindex $late 0]}]
+  puts [format "SKEW %s %s %s sinks=%d unclocked=%d insertion_min=%.3f insertion_max=%.3f skew=%.3f early_min=%.3f parasitics=%s worst=%s" \
+    $mode $corner $tree [llength $late] $unclocked [lindex $late 0] $insertion $skew [lindex $early 0] $parasitics $worst_sink]
+
+  # Judge against the specification
+  # Skew is judged in every mode and corner, insertion from the source pins at the slow corner of the functional
+  # modes. A tree with unclocked sinks fails, because its figures would leave them out.
+  if {$skew > 0.6} {
+    puts [format "SKEW FAIL %s %s %s skew %.3f ns over 0.6 ns" $mode $corner $tree $skew]
+    incr failures
+  }
+  if {$corner eq "slow" && $mode ne "shift" && $insertion > 2.7} {
+    puts [format "SKEW FAIL %s %s %s insertion %.3f ns over 2.7 ns" $mode $corner $tree $insertion]
+    incr failures
+  }
+  if {$unclocked > 0} {
+    puts "SKEW FAIL $mode $corner $tree $unclocked sinks carry no clock"
+    incr failures
+  }
+}
+if {$failures} {
+  puts "SKEW RESULT FAIL $mode $corner"
+  exit 1
+}
+puts "SKEW RESULT PASS $mode $corner"
