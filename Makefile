@@ -28,7 +28,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds signoff own-checks ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -102,6 +102,18 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# Sign-off
+# The installed sign-off command judges the routed database in every mode and corner. The own checks cover
+# what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
+# simulation and the SRAM wrapper timing. Both always run, and either failing fails the target.
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/cuesta_jta.toml; status=$$?; \
+	tests/run_own_checks.sh || status=1; \
+	exit $$status
+
+own-checks:
+	tests/run_own_checks.sh
 
 # Continuous integration
 # The flow runs through global placement, then the constraints, the legality of the macros, the
