@@ -1148,6 +1148,10 @@ module cuesta_jta_tb;
     int count;
     int cut;
     int bin_list[$];
+    int positions[$];
+    longint held_before;
+    longint resume_delay;
+    longint first_resume_delay;
     bit [31:0] count_before;
     bit [31:0] data;
     realtime clear_start;
@@ -1203,6 +1207,39 @@ module cuesta_jta_tb;
       compare_bins(bin_list, cut, model.size(), "bin 63 after a clear during a lone codeword");
     end
 
+    // Clear behind a lone error-free codeword, started in each phase of four fe_clk cycles
+    // The zeroing starts as soon as the codeword's one update is written, so the decoder must resume the same number
+    // of cycles after the codeword's last beat in every round, whatever the phase.
+    positions.delete();
+    first_resume_delay = -1;
+    for (int round = 0; round < 4; round++) begin
+      drain(count);
+      while (u_source.cycle % 4 != round) @(negedge fe_clk);
+      round_start = model.size();
+      repeat (3) void'(push_with_errors(0, 63, positions, 0, 0));
+      held_before = u_source.held_cycles;
+      wait_ns((50 + 9 * round) * MODE_A_PERIOD);
+      clear_under_traffic(clear_start, clear_end);
+      drain(count);
+      cut = model.size() - count;
+      if (cut != round_start + 1) fail($sformatf("clear behind a lone error-free codeword kept %0d codewords, expected 2", count));
+      if (u_source.held_cycles == held_before) begin
+        fail("sym_ready never fell behind a clear with two codewords waiting");
+        continue;
+      end
+
+      // Compare the resume with the first round
+      resume_delay = u_source.last_held_cycle + 1 - model.records[round_start].last_cycle;
+      note($sformatf("round %0d: the decoder resumed %0d fe_clk cycles after the lone codeword's last beat", round, resume_delay));
+      if (first_resume_delay < 0) first_resume_delay = resume_delay;
+      else if (resume_delay != first_resume_delay)
+        fail($sformatf("the clear ended %0d cycles after the lone codeword in round %0d, %0d in round 0", resume_delay, round,
+                       first_resume_delay));
+    end
+    bin_list.delete();
+    bin_list.push_back(63);
+    compare_bins(bin_list, cut, model.size(), "bin 63 after clears behind an error-free codeword");
+
     // Writing 0 starts nothing
     ahb_read(CODEWORDS_ADDRESS, count_before);
     ahb_write(CLEAR_ADDRESS, 0);
@@ -1230,6 +1267,7 @@ module cuesta_jta_tb;
     int bin_list[$];
     int operation_number;
     int status_number;
+    int mode_number;
 
     // rst_n alone in mode B and RS(528,514), with an access at the first hclk edge after release
     write_mode(1);
@@ -1347,7 +1385,50 @@ module cuesta_jta_tb;
     ahb_read(CODEWORDS_ADDRESS, data);
     if (data < count_before) fail("CODEWORDS went back across ahb_hresetn");
     check_register(STATUS_ADDRESS, 1 << STATUS_SOURCE, "STATUS after ahb_hresetn");
-    note("ahb_hresetn applied at ten points of a bin access; now both resets together");
+    note("ahb_hresetn applied at ten points of a bin access; now right after a preload passed to the core");
+
+    // ahb_hresetn at the edge after a preload is passed to the core, while a clock change-over holds the core up
+    // The preload must still land, and a bin read offered at the first edge after the reset waits for it.
+    for (int k = 0; k < 4; k++) begin
+      new_value = 32'h3000_0000 + k;
+      @(posedge hclk);
+      wait_ns(1);
+      mode_number = u_master.submit(write_request(MODE_ADDRESS, 1 - mode_now));
+
+      // Offer the preload right behind the MODE write, or a cycle later in the second pair
+      if (k >= 2) begin
+        @(posedge hclk);
+        wait_ns(1);
+      end
+      operation_number = u_master.submit(write_request(bin_address(40, 9), new_value));
+
+      // Reset the bus just after the edge that passes the preload to the core
+      repeat (k >= 2 ? 2 : 3) @(posedge hclk);
+      wait_ns(2);
+      wait_clear_of_edges();
+      ahb_hresetn = 0;
+      fall_time = $realtime;
+      u_master.wait_for(mode_number, response);
+      if (response.error || response.dropped) fail("MODE write just before ahb_hresetn did not complete");
+      mode_now = 1 - mode_now;
+      wait_ns(fall_time + 2 * HCLK_PERIOD - $realtime);
+      wait_clear_of_edges();
+      ahb_hresetn = 1;
+      u_master.wait_for(operation_number, response);
+
+      // Read the counter at the first edge that the slave takes
+      read_counter(40, 9, data, response);
+      if (response.error || response.dropped)
+        fail("bin read behind a preload cut by ahb_hresetn did not get OKAY");
+      else if (data != new_value)
+        fail($sformatf("bin 40 counter 9 reads %08h behind a preload cut by ahb_hresetn, expected %08h", data, new_value));
+      else
+        note($sformatf("bin read behind a preload cut by ahb_hresetn waited %0d hclk cycles", response.waits));
+      model.add_preload(40, 9, new_value, model.size(), model.size());
+      quiet_value = new_value;
+      wait_status(STATUS_SOURCE, 1'(mode_now), 100, "core clock source after a change-over cut by ahb_hresetn");
+    end
+    note("a preload passed to the core landed across ahb_hresetn; now both resets together");
 
     // Both resets together
     wait_ns($urandom_range(100, 900));

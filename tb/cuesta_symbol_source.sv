@@ -36,6 +36,7 @@ module cuesta_symbol_source (
   longint last_serial = -1;
   realtime last_transfer_time = 0;
   longint held_cycles = 0;
+  longint last_held_cycle = -1;
   bit hold_armed = 0;
   longint hold_transfers = -1;
   int steady_transfers = 0;
@@ -231,6 +232,7 @@ module cuesta_symbol_source (
       if (steady_transfers < 1000000) steady_transfers++;
     end else if (sym_valid && rst_n) begin
       held_cycles++;
+      last_held_cycle = cycle;
       if (hold_armed) begin
         hold_transfers = transfers;
         hold_armed = 0;
