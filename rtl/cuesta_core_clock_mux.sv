@@ -23,8 +23,8 @@ module cuesta_core_clock_mux (
   logic ref_ack;
   logic ref_enable;
 
-  logic fe_gated;
-  logic ref_gated;
+  logic fe_gated_n;
+  logic ref_gated_n;
   logic merged_clk;
 
   // The enables are cleared through their D inputs, never by an asynchronous reset, because an enable that falls
@@ -105,22 +105,24 @@ module cuesta_core_clock_mux (
   end
 
   // Gate and merge the sources
-  sg13g2_and2_2 u_gate_fe (
+  // Two levels of NAND gates form the AND-OR, because an and2 and an or2 in series cost a quarter of a nanosecond
+  // more of the core tree's insertion delay at the slow corner.
+  sg13g2_nand2_2 u_gate_fe (
     .A(fe_clk),
     .B(fe_enable),
-    .X(fe_gated)
+    .Y(fe_gated_n)
   );
 
-  sg13g2_and2_2 u_gate_ref (
+  sg13g2_nand2_2 u_gate_ref (
     .A(ref_clk),
     .B(ref_enable),
-    .X(ref_gated)
+    .Y(ref_gated_n)
   );
 
-  sg13g2_or2_2 u_merge (
-    .A(fe_gated),
-    .B(ref_gated),
-    .X(merged_clk)
+  sg13g2_nand2_2 u_merge (
+    .A(fe_gated_n),
+    .B(ref_gated_n),
+    .Y(merged_clk)
   );
 
   // Select scan_clk in test mode
