@@ -4,6 +4,10 @@ include = "signoff/cuesta_jta.limits.toml"
 design = "design.json"
 patience = 3
 
+# In shift the tester pulses fe_clk and ref_clk at the scan_clk edges, so the clock mux control, which runs on
+# those pins, shifts in step with the chains.
+related_clocks = [["fe_clk", "scan_clk"], ["ref_clk", "scan_clk"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/cuesta_jta/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cuesta_jta/base/6_final.odb"
@@ -47,3 +51,53 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
 [power]
 mode = "mode_a"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.clear_req_toggle", "u_ahb.op_req_toggle", "u_bins.clear_ack_toggle", "u_bins.op_ack_toggle",
+        "u_ahb.code_select", "u_ahb.mode_select", "u_bins.core_ready", "u_bins.cw_count_gray", "u_bins.cw_count[31]",
+        "u_fifo.read_gray", "u_fifo.write_gray", "u_clock_reset.u_core_mux.core_source",
+        "u_clock_reset.u_core_mux.fe_grant", "u_clock_reset.u_core_mux.ref_ack"]
+reason = "request and acknowledge toggles, Gray-coded FIFO pointers and codeword count (synthesis merges the count's top bit with the Gray code's), static MODE and CODE, the ready level and the clock mux handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_clock_reset.u_hclk_bus_reset_sync.release_stage"]
+modes = ["mode_a", "mode_b"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.release_stage", "u_clock_reset.u_fe_reset_sync.release_stage",
+      "u_clock_reset.u_hclk_core_reset_sync.release_stage"]
+modes = ["mode_a", "mode_b"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_mux.u_fe_run_sync.sync_stage", "u_clock_reset.u_core_mux.u_ref_run_sync.sync_stage"]
+modes = ["mode_a", "mode_b"]
+reason = "the clock mux takes rst_n as data through a plain synchronizer in each source domain, so that an enable never falls while its source is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.op_write", "u_ahb.op_counter", "u_ahb.op_wdata", "u_ahb.op_bin"]
+to = ["u_bins.bus_write", "u_bins.bus_word", "u_bins.bus_data", "u_bins.bus_bank"]
+reason = "operation fields held by the bus side from the request toggle until its acknowledge, taken in core_clk after the toggle's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bins.op_rdata"]
+to = ["u_ahb.ahb_hrdata"]
+reason = "read value held by the core until the acknowledge toggle has passed its synchronizer into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+to = ["u_fifo.beat_word"]
+reason = "FIFO words, read only after the write pointer has passed its synchronizer into core_clk"
