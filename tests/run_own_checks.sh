@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=${OUT:-build/own_checks}
 mkdir -p "$out"
-checks=(clock_skew scan_shift four_state switching sram_timing)
+checks=(clock_skew utilization scan_shift four_state switching sram_timing)
 if [ $# -gt 0 ]; then
   checks=("$@")
 fi

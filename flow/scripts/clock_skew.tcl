@@ -85,6 +85,15 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# Report the source trunks
+# Each source net reaches the core clock mux through its own trunk, so each mode has one live trunk.
+foreach {source pin} {fe_clk u_clock_reset.u_core_mux.u_gate_fe/A ref_clk u_clock_reset.u_core_mux.u_gate_ref/A} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival ne ""} {
+    puts [format "SKEW %s %s trunk %s to the core clock mux %.3f ns" $mode $corner $source $arrival]
+  }
+}
+
 # Measure each tree
 set block [ord::get_db_block]
 set core_net [[[$block findInst u_clock_reset.u_core_mux.u_test_mux.u_mux] findITerm X] getNet]
