@@ -283,9 +283,10 @@ Floorplan
 ---------
 
 The SRAMs are 702.83 by 136.97 um. They stand in two columns of four along the north edge, centred, with a 40 um
-channel between the columns. From the north edge down, the rows are R0 (pins down), a 90 um bank channel, MX (pins
-up), a 10 um gap, R0, a 90 um bank channel and MX. The stack is 4 x 136.97 + 2 x 90 + 10 = 737.9 um tall. Each bank
-channel holds the pipelines of the four SRAMs that face it.
+channel between the columns. From the north edge down, the rows are R0 (pins down), a 110 um bank channel, MX
+(pins up), a 10 um gap, R0, a 110 um bank channel and MX. The stack is 4 x 136.97 + 2 x 110 + 10 = 777.9 um tall.
+Each bank channel holds the pipelines of the four SRAMs that face it. The channels were first 90 um, which packed
+their logic to a density of 0.7 to 0.8 and overflowed global routing at their mouths (run r06).
 
 The decoder fills the southern band in data-flow order, from the FIFO at the centre of the south edge through the
 syndrome unit and the solver to the Chien search and the burst tracker below the SRAM block. The solver is one

@@ -44,7 +44,9 @@ export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.6
 export FLOORPLAN_MARGIN = 10
 export SRAM_COLUMN_GAP = 40
-export SRAM_BANK_CHANNEL = 90
+# Each bank channel holds the pipelines of the four SRAMs that face it. At 90 um r06 packed them to 0.71-0.82 and
+# global routing overflowed at the channels' west and east mouths, so the channels are 110 um.
+export SRAM_BANK_CHANNEL = 110
 export SRAM_ROW_GAP = 10
 export SRAM_HALO = 20 10
 -include $(WORK_HOME)/floorplan_area.mk

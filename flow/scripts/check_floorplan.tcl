@@ -8,7 +8,7 @@ set aspect 1.6
 set utilization_range {0.50 0.60}
 set halo {20.0 10.0}
 set column_gap 40.0
-set bank_channel 90.0
+set bank_channel 110.0
 set row_gap 10.0
 set row_orients {R0 MX R0 MX}
 set chain_count 8
@@ -25,7 +25,7 @@ set settings_targets {
   FLOORPLAN_ASPECT 1.6
   SRAM_HALO {20 10}
   SRAM_COLUMN_GAP 40
-  SRAM_BANK_CHANNEL 90
+  SRAM_BANK_CHANNEL 110
   SRAM_ROW_GAP 10
   GPL_TIMING_DRIVEN 0
   SCAN_CHAINS 8
