@@ -53,3 +53,21 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      -
+   * - r06
+     - first clock tree, latency padding off, mux at the sinks' centroid
+     - global route (stopped)
+     - -0.07 (flow SDC, after the tree)
+     -
+     - -0.44
+     - 54 gcells after 90 iterations
+     -
+     - 58.8% after the tree
+   * - r07
+     - NAND clock mux, Metal3 derated by 0.35
+     - global route (stopped)
+     - -0.19 (flow SDC, after the tree)
+     -
+     - -0.48
+     - 21 gcells after 30 iterations
+     -
+     -
