@@ -50,10 +50,11 @@ module cuesta_bin_bank
   logic [2:0]  slot_match;
   logic        slot_reads;
   logic [31:0] base_value;
+  logic [31:0] newest_bumped;
+  logic [31:0] forward_bumped;
+  logic [31:0] capture_bumped;
+  logic [31:0] bumped_value;
   logic [31:0] next_value;
-  logic [5:0][31:0] ones_below;
-  logic [31:0] incremented;
-  logic        saturated;
 
   // Compare with the three operations ahead
   // Bit 0 is the operation just ahead. The operation in stage 2 writes at the edge where this one would read, so
@@ -131,16 +132,11 @@ module cuesta_bin_bank
     read_capture_q <= read_data;
   end
 
-  // Pick the newest value of the word
-  assign base_value = s2_match_newest ? write_data_q
-                    : s2_forward_hit ? s2_forward_q
-                    : read_capture_q;
-
-  // Find the runs of ones for the increment
-  // A prefix AND in five levels (Sklansky) replaces the ripple carry that area mapping gives base + 1, because
-  // this stage closes the one-cycle forwarding loop through the port B data flops.
-  always_comb begin
-    ones_below[0] = base_value;
+  // Add one, or hold at all ones
+  // A prefix AND in five levels (Sklansky) finds the run of ones that the carry flips.
+  function automatic logic [31:0] bump(input logic [31:0] value);
+    logic [5:0][31:0] ones_below;
+    ones_below[0] = value;
     for (int level = 1; level <= 5; level++) begin
       for (int i = 0; i < 32; i++) begin
         if (i[level - 1]) begin
@@ -150,16 +146,28 @@ module cuesta_bin_bank
         end
       end
     end
-  end
+    bump = ones_below[5][31] ? value : value ^ {ones_below[5][30:0], 1'b1};
+  endfunction
 
-  // Add one, or hold at all ones
-  assign incremented = base_value ^ {ones_below[5][30:0], 1'b1};
-  assign saturated = ones_below[5][31];
+  // Increment every candidate ahead of the select
+  // This stage closes the one-cycle forwarding loop through the port B data flops. Each candidate comes straight
+  // from a flop, so the increments start at the clock edge and the forwarding select only picks among results.
+  assign newest_bumped = bump(write_data_q);
+  assign forward_bumped = bump(s2_forward_q);
+  assign capture_bumped = bump(read_capture_q);
+
+  // Pick the newest value of the word
+  assign base_value = s2_match_newest ? write_data_q
+                    : s2_forward_hit ? s2_forward_q
+                    : read_capture_q;
+  assign bumped_value = s2_match_newest ? newest_bumped
+                      : s2_forward_hit ? forward_bumped
+                      : capture_bumped;
 
   // Change the value
   always_comb begin
     case (s2_op)
-      BIN_UPDATE: next_value = saturated ? base_value : incremented;
+      BIN_UPDATE: next_value = bumped_value;
       BIN_READ: next_value = base_value;
       BIN_PRELOAD: next_value = preload_data;
       default: next_value = 32'd0;
