@@ -45,8 +45,12 @@ signoff_step() {
 step unit_decoder tb/unit/run_decoder_unit.sh
 step unit_bins tb/unit/run_bins_unit.sh 1
 step unit_clocks tb/unit/run_clocks_unit.sh 1
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step sram_timing tests/sram_timing/run.sh
 step flow make --no-print-directory ci-flow
+step four_state tests/four_state/run.sh
+step scan_shift env NETLIST=build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb BUILD=build/ci/scan_shift \
+  tests/scan_shift/run.sh
 step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb
 step floorplan_check_fails make --no-print-directory check-floorplan-fails
 
