@@ -27,7 +27,9 @@ covers it with its current state.
      - serious
      - Throughput is measured over at least 200 codewords, and ``sym_ready`` must stay high in mode A once the
        FIFO has filled.
-     - bench runs ``workload_544`` and ``workload_528``.
+     - bench runs ``workload_544`` and ``workload_528``; the SRAM wrapper timing simulation (``tests/sram_timing``),
+       which requires a spacing of exactly 136 and 132 cycles over 210 codewords and fails a Chien search one
+       cycle slower.
    * - R3
      - ``ahb_hresetn`` alone returns CODE and MODE to their reset values under traffic.
      - serious
@@ -57,7 +59,8 @@ covers it with its current state.
      - The codeword counter is mirrored into hclk and polled with no wait state.
      - bench runs ``workload_544`` and ``workload_528``.
    * - R8
-     - The SRAM stack (737.9 um) does not fit the northern 55% of a core sized at 52% utilization.
+     - The SRAM stack (737.9 um with 90 um channels, 777.9 um with 110 um) does not fit the northern 55% of a core
+       sized at 52% utilization.
      - serious
      - The southern band is derived from the stack height, and the solver cluster is checked against it at the
        first placement.
@@ -111,3 +114,21 @@ covers it with its current state.
        re-enables only after the ref_clk side has dropped its acknowledge, which it does only after its own enable.
      - clock unit testbench (rapid MODE reversals, pulse widths); bench run ``switch``; switching simulation on
        the final netlist.
+   * - D2
+     - The 90 um bank channels each hold four banks' pipelines. Placement packed them to a density of 0.7 to 0.8
+       and spilled bank logic into the side strips, and global routing overflowed at the channel mouths.
+     - serious
+     - The channels are 110 um.
+     - runs r06 and r07 (overflow), r08 (no overflow after global routing); floorplan check.
+   * - D3
+     - The core clock mux's and2 and or2 in series, with the trunk and a six-level tree, put the core_clk
+       insertion at 2.88 to 2.93 ns at the slow corner, over the 2.7 ns limit.
+     - serious
+     - The AND-OR is two levels of NAND gates with the same instance names.
+     - skew and insertion script (``tests/clock_skew``) on the routed database in each mode and corner.
+   * - D4
+     - A bank's read-change-write loop ran from the forwarding select through its fanout buffers into the
+       increment, 1.25 ns short at global routing.
+     - serious
+     - Each forwarding candidate is a flop and is incremented ahead of the select.
+     - sign-off timing at the slow corner; bins unit bench and bench runs ``race`` and ``saturate``.
