@@ -50,7 +50,10 @@ stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
 [power]
+# Power is taken over the sustained RS(544,514) stream of the workload run, not its reset and final bin reads
 mode = "mode_a"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 # Crossings
 
