@@ -17,6 +17,10 @@ module cuesta_jta_tb;
   localparam int KIND_RACE = 1;
   localparam int KIND_LIGHT = 2;
 
+  localparam int PATH_NEWEST = 0;
+  localparam int PATH_FORWARD = 1;
+  localparam int PATH_CAPTURE = 2;
+
   // Clocks
   logic fe_clk = 0;
   logic ref_clk = 0;
@@ -78,6 +82,15 @@ module cuesta_jta_tb;
   int stream_bins[$];
   int stream_gap_percent = 0;
   int stream_stray_percent = 0;
+
+  // Planned result of one counter in the increment checks
+  typedef struct {
+    int bin;
+    int counter;
+    int updates;
+    int path;
+    bit [31:0] preload;
+  } increment_check_t;
 
   // Bin ranges from the model
   longint unsigned expected_low[64][32];
@@ -1024,6 +1037,140 @@ module cuesta_jta_tb;
     if (count != model.size()) fail($sformatf("%0d codewords complete at the pins, CODEWORDS shows %0d", model.size(), count));
     bin_list = '{10, 27, 63};
     compare_bins(bin_list, 0, model.size(), "saturated bins");
+    check_increments();
+  endtask
+
+  // Value whose only zero is bit z, or all ones for z = 32
+  function automatic bit [31:0] lone_zero(int z);
+    return z < 32 ? ~(32'h1 << z) : 32'hFFFF_FFFF;
+  endfunction
+
+  // Burst lengths that steer a counter's second update onto one path
+  // A repeated length puts the second update of a counter at distance 1 from the first (newest value) or at
+  // distance 2 or 3 (forwarded value). Head counters and first updates take the read capture.
+  function automatic void path_lengths(int path, ref int lengths[$]);
+    lengths.delete();
+    case (path)
+      PATH_NEWEST: lengths = '{1, 1, 2, 2, 3, 3};
+      PATH_FORWARD: lengths = '{1, 2, 1, 3, 2, 3};
+      default: lengths = '{1, 2, 3, 4, 5};
+    endcase
+  endfunction
+
+  function automatic increment_check_t increment_check(int bin, int counter, int updates, int path, bit [31:0] preload);
+    increment_check_t check;
+    check.bin = bin;
+    check.counter = counter;
+    check.updates = updates;
+    check.path = path;
+    check.preload = preload;
+    return check;
+  endfunction
+
+  // Every increment of every bank over its whole carry chain
+  // Each value tried has one zero bit at most, because a carry gate stuck at 1 on one input shows only when that
+  // input holds the lowest zero and every other bit up to the gate is one.
+  task automatic check_increments();
+    int paths[$];
+    int lengths[$];
+    int positions[$];
+    int value_index[8][3];
+    int tried[3];
+    int bank;
+    int path;
+    int count;
+    int mismatches;
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    longint unsigned planned;
+    increment_check_t checks[$];
+    request_t requests[$];
+    response_t responses[$];
+    string path_name[3];
+    path_name = '{"newest", "forwarded", "read capture"};
+    foreach (value_index[i, j]) value_index[i][j] = 0;
+    foreach (tried[i]) tried[i] = 0;
+
+    // Order the 24 codewords of each bank, 8 bins per pass
+    for (int i = 0; i < 11; i++) begin
+      paths.push_back(PATH_NEWEST);
+      paths.push_back(PATH_FORWARD);
+    end
+    paths.insert(11, PATH_CAPTURE);
+    paths.push_back(PATH_CAPTURE);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      checks.delete();
+
+      // Plan one codeword per bin
+      for (int bin = 0; bin < 64; bin++) begin
+        bank = bin / 8;
+        path = paths[8 * pass + bin % 8];
+        path_lengths(path, lengths);
+        value = lone_zero((value_index[bank][PATH_CAPTURE] + 7 * bank) % 33);
+        value_index[bank][PATH_CAPTURE]++;
+        checks.push_back(increment_check(bin, sum_of(lengths), 1, PATH_CAPTURE, value));
+        if (path == PATH_CAPTURE) begin
+          for (int counter = 17; counter <= 21; counter++) begin
+            value = lone_zero((value_index[bank][PATH_CAPTURE] + 7 * bank) % 33);
+            value_index[bank][PATH_CAPTURE]++;
+            checks.push_back(increment_check(bin, counter, 1, PATH_CAPTURE, value));
+          end
+        end else begin
+          for (int counter = 17; counter <= 19; counter++) begin
+            value = lone_zero((value_index[bank][path] + 7 * bank) % 33);
+            value_index[bank][path]++;
+            checks.push_back(increment_check(bin, counter, 2, path, value - 1));
+          end
+        end
+      end
+
+      // Preload every planned counter
+      requests.delete();
+      foreach (checks[i]) requests.push_back(write_request(bin_address(checks[i].bin, checks[i].counter), checks[i].preload));
+      u_master.pipeline(requests, responses);
+      foreach (checks[i]) begin
+        if (responses[i].error || responses[i].dropped) fail($sformatf("preload of bin %0d counter %0d got ERROR", checks[i].bin, checks[i].counter));
+        model.add_preload(checks[i].bin, checks[i].counter, checks[i].preload, model.size(), model.size());
+      end
+      note($sformatf("increment pass %0d: %0d counters preloaded in 64 bins", pass, checks.size()));
+
+      // Send the codewords with no bin access until they drain
+      // A bus operation takes the bank slot for a cycle and would turn a newest-value update into a forwarded one.
+      for (int bin = 0; bin < 64; bin++) begin
+        path_lengths(paths[8 * pass + bin % 8], lengths);
+        burst_positions(544, lengths, 4, -1, positions);
+        void'(push_with_errors(0, bin, positions, sum_of(lengths), 0));
+      end
+      drain(count);
+      if (count != model.size()) fail($sformatf("%0d codewords complete at the pins, CODEWORDS shows %0d", model.size(), count));
+
+      // Read back and compare with the plan and the model
+      requests.delete();
+      foreach (checks[i]) requests.push_back(read_request(bin_address(checks[i].bin, checks[i].counter)));
+      u_master.pipeline(requests, responses);
+      mismatches = 0;
+      foreach (checks[i]) begin
+        planned = saturate(longint'(checks[i].preload) + checks[i].updates);
+        model.counter_range(checks[i].bin, checks[i].counter, 0, model.size(), model.size(), model.preloads.size(), low, high);
+        if (low != planned || high != planned)
+          fail($sformatf("bench: bin %0d counter %0d should reach %08h, the model gives %08h to %08h", checks[i].bin,
+                         checks[i].counter, planned, low, high));
+        if (responses[i].error || responses[i].dropped) begin
+          mismatches++;
+          fail($sformatf("read of bin %0d counter %0d got ERROR", checks[i].bin, checks[i].counter));
+        end else if (responses[i].rdata != planned) begin
+          mismatches++;
+          fail($sformatf("bin %0d counter %0d reads %08h where %08h was due (preload %08h, %s increment)", checks[i].bin,
+                         checks[i].counter, responses[i].rdata, planned, checks[i].preload, path_name[checks[i].path]));
+        end
+        tried[checks[i].path]++;
+      end
+      note($sformatf("increment pass %0d: %0d counters read, %0d differ", pass, checks.size(), mismatches));
+    end
+    note($sformatf("increments tried in 8 banks: %0d newest, %0d forwarded, %0d read capture", tried[PATH_NEWEST],
+                   tried[PATH_FORWARD], tried[PATH_CAPTURE]));
   endtask
 
   // Bin reads and preloads racing updates of the same counter
