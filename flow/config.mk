@@ -88,4 +88,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_antenna.tcl
+# Repair at global routing works on the worst tenth of the failing endpoints only. On all 413 of them, r09's repair
+# took 540 rounds (eight minutes) to move the worst slack from -0.886 to -0.853 ns.
+export TNS_END_PERCENT = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
