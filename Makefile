@@ -28,7 +28,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final gds signoff own-checks ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds eco signoff own-checks ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -82,7 +82,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/global_connect.tc
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl \
-                      $(SCRIPTS)/core_mux_placement.tcl
+                      $(SCRIPTS)/core_mux_placement.tcl $(SCRIPTS)/remove_buffer_chains.tcl
 	$(ORFS) do-cts
 	$(keep_sdc)
 
@@ -103,11 +103,37 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# Timing ECO
+# The routed database gets one round of setup and hold repair from extracted parasitics, with the changed nets
+# routed again, as a flow variant of its own. Sign-off reads the variant's database and GDS.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/eco
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/remove_buffer_chains.tcl
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > $(ECO_RESULTS)/eco_start.sdc
+	rm -f $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # Sign-off
 # The installed sign-off command judges the routed database in every mode and corner. The own checks cover
 # what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
 # simulation and the SRAM wrapper timing. Both always run, and either failing fails the target.
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/cuesta_jta.toml; status=$$?; \
 	tests/run_own_checks.sh || status=1; \
 	exit $$status

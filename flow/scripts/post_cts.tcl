@@ -4,6 +4,9 @@
 # arrival, then repair setup and hold at both corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] remove_buffer_chains.tcl]
+remove_buffer_chains
+detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
