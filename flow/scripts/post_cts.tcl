@@ -9,6 +9,14 @@ remove_buffer_chains
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+
+# Drop the chains that this repair strung, and recover setup without new buffers
+# r10's repair strung another 34 rebuffer cells on a bank's forwarding path, leaving it 0.9 ns short.
+remove_buffer_chains
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 global_connect
 check_placement -verbose
