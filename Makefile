@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 FLOW_VARIANT = base
 
 override WORK_HOME := $(abspath $(WORK_HOME))
@@ -28,7 +29,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final gds eco signoff own-checks ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds eco signoff own-checks image-final ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -186,6 +187,12 @@ image: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gallery_json=$(CURDIR)/flow/gallery.json \
 	  -rd tech_file=$(OBJECTS)/klayout.lyt -rd results_path=$(RESULTS) -rm $(FLOW_HOME)/util/createGallery.py
 	@echo "Picture: $(RESULTS)/gallery_placement.png"
+
+# Routed layout picture
+# KLayout draws the final GDS with the kit's layer colours, TopMetal grid hidden.
+image-final: $(ECO_RESULTS)/6_final.gds
+	IMAGE_GDS=$(ECO_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  IMAGE_PNG=$(ECO_RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
 
 clean-flow:
 	rm -rf $(WORK_HOME)
