@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+# Core clock switching simulation
+
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+target=${1:-netlist}
+results=build/flow/results/ihp-sg13g2/cuesta_jta/base
+netlist=${NETLIST:-$results/6_final.v}
+sdf=${SDF:-build/switching/cuesta_jta_slow.sdf}
+build=${BUILD:-build/switching}
+codewords=${CODEWORDS:-20}
+switches=${SWITCHES:-24}
+seed=${SEED:-1}
+limit=${LIMIT_MINUTES:-40}
+jobs=${JOBS:-2}
+kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
+start=$(date +%s)
+
+fail() {
+  echo "$1"
+  echo "SWITCHING FAIL"
+  exit 1
+}
+
+case "$target" in
+  rtl | netlist) ;;
+  *) fail "usage: run.sh [netlist | rtl]" ;;
+esac
+mkdir -p "$build"
+
+# Build the stimulus and the expected bins with the reference model
+echo "building the stimulus generator"
+if ! verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module switching_stimulus \
+    --Mdir "$build/stimulus" -o switching_stimulus tb/cuesta_ref_pkg.sv tests/switching/switching_stimulus.sv \
+    > "$build/stimulus.log" 2>&1; then
+  fail "stimulus build failed, see $build/stimulus.log"
+fi
+"$build/stimulus/switching_stimulus" +codewords="$codewords" +seed="$seed" +beats="$build/beats.hex" \
+  +bins="$build/bins.hex" | grep -v "^- " || fail "stimulus generation failed"
+
+plusargs=(+codewords="$codewords" +switches="$switches" +seed="$seed" +beats="$build/beats.hex" +bins="$build/bins.hex")
+log=$build/switching_$target.log
+
+if [ "$target" = "rtl" ]; then
+
+  # Build the bench on the RTL
+  rtl=(rtl/*_pkg.sv)
+  for file in rtl/*.sv; do
+    case "$file" in
+      *_pkg.sv) ;;
+      *) rtl+=("$file") ;;
+    esac
+  done
+  echo "building the bench on the RTL"
+  if ! verilator --binary --timing --timescale 1ns/1ps --top-module switching_tb -j "$jobs" \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-SPECIFYIGN \
+      -DFUNCTIONAL -DCORE_CLK_NET=dut.core_clk --Mdir "$build/rtl" -o switching_tb \
+      "${rtl[@]}" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+      tests/switching/switching_tb.sv > "$build/rtl_build.log" 2>&1; then
+    grep -m 5 "%Error" "$build/rtl_build.log"
+    fail "RTL build failed, see $build/rtl_build.log"
+  fi
+
+  # Run it
+  echo "running on the RTL, log in $log"
+  timeout $((limit * 60)) "$build/rtl/switching_tb" "${plusargs[@]}" +core_net=core_clk 2>&1 | tee "$log"
+  code=${PIPESTATUS[0]}
+
+else
+
+  # Write the SDF from the routed database when none is given
+  if [ ! -f "$sdf" ]; then
+    odb=${ODB:-$results/6_final.odb}
+    spef=${SPEF:-$results/6_final.spef}
+    [ -f "$odb" ] || fail "no SDF at $sdf and no database at $odb"
+    [ -f "$spef" ] || fail "no SPEF at $spef for $odb"
+    echo "writing $sdf from $odb and $spef"
+    ODB="$odb" SPEF="$spef" SDF="$sdf" openroad -exit -threads 1 tests/switching/write_sdf.tcl \
+      > "$build/write_sdf.log" 2>&1 || fail "write_sdf.tcl failed, see $build/write_sdf.log"
+  fi
+  [ -f "$netlist" ] || fail "no netlist at $netlist"
+  echo "netlist $netlist"
+  echo "delays  $sdf"
+
+  # Write the netlist and the SDF in the form Icarus reads
+  perl tests/switching/icarus_views.pl "$netlist" "$build/netlist_flat.v" "$sdf" "$build/delays_flat.sdf" \
+    || fail "netlist or SDF conversion failed"
+
+  # Find the net on the core clock mux output
+  net=$(perl -0777 -ne 'print $1 if /u_clock_reset_u_core_mux_u_test_mux_u_mux\s*\(.*?\.X\(\s*([^\s)]+)\s*\)/s' \
+    "$build/netlist_flat.v")
+  [ -n "$net" ] || fail "no core clock mux output found in $netlist"
+  echo "core_clk net: $net (X of u_clock_reset.u_core_mux.u_test_mux.u_mux)"
+
+  # Make the state-independent paths of the cell models unconditional
+  # Icarus drops every edge-sensitive ifnone path, and each flop's only other clock-to-output paths need SCE high,
+  # so in functional operation every flop would switch with no delay and hold races would appear between flops.
+  # The copy stays in the build folder.
+  sed -E 's/\bifnone\b//' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$build/sg13g2_stdcell_paths.v"
+
+  # Compile the bench with the cell models and the SRAM model
+  echo "compiling the bench on the netlist"
+  if ! iverilog -g2012 -gspecify -Tmax -DSDF="\"$build/delays_flat.sdf\"" -DCORE_CLK_NET="dut.$net" \
+      -o "$build/switching_tb.vvp" tests/switching/switching_tb.sv "$build/netlist_flat.v" \
+      "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$build/sg13g2_stdcell_paths.v" \
+      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+      "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$build/compile.log" 2>&1; then
+    grep -v -e "Timing checks are not supported" "$build/compile.log" | head -n 5
+    fail "compile failed, see $build/compile.log"
+  fi
+
+  # Run it
+  # The SRAM's read path is one bus-wide path, for which Icarus applies the delay of bit 0 to every bit.
+  echo "running on the netlist with delays, log in $log"
+  timeout $((limit * 60)) stdbuf -oL vvp -n "$build/switching_tb.vvp" "${plusargs[@]}" +core_net="$net" 2>&1 \
+    | grep --line-buffered -v -e "^SDF WARNING" -e "multi-bit module path delays" -e "using the LSB delay" | tee "$log"
+  code=${PIPESTATUS[0]}
+
+  # Every SDF entry must land on the netlist
+  errors=$(grep -c "^SDF ERROR" "$log")
+  if [ "$errors" -gt 0 ]; then
+    echo "$errors SDF entries were not annotated"
+    code=1
+  fi
+fi
+
+minutes=$(( ($(date +%s) - start) / 60 ))
+seconds=$(( ($(date +%s) - start) % 60 ))
+echo "wall time ${minutes} min ${seconds} s"
+if [ "$code" -ne 0 ]; then
+  fail "simulator exit status $code"
+fi
+if [ "$(grep -E '^SWITCHING (PASS|FAIL)' "$log" | tail -n 1)" != "SWITCHING PASS" ]; then
+  fail "the bench did not pass"
+fi
+echo "SWITCHING PASS"
