@@ -111,7 +111,7 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/eco
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/remove_buffer_chains.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_repair.tcl
 	@mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > $(ECO_RESULTS)/eco_start.sdc

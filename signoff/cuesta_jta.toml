@@ -30,8 +30,8 @@ sdc = ["flow/constraints/cuesta_jta_shift.sdc"]
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "AHB-Lite signals that a register slave with single transfers has no use for"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite signals that a register slave with single transfers has no use for; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats NONSEQ and SEQ alike"
 
 [[allow]]
 what = "unread_input"

@@ -37,6 +37,11 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   }
   read_spef $::env(SKEW_SPEF)
   set parasitics "extracted"
+
+  # Time the design once before reading pin properties
+  # A property query straight after read_spef crashes OpenSTA here (signal 11 in pinVertices), so a report
+  # builds the graph first.
+  report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -30,8 +30,6 @@ set before [cell_state $block]
 # the repair so that its estimates cover the changed nets.
 remove_fillers
 global_route -start_incremental
-source [file join [file dirname [info script]] remove_buffer_chains.tcl]
-remove_buffer_chains
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
@@ -55,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 dict for {name inst_state} $before {
-  if {[$block findInst $name] eq "NULL"} {
+  if {![string match sg13g2_fill* [lindex $inst_state 0]] && [$block findInst $name] eq "NULL"} {
     incr removed
   }
 }
@@ -65,8 +63,12 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets to route again, $removed cells removed"
-global_route -end_incremental
+puts "ECO: [dict size $touched] nets to route again, $removed logic cells removed"
+
+# Accept the global router's congestion figure
+# Read back from a routed database, the existing detailed wires fill the gcells beyond the router's model, so it
+# reports congestion that the detailed router does not meet on the few nets it routes again.
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
