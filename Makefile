@@ -106,7 +106,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # Timing ECO
 # The routed database gets one round of setup and hold repair from extracted parasitics, with the changed nets
-# routed again, as a flow variant of its own. Sign-off reads the variant's database and GDS.
+# routed again, as a flow variant of its own. It does not complete yet: the detailed router rejects its own
+# off-grid pin patches read back from the database (DRT-1010), so sign-off reads the base variant.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/eco
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
            WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
@@ -134,7 +135,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # The installed sign-off command judges the routed database in every mode and corner. The own checks cover
 # what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
 # simulation and the SRAM wrapper timing. Both always run, and either failing fails the target.
-signoff: $(ECO_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/cuesta_jta.toml; status=$$?; \
 	tests/run_own_checks.sh || status=1; \
 	exit $$status
@@ -190,9 +191,9 @@ image: $(RESULTS)/3_place.odb
 
 # Routed layout picture
 # KLayout draws the final GDS with the kit's layer colours, TopMetal grid hidden.
-image-final: $(ECO_RESULTS)/6_final.gds
-	IMAGE_GDS=$(ECO_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  IMAGE_PNG=$(ECO_RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
+image-final: $(RESULTS)/6_final.gds
+	IMAGE_GDS=$(RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  IMAGE_PNG=$(RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
 
 clean-flow:
 	rm -rf $(WORK_HOME)

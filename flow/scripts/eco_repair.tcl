@@ -51,6 +51,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Take along every net on an SRAM pin
+# The router's off-grid patches at the SRAM pins read back from the database as non-orthogonal wires (DRT-1010
+# on r09's first ECO), so those nets are routed again too.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set removed 0
 dict for {name inst_state} $before {
   if {![string match sg13g2_fill* [lindex $inst_state 0]] && [$block findInst $name] eq "NULL"} {
