@@ -235,8 +235,12 @@ enable has fallen, so core_clk stops low for a few cycles during a change and ne
 the faster source's high time. ``rst_n`` asserts the mux's enables off at a falling edge of each source, so
 core_clk also stops cleanly in reset. A test mux after it selects ``scan_clk`` in test mode.
 
-The mux is placed at the centroid of the core_clk sinks, and both source nets reach it through buffer trunks of
-matched delay, so the one tree below it meets skew and insertion delay in both modes.
+The mux, with the gates that feed it alone, is placed by script at the centroid of the core_clk sinks before the
+clock tree is built. The tree builder then gives each source net its own short tree to the mux, and the skew
+script reports both trunks (0.536 ns from fe_clk and 0.548 ns from ref_clk in run r09, slow corner, extracted).
+Its latency padding is turned off, because it padded each source net up to the core tree behind the mux. The
+AND-OR of the mux is two levels of NAND gates, which cut the insertion by 0.08 to 0.15 ns against an and2 and an
+or2 on the estimates of runs r06 and r07.
 
 Crossings are the FIFO's Gray pointers, the AHB request and clear handshakes (toggles, with the request fields held
 stable while a toggle is pending), the codeword counter's Gray mirror, the mux selects and the resets. Each has a
@@ -309,3 +313,9 @@ by location after placement. A chain stays within one clock tree or has a lockup
 chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed and every tree runs
 from ``scan_clk``. Shift mode holds ``test_mode`` high and leaves ``scan_en`` free, so shift and stuck-at capture
 paths are both timed at 40 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c607dc2, the RTL of the routed run r09. After freeze an RTL change needs a reason
+from a report, a review or a failing test, and the reason is written in its commit.

@@ -6,29 +6,53 @@ for each of 64 phases of the injected jitter tone in eight two-port 256x32 SRAMs
 generator's 257-bit bus across the die with a fixed two-cycle latency. It is one flat block in IHP SG13G2 at
 137.5 MHz, with an AHB-Lite slave for its registers and bins.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout, run r09](doc/layout_routed.png)
 
-The design is **not signed off**. It is placed, not yet routed: the clock tree, routing, GDS and the whole
-sign-off run are the next stage (see Status).
+The design is **not signed off**. Run r09 is routed to GDS, and the whole sign-off ran on it in mode_a, mode_b
+and shift at both corners; the verdict and every failing item are under Sign-off below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them (records in [runs/](runs/README.rst)).
+Figures name the run that made them (records in [runs/](runs/README.rst)). Timing figures are at the slow corner
+(1.08 V, 125 C) unless marked.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 | r05 (sign-off bench) |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 | r05 |
-| Latency to the bins, polled | 265 cycles | 231 | r05 |
-| Size | about 30,000 cells | 27,949 logic cells (MULTIPLIERS = 24) | r02 |
-| Placed setup slack, slow corner | within 5% of the period (-0.36 ns) at placement | mode_a +0.146 ns, mode_b -0.111 ns | r04 |
-| Setup and hold, every mode and corner | no negative slack | not run | |
-| Skew, core_clk and ref_clk | 0.6 ns | not run | |
-| Insertion delay from either source pin | 2.7 ns | not run | |
-| Static IR drop | 3% per rail | not run | |
-| Utilization at the start | 52% | 51.8% | r04 floorplan |
-| Outline | 1.6:1, long side west-east | 2044.2 x 1277.6 um | r04 floorplan |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; checked by the floorplan check | r04 |
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench); 136 exactly at the SRAM wrappers over 210 codewords | r11, r12 |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench); 132 exactly at the SRAM wrappers | r11, r12 |
+| Latency to the bins, polled | 265 cycles | 231 (bench); first SRAM write 203 cycles after the last beat | r11, r12 |
+| Size | about 30,000 cells | see Sign-off (size check passes) | r11 |
+| Setup and hold, every mode and corner | no negative slack | see Sign-off | r11 |
+| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.627 ns (slow), ref_clk 0.198 ns | r12 |
+| Insertion delay from either source pin | 2.7 ns | 2.780 ns from fe_clk, 2.870 ns from ref_clk | r12 |
+| Static IR drop | 3% per rail | see Sign-off | r11 |
+| Utilization at the start | 52% | core sized for 51.8%; 53.5% in the floorplan database; 60.2% routed | r09 |
+| Outline | 1.6:1, long side west-east | die 2062.37 x 1288.98 um, core 2041.92 x 1266.30 um | r09 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | r09 |
+
+## Sign-off
+
+`make signoff` builds the routed database and GDS from a clean checkout, runs `signoff run
+signoff/cuesta_jta.toml` with every check in all three modes at both corners, and then the project's own
+checks (`tests/run_own_checks.sh`). Run r11 is that sign-off on r09's database.
+
+SIGNOFF_SUMMARY
+
+## Own checks
+
+These cover what the sign-off command does not measure. Each one was seen to fail on a bad input
+(`run_bad_input.sh` beside it, or the setting named).
+
+| Check | What it does | Result | Run |
+|---|---|---|---|
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, extracted parasitics | OWN_SKEW | r12 |
+| `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.5% and 60.2% | r12 |
+| `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | OWN_SCAN | r12 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | OWN_FOUR | r12 |
+| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | OWN_SWITCH | r12 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | OWN_SRAM | r12 |
+
+The SDC sets no clock slew limit, so no clock slew script is run.
 
 ## Using the repository
 
@@ -38,14 +62,23 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (test command): unit benches, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the checks run on every landing (test command): unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the SRAM wrapper timing, the flow through global placement with its constraint and floorplan checks, the four-state run, the scan shift on the placed netlist, and `signoff run --early` |
+| `make signoff` | the flow to GDS, the whole sign-off and the own checks |
+| `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
 | `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage, each keeping its database under `build/flow/` |
-| `make check-place` | the constraint and floorplan checks on the legalized placement |
-| `make timing` | slack by clock and corner on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow by stage, each keeping its database under `build/flow/` |
+| `make eco` | one timing repair round on the routed database (does not complete yet, see Open items) |
+| `make check-place`, `make timing`, `make image-final` | placement checks, slack by clock and corner, the routed layout picture |
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
+
+## RTL freeze
+
+The RTL is frozen at commit c607dc2, which built the routed run r09; the RTL at the head of main is identical to
+it. After freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The first such change waiting for a run is a copy of the solver's half flag for each coefficient, which took the
+post-tree setup slack of run r10 from -0.469 to -0.008 ns (estimated parasitics).
 
 ## Documents
 
@@ -54,18 +87,8 @@ outlive it.
 - [Design review](doc/design_review.rst): the faults found in the plan and the test or run that covers each.
 - [Runs](runs/README.rst): every run that decided something.
 
-## Status
+## Open items
 
-Closed: specification, reference model and testbench, RTL of every unit, three-mode constraints, the flow
-through placement, mutants and coverage in CI.
+Each is listed in `signoff/pending` with its figure.
 
-Open, each listed in `signoff/pending` with its figure where it has one:
-
-- Clock tree, routing, GDS, and the full sign-off run in mode_a, mode_b and shift.
-- Own scripts still to write: skew and insertion delay per mode, clock slew, scan shift through every chain,
-  the four-state Icarus run, and the switching simulation on the final netlist.
-- Power and IR drop from the workload run.
-- Six mutant survivors that no test reaches yet (runs/r05_function_checks.rst).
-- Scan shift assumes the tester pulses fe_clk and ref_clk with scan_clk, because the clock mux's synchronizers
-  run from those pins and are in the chains.
-- `make ci` took 25 minutes in a fresh clone, over the 20-minute aim; the floorplan check's bad-input runs take 7.
+OPEN_ITEMS
