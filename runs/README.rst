@@ -71,3 +71,48 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 21 gcells after 30 iterations
      -
      -
+   * - r08
+     - bank channels 110 um
+     - global route (stopped in its repair)
+     - 0.000 after the tree; -1.248 at global route
+     -
+     - +0.050 after the tree
+     - none
+     -
+     -
+   * - r09
+     - bank increments ahead of the select (commit c607dc2)
+     - GDS
+     - +0.26 routed (flow SDC, extracted)
+     -
+     - -0.38 routed (flow SDC, extracted)
+     - none
+     - 0 router violations
+     - 787,190 cells (60.2%)
+   * - r10
+     - solver half-flag copies, buffer chains removed
+     - routed (not signed off)
+     - -0.008 after the tree; -0.430 at global route
+     -
+     - +0.050 after the tree
+     - none
+     -
+     -
+   * - r11
+     - sign-off of r09
+     - sign-off
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - r12
+     - own checks on r09
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -

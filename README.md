@@ -21,11 +21,12 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 | Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench); 136 exactly at the SRAM wrappers over 210 codewords | r11, r12 |
 | Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench); 132 exactly at the SRAM wrappers | r11, r12 |
 | Latency to the bins, polled | 265 cycles | 231 (bench); first SRAM write 203 cycles after the last beat | r11, r12 |
-| Size | about 30,000 cells | see Sign-off (size check passes) | r11 |
-| Setup and hold, every mode and corner | no negative slack | see Sign-off | r11 |
+| Size | about 30,000 cells | 27,949 logic cells at synthesis (r02); sign-off size check passes | r11 |
+| Setup, every mode and corner | no negative slack | slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); typical and fast corners and shift pass | r11 |
+| Hold, every mode and corner | no negative slack | +0.015 ns (fast corner, every mode) | r11 |
 | Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.627 ns (slow), ref_clk 0.198 ns | r12 |
 | Insertion delay from either source pin | 2.7 ns | 2.780 ns from fe_clk, 2.870 ns from ref_clk | r12 |
-| Static IR drop | 3% per rail | see Sign-off | r11 |
+| Static IR drop | 3% per rail | 0.36% (4.3 mV) at 80.1 mW | r11 |
 | Utilization at the start | 52% | core sized for 51.8%; 53.5% in the floorplan database; 60.2% routed | r09 |
 | Outline | 1.6:1, long side west-east | die 2062.37 x 1288.98 um, core 2041.92 x 1266.30 um | r09 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | r09 |
@@ -36,7 +37,18 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 signoff/cuesta_jta.toml` with every check in all three modes at both corners, and then the project's own
 checks (`tests/run_own_checks.sh`). Run r11 is that sign-off on r09's database.
 
-SIGNOFF_SUMMARY
+Verdict: **not signed off**. The sign-off runs of r11 (the whole run and three `--only` runs on the same
+files, records in runs/r11_r12_first_signoff.rst) give:
+
+| Group | Passing | Failing (each in `signoff/pending`) |
+|---|---|---|
+| Function | lock, design, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (27 of 30, 18 of 20), gatesim, equiv, rtl, crossings, structure | |
+| Timing | corners, parasitics, sdc, constrained, exceptions | slack: setup at the slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); electrical: slew and capacitance; clocks: one clock pin at 217.9 ps for 150 |
+| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished |
+
+The setup miss comes from synthesis merging the eight banks' identical pipeline flops, so that one flop drives
+all eight banks across the die (see the r11 record). Keeping each bank's flops its own is the first change for
+the next run.
 
 ## Own checks
 
@@ -45,12 +57,12 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 
 | Check | What it does | Result | Run |
 |---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, extracted parasitics | OWN_SKEW | r12 |
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, extracted parasitics | fails at the slow corner: core_clk skew 0.627 ns, insertion 2.780 ns (mode_a) and 2.870 ns (mode_b); ref_clk skew 0.198 ns; fast corner passes | r12 |
 | `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.5% and 60.2% | r12 |
-| `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | OWN_SCAN | r12 |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | OWN_FOUR | r12 |
-| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | OWN_SWITCH | r12 |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | OWN_SRAM | r12 |
+| `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | PASS, chains of 569 x 7 and 568 flops, 1,835 bits a chain, no mismatch or X | r12 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist (Icarus cannot compile the RTL) | r12 |
+| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | fails on r09 with slow-corner SDF: a bank 5 counter read 0x11579bdf for 0x13579bdf (bit 25), where sign-off finds the setup miss; passed on r06's tree netlist (shortest pulses 3.716 ns high, 3.556 ns low) | r12 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS: first write exactly 203 and 167 cycles after the last beat, spacing exactly 136 and 132 | r12 |
 
 The SDC sets no clock slew limit, so no clock slew script is run.
 
@@ -91,4 +103,17 @@ post-tree setup slack of run r10 from -0.469 to -0.008 ns (estimated parasitics)
 
 Each is listed in `signoff/pending` with its figure.
 
-OPEN_ITEMS
+- Setup at the slow corner, slew and capacitance: the merged bank pipeline flops (r11).
+- core_clk skew 0.627 ns and insertion 2.780 / 2.870 ns, over 0.6 and 2.7 ns (r12); one clock pin over the
+  sign-off clock slew limit.
+- One antenna violation after the flow's repair loop; the DRC decks' result on r09.
+- `make eco` stops in detailed routing (DRT-1010 on the router's own off-grid pin patches read back from the
+  database), so the routed database gets no repair round yet.
+- runs/signoff.csv holds only the size, slack, power and IR figures; the record check needs a whole run.
+- Mutant survivors with a written reason and no test: 12 (core reset synchronizer bypass), 15 (scan_out gate
+  input), 21 (preload data register inverted at D and Q), 90 and 92 (unreachable without solver back-pressure);
+  reasons in runs/r05_function_checks.rst and the r11 record.
+- Scan shift assumes the tester pulses fe_clk and ref_clk with scan_clk, because the clock mux's synchronizers
+  run from those pins and are in the chains.
+- `make ci` took 25 minutes in a fresh clone before this session's added steps (coverage, SRAM wrapper timing,
+  four-state run, scan shift), over the 20-minute aim.
