@@ -101,16 +101,16 @@ Each run that decided something has a record in this folder. Figures are at the 
    * - r11
      - sign-off of r09
      - sign-off
-     - see record
+     - -3.022 (mode_a), -3.279 (mode_b), slow corner
+     - -217.3 (mode_a), -345.2 (mode_b)
+     - +0.015 (fast corner)
      -
-     -
-     -
-     -
-     -
+     - LVS clean; one antenna net; DRC unfinished
+     - 791,964 (60.4%)
    * - r12
      - own checks on r09
      - own checks
-     -
+     - core_clk skew 0.627, insertion 2.780 / 2.870
      -
      -
      -
