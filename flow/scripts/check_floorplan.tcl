@@ -90,9 +90,14 @@ result [expr {[string match *sg13g2_stdcell_slow_1p08V_125C.lib* $slow] &&
 result [expr {[string match *sg13g2_stdcell_fast_1p32V_m40C.lib* $fast] &&
               [string match *${sram_name}_fast_1p32V_m55C.lib* $fast]}] "setting FAST_LIB_FILES" \
   "cells at fast_1p32V_m40C with the SRAM's fast_1p32V_m55C"
-set cluster [setting CTS_CLUSTER_SIZE]
-result [expr {[string is integer -strict $cluster] && $cluster <= 8 && [setting CTS_BUF_DISTANCE] ne "(unset)"}] \
-  "setting CTS_CLUSTER_SIZE" "$cluster with a buffer distance of [setting CTS_BUF_DISTANCE], fanout limit 8"
+# Read the tree's leaf size and buffer spacing from CTS_ARGS, which replaces the separate settings
+set cts_args [setting CTS_ARGS]
+set cluster "(unset)"
+set distance "(unset)"
+regexp -- {-sink_clustering_size\s+(\S+)} $cts_args -> cluster
+regexp -- {-distance_between_buffers\s+(\S+)} $cts_args -> distance
+result [expr {[string is integer -strict $cluster] && $cluster <= 8 && $distance ne "(unset)"}] \
+  "setting CTS_ARGS" "leaf clusters of $cluster with a buffer distance of $distance, fanout limit 8"
 result [expr {[string first decap [setting FILL_CELLS]] < 0}] "setting FILL_CELLS" [setting FILL_CELLS]
 result [expr {[setting POST_CTS_TCL] ne "(unset)"}] "setting POST_CTS_TCL" [file tail [setting POST_CTS_TCL]]
 
