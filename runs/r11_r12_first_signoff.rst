@@ -81,9 +81,9 @@ Own checks (r12)
    * - four_state
      - passes on the synthesized netlist
    * - switching
-     - fails on r09's final netlist with slow-corner SDF: bin 40 counter 31 (bank 5) read 0x11579bdf for 0x13579bdf, bit 25 wrong, in the bank write-value paths that sign-off finds 3 ns short; bins 0 to 31 matched the model and no codeword was lost
+     - fails on r09's final netlist with slow-corner SDF (32 minutes): 24 switches under traffic, shortest core_clk pulses 3.816 ns high and 3.456 ns low, no runt; 1 of 2048 counters differs from the model, bin 40 counter 31 (bank 5) read 0x11579bdf for 0x13579bdf, in the bank write-value paths that sign-off finds 3 ns short; no codeword lost
    * - sram_timing
-     - passes on the RTL: first write 203 and 167 cycles after the last beat, spacing exactly 136 and 132
+     - passes on the RTL: first write exactly 203 and 167 cycles after the last beat, spacing exactly 136 and 132 over 210 codewords a code
 
 Not done
 --------

@@ -61,7 +61,7 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 | `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.5% and 60.2% | r12 |
 | `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | PASS, chains of 569 x 7 and 568 flops, 1,835 bits a chain, no mismatch or X | r12 |
 | `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist (Icarus cannot compile the RTL) | r12 |
-| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | fails on r09 with slow-corner SDF: a bank 5 counter read 0x11579bdf for 0x13579bdf (bit 25), where sign-off finds the setup miss; passed on r06's tree netlist (shortest pulses 3.716 ns high, 3.556 ns low) | r12 |
+| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | fails on r09 with slow-corner SDF: 24 switches, shortest pulses 3.816 ns high and 3.456 ns low (no runt), but 1 of 2048 counters wrong (bank 5, bit 25), in the bank paths that miss setup | r12 |
 | `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS: first write exactly 203 and 167 cycles after the last beat, spacing exactly 136 and 132 | r12 |
 
 The SDC sets no clock slew limit, so no clock slew script is run.
