@@ -109,7 +109,7 @@ Each is listed in `signoff/pending` with its figure.
 - One antenna violation after the flow's repair loop; the DRC decks' result on r09.
 - `make eco` stops in detailed routing (DRT-1010 on the router's own off-grid pin patches read back from the
   database), so the routed database gets no repair round yet.
-- runs/signoff.csv holds only the size, slack, power and IR figures; the record check needs a whole run.
+- runs/signoff.csv (written by sign-off with `--record`) holds r11's size, slack, power and IR figures only.
 - Mutant survivors with a written reason and no test: 12 (core reset synchronizer bypass), 15 (scan_out gate
   input), 21 (preload data register inverted at D and Q), 90 and 92 (unreachable without solver back-pressure);
   reasons in runs/r05_function_checks.rst and the r11 record.
