@@ -35,7 +35,8 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 
 `make signoff` builds the routed database and GDS from a clean checkout, runs `signoff run
 signoff/cuesta_jta.toml` with every check in all three modes at both corners, and then the project's own
-checks (`tests/run_own_checks.sh`). Run r11 is that sign-off on r09's database.
+checks (`tests/run_own_checks.sh`). Run r11 ran the same sign-off command on r09's database (one whole run and
+three `--only` runs on the same files), and r12 the own checks.
 
 Verdict: **not signed off**. The sign-off runs of r11 (the whole run and three `--only` runs on the same
 files, records in runs/r11_r12_first_signoff.rst) give:
@@ -44,7 +45,7 @@ files, records in runs/r11_r12_first_signoff.rst) give:
 |---|---|---|
 | Function | lock, design, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (27 of 30, 18 of 20), gatesim, equiv, rtl, crossings, structure | |
 | Timing | corners, parasitics, sdc, constrained, exceptions | slack: setup at the slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); electrical: slew and capacitance; clocks: one clock pin at 217.9 ps for 150 |
-| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished |
+| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished (four of its decks done, no marker) |
 
 The setup miss comes from synthesis merging the eight banks' identical pipeline flops, so that one flop drives
 all eight banks across the die (see the r11 record). Keeping each bank's flops its own is the first change for
@@ -57,7 +58,7 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 
 | Check | What it does | Result | Run |
 |---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, extracted parasitics | fails at the slow corner: core_clk skew 0.627 ns, insertion 2.780 ns (mode_a) and 2.870 ns (mode_b); ref_clk skew 0.198 ns; fast corner passes | r12 |
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the flow's one extracted SPEF (so the fast corner uses the same wire values) | fails at the slow corner: core_clk skew 0.627 ns, insertion 2.780 ns (mode_a) and 2.870 ns (mode_b); ref_clk skew 0.198 ns; fast corner passes | r12 |
 | `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.5% and 60.2% | r12 |
 | `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | PASS, chains of 569 x 7 and 568 flops, 1,835 bits a chain, no mismatch or X | r12 |
 | `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist (Icarus cannot compile the RTL) | r12 |
