@@ -56,7 +56,9 @@ word, so synthesis merged the eight banks' copies: the final netlist has ``read_
 bank 0 only, ``s1_op`` and ``s1_word`` in bank 1 only and ``s2_op`` and ``s2_word`` in bank 2 only, each driving
 all eight banks and their SRAM pins across the die. The same nets give most of the slew and capacitance misses.
 The fix for the next run is to keep each bank's pipeline flops its own, which needs an RTL change after freeze
-with this record as its reason.
+with this record as its reason. A scratch synthesis (the flow's synthesis on a copy of the RTL) showed that
+``(* keep *)`` on the flops' signals does not stop the merge, and that ``(* keep_hierarchy *)`` on
+``cuesta_bin_bank`` does: each of the eight bank modules then holds its own 184 flops.
 
 The flow's own figure after routing, read in the ECO session from OpenRCX parasitics, was +0.26 ns: that session
 loaded two corners and extracted one, so its slow-corner timing missed the wire load. Only sign-off's figures are

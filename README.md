@@ -49,7 +49,8 @@ files, records in runs/r11_r12_first_signoff.rst) give:
 
 The setup miss comes from synthesis merging the eight banks' identical pipeline flops, so that one flop drives
 all eight banks across the die (see the r11 record). Keeping each bank's flops its own is the first change for
-the next run.
+the next run: a scratch synthesis with `(* keep_hierarchy *)` on `cuesta_bin_bank` kept 184 flops in every bank
+(`(* keep *)` on the signals did not).
 
 ## Own checks
 
