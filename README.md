@@ -9,7 +9,7 @@ generator's 257-bit bus across the die with a fixed two-cycle latency. It is one
 ![Routed layout, run r09](doc/layout_routed.png)
 
 The design is **not signed off**. Run r09 is routed to GDS, and the whole sign-off ran on it in mode_a, mode_b
-and shift at both corners; the verdict and every failing item are under Sign-off below and in `signoff/pending`.
+and shift at every corner; the verdict and every failing item are under Sign-off below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,20 +21,20 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 | Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench); 136 exactly at the SRAM wrappers over 210 codewords | r11, r12 |
 | Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench); 132 exactly at the SRAM wrappers | r11, r12 |
 | Latency to the bins, polled | 265 cycles | 231 (bench); first SRAM write 203 cycles after the last beat | r11, r12 |
-| Size | about 30,000 cells | 27,949 logic cells at synthesis (r02); sign-off size check passes | r11 |
+| Size | about 30,000 cells | 38,611 cells in the synthesized netlist (27,949 logic cells at r02's count); sign-off size check passes | r11 |
 | Setup, every mode and corner | no negative slack | slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); typical and fast corners and shift pass | r11 |
 | Hold, every mode and corner | no negative slack | +0.015 ns (fast corner, every mode) | r11 |
 | Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.627 ns (slow), ref_clk 0.198 ns | r12 |
 | Insertion delay from either source pin | 2.7 ns | 2.780 ns from fe_clk, 2.870 ns from ref_clk | r12 |
 | Static IR drop | 3% per rail | 0.36% (4.3 mV) at 80.1 mW | r11 |
-| Utilization at the start | 52% | core sized for 51.8%; 53.5% in the floorplan database; 60.2% routed | r09 |
+| Utilization at the start | 52% | core sized for 51.8%; 53.5% in the floorplan database; 60.4% routed (sign-off) | r09, r11 |
 | Outline | 1.6:1, long side west-east | die 2062.37 x 1288.98 um, core 2041.92 x 1266.30 um | r09 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | r09 |
 
 ## Sign-off
 
 `make signoff` builds the routed database and GDS from a clean checkout, runs `signoff run
-signoff/cuesta_jta.toml` with every check in all three modes at both corners, and then the project's own
+signoff/cuesta_jta.toml` with every check in all three modes at every corner, and then the project's own
 checks (`tests/run_own_checks.sh`). Run r11 ran the same sign-off command on r09's database (one whole run and
 three `--only` runs on the same files), and r12 the own checks.
 
