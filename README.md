@@ -21,7 +21,7 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 | Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench); 136 exactly at the SRAM wrappers over 210 codewords | r11, r12 |
 | Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench); 132 exactly at the SRAM wrappers | r11, r12 |
 | Latency to the bins, polled | 265 cycles | 231 (bench); first SRAM write 203 cycles after the last beat | r11, r12 |
-| Size | about 30,000 cells | 38,611 cells in the synthesized netlist (27,949 logic cells at r02's count); sign-off size check passes | r11 |
+| Size | about 30,000 cells | 30,921 logic cells (38,611 with buffers and ties) in the synthesized netlist; size check passes | r11 |
 | Setup, every mode and corner | no negative slack | slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); typical and fast corners and shift pass | r11 |
 | Hold, every mode and corner | no negative slack | +0.015 ns (fast corner, every mode) | r11 |
 | Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.627 ns (slow), ref_clk 0.198 ns | r12 |
