@@ -13,7 +13,7 @@ Verdict
 Not signed off. Passing: lock, design, size, structure (once ``ahb_htrans[0]`` was listed as unread), equiv,
 rtl, gatesim, crossings, bench, coverage, mutants, placement, macros, grid, routing, lvs, power, ir, corners,
 parasitics, sdc, constrained and exceptions. Failing, each in ``signoff/pending``: slack, electrical, clocks
-(one pin) and antenna (one net). drc had not finished when this record was written: four of its decks (three extra decks and the well deck) had ended with no marker, the main tiled deck and three extra decks were still running.
+(one pin) and antenna (one net). drc had not finished when this record was written: seven of its nine decks (front, back, wells and four extra decks) had ended with no marker, and two extra decks were still running after 85 minutes each.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ files, records in runs/r11_r12_first_signoff.rst) give:
 |---|---|---|
 | Function | lock, design, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (27 of 30, 18 of 20), gatesim, equiv, rtl, crossings, structure | |
 | Timing | corners, parasitics, sdc, constrained, exceptions | slack: setup at the slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); electrical: slew and capacitance; clocks: one clock pin at 217.9 ps for 150 |
-| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished (four of its decks done, no marker) |
+| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished (seven of its nine decks ended with no marker) |
 
 The setup miss comes from synthesis merging the eight banks' identical pipeline flops, so that one flop drives
 all eight banks across the die (see the r11 record). Keeping each bank's flops its own is the first change for
