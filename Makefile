@@ -17,6 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=
 
 RTL = $(wildcard rtl/*.sv) $(wildcard design.json)
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 SDC = $(abspath $(or $(SDC_FILE),flow/constraints/cuesta_jta_flow.sdc))
 
 # Keep the hand-written SDC in every stage
@@ -52,8 +53,15 @@ $(SETTINGS)/%.mk: flow/config.mk
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETTINGS)/design.mk $(SETTINGS)/synthesis.mk
+$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETTINGS)/design.mk $(SETTINGS)/synthesis.mk $(SCRIPTS)/synth_keep_banks.tcl \
+                        $(SCRIPTS)/synth_flatten.tcl
 	$(ORFS) clean_synth
+	$(ORFS) $(RESULTS)/1_2_yosys.v
+	mv $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys_banks.v
+	CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  SRAM_LIB=$(SRAM_LIB) NETLIST_IN=$(RESULTS)/1_2_yosys_banks.v NETLIST_OUT=$(RESULTS)/1_2_yosys.v \
+	  STAT_FILE=$(WORK_HOME)/reports/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)/synth_flat_stat.txt \
+	  yosys -c $(SCRIPTS)/synth_flatten.tcl > $(WORK_HOME)/logs/ihp-sg13g2/cuesta_jta/$(FLOW_VARIANT)/1_2_yosys_flatten.log
 	$(ORFS) synth
 	$(keep_sdc)
 

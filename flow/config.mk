@@ -38,6 +38,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7273
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep_banks.tcl
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.52

@@ -85,14 +85,15 @@ module cuesta_key_solver
     logic             length_ok;
     logic             commit;
     logic             half;
+    (* keep *) logic [15:0] half_select;
 
     // Share the 16 multipliers between the discrepancy and the correction term
     always_comb begin
       shared_late[0] = lambda[0];
       shared_early[0] = window[0];
       for (int i = 1; i < COEFFICIENTS; i++) begin
-        shared_late[i] = half ? discrepancy_held : lambda[i];
-        shared_early[i] = half ? correction[i - 1] : window[i];
+        shared_late[i] = half_select[i] ? discrepancy_held : lambda[i];
+        shared_early[i] = half_select[i] ? correction[i - 1] : window[i];
       end
       for (int i = 0; i < COEFFICIENTS; i++) begin
         shared_product[i] = gf_mul(shared_late[i], shared_early[i]);
@@ -109,7 +110,7 @@ module cuesta_key_solver
     // Scale the low half of lambda first, then the high half
     always_comb begin
       for (int k = 0; k < 8; k++) begin
-        scale_input[k] = half ? lambda[k + 8] : lambda[k];
+        scale_input[k] = half_select[k] ? lambda[k + 8] : lambda[k];
         scaled[k] = gf_mul(gamma, scale_input[k]);
       end
     end
@@ -131,6 +132,19 @@ module cuesta_key_solver
         half <= 1'b0;
       end else if (running) begin
         half <= !half;
+      end
+    end
+
+    // Keep a copy of the half flag for each coefficient
+    // The flag selects 380 operand bits, which put 2 ns of buffer tree ahead of the multipliers. Each copy drives
+    // one coefficient's selects, and keep stops synthesis from merging the copies back into one flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_select <= '0;
+      end else if (load) begin
+        half_select <= '0;
+      end else if (running) begin
+        half_select <= ~half_select;
       end
     end
 
