@@ -79,7 +79,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(WORK_HOME)/floorplan_area.m
 
 # Global placement and scan stitching
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk $(SCRIPTS)/scan_stitch.tcl \
-                             $(SCRIPTS)/scan_common.tcl
+                             $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/set_rc.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(keep_sdc)
 

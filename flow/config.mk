@@ -62,8 +62,12 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export TIE_SEPARATION = 5
 
 # Placement
+# Estimates from here on take the scaled wire capacitance of set_rc.tcl.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+# r11's slow-corner misses outside the banks (FIFO read pointer, bin read select, solver) ran through 0.3 pF
+# wires on single-strength drivers, so placement weighs timing.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
@@ -82,7 +86,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/core_mux_placement.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# The scaled wire capacitance of set_rc.tcl slows short hold paths in the estimate too, so hold is repaired to
+# 0.1 ns. r09 at 0.05 ns kept 0.015 ns at sign-off.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

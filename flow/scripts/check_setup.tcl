@@ -30,7 +30,11 @@ set warnings [regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\]} $sdc_log]
 result [expr {!$sdc_error && $warnings == 0}] "constraints read" \
   "[file tail $::env(FLOW_SDC_FILE)]: $warnings warnings[expr {$sdc_error ? ", error: $message" : ""}]"
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Check that every endpoint is constrained and every register clocked

@@ -80,6 +80,12 @@ foreach inst [dict values $group] {
   incr moved
 }
 detailed_placement
+
+# Fix the group in place
+# In r09 a later step moved the test mux 181 um north of the gates, which put 94 fF of wire on the merged clock.
+foreach inst [dict values $group] {
+  $inst setPlacementStatus FIRM
+}
 set box [$mux getBBox]
 puts [format "Core clock mux: %d cells moved, test mux at (%.1f, %.1f) um" $moved \
   [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
