@@ -95,7 +95,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS
 	$(ORFS) do-cts
 	$(keep_sdc)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk $(SCRIPTS)/sram_antenna.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/routing.mk $(SCRIPTS)/sram_antenna.tcl \
+                        $(SCRIPTS)/pre_global_route.tcl
 	$(ORFS) do-5_1_grt
 	$(keep_sdc)
 	$(ORFS) do-5_2_route

@@ -80,8 +80,10 @@ export SCAN_LOCKUP = sg13g2_dllrq_1
 # The tree builder's latency balancing pads each source net up to the core tree behind the mux, which put 22
 # delay buffers ahead of the core clock mux. -no_insertion_delay turns it off. Long buffer spacing and wide leaf
 # clusters keep the core tree to six levels, for the 2.7 ns insertion limit.
+# -obstruction_aware keeps tree buffers off the SRAMs: in r09 a leaf buffer that the legalizer moved off bank 5's
+# SRAM hung on 0.5 pF of level-6 wire and clocked that SRAM 0.58 ns late, the latest core_clk sink.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
-                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay -obstruction_aware
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/core_mux_placement.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
@@ -94,8 +96,5 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/sram_antenna.tcl
-# Repair at global routing works on the worst tenth of the failing endpoints only. On all 413 of them, r09's repair
-# took 540 rounds (eight minutes) to move the worst slack from -0.886 to -0.853 ns.
-export TNS_END_PERCENT = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
