@@ -283,6 +283,20 @@ is 24. A count between 25 and 47 builds the same two-cycle step as 24, so it wou
 takes 56 cycles for RS(544,514) and the decoder's measured latency from the last beat taken to the last update is
 209 cycles.
 
+Synthesis
+---------
+
+The eight banks receive the same slot fields, so a flat synthesis finds their op, word and address pipeline flops
+equal and keeps one copy, which then drives all eight banks across the die (run r11 missed setup by 3 ns on such a
+flop). Each bank is therefore kept as a module of its own until mapping is done, and the mapped netlist is
+flattened again afterwards, so instance names are the same as in a flat synthesis. Every bank has its own 184
+pipeline and data flops.
+
+Place-and-route estimates take the wire values of ``flow/scripts/set_rc.tcl`` rather than the platform's. On r09,
+nets over 50 fF carried 1.58 times the capacitance in the sign-off extraction that the global-route estimate gave
+them, and the post-tree clock estimate was 0.33 ns late at the fast corner, so signal capacitance is scaled by 1.5,
+clock wires take 1 ohm/um and vias the extraction's resistance per cut.
+
 Floorplan
 ---------
 
@@ -319,3 +333,7 @@ RTL freeze
 
 The RTL is frozen at commit c607dc2, the RTL of the routed run r09. After freeze an RTL change needs a reason
 from a report, a review or a failing test, and the reason is written in its commit.
+
+One change followed freeze, in commit 2dcecb6: the key solver keeps a copy of its half flag for each coefficient.
+Its reason is the r11 sign-off slack report, in which the path from the half flag to the discrepancy register
+missed setup by 1.723 ns at the slow corner behind a buffer tree for 380 operand selects.

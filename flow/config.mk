@@ -35,7 +35,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
 # Synthesis
-export ABC_AREA = 1
+# ABC's speed script: on the same RTL the area script built the bank increment as a ten-level NAND4/NOR3 ripple
+# (4.61 ns at the slow corner before wires, 2.29 ns with the speed script), for 38,780 cells against 34,173 and
+# 0.3% less area.
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7273
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep_banks.tcl
@@ -80,10 +83,8 @@ export SCAN_LOCKUP = sg13g2_dllrq_1
 # The tree builder's latency balancing pads each source net up to the core tree behind the mux, which put 22
 # delay buffers ahead of the core clock mux. -no_insertion_delay turns it off. Long buffer spacing and wide leaf
 # clusters keep the core tree to six levels, for the 2.7 ns insertion limit.
-# -obstruction_aware keeps tree buffers off the SRAMs: in r09 a leaf buffer that the legalizer moved off bank 5's
-# SRAM hung on 0.5 pF of level-6 wire and clocked that SRAM 0.58 ns late, the latest core_clk sink.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
-                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay -obstruction_aware
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/core_mux_placement.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
