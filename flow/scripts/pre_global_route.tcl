@@ -1,14 +1,18 @@
 # Before global routing
 
-# Limit repair at global routing to the worst tenth of the failing endpoints
-# On all 413 of them, r09's repair took 540 rounds (eight minutes) to move the worst slack from -0.886 to
-# -0.853 ns. Placement and the post-tree repair keep the flow's default of every endpoint.
-set ::env(TNS_END_PERCENT) 10
-
 # Route clock nets on Metal4 and Metal5
 # On Metal2 and Metal3, r13's global route put 0.7 ns on one level-3 core_clk buffer and took the slow-corner
 # insertion to 3.8 ns. Metal4 was 10% used.
 set_routing_layers -clock Metal4-Metal5
+
+# Free the core clock mux's flops
+# The post-tree script fixed the whole core clock mux group in place. Repair here may upsize its synchronizer
+# flops (r14 stopped on an overlap of two of them, DPL-0033), so only the clock gates and the test mux stay fixed.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_clock_reset.u_core_mux.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Place the SRAM pin antenna diodes
 source [file join [file dirname [info script]] sram_antenna.tcl]
