@@ -49,6 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after synthesis"
 
+# The kit's extra DRC decks are left out, as a release leaves them out for a block of over 10,000 cells. On r09
+# they ran for over 100 minutes each; four of the six ended with no marker and two had not ended.
+[decks]
+extra_rules = false
+
 [power]
 # Power is taken over the sustained RS(544,514) stream of the workload run, not its reset and final bin reads
 mode = "mode_a"
