@@ -29,10 +29,13 @@ foreach inst [$block getInsts] {
 }
 
 # Group the scan flops by clock source
+# Timing-driven placement may have upsized some of them (r14 left 288 flops of other strengths off the chains),
+# so every drive strength of the scan flop counts.
+set scan_family [regsub {_[0-9]+$} $::env(SCAN_FLOP) {}]
 set by_root {}
 set root_of {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} {
+  if {![regexp "^${scan_family}_\[0-9\]+\$" [[$inst getMaster] getName]]} {
     continue
   }
   set root [lindex [clock_source [$inst findITerm CLK]] 0]
