@@ -1,5 +1,7 @@
 # Core clock mux placement
 
+source [file join [file dirname [info script]] scan_common.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -73,6 +75,23 @@ for {set level 0} {$level < 4} {incr level} {
     }
   }
 }
+# Take along the lockup latches that follow the group's flops in a chain
+# Each latch is clocked from the net of the flop before it, so left at the flop's old place it stretches that clock
+# net across the die (r14: scan_lockup_4 at the west edge put 482 ps of clock slew on the mux's fe_clk flops).
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+    continue
+  }
+  set driver [data_driver [[$inst findITerm D] getNet]]
+  if {$driver ne "" && [dict exists $group [[$driver getInst] getName]]} {
+    dict set group [$inst getName] $inst
+    set tie [$block findInst "[$inst getName]_tie"]
+    if {$tie ne "NULL"} {
+      dict set group [$tie getName] $tie
+    }
+  }
+}
+
 set moved 0
 foreach inst [dict values $group] {
   $inst setLocation $centre_x $centre_y

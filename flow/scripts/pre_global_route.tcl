@@ -5,11 +5,11 @@
 # insertion to 3.8 ns. Metal4 was 10% used.
 set_routing_layers -clock Metal4-Metal5
 
-# Free the core clock mux's flops
-# The post-tree script fixed the whole core clock mux group in place. Repair here may upsize its synchronizer
+# Free the core clock mux's flops and latches
+# The pre-tree script fixed the whole core clock mux group in place. Repair here may upsize its synchronizer
 # flops (r14 stopped on an overlap of two of them, DPL-0033), so only the clock gates and the test mux stay fixed.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_clock_reset.u_core_mux.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
     $inst setPlacementStatus PLACED
   }
 }
