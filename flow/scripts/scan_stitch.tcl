@@ -108,6 +108,7 @@ foreach start [lrange $starts 1 end-1] {
 # Stitch each chain from scan_in to its scan_out gate
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP)]
 set tie_master [$db findMaster sg13g2_tiehi]
+set port_buffer_master [$db findMaster sg13g2_buf_1]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order [lindex $starts $chain] [expr {[lindex $starts [expr {$chain + 1}]] - 1}]]
@@ -171,6 +172,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
+
+  # Buffer the scan output port
+  # The flow's port buffering leaves these ports bare (the sign-off port_buffers item failed on them in r11 and r14),
+  # so a buffer goes between the gate and the pin.
+  set gate_output [$gate getFirstOutput]
+  set port_net [$gate_output getNet]
+  set inner_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $gate_output disconnect
+  $gate_output connect $inner_net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $port_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "Scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
 puts "Scan: $total flops in $chain_count chains with $lockups lockup latches"
