@@ -103,6 +103,19 @@ proc scan_sinks {net inverted} {
   return $sinks
 }
 
+# Follow a net through single buffers to the net that leaves them
+proc through_buffers {net} {
+  global loads_of cell_of pins_of
+  while {[dict exists $loads_of $net] && [llength [dict get $loads_of $net]] == 1} {
+    lassign [lindex [dict get $loads_of $net] 0] inst pin
+    if {![regexp {^sg13g2_buf_} [dict get $cell_of $inst]] || $pin ne "A" || ![dict exists $pins_of $inst X]} {
+      break
+    }
+    set net [dict get $pins_of $inst X]
+  }
+  return $net
+}
+
 # Follow each chain
 set failures 0
 set on_chain {}
@@ -128,7 +141,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $sinks 0] inst kind inverted
     if {[string match "gate *" $kind]} {
       set index [lindex $kind 1]
-      set out [dict get $pins_of $inst X]
+      set out [through_buffers [dict get $pins_of $inst X]]
       if {$index != $chain || $out ne "scan_out\[$chain\]"} {
         set error "reaches gate $inst, which drives $out"
       }
