@@ -84,5 +84,6 @@ set_false_path -hold -from [get_clocks ref_clk] -to $source_sync
 
 # Scan data
 # With scan_en low every scan flop takes its functional input, so the checks on its scan input are disabled. The
-# chains run across clock domains, and their links would otherwise be timed as crossings.
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbp_1]
+# chains run across clock domains, and their links would otherwise be timed as crossings. Placement upsizes some
+# scan flops, so every drive strength is named.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbp_*]
