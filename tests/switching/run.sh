@@ -71,10 +71,11 @@ if [ "$target" = "rtl" ]; then
 
 else
 
-  # Write the SDF from the routed database when none is given
-  if [ ! -f "$sdf" ]; then
-    odb=${ODB:-$results/6_final.odb}
-    spef=${SPEF:-$results/6_final.spef}
+  # Write the SDF from the routed database when none is given, or when the database is newer
+  # An SDF left from an earlier database would annotate the wrong cells (r16 read r09's delays into r15's netlist).
+  odb=${ODB:-$results/6_final.odb}
+  spef=${SPEF:-$results/6_final.spef}
+  if [ -z "${SDF:-}" ] && { [ ! -f "$sdf" ] || [ "$odb" -nt "$sdf" ] || [ "$spef" -nt "$sdf" ]; }; then
     [ -f "$odb" ] || fail "no SDF at $sdf and no database at $odb"
     [ -f "$spef" ] || fail "no SPEF at $spef for $odb"
     echo "writing $sdf from $odb and $spef"
