@@ -322,8 +322,9 @@ pins. The static IR drop target is 3% on each rail at the workload's power.
 Test
 ----
 
-Eight scan chains of sg13g2_sdfrbp_1 flops, balanced in length and including the pass-through flops, are stitched
-by location after placement. A chain stays within one clock tree or has a lockup latch where it crosses, and no
+Eight scan chains of sg13g2_sdfrbp flops (any drive strength that placement chose), balanced in length and
+including the pass-through flops, are stitched by location after placement, and each ends on its scan_out pin
+through a gate and a port buffer. A chain stays within one clock tree or has a lockup latch where it crosses, and no
 chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed and every tree runs
 from ``scan_clk``. Shift mode holds ``test_mode`` high and leaves ``scan_en`` free, so shift and stuck-at capture
 paths are both timed at 40 ns.

@@ -116,3 +116,57 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      -
+   * - r13
+     - banks kept apart, correlated estimates, timing-driven placement
+     - global route (stopped)
+     - -0.36 after the tree; -2.59 at global route (scratch)
+     -
+     - +0.10 after the tree
+     - none
+     -
+     - 38,780 cells
+   * - r14
+     - ABC speed script, clocks on Metal4 and Metal5
+     - GDS; sign-off timing only
+     - -0.505 (mode_b), -0.248 (mode_a)
+     -
+     - -0.089 (shift, fast)
+     - none
+     - 0 router violations
+     - 34,173 cells
+   * - r15
+     - every scan flop strength stitched
+     - GDS
+     - +0.009 at global route (flow)
+     -
+     - -1.256 at global route (shift)
+     - none
+     - 0 router violations, 0 antenna nets
+     - 782,661 (58.6%)
+   * - r16
+     - ``make signoff`` on r15
+     - sign-off and own checks
+     - +0.165 (mode_b); mode_a -1.996 on one scan link
+     -
+     - -0.127 (slow), -0.116 (fast), -1.248 (shift)
+     -
+     - DRC and LVS clean
+     - 786,880
+   * - r17
+     - sign-off of r15 again, SDC and pending rows fixed
+     - sign-off (OPEN)
+     - +0.422 (mode_a), +0.165 (mode_b)
+     - 0
+     - -0.127 (slow), -0.116 (fast), -1.248 (shift)
+     -
+     - DRC 0 (main decks), LVS clean, no antenna net
+     - 786,880 (58.8%)
+   * - r18
+     - switching check on r15
+     - own check
+     - see record
+     -
+     -
+     -
+     -
+     -
