@@ -163,8 +163,8 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 786,880 (58.8%)
    * - r18
      - switching check on r15
-     - own check
-     - see record
+     - own check (PASS)
+     - 24 switches, 2048 counters equal
      -
      -
      -

@@ -6,10 +6,12 @@ for each of 64 phases of the injected jitter tone in eight two-port 256x32 SRAMs
 generator's 257-bit bus across the die with a fixed two-cycle latency. It is one flat block in IHP SG13G2 at
 137.5 MHz, with an AHB-Lite slave for its registers and bins.
 
-![Routed layout, run r09](doc/layout_routed.png)
+![Routed layout, run r15](doc/layout_routed.png)
 
-The design is **not signed off**. Run r09 is routed to GDS, and the whole sign-off ran on it in mode_a, mode_b
-and shift at every corner; the verdict and every failing item are under Sign-off below and in `signoff/pending`.
+The design is **not signed off**. Run r15 is routed to GDS with no router or antenna violation, and `make
+signoff` ran on it end to end (r16), followed by a second whole sign-off run with its configuration errors
+fixed (r17). Setup is met in every mode and corner; hold, slew, clock slew and the own clock-tree check are
+still open. The verdict and every failing item are under Sign-off below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,39 +20,50 @@ Figures name the run that made them (records in [runs/](runs/README.rst)). Timin
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench); 136 exactly at the SRAM wrappers over 210 codewords | r11, r12 |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench); 132 exactly at the SRAM wrappers | r11, r12 |
-| Latency to the bins, polled | 265 cycles | 231 (bench); first SRAM write 203 cycles after the last beat | r11, r12 |
-| Size | about 30,000 cells | 30,921 logic cells (38,611 with buffers and ties) in the synthesized netlist; size check passes | r11 |
-| Setup, every mode and corner | no negative slack | slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); typical and fast corners and shift pass | r11 |
-| Hold, every mode and corner | no negative slack | +0.015 ns (fast corner, every mode) | r11 |
-| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.627 ns (slow), ref_clk 0.198 ns | r12 |
-| Insertion delay from either source pin | 2.7 ns | 2.780 ns from fe_clk, 2.870 ns from ref_clk | r12 |
-| Static IR drop | 3% per rail | 0.36% (4.3 mV) at 80.1 mW | r11 |
-| Utilization at the start | 52% | core sized for 51.8%; 53.5% in the floorplan database; 60.4% routed (sign-off) | r09, r11 |
-| Outline | 1.6:1, long side west-east | die 2062.37 x 1288.98 um, core 2041.92 x 1266.30 um | r09 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5 | r09 |
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r17 |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r17 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r17 |
+| Size | about 30,000 cells | 34,165 cells in the synthesized netlist, 27,534 without buffers and ties, 4,835 registers | r17 |
+| Setup, every mode and corner | no negative slack | met: +0.422 ns (mode_a), +0.165 ns (mode_b), +6.183 ns (shift) | r17 |
+| Hold, every mode and corner | no negative slack | -0.127 ns (slow), -0.116 ns (fast, 43 endpoints) at SRAM data pins; shift -1.248 ns on scan_en | r17 |
+| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.769 ns (slow), ref_clk 0.136 ns | r16 |
+| Insertion delay from either source pin | 2.7 ns | 2.648 ns from fe_clk, 2.733 ns from ref_clk | r16 |
+| Static IR drop | 3% per rail | 0.19% (2.2 mV) at 77.9 mW | r17 |
+| Utilization at the start | 52% | core sized for 51.9%; 53.6% in the floorplan database; 58.8% routed | r15, r17 |
+| Outline | 1.6:1, long side west-east | die 2086.56 x 1304.10 um, core 2066.40 x 1281.42 um | r15 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 | r15 |
 
 ## Sign-off
 
 `make signoff` builds the routed database and GDS from a clean checkout, runs `signoff run
 signoff/cuesta_jta.toml` with every check in all three modes at every corner, and then the project's own
-checks (`tests/run_own_checks.sh`). Run r11 ran the same sign-off command on r09's database (one whole run and
-three `--only` runs on the same files), and r12 the own checks.
+checks (`tests/run_own_checks.sh`). r16 is that command on r15's work folder, run end to end: the final stage and GDS (the stages before
+it were already built), the whole sign-off and the own checks. Its sign-off part
+ended in SIGNOFF FAIL, because two pending rows (antenna and drc) were left from r11 for checks that now pass, the
+record of figures was r11's, and the functional SDC left one scan link timed (below). With those three fixed, r17
+ran the whole sign-off again on the same files and recorded its figures in `runs/signoff.csv`.
 
-Verdict: **not signed off**. The sign-off runs of r11 (the whole run and three `--only` runs on the same
-files, records in runs/r11_r12_first_signoff.rst) give:
+Verdict of r17: **SIGNOFF OPEN** (not signed off), 26 checks passed, three open:
 
-| Group | Passing | Failing (each in `signoff/pending`) |
+| Group | Passing | Open (each in `signoff/pending`) |
 |---|---|---|
-| Function | lock, design, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (27 of 30, 18 of 20), gatesim, equiv, rtl, crossings, structure | |
-| Timing | corners, parasitics, sdc, constrained, exceptions | slack: setup at the slow corner -3.022 ns (mode_a), -3.279 ns (mode_b); electrical: slew and capacitance; clocks: one clock pin at 217.9 ps for 150 |
-| Layout | placement, macros, grid, routing, lvs, power (80.1 mW), ir (0.36%) | antenna: one net at a ratio of 212.95 for 200; drc had not finished (seven of its nine decks ended with no marker) |
+| Function | lock, design, size, structure, equiv, rtl, gatesim, crossings, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (90% and 90%), goals | |
+| Timing | corners, parasitics, sdc, constrained, exceptions | slack: hold only, at SRAM data pins (-0.127 ns slow, -0.116 ns fast, 43 endpoints) and on scan_en to the FIFO's scan enables in shift (-1.248 ns slow); electrical: 12 pins over the slow-corner slew limit, 3 over 300 fF; clocks: six clock pins over 150 ps at the typical corner (worst 262 ps) |
+| Layout | placement, macros, grid, routing, antenna, drc (0 markers), lvs (10 of 10), power (77.9 mW), ir (0.19%) | |
 
-The setup miss comes from synthesis merging the eight banks' identical pipeline flops, so that one flop drives
-all eight banks across the die (see the r11 record). Keeping each bank's flops its own is the first change for
-the next run: a scratch synthesis with `(* keep_hierarchy *)` on `cuesta_bin_bank` kept 184 flops in every bank
-(`(* keep *)` on the signals did not).
+| Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
+|---|---|---|---|---|---|---|
+| mode_a | +0.422 | +2.052 | +2.621 | -0.127 | -0.017 | -0.116 |
+| mode_b | +0.165 | +1.841 | +2.401 | -0.127 | -0.017 | -0.116 |
+| shift | +6.183 | +14.897 | +18.483 | -1.248 | -0.832 | -0.597 |
+
+All in ns, r17. The DRC is the kit's main decks: the extra decks are left out, as a release leaves them out for a
+block of over 10,000 cells (`[decks] extra_rules = false`, noted on every run). On r09 they took over 100 minutes
+each; four of the six ended with no marker and two had not ended.
+
+In r16 the mode_a setup figure was -1.996 ns on one endpoint, the chain link from scan_lockup_1 to
+`u_pass_through.west_stage[0]`, whose flop placement had upsized to sg13g2_sdfrbp_2: the functional SDC disabled
+the scan-input check on sg13g2_sdfrbp_1 only. It now names every drive strength.
 
 ## Own checks
 
@@ -59,14 +72,16 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 
 | Check | What it does | Result | Run |
 |---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the flow's one extracted SPEF (so the fast corner uses the same wire values) | fails at the slow corner: core_clk skew 0.627 ns, insertion 2.780 ns (mode_a) and 2.870 ns (mode_b); ref_clk skew 0.198 ns; fast corner passes | r12 |
-| `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.5% and 60.2% | r12 |
-| `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | PASS, chains of 569 x 7 and 568 flops, 1,835 bits a chain, no mismatch or X | r12 |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist (Icarus cannot compile the RTL) | r12 |
-| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | fails on r09 with slow-corner SDF: 24 switches, shortest pulses 3.816 ns high and 3.456 ns low (no runt), but 1 of 2048 counters wrong (bank 5, bit 25), in the bank paths that miss setup | r12 |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS: first write exactly 203 and 167 cycles after the last beat, spacing exactly 136 and 132 | r12 |
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the flow's one extracted SPEF (so the fast corner uses the same wire values) | fails at the slow corner: core_clk skew 0.769 ns in every mode (latest sink an SRAM B_CLK pin), insertion 2.648 ns (mode_a) and 2.733 ns (mode_b); ref_clk skew 0.136 ns; the fast corner passes | r16 |
+| `tests/utilization` | utilization of the floorplan and final databases; start within 2 points of 52% | PASS, 53.58% and 58.64% | r16 |
+| `tests/scan_shift` | traces the eight chains in the netlist and shifts four patterns through all of them | PASS, 4,833 flops in eight chains with five lockup latches, no mismatch or X | r16 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist (Icarus cannot compile the RTL) | r16 |
+| `tests/switching` | requirement 6: 24 MODE switches under traffic on the netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model, 20 codewords none lost | r18 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS: first write exactly 203 and 167 cycles after the last beat, spacing exactly 136 and 132 | r16 |
 
-The SDC sets no clock slew limit, so no clock slew script is run.
+In r16 the switching check read an SDF left in its build folder from r09 and failed on the annotation errors; it
+now writes the SDF again whenever the database is newer, and r18 is that check alone on the same database. The
+SDC sets no clock slew limit, so no clock slew script is run.
 
 ## Using the repository
 
@@ -89,10 +104,11 @@ outlive it.
 
 ## RTL freeze
 
-The RTL is frozen at commit c607dc2, which built the routed run r09; the RTL at the head of main is identical to
-it. After freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
-The first such change waiting for a run is a copy of the solver's half flag for each coefficient, which took the
-post-tree setup slack of run r10 from -0.469 to -0.008 ns (estimated parasitics).
+The RTL is frozen at commit c607dc2, which built the routed run r09. After freeze an RTL change needs a reason from
+a report, a review or a failing test, written in its commit. One change has followed: commit 2dcecb6 gives the key
+solver a copy of its half flag for each coefficient, for the r11 slack report (half flag to discrepancy, -1.723 ns
+at the slow corner). The eight banks' own pipeline flops, the other fix that r11 called for, came from synthesis
+(each bank kept as a module until mapping), not from the RTL.
 
 ## Documents
 
@@ -103,19 +119,25 @@ post-tree setup slack of run r10 from -0.469 to -0.008 ns (estimated parasitics)
 
 ## Open items
 
-Each is listed in `signoff/pending` with its figure.
+The sign-off items are listed in `signoff/pending` with their figures.
 
-- Setup at the slow corner, slew and capacitance: the merged bank pipeline flops (r11).
-- core_clk skew 0.627 ns and insertion 2.780 / 2.870 ns, over 0.6 and 2.7 ns (r12); one clock pin over the
-  sign-off clock slew limit.
-- One antenna violation after the flow's repair loop; the DRC decks' result on r09.
+- Hold at the SRAM data pins (r17: -0.116 ns at the fast corner, 43 endpoints; -0.127 ns slow). The flow repaired
+  them to +0.1 ns on its estimates; the nets from the write value flops to the B_DIN pins run along the SRAM's
+  700 um pin edge and carry the slew misses too (bank 5 B_DIN[1] at 1.79 ns for 0.595 ns).
+- Shift hold from scan_en to the FIFO's scan enables (r17: -1.248 ns slow, 11 endpoints). The flow's hold repair
+  stopped on it at every stage (RSZ-0064); the cause is not yet found.
+- Six clock pins over 150 ps at the typical corner (262 ps at a bank read capture flop).
+- core_clk skew 0.769 ns and insertion 2.733 ns from ref_clk at the slow corner (r16), over 0.6 and 2.7 ns; the
+  latest sinks are SRAM clock pins.
+- scan_out[0..7] have no port buffer in r15 (electrical port_buffers item). The stitcher buffers them from commit
+  7311cf2, and the core clock mux group takes its lockup latches along from commit e63397a (r14's clock slew of
+  482 ps came from one left at the west edge); neither is in a routed run yet.
 - `make eco` stops in detailed routing (DRT-1010 on the router's own off-grid pin patches read back from the
-  database), so the routed database gets no repair round yet.
-- runs/signoff.csv (written by sign-off with `--record`) holds r11's size, slack, power and IR figures only.
+  database), so the routed database gets no repair round.
 - Mutant survivors with a written reason and no test: 12 (core reset synchronizer bypass), 15 (scan_out gate
   input), 21 (preload data register inverted at D and Q), 90 and 92 (unreachable without solver back-pressure);
   reasons in runs/r05_function_checks.rst and the r11 record.
 - Scan shift assumes the tester pulses fe_clk and ref_clk with scan_clk, because the clock mux's synchronizers
   run from those pins and are in the chains.
-- `make ci` took 25 minutes in a fresh clone before this session's added steps (coverage, SRAM wrapper timing,
-  four-state run, scan shift), over the 20-minute aim.
+- `make ci` took 31 minutes in a fresh clone with six threads beside other runs (placement is now timing driven,
+  nine of those minutes), over the 20-minute aim.
