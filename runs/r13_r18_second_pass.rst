@@ -5,7 +5,7 @@ r13, r14 and r15 are the second pass through the flow, after the r11 sign-off re
 folder (``build/flow_r13`` and so on) at 8 threads (r15 at 7). r13 started from synthesis and stopped at global
 routing. r14 started from synthesis and was routed to GDS; only sign-off's timing checks ran on it. r15 took
 r14's synthesis and floorplan and ran again from placement with the scan stitching fixed (flow files at commit
-fb4ce7b). r16 is ``make signoff`` on r15, r17 the whole sign-off again after two configuration fixes, and r18 the
+fb4ce7b). r16 is ``make signoff`` on r15, r17 the whole sign-off again after its configuration fixes, and r18 the
 switching check alone.
 
 Changes from r09
@@ -109,6 +109,9 @@ r16, ``make signoff`` on r15 (``build/make_signoff_r15.log``), ran end to end: 2
 record failed, slack, clocks and electrical were open, and the own checks passed four of six. antenna and drc had
 passed their items and failed only on pending rows left from r11; record failed on r11's figures; and the one
 setup miss, -1.996 ns in mode_a, was a scan link into an upsized flop that the functional SDC did not exempt.
+The own checks also ran once beside it (``build/own_checks_r16``) with the same results; in both, the switching
+check was stopped once its stale SDF was found (it would have failed on the annotation errors), and r18 ran it
+again.
 
 r17 is the whole sign-off on the same files after those fixes, with ``--record`` (``build/so_r17``): SIGNOFF OPEN,
 26 passed, open slack (hold only), clocks and electrical.
