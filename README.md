@@ -139,5 +139,5 @@ The sign-off items are listed in `signoff/pending` with their figures.
   reasons in runs/r05_function_checks.rst and the r11 record.
 - Scan shift assumes the tester pulses fe_clk and ref_clk with scan_clk, because the clock mux's synchronizers
   run from those pins and are in the chains.
-- `make ci` took 31 minutes in a fresh clone with six threads beside other runs (placement is now timing driven,
-  nine of those minutes), over the 20-minute aim.
+- `make ci` took 26 minutes in a fresh clone of commit 8d8b343 (10 steps passed), over the 20-minute aim;
+  timing-driven placement takes about nine of them.
