@@ -132,3 +132,131 @@ covers it with its current state.
      - serious
      - Each forwarding candidate is a flop and is incremented ahead of the select.
      - sign-off timing at the slow corner; bins unit bench and bench runs ``race`` and ``saturate``.
+
+Core clock mux control on scan_clk
+----------------------------------
+
+The control flops and synchronizers of the core clock mux used to run on the fe_clk and ref_clk pins, so shift
+needed both pins pulsed with scan_clk. They now run from two test muxes of their own (``u_fe_ctl_mux`` and
+``u_ref_ctl_mux``, selected by ``test_mode``), while the NAND gates keep the raw pins. The shift constraints declare
+fe_clk and ref_clk as free-running clocks asynchronous to scan_clk, and ``related_clocks`` is gone from the sign-off
+configuration. This change was reviewed on its RTL, the mode, flow and shift constraints, the crossing entries of
+the sign-off configuration, the scan replacement, stitching and mux placement scripts, and the Clocking, Resets and
+Test sections of the specification and the interface document.
+
+The clock unit testbench (``tb/unit/run_clocks_unit.sh 1``) gives 21 passed, 0 failed, and gives the same with the
+previous mux, so it does not tell the two apart (M2). Verilator lint of ``cuesta_clock_reset`` with ``-Wall``
+reports only SYNCASYNCNET on ``rst_n``, as before the change, which is intended because the mux takes ``rst_n`` as
+data. The figures below come from scratch runs that are not kept in the repository: ``cuesta_clock_reset`` alone,
+mapped by Yosys to the kit's cells and timed by OpenSTA with the mode periods, uncertainties and 5% derates, with
+no wires and no tree, and two small Icarus benches on the RTL. The flow, sign-off, and the gate-level scan shift and
+switching simulations were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - M1
+     - Leaving test mode is not specified. A scan load can leave both enables high, and the control flops change
+       clock source at the edge of ``test_mode``. With both enables loaded high and ``rst_n`` high, the RTL bench
+       gave a core_clk low phase of 1.676 ns, 1.676 ns after ``test_mode`` fell, while ``core_rst_n`` was high.
+       With ``rst_n`` held low for 100 ns across the exit, phases of 0 to 1.54 ns appeared only while
+       ``core_rst_n`` was low, and core_clk then settled on fe_clk. The change did not bring in the hazard, because
+       the enables held scan state before it too.
+     - minor
+     - None yet. The interface and the specification should state that ``test_mode`` changes only while ``rst_n``
+       is low, and that ``rst_n`` stays low for at least 100 ns after ``test_mode`` falls, with fe_clk and ref_clk
+       running.
+     - A clock unit testbench case that loads both enables high in test mode, leaves test mode under ``rst_n`` and
+       checks that every core_clk phase under 3.3 ns falls while ``core_rst_n`` is low. State: open.
+   * - M2
+     - No bench checks the change at RTL. The test mode case of the clock unit testbench compares the tree clocks
+       and core_clk with scan_clk, but fe_clk and ref_clk keep running and the control clocks are not looked at.
+       With both sources stopped low in test mode, the mux synchronizers followed ``rst_n`` and MODE on scan_clk in
+       all 16 steps with the new RTL and in none with the previous one.
+     - minor
+     - None yet. That case should join the clock unit testbench, with the sources stopped low, stopped high and
+       free.
+     - The new case, and the three source cases of ``tests/scan_shift`` on a netlist built from this RTL. State:
+       open.
+   * - M3
+     - The asynchronous group in the shift constraints does something that its comment does not say. fe_clk and
+       ref_clk reach no register in shift, and the group removes exactly two paths, the inferred clock gating checks
+       at ``u_gate_fe/B`` and ``u_gate_ref/B``, where the enables leave on the falling edge of scan_clk and the gates
+       are clocked by the free sources. Without the group these checks fail (fe gate setup -0.621 ns and hold
+       -2.993 ns, ref gate hold -1.282 ns, slow corner), with no common period found. Removing them is right,
+       because ``u_test_mux`` deselects the gates in test mode. It is the project's first asynchronous clock group,
+       however, and the sign-off timing rules count a clock group as removing a crossing's bound.
+     - minor
+     - None yet. The comment should name the two gating checks and the reason they are removed. If sign-off
+       rejects the group, both pins can take case analysis 0 in shift, as hclk does, for the same reason.
+     - sign-off timing in shift (slack, clocks, sdc and constrained items). State: open.
+
+No fault was found in the following areas.
+
+Glitch-freedom in the functional modes holds. The control mux adds 0.229 to 0.268 ns at the slow corner between
+the shared fe_clk or ref_clk net and the enable flop, so each enable now changes later after the gate's clock pin
+has fallen and still well before it rises. OpenSTA infers the clock gating checks on both gates by default, so
+sign-off times them. Because mode_b holds ``u_gate_fe/B`` at 0, sign-off checks the fe_clk gate at 7.5294 ns only,
+and its 7.2727 ns figure below, which covers a change to fe_clk while fe_clk still runs at the mode B rate, comes
+from the scratch run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Gating check slack (ns), clock module alone, no tree
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - ``u_gate_fe`` setup at 7.5294 ns
+     - 3.179
+     - 2.896
+     - 3.389
+     - 3.271
+   * - ``u_gate_fe`` setup at 7.2727 ns
+     - 3.050
+     - 2.768
+     - 3.261
+     - 3.142
+   * - ``u_gate_ref`` setup at 7.2727 ns
+     - 3.054
+     - 2.768
+     - 3.262
+     - 3.143
+   * - Hold on either gate
+     - 0.246
+     - 0.496
+     - 0.074
+     - 0.178
+
+``core_mux_placement.tcl`` moves every ``u_clock_reset.u_core_mux`` cell to the core_clk centroid, the control
+muxes included, so the clock path that each gate shares with its enable flop ends beside the gate. A tree on a
+control clock net would take from the setup slack and add to the hold slack, and 2.768 ns of setup slack leaves
+room for it.
+
+Reset and synchronizer behaviour in the functional modes is unchanged. ``rst_n`` still reaches the enables through
+a two-flop synchronizer on the source's own clock, the crossing entries and their ``set_max_delay`` bounds name the
+same cells, and the unit testbench's 100 ns reset while on ref_clk passed.
+
+The scan chains keep their structure. The two enable flops are clocked through an inverter, so ``scan_replace.tcl``
+still leaves them out of the chains. In test mode they run on the falling edge of scan_clk, and their paths to the
+grant and acknowledge flops and to ``u_ahb.u_source_sync`` are half-cycle paths of 20 ns. Each control mux output is
+a clock root of its own for ``scan_stitch.tcl``, as each source pin was before, so there are as many roots as before
+and a lockup latch at every chain boundary. The synchronizer pairs are still found, because the clock roots on
+either side of each pair differ.
+
+Some paths are now timed differently. In mode_a and mode_b only the gating checks above change slack, because the
+crossing bounds leave clock latency out and the flops of each control domain share the added delay. In shift, every
+path into and out of the control flops is timed on scan_clk, including ``rst_n`` into the run synchronizers and the
+chain links, and the flow constraints now carry scan_clk to these flops, so placement and routing repair their shift
+hold. Before the change the flow timed them on fe_clk and ref_clk alone, and r14's sign-off timing gave -0.089 ns of
+shift hold at these synchronizers. The next routed run will show whether that is repaired. The mode, functional and
+flow constraints need no change, and dropping ``related_clocks`` is right, because no register in any mode is
+clocked by fe_clk or ref_clk in step with scan_clk.

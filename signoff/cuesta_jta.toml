@@ -4,10 +4,6 @@ include = "signoff/cuesta_jta.limits.toml"
 design = "design.json"
 patience = 3
 
-# In shift the tester pulses fe_clk and ref_clk at the scan_clk edges, so the clock mux control, which runs on
-# those pins, shifts in step with the chains.
-related_clocks = [["fe_clk", "scan_clk"], ["ref_clk", "scan_clk"]]
-
 [files]
 synth = "build/flow/results/ihp-sg13g2/cuesta_jta/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cuesta_jta/base/6_final.odb"

@@ -3,11 +3,12 @@
 # Clocks
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
-# Core clock mux control
-# The flops of the core clock mux run on the fe_clk and ref_clk pins, ahead of the test muxes. The tester pulses
-# both pins with scan_clk, at the same period and edges, so that these flops shift and capture with the rest.
-create_clock -name fe_clk -period 40.0 [get_ports fe_clk]
-create_clock -name ref_clk -period 40.0 [get_ports ref_clk]
+# Source clocks
+# In test mode every scan flop runs on scan_clk, the clock mux control included, and the test muxes deselect
+# fe_clk and ref_clk, so they reach no register. The tester may let them run or hold them. They are held here by
+# case analysis, like hclk, which also drops the gating checks at the core clock mux gates that have no meaning
+# while test_mode selects scan_clk.
+set_case_analysis 0 [get_ports {fe_clk ref_clk}]
 
 # Uncertainty
 set_clock_uncertainty -setup 0.22 [all_clocks]

@@ -50,8 +50,8 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
 
 # Walk a clock tree to its sinks
 # Buffers, inverters and the test muxes are passed through. Any other cell input, such as the core clock mux
-# gates, ends the walk without being a sink. The core clock mux's own control flops sit on the raw source pins
-# beside the gates and are timed by their own paths, so they are not counted as sinks of either tree.
+# gates, ends the walk without being a sink. The core clock mux's own control flops sit behind their own test
+# muxes beside the gates and are timed by their own paths, so they are not counted as sinks of either tree.
 proc tree_sinks {net} {
   set sinks {}
   set seen [dict create]
