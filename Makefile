@@ -65,21 +65,23 @@ $(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(SETTINGS)/design.mk $(SETTINGS)/synthesi
 	$(ORFS) synth
 	$(keep_sdc)
 
-# Size the core from the synthesized area
-$(WORK_HOME)/floorplan_area.mk: $(RESULTS)/1_synth.odb $(SCRIPTS)/core_area.tcl $(SETTINGS)/floorplan.mk
+# Check the synthesized area against the frozen core
+# The outline is a constant of the flow configuration. This step predicts the floorplan's utilization from the
+# synthesized netlist and stops the flow if it leaves the target's tolerance.
+$(WORK_HOME)/core_area.rpt: $(RESULTS)/1_synth.odb $(SCRIPTS)/core_area.tcl $(SETTINGS)/floorplan.mk
 	$(ORFS_RUN)$(SCRIPTS)/core_area.tcl RUN_LOG_NAME_STEM=2_0_core_area
 
 # Floorplan, macros, scan flops and power grid
 FLOORPLAN_SCRIPTS = floorplan_geometry.tcl pin_placement.tcl make_tracks.tcl scan_common.tcl scan_replace.tcl \
-                    macro_placement.tcl pass_through_placement.tcl tapcell.tcl pdn.tcl fastroute.tcl
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(WORK_HOME)/floorplan_area.mk $(SETTINGS)/floorplan.mk \
+                    macro_placement.tcl post_macro_place.tcl pass_through_placement.tcl sram_pin_buffers.tcl tapcell.tcl pdn.tcl fastroute.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(WORK_HOME)/core_area.rpt $(SETTINGS)/floorplan.mk \
                             $(addprefix $(SCRIPTS)/,$(FLOORPLAN_SCRIPTS))
 	$(ORFS) do-floorplan
 	$(keep_sdc)
 
 # Global placement and scan stitching
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(SETTINGS)/placement.mk $(SCRIPTS)/scan_stitch.tcl \
-                             $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/set_rc.tcl
+                             $(SCRIPTS)/scan_common.tcl $(SCRIPTS)/scan_enable_tree.tcl $(SCRIPTS)/set_rc.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(keep_sdc)
 
@@ -91,7 +93,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(SCRIPTS)/global_connect.tc
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(SETTINGS)/clock_tree.mk $(SCRIPTS)/post_cts.tcl \
-                      $(SCRIPTS)/core_mux_placement.tcl $(SCRIPTS)/remove_buffer_chains.tcl
+                      $(SCRIPTS)/core_mux_placement.tcl $(SCRIPTS)/remove_buffer_chains.tcl \
+                      $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/sram_clock_pins.tcl
 	$(ORFS) do-cts
 	$(keep_sdc)
 
@@ -113,32 +116,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Timing ECO
-# The routed database gets one round of setup and hold repair from extracted parasitics, with the changed nets
-# routed again, as a flow variant of its own. It does not complete yet: the detailed router rejects its own
-# off-grid pin patches read back from the database (DRT-1010), so sign-off reads the base variant.
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cuesta_jta/eco
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_repair.tcl
-	@mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > $(ECO_RESULTS)/eco_start.sdc
-	rm -f $@
-	$(ORFS_ECO) run RUN_SCRIPT=$(SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $@
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_final.sdc do-6_report
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_final.sdc
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ORFS_ECO) do-gds
-
-eco: $(ECO_RESULTS)/6_final.gds
+include flow/eco.mk
+include flow/views.mk
 
 # Sign-off
 # The installed sign-off command judges the routed database in every mode and corner. The own checks cover
@@ -168,7 +147,7 @@ check-place: $(RESULTS)/3_place.odb
 check-setup:
 	$(ORFS_RUN)$(SCRIPTS)/check_setup.tcl RUN_LOG_NAME_STEM=check_setup CHECK_DB=$(abspath $(CHECK_DB))
 
-$(OBJECTS)/vars.tcl: flow/config.mk $(WORK_HOME)/floorplan_area.mk
+$(OBJECTS)/vars.tcl: flow/config.mk
 	$(ORFS) vars
 
 check-floorplan: $(CHECK_SETTINGS)

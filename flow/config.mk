@@ -44,22 +44,27 @@ export ABC_CLOCK_PERIOD_IN_PS = 7273
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep_banks.tcl
 
 # Floorplan
+# Outline, frozen with the RTL (specification, Floorplan): 344 rows of 3.78 um and 4,368 sites of 0.48 um give a core
+# of 2,096.64 x 1,300.32 um (2,726,303 um2) for r15's 1,418,759 um2 of cells and macros at the start, 52.04%;
+# with a 10.08 um margin west and east and 11.34 um north and south the die is 2,116.80 x 1,323.00 um, 1.6:1.
+# core_area.tcl checks the synthesized netlist against it before the floorplan.
+export DIE_AREA = 0 0 2116.80 1323.00
+export CORE_AREA = 10.08 11.34 2106.72 1311.66
 export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_UTILIZATION_TOLERANCE = 0.005
 export FLOORPLAN_ASPECT = 1.6
-export FLOORPLAN_MARGIN = 10
 export SRAM_COLUMN_GAP = 40
 # Each bank channel holds the pipelines of the four SRAMs that face it. At 90 um r06 packed them to 0.71-0.82 and
 # global routing overflowed at the channels' west and east mouths, so the channels are 110 um.
 export SRAM_BANK_CHANNEL = 110
 export SRAM_ROW_GAP = 10
 export SRAM_HALO = 20 10
--include $(WORK_HOME)/floorplan_area.mk
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pin_placement.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_placement.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/pass_through_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/post_macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export TIE_SEPARATION = 5
@@ -85,7 +90,7 @@ export SCAN_LOCKUP = sg13g2_dllrq_1
 # clusters keep the core tree to six levels, for the 2.7 ns insertion limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/core_mux_placement.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -108,3 +108,10 @@ max = 132
 # At most 265 core_clk cycles from a codeword's last beat to its bins updated
 figure = "bench_max_bin_latency"
 max = 265
+
+# Outline, frozen with the RTL: 52% starting utilization of the scan-inserted floorplan (cells and macros
+# 1,418,759 um2), 1.6:1, long side west-east, about 2,117 x 1,323 um
+[[goal]]
+figure = "die_area_um2"
+min = 2780000
+max = 2820000

@@ -193,3 +193,4 @@ puts "Scan: $total flops in $chain_count chains with $lockups lockup latches"
 
 # Connect the supplies of the port buffers, latches and ties added since the grid was built
 global_connect
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

@@ -29,14 +29,14 @@ for database in "$start" "$final"; do
 done
 
 # Judge the starting figure
-# The core is sized for 52% from the synthesized netlist with every flop at scan size. The floorplan then adds
-# tie cells and port buffers, so its database is allowed 2 points either side. The final figure is reported only.
+# The specification asks for 52% at the start: the floorplan database, with its scan flops, tie cells and port
+# buffers, must lie within half a point of it. The final figure is reported only.
 starting=$(grep "^UTILIZATION" "$out/$(basename "$start" .odb).log" | awk '{sub("%", "", $3); print $3}')
-if awk -v value="$starting" -v target="$target" 'BEGIN { exit !(value >= target - 2.0 && value <= target + 2.0) }'; then
-  echo "starting utilization $starting% within 2 points of $target%"
+if awk -v value="$starting" -v target="$target" 'BEGIN { exit !(value >= target - 0.5 && value <= target + 0.5) }'; then
+  echo "starting utilization $starting% within 0.5 point of $target%"
   echo "PASS"
 else
-  echo "starting utilization $starting% is not within 2 points of $target%"
+  echo "starting utilization $starting% is not within 0.5 point of $target%"
   echo "FAIL"
   exit 1
 fi

@@ -1,0 +1,1 @@
+# CUESTA-JTA hand-off views
