@@ -287,6 +287,45 @@ STATUS gets an ERROR response with no wait state. A bin access already waiting w
 with an ERROR response and its request is dropped. From the third hclk rising edge after ``rst_n`` rises, MODE,
 CODE, CLEAR and CODEWORDS answer normally, and the bin window answers ERROR until the clear after reset has ended.
 
+The first effect of a release that the core shows at a port is the rise of ``sym_ready``, and its time is exact.
+Count the rising edges of ``fe_clk`` from the first one that samples ``rst_n`` high, which is edge 1. After a
+reset of at least its minimum length, core_clk restarts from fe_clk at edge 3 whatever the mode was before it,
+because MODE is 0.
+``sym_ready`` rises at edge 269, the 267th rising edge of core_clk, and the first beat can transfer at edge 270.
+The count is made up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - fe_clk edges
+     - core_clk edges
+     - Step
+   * - 1 to 2
+     -
+     - ``rst_n`` passes the clock mux's synchronizer. The fe_clk enable rises at the falling edge after edge 2.
+   * - 3 to 4
+     - 1 to 2
+     - The core reset synchronizer releases the core.
+   * - 5 to 6
+     - 3 to 4
+     - The clear request left by the reset passes its synchronizer.
+   * - 7 to 10
+     - 5 to 8
+     - The clear holds the decoder, waits two cycles for it to report empty and starts zeroing.
+   * - 11 to 266
+     - 9 to 264
+     - 256 words are zeroed in each bank. Edge 266 ends the clear and raises the core's ready flag.
+   * - 267 to 268
+     - 265 to 266
+     - The ready flag passes the synchronizer into fe_clk.
+   * - 269
+     - 267
+     - ``sym_ready`` rises.
+
+STATUS.CLEARING and CLEAR fall when the end of the clear has passed a synchronizer into hclk, so their time after
+the release varies with the phase of hclk.
+
 ``ahb_hresetn`` takes effect at once and ends at the third hclk rising edge after it rises. That edge is the
 first at which the slave takes an address phase. Masters reset by the same signal keep HTRANS at IDLE until then,
 and a transfer offered earlier is ignored.

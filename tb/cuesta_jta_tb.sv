@@ -10,6 +10,7 @@ module cuesta_jta_tb;
   localparam realtime REF_PERIOD = 7.2727;
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime CORE_RESET_LENGTH = 100.0;
+  localparam int READY_EDGE_AFTER_RESET = 269;
   localparam realtime WATCHDOG = 1_500_000.0;
   localparam int MOST_ERRORS = 30;
 
@@ -425,14 +426,36 @@ module cuesta_jta_tb;
     mode_now = 0;
   endtask
 
-  // Hold sym_ready low for the length of the clear that follows the release
+  // Time the rise of sym_ready after the release, in rising fe_clk edges
+  // sym_ready is read at the falling edge after each rising one, so the count is the edge whose flop raised it.
+  // rst_n is tested as a level at each edge: an event control on it here stops Verilator 5.046 from waking other
+  // processes on rst_n edges, among them sign-off's reset probe.
+  task automatic time_ready_after_reset();
+    int edges;
+    edges = 0;
+    while (edges <= READY_EDGE_AFTER_RESET + 50) begin
+      @(posedge fe_clk);
+      if (!rst_n) return;
+      edges++;
+      if (edges == READY_EDGE_AFTER_RESET) u_source.ready_must_be_low = 0;
+      @(negedge fe_clk);
+      if (!rst_n) return;
+      if (sym_ready) begin
+        if (edges != READY_EDGE_AFTER_RESET)
+          fail($sformatf("sym_ready rose at fe_clk edge %0d after rst_n rose, expected edge %0d", edges, READY_EDGE_AFTER_RESET));
+        else
+          note($sformatf("sym_ready rose at fe_clk edge %0d after rst_n rose", edges));
+        return;
+      end
+    end
+    fail($sformatf("sym_ready still low %0d fe_clk edges after rst_n rose", edges));
+  endtask
+
+  // Release rst_n and time sym_ready
   task automatic core_reset_end();
     rst_n = 1;
     fork
-      begin
-        repeat (250) @(posedge fe_clk);
-        u_source.ready_must_be_low = 0;
-      end
+      time_ready_after_reset();
     join_none
   endtask
 
