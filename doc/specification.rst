@@ -235,12 +235,19 @@ enable has fallen, so core_clk stops low for a few cycles during a change and ne
 the faster source's high time. ``rst_n`` asserts the mux's enables off at a falling edge of each source, so
 core_clk also stops cleanly in reset. A test mux after it selects ``scan_clk`` in test mode.
 
+The mux's synchronizers and enable flops are scan flops. They run on fe_clk and ref_clk through test muxes of
+their own, so in test mode they too run on ``scan_clk``, while the gates that pass the sources keep the raw pins.
+
 The mux, with the gates that feed it alone, is placed by script at the centroid of the core_clk sinks before the
 clock tree is built. The tree builder then gives each source net its own short tree to the mux, and the skew
 script reports both trunks (0.536 ns from fe_clk and 0.548 ns from ref_clk in run r09, slow corner, extracted).
 Its latency padding is turned off, because it padded each source net up to the core tree behind the mux. The
 AND-OR of the mux is two levels of NAND gates, which cut the insertion by 0.08 to 0.15 ns against an and2 and an
 or2 on the estimates of runs r06 and r07.
+
+Each SRAM's two clock pins hang on a buffer of their own beside the pins, placed before the tree is built, so that
+the builder clusters and balances each SRAM with the registers of its channel. Directly on core_clk the builder
+gave the SRAM pins a branch of their own, and they were the latest sinks (run r16).
 
 Crossings are the FIFO's Gray pointers, the AHB request and clear handshakes (toggles, with the request fields held
 stable while a toggle is pending), the codeword counter's Gray mirror, the mux selects and the resets. Each has a
@@ -300,6 +307,15 @@ clock wires take 1 ohm/um and vias the extraction's resistance per cut.
 Floorplan
 ---------
 
+The outline is frozen with the RTL. The scan-inserted floorplan of run r15 holds 1,418,759 um2 of cells and SRAMs
+(the tie cells that the floorplan inserts, one for each tied pin, included). At 52% that needs 2,728,383 um2 of
+core, which at 1.6:1 is about 2,089 by 1,306 um. On the row grid (3.78 um rows, 0.48 um sites) the core is 344
+rows and 4,368 sites, 2,096.64 by 1,300.32 um (2,726,303 um2, 52.04%). A margin of 10.08 um west and east and
+11.34 um north and south, whole sites and rows, makes the die 2,116.80 by 1,323.00 um (2,800,526 um2, 1.600:1).
+The die and core are constants of the flow configuration. Before the floorplan, ``flow/scripts/core_area.tcl``
+predicts the starting utilization from the synthesized netlist and stops the flow if it leaves 52% by more than
+half a point.
+
 The SRAMs are 702.83 by 136.97 um. They stand in two columns of four along the north edge, centred, with a 40 um
 channel between the columns. From the north edge down, the rows are R0 (pins down), a 110 um bank channel, MX
 (pins up), a 10 um gap, R0, a 110 um bank channel and MX. The stack is 4 x 136.97 + 2 x 110 + 10 = 777.9 um tall.
@@ -326,8 +342,15 @@ Eight scan chains of sg13g2_sdfrbp flops (any drive strength that placement chos
 including the pass-through flops, are stitched by location after placement, and each ends on its scan_out pin
 through a gate and a port buffer. A chain stays within one clock tree or has a lockup latch where it crosses, and no
 chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed and every tree runs
-from ``scan_clk``. Shift mode holds ``test_mode`` high and leaves ``scan_en`` free, so shift and stuck-at capture
-paths are both timed at 40 ns.
+from ``scan_clk``, the core clock mux's own flops included, so the tester drives ``scan_clk`` alone and
+``fe_clk`` and ``ref_clk`` may run free or stand still. Shift mode holds ``test_mode`` high and leaves ``scan_en``
+free, so shift and stuck-at capture paths are both timed at 40 ns. ``test_mode`` must change only while ``rst_n``
+is low, and ``rst_n`` must stay low for at least 100 ns after ``test_mode`` falls with both sources running, because
+a scan load can leave both enables of the core clock mux set.
+
+``scan_en`` reaches the 4,833 scan enables through a balanced buffer tree of fanout 8, built by script after global
+placement. Left to the repair step it became a chain of 70 buffers across the die (31 ns in run r15), and hold
+repair could then delay no branch near its start without breaking setup at its end.
 
 RTL freeze
 ----------
@@ -338,3 +361,7 @@ from a report, a review or a failing test, and the reason is written in its comm
 One change followed freeze, in commit 2dcecb6: the key solver keeps a copy of its half flag for each coefficient.
 Its reason is the r11 sign-off slack report, in which the path from the half flag to the discrepancy register
 missed setup by 1.723 ns at the slow corner behind a buffer tree for 380 operand selects.
+
+A second change followed the design review finding that shift needed ``fe_clk`` and ``ref_clk`` pulsed with
+``scan_clk`` (commit 41007f1): the core clock mux's control flops take their clocks through test muxes, so that no
+scan flop is clocked by anything but ``scan_clk`` in test mode.

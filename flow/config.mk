@@ -86,10 +86,11 @@ export SCAN_LOCKUP = sg13g2_dllrq_1
 
 # Clock tree
 # The tree builder's latency balancing pads each source net up to the core tree behind the mux, which put 22
-# delay buffers ahead of the core clock mux. -no_insertion_delay turns it off. Long buffer spacing and wide leaf
-# clusters keep the core tree to six levels, for the 2.7 ns insertion limit.
+# delay buffers ahead of the core clock mux. -no_insertion_delay turns it off. Long buffer spacing keeps the core
+# tree to six levels, for the 2.7 ns insertion limit. On r15's placement, leaf clusters of 60 um rather than 100 um
+# took the register skew from 0.53 to 0.48 ns on estimates; buffers every 150 or 100 um added 0.3 to 0.6 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
-                  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -no_insertion_delay
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_insertion_delay
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1

@@ -116,6 +116,11 @@ set ratio [expr {$die_width / $die_height}]
 result [expr {abs($ratio - $aspect) <= 0.005 && $die_width > $die_height}] "outline" \
   [format "%.2f x %.2f um, %.3f:1, long side west-east" $die_width $die_height $ratio]
 
+# Die area against the frozen outline's goal
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area >= 2780000 && $die_area <= 2820000}] "die area" \
+  [format "%.0f um2, goal 2,780,000 to 2,820,000 um2" $die_area]
+
 # Utilization
 set cell_area 0.0
 set macro_area 0.0

@@ -28,8 +28,8 @@ read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Load parasitics
-# A routed database is read with its extracted SPEF. Without one, placement estimates stand in, and the report
-# says so.
+# A routed database is read with its extracted SPEF. Without one, placement estimates with the flow's own wire
+# values stand in, and the report says so.
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   if {![file exists $::env(SKEW_SPEF)]} {
     puts "SKEW ERROR parasitics $::env(SKEW_SPEF) not found"
@@ -43,7 +43,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   # builds the graph first.
   report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] set_rc.tcl]
   estimate_parasitics -placement
   set parasitics "estimated"
 }

@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Hang the SRAM clock pins on the register tree
+source [file join [file dirname [info script]] sram_clock_pins.tcl]
+sram_clock_attach
+
 # Read the SDC again now that the tree exists, so that port budgets count from the real clock
 # arrival, then repair setup and hold at both corners
 set ::clock_tree_built 1
