@@ -1,0 +1,210 @@
+CUESTA-JTA integration
+======================
+
+CUESTA-JTA is one hardened block with eight SRAMs inside. It sits north of the capture block, in the row that
+it shares with it, with its long side west-east. The symbol bus comes up from the capture block at the centre of
+the south edge, the pattern generator's bus crosses it from west to east, and the AHB-Lite port faces north. This
+page tells you how to place it, feed it and connect it. The pin timing is in the pin and timing sheet
+(CUESTA-JTA pin and timing sheet), and the ports and registers are in the interface document.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into ``WORK_HOME/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``cuesta_jta.gds``
+     - the final stream
+   * - ``cuesta_jta.lef``
+     - abstract: outline, signal pins, VDD and VSS pins on TopMetal1, obstructions
+   * - ``cuesta_jta.v``, ``cuesta_jta_pg.v``
+     - final netlist without supplies, and with VDD and VSS on every cell
+   * - ``cuesta_jta_nominal.spef``
+     - parasitics from the platform's OpenRCX rules, read at both corners
+   * - ``cuesta_jta_MODE.sdc``
+     - the constraints of ``mode_a``, ``mode_b`` and ``shift`` as signed off, self-contained
+   * - ``cuesta_jta_MODE_CORNER.lib``
+     - timing model of each mode at the slow and fast corner
+   * - ``README.txt``, ``reports/``
+     - notes, the pin list and the check of each model against the flat block
+
+Each model is written in an OpenROAD session of its own with one corner loaded, because with two corners loaded
+the fast model gets the slow clock-to-output. The models are written from the mode SDC without its input driving
+cell, which would otherwise be counted into every arc from a clock pin. ``make views`` then times each model as
+an instance and compares every input and output arc with the flat block at the same corner, within 10 ps
+(``reports/check_MODE_CORNER.rpt``). ``make views-check-fails`` shows the check failing on a damaged model.
+
+The models leave out what a top must add itself:
+
+* OCV derates and clock uncertainty. Apply the chip's own at the top.
+* The earliest clock-to-output. A model gives one value, the latest, for both setup and hold, so a hold check
+  at the top on the block's outputs is optimistic by the gap that the check report states.
+* The bounds of ``set_max_delay``. The block bounds ``rst_n`` and ``ahb_hresetn`` to its synchronizers without
+  clock latency, and the models give setup arcs in their place, which count the latency. Time the resets at the
+  top as asynchronous inputs with their own bound.
+* Paths that end on core_clk, which has no port. Only their bounds above reach a model.
+* Register-to-register paths inside the block, and the input slew, since every check arc is one value.
+
+Estimates
+~~~~~~~~~
+
+Treat these views as estimates:
+
+* Every fast model (``*_fast.lib``). The SRAM has no view at -40 C, so its fast_1p32V_m55C view stands in
+  beside the cells' fast_1p32V_m40C view.
+* The parasitics. The platform's rules have one extraction corner, so the slow and fast models read the same
+  SPEF. The kit's min and max rules for LibreLane gave a mode A setup slack of -7.39 ns at the slow corner on r15
+  against +0.48 ns with the platform's rules, so they are not used.
+* Every figure on this page and in the pin and timing sheet that names run r15. r15 was routed before the
+  outline was frozen, and the final run replaces it.
+
+Placement
+---------
+
+The frozen outline is 2116.80 x 1323.00 um (flow configuration), with the core inset 10.08 um west and east and
+11.34 um south and north. That is 21 sites of 0.48 um and 3 rows of 3.78 um, so when you place the block's origin
+on the chip's site and row grid, its rows continue the chip's rows, and the shared row with the capture block
+lines up. Place the block in R0 only. A mirror in x would put the symbol bus on the north edge, and a mirror in y
+would swap the pass-through's input and output edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Edge
+     - Ports
+     - Layer
+     - Placement
+   * - south
+     - ``sym_*``, ``fe_clk``
+     - Metal2
+     - 51 pins at the centre of the edge, 3.84 um apart, ``fe_clk`` in their middle
+   * - south
+     - ``rst_n``, ``ahb_hresetn``, ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
+     - Metal2
+     - west end, from 10 um east of the core edge, 4.8 um apart
+   * - west
+     - ``pt_in[256:0]``
+     - Metal3
+     - bit 0 lowest, across the southern band that holds no SRAM
+   * - east
+     - ``pt_out[256:0]``
+     - Metal3
+     - bit 0 lowest, at the same heights as ``pt_in``
+   * - north
+     - AHB-Lite ports, ``hclk``
+     - Metal2
+     - west strip, ``hclk`` in their middle
+   * - north
+     - ``ref_clk``
+     - Metal2
+     - over the channel between the two SRAM columns
+
+The pin positions are in the pin list of the pin and timing sheet, written from the routed database. Pins sit on
+the routing tracks (0.48 um on Metal2, 0.42 um on Metal3), so route to them straight from the matching edge.
+Because ``pt_in`` and ``pt_out`` are at the same heights, the pattern generator's bus can run straight across the
+block's west and east neighbours.
+
+Routing above the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The abstract blocks every
+layer from Metal1 to TopMetal1 over the whole outline, so the chip routes no signal across the block below
+TopMetal2. TopMetal2 belongs to the chip: the block holds no TopMetal2 shape, and the chip's supply grid and
+signals may cross it there.
+
+Power
+-----
+
+VDD and VSS are pins on the block's TopMetal1 straps. The straps run south to north, 3.0 um wide, in VSS and VDD
+pairs 3.0 um apart, one pair every 75.6 um. In r15 that was 28 pairs, VSS from x = 22.18 um and VDD from
+x = 28.18 um (left edges), each strap spanning the core height. Inside, Metal5 straps join the SRAMs' VDD!,
+VDDARRAY! and VSS! pins, and Metal1 rails feed the rows.
+
+Feed the block from the chip's TopMetal2 grid with a macro grid that only connects: ``add_pdn_connect -layers
+{TopMetal1 TopMetal2}`` on the block instance, with horizontal TopMetal2 straps that cross every TopMetal1 pair.
+Every crossing of a TopMetal2 strap with a block strap of the same net then takes a TopVia2 array. Note that the
+kit's TM2.bR rule applies to the chip's straps over the block: where a TopMetal2 line is wider than 5 um and runs
+beside another for over 50 um, they must be at least 5 um apart. So space wide VDD and VSS straps at least 5 um,
+or keep them 5 um wide or narrower.
+
+The static IR drop target is 3% of the supply on each rail, shared between the levels because their drops add.
+The block's share is 1% (10.8 mV at 1.08 V), measured from its TopMetal1 pins, and the chip's grid down to those
+pins gets the remaining 2%. The block's own drop was 0.19% (2.2 mV) at 77.9 mW in the sign-off of run r17, fed
+at its straps.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``fe_clk``
+     - 132.8125 MHz (A), up to 137.5 MHz (B)
+     - forwarded with the symbol bus, asynchronous to every other clock
+   * - ``ref_clk``
+     - 137.5 MHz
+     - synthesizer clock, asynchronous; the pass-through, and the core in mode B
+   * - ``hclk``
+     - 50 MHz
+     - AHB-Lite, asynchronous
+   * - ``scan_clk``
+     - 25 MHz
+     - scan shift and capture only
+
+The core clock is a glitch-free mux of fe_clk (mode A) and ref_clk (mode B), chosen by the MODE register, so a
+mode is a register setting and not a pin. Run fe_clk, ref_clk and hclk whenever the block is in use, resets
+included. Each clock pin drives the block's own tree, so the insertion from your pin to the port flops is in
+the block's arcs and in the figures of the pin and timing sheet.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in each clock domain.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 100 ns
+     - decoder, FIFO, bins, clock mux control, MODE and CODE; starts a clear of the bins on release
+   * - ``ahb_hresetn``
+     - 2 hclk cycles
+     - AHB bus state only
+   * - both
+     - 100 ns
+     - as the two together
+
+The pass-through has no reset, so neither reset touches ``pt_out``.
+
+Test mode
+---------
+
+Hold ``test_mode`` high for the whole scan test. ``scan_clk`` then clocks every scan flop, the reset
+synchronizers pass the resets through, and ``scan_en`` selects shift. fe_clk and ref_clk may run free or stand
+still, and hclk must be held low. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced in
+length, and include the pass-through flops. In r15 they held 4,833 flops with five lockup latches. Keep
+``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low in functional operation, and note that
+``scan_out`` is then low.
+
+SRAMs
+-----
+
+Each of the eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs has its A_DLY and B_DLY pins tied high inside the block,
+as the SRAM's datasheet asks. The SRAM's timing model ignores these pins and sign-off does not judge them, so
+nothing at the top depends on them, and you need not connect anything. The SRAMs' BIST inputs are held inactive
+inside the block.
