@@ -10,6 +10,10 @@ module clocks_unit_tb;
   localparam real MIN_PULSE     = 3.3;
   localparam int  SWITCHES      = 30;
 
+  localparam int CLOCK_FREE = 0;
+  localparam int CLOCK_LOW  = 1;
+  localparam int CLOCK_HIGH = 2;
+
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_FE   = 1;
   localparam int SOURCE_REF  = 2;
@@ -24,6 +28,8 @@ module clocks_unit_tb;
   int failed = 0;
 
   real fe_period = MODE_A_PERIOD;
+  int  fe_drive = CLOCK_FREE;
+  int  ref_drive = CLOCK_FREE;
 
   logic fe_clk = 1'b0;
   logic ref_clk = 1'b0;
@@ -122,13 +128,14 @@ module clocks_unit_tb;
   endtask
 
   // Generate the clocks
-  // Edges are placed from a running real time, so the phase between fe_clk and ref_clk drifts as in silicon.
+  // Edges are placed from a running real time, so the phase between fe_clk and ref_clk drifts as in silicon. A
+  // source that is held stops at its next edge, so it never gives a short pulse.
   initial begin
     real next_edge;
     next_edge = 1.0 + random_below(7000) / 1000.0;
     forever begin
       #(next_edge - $realtime);
-      fe_clk = ~fe_clk;
+      fe_clk = fe_drive == CLOCK_FREE ? ~fe_clk : fe_drive == CLOCK_HIGH;
       next_edge = next_edge + fe_period / 2.0;
     end
   end
@@ -138,7 +145,7 @@ module clocks_unit_tb;
     next_edge = 1.0 + random_below(7000) / 1000.0;
     forever begin
       #(next_edge - $realtime);
-      ref_clk = ~ref_clk;
+      ref_clk = ref_drive == CLOCK_FREE ? ~ref_clk : ref_drive == CLOCK_HIGH;
       next_edge = next_edge + REF_PERIOD / 2.0;
     end
   end
@@ -208,14 +215,17 @@ module clocks_unit_tb;
   int  steady_source = SOURCE_FE;
   int  wrong_source = 0;
   int  sourceless_rises = 0;
+  bit  exit_watch = 1'b0;
+  real exit_release_time = 1.0e12;
 
   always @(posedge core_clk) begin : classify
     real rise;
     int  source;
     rise = $realtime;
     #0.01;
-    // Take a rise that both sources share to the picosecond as the selected one.
-    if (test_mode) begin
+    // Take a rise that both sources share to the picosecond as the selected one. Rises in the reset that follows
+    // a test mode exit come from both enables at once and are judged by the exit case alone.
+    if (test_mode || (exit_watch && rise <= exit_release_time)) begin
       source = SOURCE_NONE;
     end else if (fe_rise_time == rise && ref_rise_time == rise) begin
       source = steady_source;
@@ -243,6 +253,152 @@ module clocks_unit_tb;
     if (u_clock_reset.u_core_mux.fe_enable === 1'b1 && u_clock_reset.u_core_mux.ref_enable === 1'b1) begin
       enable_overlaps++;
       $display("[%0t] both clock enables are high", $time);
+    end
+  end
+
+  // Check that the mux control moves on scan_clk edges alone
+  bit  control_watch = 1'b0;
+  int  control_off_edge = 0;
+  int  core_changes = 0;
+  int  scan_changes = 0;
+  real scan_rise_time = -1.0;
+  real scan_fall_time = -1.0;
+
+  always @(posedge scan_clk) begin
+    scan_rise_time = $realtime;
+  end
+
+  always @(negedge scan_clk) begin
+    scan_fall_time = $realtime;
+  end
+
+  task automatic control_moved(input string name, input bit on_fall);
+    if (control_watch && $realtime != (on_fall ? scan_fall_time : scan_rise_time)) begin
+      control_off_edge++;
+      if (control_off_edge <= 5) begin
+        $display("[%0t] %s changed off a scan_clk %s", $time, name, on_fall ? "fall" : "rise");
+      end
+    end
+  endtask
+
+  always @(u_clock_reset.u_core_mux.u_fe_run_sync.sync_stage) begin
+    control_moved("u_fe_run_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.u_fe_mode_sync.sync_stage) begin
+    control_moved("u_fe_mode_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.u_fe_ack_sync.sync_stage) begin
+    control_moved("u_fe_ack_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.u_ref_run_sync.sync_stage) begin
+    control_moved("u_ref_run_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.u_ref_mode_sync.sync_stage) begin
+    control_moved("u_ref_mode_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.u_ref_grant_sync.sync_stage) begin
+    control_moved("u_ref_grant_sync", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.fe_grant) begin
+    control_moved("fe_grant", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.ref_ack) begin
+    control_moved("ref_ack", 1'b0);
+  end
+
+  always @(u_clock_reset.u_core_mux.fe_enable) begin
+    control_moved("fe_enable", 1'b1);
+  end
+
+  always @(u_clock_reset.u_core_mux.ref_enable) begin
+    control_moved("ref_enable", 1'b1);
+  end
+
+  always @(core_clk) begin
+    if (control_watch) begin
+      core_changes++;
+    end
+  end
+
+  always @(scan_clk) begin
+    if (control_watch) begin
+      scan_changes++;
+    end
+  end
+
+  // Read the mux synchronizers
+  // Each group of three bits is {d, second stage, first stage}.
+  localparam int MUX_SYNCS = 6;
+
+  function automatic logic [3 * MUX_SYNCS - 1:0] mux_syncs();
+    mux_syncs = {u_clock_reset.u_core_mux.u_ref_grant_sync.d, u_clock_reset.u_core_mux.u_ref_grant_sync.sync_stage,
+                 u_clock_reset.u_core_mux.u_ref_mode_sync.d, u_clock_reset.u_core_mux.u_ref_mode_sync.sync_stage,
+                 u_clock_reset.u_core_mux.u_ref_run_sync.d, u_clock_reset.u_core_mux.u_ref_run_sync.sync_stage,
+                 u_clock_reset.u_core_mux.u_fe_ack_sync.d, u_clock_reset.u_core_mux.u_fe_ack_sync.sync_stage,
+                 u_clock_reset.u_core_mux.u_fe_mode_sync.d, u_clock_reset.u_core_mux.u_fe_mode_sync.sync_stage,
+                 u_clock_reset.u_core_mux.u_fe_run_sync.d, u_clock_reset.u_core_mux.u_fe_run_sync.sync_stage};
+  endfunction
+
+  // Give the stages that one clock edge makes from a reading
+  function automatic logic [2 * MUX_SYNCS - 1:0] shifted_stages(input logic [3 * MUX_SYNCS - 1:0] syncs);
+    for (int index = 0; index < MUX_SYNCS; index++) begin
+      shifted_stages[index * 2 +: 2] = {syncs[index * 3], syncs[index * 3 + 2]};
+    end
+  endfunction
+
+  function automatic logic [2 * MUX_SYNCS - 1:0] stages_of(input logic [3 * MUX_SYNCS - 1:0] syncs);
+    for (int index = 0; index < MUX_SYNCS; index++) begin
+      stages_of[index * 2 +: 2] = syncs[index * 3 +: 2];
+    end
+  endfunction
+
+  // Measure core_clk phases around a test mode exit
+  // Phases that end before rst_n rises are counted apart, because the specification allows them while the core is
+  // held in reset. Allow 2 ps for the rounding of source edges to the time precision.
+  real exit_bound = 0.0;
+  int  exit_short_in_reset = 0;
+  int  exit_short_released = 0;
+  int  exit_unknown = 0;
+  real exit_shortest_in_reset = 1.0e9;
+  real exit_shortest_released = 1.0e9;
+
+  task automatic exit_phase(input real length, input string level);
+    if (exit_watch && $realtime > exit_release_time) begin
+      if (length < exit_shortest_released) begin
+        exit_shortest_released = length;
+      end
+      if (length < exit_bound - 0.002) begin
+        exit_short_released++;
+        $display("[%0t] core_clk %s for only %.3f ns after rst_n rose", $time, level, length);
+      end
+    end else if (exit_watch) begin
+      if (length < exit_shortest_in_reset) begin
+        exit_shortest_in_reset = length;
+      end
+      if (length < exit_bound - 0.002) begin
+        exit_short_in_reset++;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    exit_phase($realtime - core_fall_time, "low");
+  end
+
+  always @(negedge core_clk) begin
+    exit_phase($realtime - core_rise_time, "high");
+  end
+
+  always @(core_clk) begin
+    if (exit_watch && $isunknown(core_clk)) begin
+      exit_unknown++;
     end
   end
 
@@ -811,6 +967,230 @@ module clocks_unit_tb;
     report("test_mode_resets", mismatches == 0, $sformatf("%0d of 8 reset changes not passed straight through", mismatches));
   endtask
 
+  // Run the mux control from scan_clk with the sources held or free
+  // rst_n and MODE change at a random point of each step, at least 2 ns from a scan_clk edge. Long steps end with a
+  // check of the enables, which the handshake must have brought to their settled state on scan_clk alone.
+  task automatic test_mode_control(input string name, input int drive);
+    int          stale;
+    int          rises;
+    int          clock_samples;
+    int          clock_mismatches;
+    int          settled_checks;
+    int          settled_errors;
+    int          long_step;
+    logic [1:0]  inputs;
+    logic [17:0] sampled;
+    logic [11:0] expected_stages;
+    stale = 0;
+    rises = 0;
+    clock_samples = 0;
+    clock_mismatches = 0;
+    settled_checks = 0;
+    settled_errors = 0;
+
+    // Hold or free the sources
+    fe_period = MODE_A_PERIOD;
+    fe_drive = drive;
+    ref_drive = drive;
+    #(2.0 * SCAN_PERIOD);
+    @(posedge scan_clk);
+    #0.1;
+    control_off_edge = 0;
+    core_changes = 0;
+    scan_changes = 0;
+    control_watch = 1'b1;
+
+    for (int step = 0; step < 16; step++) begin
+      // Change rst_n and MODE between scan_clk rises
+      inputs = {step % 4 != 0, random_below(2) == 1};
+      if (inputs == {rst_n, mode_select}) begin
+        inputs[0] = ~inputs[0];
+      end
+      #(1.9 + random_below(36000) / 1000.0);
+      rst_n = inputs[1];
+      mode_select = inputs[0];
+      long_step = step % 2 == 0;
+
+      // Check every synchronizer at each scan_clk rise
+      repeat (long_step ? 16 : 1 + random_below(3)) begin
+        sampled = mux_syncs();
+        clock_samples++;
+        if (core_clk !== scan_clk || fe_clk_tree !== scan_clk || ref_clk_tree !== scan_clk) begin
+          clock_mismatches++;
+        end
+        @(posedge scan_clk);
+        #0.1;
+        rises++;
+        expected_stages = shifted_stages(sampled);
+        if (stages_of(mux_syncs()) !== expected_stages) begin
+          stale++;
+          if (stale <= 3) begin
+            $display("[%0t] mux synchronizer stages %b, expected %b", $time, stages_of(mux_syncs()), expected_stages);
+          end
+        end
+        clock_samples++;
+        if (core_clk !== 1'b1 || fe_clk_tree !== 1'b1 || ref_clk_tree !== 1'b1) begin
+          clock_mismatches++;
+        end
+      end
+
+      // Check the settled enables
+      if (long_step) begin
+        settled_checks++;
+        if (u_clock_reset.u_core_mux.fe_enable !== (rst_n && !mode_select)
+            || u_clock_reset.u_core_mux.ref_enable !== (rst_n && mode_select)) begin
+          settled_errors++;
+          $display("[%0t] with rst_n %b and MODE %b the enables are fe %b, ref %b", $time, rst_n, mode_select,
+                   u_clock_reset.u_core_mux.fe_enable, u_clock_reset.u_core_mux.ref_enable);
+        end
+      end
+    end
+    control_watch = 1'b0;
+
+    report(name, stale == 0 && control_off_edge == 0 && settled_errors == 0 && clock_mismatches == 0
+           && core_changes == scan_changes && rises > 0,
+           $sformatf({"%0d of %0d scan_clk rises with a synchronizer off its input, %0d control changes off scan_clk, ",
+                      "%0d of %0d settled enables wrong, core_clk %0d edges for %0d of scan_clk, %0d of %0d samples off"},
+                     stale, rises, control_off_edge, settled_errors, settled_checks, core_changes, scan_changes,
+                     clock_mismatches, clock_samples));
+  endtask
+
+  // Leave test mode after a scan load that sets both enables
+  // The load is made by depositing the chain flops of the mux, and the enables then capture it at the scan_clk
+  // fall, as they do in the netlist, where they stay out of the chains. rst_n falls and test_mode follows in the
+  // same low phase of scan_clk. MODE either drops with rst_n, as the register does, or stays at ref_clk. The
+  // sources either run through test mode or are held low in it and start as test_mode falls.
+  task automatic test_mode_exit();
+    int    not_loaded;
+    int    not_stopped;
+    int    not_settled;
+    int    settle_errors;
+    int    rises_before;
+    int    overlaps_before;
+    int    wrong_before;
+    bit    hold_mode;
+    bit    sources_held;
+    string sources;
+    real   reset_hold;
+    real   longest_hold;
+    real   worst_settle;
+    not_loaded = 0;
+    not_stopped = 0;
+    not_settled = 0;
+    settle_errors = 0;
+    longest_hold = 0.0;
+    worst_settle = 0.0;
+    exit_short_in_reset = 0;
+    exit_short_released = 0;
+    exit_unknown = 0;
+    exit_shortest_in_reset = 1.0e9;
+    exit_shortest_released = 1.0e9;
+    fe_drive = CLOCK_FREE;
+    ref_drive = CLOCK_FREE;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      hold_mode = trial[0];
+      sources_held = trial[3];
+      sources = sources_held ? "starting" : "running";
+      fe_period = trial[1] ? 7.25 : MODE_A_PERIOD;
+      reset_hold = trial[2] ? 100.0 + random_below(200000) / 1000.0 : 100.0;
+      if (reset_hold > longest_hold) begin
+        longest_hold = reset_hold;
+      end
+      exit_bound = (fe_period < REF_PERIOD ? fe_period : REF_PERIOD) / 2.0;
+
+      // Enter test mode under rst_n
+      steady = 1'b0;
+      if (!test_mode) begin
+        rst_n = 1'b0;
+        mode_select = 1'b0;
+        #(20.0 + random_below(40000) / 1000.0);
+        test_mode = 1'b1;
+        #20;
+      end
+      rst_n = 1'b1;
+      mode_select = 1'b1;
+      fe_drive = sources_held ? CLOCK_LOW : CLOCK_FREE;
+      ref_drive = fe_drive;
+
+      // Load the chain flops of the mux
+      repeat (2 + random_below(4)) begin
+        @(posedge scan_clk);
+      end
+      #1;
+      force u_clock_reset.u_core_mux.u_fe_run_sync.sync_stage = 2'b11;
+      force u_clock_reset.u_core_mux.u_fe_mode_sync.sync_stage = 2'b00;
+      force u_clock_reset.u_core_mux.u_fe_ack_sync.sync_stage = 2'b00;
+      force u_clock_reset.u_core_mux.fe_grant = 1'b0;
+      force u_clock_reset.u_core_mux.u_ref_run_sync.sync_stage = 2'b11;
+      force u_clock_reset.u_core_mux.u_ref_mode_sync.sync_stage = 2'b11;
+      force u_clock_reset.u_core_mux.u_ref_grant_sync.sync_stage = 2'b11;
+      force u_clock_reset.u_core_mux.ref_ack = 1'b1;
+      release u_clock_reset.u_core_mux.u_fe_run_sync.sync_stage;
+      release u_clock_reset.u_core_mux.u_fe_mode_sync.sync_stage;
+      release u_clock_reset.u_core_mux.u_fe_ack_sync.sync_stage;
+      release u_clock_reset.u_core_mux.fe_grant;
+      release u_clock_reset.u_core_mux.u_ref_run_sync.sync_stage;
+      release u_clock_reset.u_core_mux.u_ref_mode_sync.sync_stage;
+      release u_clock_reset.u_core_mux.u_ref_grant_sync.sync_stage;
+      release u_clock_reset.u_core_mux.ref_ack;
+      @(negedge scan_clk);
+
+      // Leave test mode in the same low phase
+      #(0.5 + random_below(6500) / 1000.0);
+      rst_n = 1'b0;
+      if (!hold_mode) begin
+        mode_select = 1'b0;
+      end
+      #(0.5 + random_below(5000) / 1000.0);
+      if (u_clock_reset.u_core_mux.fe_enable !== 1'b1 || u_clock_reset.u_core_mux.ref_enable !== 1'b1) begin
+        not_loaded++;
+        $display("[%0t] the load left the enables at fe %b, ref %b", $time, u_clock_reset.u_core_mux.fe_enable,
+                 u_clock_reset.u_core_mux.ref_enable);
+      end
+      exit_release_time = 1.0e12;
+      exit_watch = 1'b1;
+      test_mode = 1'b0;
+      fe_drive = CLOCK_FREE;
+      ref_drive = CLOCK_FREE;
+      $display("[%0t] exit %0d: test_mode fell with MODE %b, fe_clk %.2f ns, sources %s, rst_n held low %.1f ns after it",
+               $time, trial + 1, mode_select, fe_period, sources, reset_hold);
+
+      // Release rst_n once core_clk has stopped
+      #(reset_hold - 30.0);
+      rises_before = core_rises;
+      #30.0;
+      if (core_rises != rises_before || core_clk !== 1'b0) begin
+        not_stopped++;
+        $display("[%0t] core_clk did not stop low before rst_n rose", $time);
+      end
+      exit_release_time = $realtime;
+      rst_n = 1'b1;
+
+      // Settle on the selected source
+      overlaps_before = enable_overlaps;
+      settle_on(mode_select, "test_mode_exit", settle_errors, worst_settle);
+      wrong_before = wrong_source + sourceless_rises;
+      #500;
+      if (core_rst_n !== 1'b1 || core_source !== mode_select || wrong_source + sourceless_rises != wrong_before
+          || enable_overlaps != overlaps_before) begin
+        not_settled++;
+      end
+      exit_watch = 1'b0;
+      steady = 1'b0;
+    end
+    fe_period = MODE_A_PERIOD;
+
+    report("test_mode_exit", not_loaded == 0 && not_stopped == 0 && not_settled == 0 && settle_errors == 0
+           && exit_short_released == 0 && exit_unknown == 0,
+           $sformatf({"16 exits with both enables loaded, rst_n low 100.0 to %.1f ns after; in reset %0d phases ",
+                      "under the faster source's high time (shortest %.3f ns); after release %0d (shortest %.3f ns), ",
+                      "%0d unknown; %0d not loaded, %0d not stopped, %0d not settled, slowest settle %.1f ns"},
+                     longest_hold, exit_short_in_reset, exit_shortest_in_reset, exit_short_released,
+                     exit_shortest_released, exit_unknown, not_loaded, not_stopped, not_settled + settle_errors,
+                     worst_settle));
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -844,6 +1224,14 @@ module clocks_unit_tb;
     report("sym_ready_in_reset", ready_errors == 0, "sym_ready low in reset and until the core is ready");
 
     test_mode_checks();
+
+    $display("[%0t] core clock mux control on scan_clk", $time);
+    test_mode_control("test_mode_control_sources_low", CLOCK_LOW);
+    test_mode_control("test_mode_control_sources_high", CLOCK_HIGH);
+    test_mode_control("test_mode_control_sources_free", CLOCK_FREE);
+
+    $display("[%0t] leaving test mode after a scan load", $time);
+    test_mode_exit();
 
     report("pass_through", pt_errors == 0 && pt_checked > 1000,
            $sformatf("%0d ref_clk edges checked, %0d mismatches", pt_checked, pt_errors));

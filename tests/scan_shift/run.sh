@@ -7,11 +7,12 @@ cd "$root"
 netlist=${NETLIST:-build/flow/results/ihp-sg13g2/cuesta_jta/base/6_final.v}
 build=${BUILD:-build/scan_shift}
 chains=8
+cases=3
 mkdir -p "$build"
 
 fail() {
   echo "FAIL $*"
-  echo "0 passed, $chains failed"
+  echo "0 passed, $cases failed"
   exit 1
 }
 
@@ -72,21 +73,32 @@ if (( status != 0 )); then
   fail "compilation, see $build/compile.log"
 fi
 
-# Shift
+# Shift once per source clock case
+# Stamp each progress line with the elapsed time on the console only, so the log keeps the bench's own lines.
 log="$build/scan_shift.log"
-echo "Running, log in $log"
+echo "Running $cases cases, log in $log"
 start=$SECONDS
-timeout 600 vvp -n "$build/scan_shift.vvp" $(cat "$build/chains.args") | tee "$log"
+: > "$log"
+timeout 1500 vvp -n "$build/scan_shift.vvp" $(cat "$build/chains.args") |
+  while IFS= read -r line; do
+    echo "$line" >> "$log"
+    if [[ "$line" == "  "* || "$line" == "Case "* || "$line" == *" case "* ]]; then
+      echo "$line ($((SECONDS - start)) s)"
+    else
+      echo "$line"
+    fi
+  done
 status=${PIPESTATUS[0]}
 echo "Simulation took $((SECONDS - start)) s"
 if (( status != 0 )); then
   fail "the simulation exited with $status"
 fi
 
-# Judge on the closing line
+# Judge on the case lines and the closing line
 last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+case_passes=$(grep -c -E '^PASS case ' "$log")
 if [[ "$last" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]] &&
-   (( BASH_REMATCH[1] == chains && BASH_REMATCH[2] == 0 )) && ! grep -q '^FAIL' "$log"; then
+   (( BASH_REMATCH[1] == cases && BASH_REMATCH[2] == 0 && case_passes == cases )) && ! grep -q '^FAIL' "$log"; then
   echo "Scan shift PASS"
   echo "$last"
   exit 0
@@ -95,6 +107,6 @@ echo "Scan shift FAIL"
 if [[ "$last" =~ \ [1-9][0-9]*\ failed$ ]]; then
   echo "$last"
 else
-  echo "0 passed, $chains failed"
+  echo "0 passed, $cases failed"
 fi
 exit 1

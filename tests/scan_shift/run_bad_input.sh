@@ -5,12 +5,14 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 netlist=${NETLIST:-build/flow/results/ihp-sg13g2/cuesta_jta/base/6_final.v}
-build=build/scan_shift/bad
+old_netlist=${OLD_NETLIST:-build/flow_r15/results/ihp-sg13g2/cuesta_jta/base/6_final.odb}
+build=${BUILD:-build/scan_shift/bad}
+total=5
 mkdir -p "$build"
 
 if [[ ! -f "$netlist" ]]; then
   echo "FAIL no netlist at $netlist"
-  echo "0 passed, 3 failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 
@@ -24,7 +26,7 @@ if [[ "$netlist" == *.odb ]]; then
        > "$build/write_netlist.log" 2>&1 || [[ ! -s "$netlist" ]]; then
     cat "$build/write_netlist.log"
     echo "FAIL could not write a netlist from $database"
-    echo "0 passed, 3 failed"
+    echo "0 passed, $total failed"
     exit 1
   fi
 fi
@@ -34,7 +36,7 @@ echo "Tracing the good netlist $netlist"
 if ! tclsh tests/scan_shift/trace_chains.tcl "$netlist" 8 "$build/good_chains.args" > "$build/good_trace.log"; then
   cat "$build/good_trace.log"
   echo "FAIL the good netlist does not trace"
-  echo "0 passed, 3 failed"
+  echo "0 passed, $total failed"
   exit 1
 fi
 end_of() {
@@ -66,9 +68,38 @@ pin_edit() {
 passed=0
 failed=0
 
-# Run one broken copy
+# Run one netlist that must fail with every expected line
 expect_failure() {
-  local case=$1 expected=$2 edits=$3
+  local case=$1 copy=$2
+  shift 2
+  local log="$build/$case.log"
+  echo "Running $case on $copy"
+  NETLIST=$copy BUILD="$build/$case" tests/scan_shift/run.sh 2>&1 | tee "$log" |
+    grep --line-buffered -E '^(PASS|FAIL) case ' | sed -u 's/^/  /'
+  local status=${PIPESTATUS[0]}
+  local expected missing=""
+  for expected in "$@"; do
+    if ! grep -q -E "$expected" "$log"; then
+      missing+=" /$expected/"
+    fi
+  done
+  if (( status != 0 )) && [[ -z "$missing" ]]; then
+    for expected in "$@"; do
+      grep -E "$expected" "$log" | head -n 3
+    done
+    echo "PASS $case: the run failed as it should"
+    passed=$((passed + 1))
+  else
+    tail -n 5 "$log"
+    echo "FAIL $case: the run exited with $status and did not report$missing"
+    failed=$((failed + 1))
+  fi
+}
+
+# Break one copy of the good netlist
+expect_edit_failure() {
+  local case=$1 edits=$2
+  shift 2
   local copy="$build/$case.v"
   sed -E "$edits" "$netlist" > "$copy"
   if cmp -s "$netlist" "$copy"; then
@@ -76,24 +107,13 @@ expect_failure() {
     failed=$((failed + 1))
     return
   fi
-  echo "Running $case on $copy"
-  NETLIST=$copy BUILD="$build/$case" tests/scan_shift/run.sh > "$build/$case.log" 2>&1
-  local status=$?
-  if (( status != 0 )) && grep -q -E "$expected" "$build/$case.log"; then
-    grep -E "$expected" "$build/$case.log" | head -n 3
-    echo "PASS $case: the run failed as it should"
-    passed=$((passed + 1))
-  else
-    tail -n 5 "$build/$case.log"
-    echo "FAIL $case: the run exited with $status and did not report /$expected/"
-    failed=$((failed + 1))
-  fi
+  expect_failure "$case" "$copy" "$@"
 }
 
 # Cut the end of chain 3
 last=$(end_of 3 2)
 echo "Cutting SCD of $last"
-expect_failure broken_scd "^chain 3: FAIL, ends at net" "$(pin_edit "$last" SCD "1'b0")"
+expect_edit_failure broken_scd "$(pin_edit "$last" SCD "1'b0")" "^chain 3: FAIL, ends at net"
 
 # Swap the ends of chain 2
 first=$(end_of 2 1)
@@ -101,13 +121,28 @@ last=$(end_of 2 2)
 first_net=$(pin_net "$first" SCD)
 last_net=$(pin_net "$last" SCD)
 echo "Swapping SCD of $first ($first_net) and $last ($last_net)"
-expect_failure swapped_flops "scan flops are on no chain" \
-  "$(pin_edit "$first" SCD "$last_net") $(pin_edit "$last" SCD "$first_net")"
+expect_edit_failure swapped_flops "$(pin_edit "$first" SCD "$last_net") $(pin_edit "$last" SCD "$first_net")" \
+  "scan flops are on no chain"
 
 # Hold one scan enable low
 last=$(end_of 5 2)
 echo "Holding SCE of $last low"
-expect_failure cut_scan_enable "^FAIL chain 5: .* [1-9][0-9]* mismatches" "$(pin_edit "$last" SCE "1'b0")"
+expect_edit_failure cut_scan_enable "$(pin_edit "$last" SCE "1'b0")" "^FAIL chain 5: .* [1-9][0-9]* mismatches"
+
+# Clock the core clock mux's scan flops from the source pins again
+edits=""
+moved=0
+for side in fe ref; do
+  while read -r flop; do
+    edits+="$(pin_edit "$flop" CLK "${side}_clk") "
+    moved=$((moved + 1))
+  done < <(sed -n -E "s/^ *sg13g2_sdfrbpq?_[0-9]+ \\\\?(u_clock_reset\\.u_core_mux\\.(u_)?${side}_\\S+) +\\(.*/\\1/p" "$netlist")
+done
+echo "Moving CLK of $moved core clock mux scan flops to fe_clk and ref_clk"
+expect_edit_failure raw_source_clocks "$edits" "^FAIL case stopped_low: " "^FAIL case stopped_high: "
+
+# Run the earlier design, whose core clock mux flops sit on the source pins
+expect_failure old_design "$old_netlist" "^FAIL case stopped_low: " "^FAIL case stopped_high: "
 
 echo "$passed passed, $failed failed"
-(( failed == 0 ))
+(( passed == total && failed == 0 ))
