@@ -139,8 +139,8 @@ Core clock mux control on scan_clk
 The control flops and synchronizers of the core clock mux used to run on the fe_clk and ref_clk pins, so shift
 needed both pins pulsed with scan_clk. They now run from two test muxes of their own (``u_fe_ctl_mux`` and
 ``u_ref_ctl_mux``, selected by ``test_mode``), while the NAND gates keep the raw pins. The shift constraints declare
-fe_clk and ref_clk as free-running clocks asynchronous to scan_clk, and ``related_clocks`` is gone from the sign-off
-configuration. This change was reviewed on its RTL, the mode, flow and shift constraints, the crossing entries of
+fe_clk and ref_clk as free-running clocks asynchronous to scan_clk (case analysis since, see M3), and
+``related_clocks`` is gone from the sign-off configuration. This change was reviewed on its RTL, the mode, flow and shift constraints, the crossing entries of
 the sign-off configuration, the scan replacement, stitching and mux placement scripts, and the Clocking, Resets and
 Test sections of the specification and the interface document.
 
@@ -169,21 +169,20 @@ switching simulations were not run.
        ``core_rst_n`` was low, and core_clk then settled on fe_clk. The change did not bring in the hazard, because
        the enables held scan state before it too.
      - minor
-     - None yet. The interface and the specification should state that ``test_mode`` changes only while ``rst_n``
-       is low, and that ``rst_n`` stays low for at least 100 ns after ``test_mode`` falls, with fe_clk and ref_clk
-       running.
-     - A clock unit testbench case that loads both enables high in test mode, leaves test mode under ``rst_n`` and
-       checks that every core_clk phase under 3.3 ns falls while ``core_rst_n`` is low. State: open.
+     - The specification (Test) states that ``test_mode`` changes only while ``rst_n`` is low, and that ``rst_n``
+       stays low for at least 100 ns after ``test_mode`` falls, with fe_clk and ref_clk running.
+     - Clock unit testbench item ``test_mode_exit``: 16 exits with both enables loaded high, no short core_clk
+       phase after release (25 passed at commit 3a4380e). State: closed.
    * - M2
      - No bench checks the change at RTL. The test mode case of the clock unit testbench compares the tree clocks
        and core_clk with scan_clk, but fe_clk and ref_clk keep running and the control clocks are not looked at.
        With both sources stopped low in test mode, the mux synchronizers followed ``rst_n`` and MODE on scan_clk in
        all 16 steps with the new RTL and in none with the previous one.
      - minor
-     - None yet. That case should join the clock unit testbench, with the sources stopped low, stopped high and
-       free.
-     - The new case, and the three source cases of ``tests/scan_shift`` on a netlist built from this RTL. State:
-       open.
+     - The clock unit testbench gained the case with the sources stopped low, stopped high and free.
+     - Items ``test_mode_control_sources_low``, ``_high`` and ``_free`` (pass on this RTL, fail on the previous
+       mux), and the three source cases of ``tests/scan_shift`` on r19's placed netlist (3 passed; r15's design
+       fails both stopped cases). State: closed.
    * - M3
      - The asynchronous group in the shift constraints does something that its comment does not say. fe_clk and
        ref_clk reach no register in shift, and the group removes exactly two paths, the inferred clock gating checks
@@ -193,9 +192,10 @@ switching simulations were not run.
        because ``u_test_mux`` deselects the gates in test mode. It is the project's first asynchronous clock group,
        however, and the sign-off timing rules count a clock group as removing a crossing's bound.
      - minor
-     - None yet. The comment should name the two gating checks and the reason they are removed. If sign-off
-       rejects the group, both pins can take case analysis 0 in shift, as hclk does, for the same reason.
-     - sign-off timing in shift (slack, clocks, sdc and constrained items). State: open.
+     - The shift constraints hold fe_clk and ref_clk by case analysis 0, as they hold hclk, and the comment says
+       that this also drops the two gating checks. The asynchronous group is gone.
+     - sign-off timing in shift (slack, clocks, sdc and constrained items) on r19. State: fixed, sign-off
+       pending.
 
 No fault was found in the following areas.
 
