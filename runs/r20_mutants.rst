@@ -164,4 +164,88 @@ depends on the zero-delay order at fe_clk edge 266, where the core's ready flag 
 first fe_clk synchronizer stage samples it. A run of the bench on the flow's synthesized netlist with the kit's
 Verilog cell models failed at power-up (``sym_ready`` high and HREADYOUT low before the reset had acted), which was
 not pursued, so sign-off's gatesim will be the first test of the count on netlists. Only the default mutant draw
-was run. Mutant 11 has no test.
+was run. Mutant 11 is taken up in the next section.
+
+core_clk pulse check (11)
+-------------------------
+
+Mutant 11 inverts the clock of the ref_clk half of the core clock mux control (the synchronizers, ``ref_ack`` and
+``ref_enable`` behind ``u_ref_ctl_mux``). ``ref_enable`` then changes at the rising edge of ref_clk instead of the
+falling one, so every fall of the enable cuts that edge's core_clk pulse to zero width. The core still sees one
+ordinary edge, and no run of the bench looked at core_clk, so every run passed.
+
+The bench now measures every high and low phase of core_clk and fails on one shorter than the faster source's high
+time, the limit in the specification (section Clocking). Each half period of the bench clocks is rounded to the
+1 ps precision, so the limit is taken one step lower, 3.635 ns in every run because ref_clk is never slower than
+fe_clk there. A stop while the mux switches is longer than either source's low time and passes. The check also fails
+on an unknown core_clk while ``rst_n`` is released. It is armed at the first release of ``rst_n``, because the
+enables start random, and its failures are counted as an item of their own beside the bench, symbol bus and AHB
+protocol counts.
+
+core_clk has no name in the flattened netlist that the mutant runs simulate, but the test mux cell keeps its
+instance name ``u_clock_reset.u_core_mux.u_test_mux.u_mux`` there and in the RTL. A probe is therefore bound to
+every ``sg13g2_mux2_2`` cell and watches the one with that path, and a marker bound to ``cuesta_clock_reset`` tells
+the RTL apart from a netlist. The gatesim netlists are flattened to assignments and have neither, so there each run
+prints ``core_clk check not run`` and the check stands down. In the RTL, or with mux cells of which none matches,
+the run fails instead.
+
+On a scratch copy of the RTL with the same inversion, the switch, resets and ahb runs fail and the other eight
+pass::
+
+    ERROR 6722.2 ns: switch: core_clk high for 0.000 ns, shorter than the 3.635 ns allowed
+        77.634 us  switch: core_clk: 10263 high and 10262 low phases, shortest 0.000 and 3.636 ns, 12 short, 0 unknown
+       109.874 us  resets: core_clk: 14445 high and 14445 low phases, shortest 0.000 and 3.636 ns, 4 short, 0 unknown
+
+On the real RTL all eleven runs pass, with the shortest phases at 3.636 ns (runs on ref_clk) and 3.765 ns (mode A
+runs). The same two results came from the bench built on the mutant runs' flattened netlist, with the mutant off and
+on. Sign-off on this bench::
+
+    PASS  bench        17 of 17 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 147 s
+    PASS  mutants      2 of 2 items passed, 287 s
+    11,all,caught,test=ahb,rtl/cuesta_clock_test_mux.sv:10: u_clock_reset.u_core_mux.u_ref_ctl_mux.clk_func inverted ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Before
+     - After
+   * - mutant 11
+     - survived
+     - caught (ahb run, one zero-width pulse)
+   * - general draw
+     - 27 of 30 (1 equivalent)
+     - 28 of 30 (1 equivalent)
+   * - control draw
+     - 18 of 20 (1 equivalent)
+     - 18 of 20 (1 equivalent)
+   * - survivors
+     - 11, 15, 21 and 90, 92
+     - 15, 21 and 90, 92
+   * - coverage
+     - lines 100%, branches 97.8%
+     - lines 100%, branches 97.8%
+
+The eleven runs took 6.6 s of CPU in this sign-off against 8.1 s in the first one, so the check costs no
+measurable time.
+
+The design check fails with this bench, because the sign-off requires a bench that does not reach inside the
+design::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/inside: 2 places where the bench reaches inside the design: tb/cuesta_jta_tb.sv:2050 bind
+            sg13g2_mux2_2, tb/cuesta_jta_tb.sv:2062 bind cuesta_clock_reset
+
+No port shows core_clk, so a check that keeps to the pins cannot see the mutant. The probe was therefore taken out
+of the bench again, and the general draw stays at 27 of 30 with 11 surviving.
+
+The clock unit bench, which the sign-off's mutant draw does not run, does catch it. On a scratch copy of the RTL
+with the same inversion, ``tb/unit/run_clocks_unit.sh 1`` gives 24 passed, 1 failed::
+
+    FAIL core_clk_pulses: 29598 rises, shortest high 0.000 ns, shortest low 3.625 ns, 41 short, 0 unknown, 0 wrong source
+
+and on the real RTL 25 passed. The gate-level switching simulation (``tests/switching``) checks core_clk's pulse
+widths on the routed netlist too. Mutant 11 stays a survivor of the sign-off's draw, with those two tests named as
+its cover.
