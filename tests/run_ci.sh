@@ -4,22 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-missed=()
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
 
-# Run one step and count it
+# Run one step, log it and record its result
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
+  echo "=== $name started: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$logs/$name.result"
     echo "=== $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
+    echo "FAILED $((SECONDS - start))" > "$logs/$name.result"
     echo "=== $name FAILED after $((SECONDS - start)) s"
   fi
 }
@@ -30,8 +29,9 @@ signoff_step() {
   shift
   local log
   log=$(mktemp)
-  signoff run signoff/cuesta_jta.toml "$@" --out "$out" 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  signoff run signoff/cuesta_jta.toml "$@" --out "$out" > "$log" 2>&1
+  local status=$?
+  cat "$log"
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
   rm -f "$log"
@@ -42,18 +42,45 @@ signoff_step() {
   esac
 }
 
-step unit_decoder tb/unit/run_decoder_unit.sh
-step unit_bins tb/unit/run_bins_unit.sh 1
-step unit_clocks tb/unit/run_clocks_unit.sh 1
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
-step sram_timing tests/sram_timing/run.sh
-step flow make --no-print-directory ci-flow
-step four_state tests/four_state/run.sh
-step scan_shift env NETLIST=build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb BUILD=build/ci/scan_shift \
-  tests/scan_shift/run.sh
-step early signoff_step build/ci/early --early build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb
-step floorplan_check_fails make --no-print-directory check-floorplan-fails
+# Run the steps that need the placed database once the flow has reached it
+# The flow through global placement takes most of the time, so everything else runs beside it.
+placed=build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb
+flow_lane() {
+  step flow make --no-print-directory ci-flow
+  step four_state tests/four_state/run.sh &
+  step scan_shift env NETLIST=$placed BUILD=build/ci/scan_shift tests/scan_shift/run.sh &
+  step early signoff_step build/ci/early --early $placed &
+  step floorplan_check_fails make --no-print-directory check-floorplan-fails &
+  wait
+}
 
+function_lane() {
+  step unit_decoder tb/unit/run_decoder_unit.sh
+  step unit_bins tb/unit/run_bins_unit.sh 1
+  step unit_clocks tb/unit/run_clocks_unit.sh 1
+  step sram_timing tests/sram_timing/run.sh
+  step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+}
+
+flow_lane &
+function_lane &
+wait
+
+# Report every step in a fixed order
+passed=0
+failed=0
+missed=()
+for name in unit_decoder unit_bins unit_clocks function sram_timing flow four_state scan_shift early \
+            floorplan_check_fails; do
+  echo "=== $name log"
+  cat "$logs/$name.log" 2>/dev/null
+  if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+done
 for name in "${missed[@]}"; do
   echo "missed: $name"
 done
