@@ -120,10 +120,10 @@ include flow/eco.mk
 include flow/views.mk
 
 # Sign-off
-# The installed sign-off command judges the routed database in every mode and corner. The own checks cover
+# The installed sign-off command judges the routed database after its ECO round in every mode and corner. The own checks cover
 # what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
 # simulation and the SRAM wrapper timing. Both always run, and either failing fails the target.
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/cuesta_jta.toml; status=$$?; \
 	tests/run_own_checks.sh || status=1; \
 	exit $$status
@@ -179,9 +179,9 @@ image: $(RESULTS)/3_place.odb
 
 # Routed layout picture
 # KLayout draws the final GDS with the kit's layer colours, TopMetal grid hidden.
-image-final: $(RESULTS)/6_final.gds
-	IMAGE_GDS=$(RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  IMAGE_PNG=$(RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
+image-final: $(ECO_RESULTS)/6_final.gds
+	IMAGE_GDS=$(ECO_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  IMAGE_PNG=$(ECO_RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -6,7 +6,7 @@ VIEW_REPORTS = $(VIEWS)/reports
 VIEWS_RUN ?= $(notdir $(WORK_HOME))
 VIEW_MODES = mode_a mode_b shift
 VIEW_CORNERS = slow fast
-VIEW_SOURCES = $(RESULTS)/6_final.odb
+VIEW_SOURCES = $(ECO_RESULTS)/6_final.odb
 
 # Extraction corners
 # The platform's OpenRCX rules have one extraction corner, so both timing corners read its SPEF. The kit's min and
@@ -29,7 +29,7 @@ SDC_PARTS = flow/constraints/cuesta_jta_common.sdc flow/constraints/cuesta_jta_f
 views: $(VIEW_FILES) $(VIEWS)/README.txt views-check
 
 # Copy the stream
-$(VIEWS)/cuesta_jta.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/cuesta_jta.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -48,13 +48,13 @@ $(VIEW_REPORTS)/liberty_%.sdc: flow/constraints/cuesta_jta_%.sdc $(SDC_PARTS) $(
 $(VIEWS)/cuesta_jta_%.spef: $(VIEW_SOURCES) $(SCRIPTS)/views_extract.tcl
 	@mkdir -p $(VIEWS)
 	$(ORFS_RUN)$(SCRIPTS)/views_extract.tcl RUN_LOG_NAME_STEM=views_extract_$* \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_RULES=$(VIEW_RULES_$*) VIEW_SPEF=$@
+	  VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_RULES=$(VIEW_RULES_$*) VIEW_SPEF=$@
 
 # Write the abstract, the netlists and the pin list
 $(VIEWS)/cuesta_jta.lef $(VIEWS)/cuesta_jta.v $(VIEWS)/cuesta_jta_pg.v $(VIEW_REPORTS)/pins.tsv \
 $(VIEW_REPORTS)/model_wrapper.v &: $(VIEW_SOURCES) $(SCRIPTS)/views_physical.tcl
 	$(ORFS_RUN)$(SCRIPTS)/views_physical.tcl RUN_LOG_NAME_STEM=views_physical \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_REPORTS=$(VIEW_REPORTS)
+	  VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_REPORTS=$(VIEW_REPORTS)
 
 # Write one timing model a session
 # Each session loads one corner's libraries and one mode's SDC, and also writes the flat port reports that the
@@ -63,7 +63,7 @@ define timing_view
 $(VIEWS)/cuesta_jta_$(1)_$(2).lib: $(VIEW_SOURCES) $(VIEWS)/cuesta_jta_$(VIEW_EXTRACTION_$(2)).spef \
                                     $(VIEW_REPORTS)/liberty_$(1).sdc $(SCRIPTS)/views_timing.tcl
 	$(ORFS_RUN)$(SCRIPTS)/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$(1)_$(2) \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_REPORTS)/liberty_$(1).sdc \
+	  VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_REPORTS)/liberty_$(1).sdc \
 	  VIEW_SPEF=$(VIEWS)/cuesta_jta_$(VIEW_EXTRACTION_$(2)).spef VIEW_LIB=$$@ VIEW_REPORTS=$(VIEW_REPORTS) \
 	  VIEW_RUN=$(VIEWS_RUN)
 	test -s $$@

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-results=${RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/base}
+results=${RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/eco}
 database=${SKEW_DB:-$results/6_final.odb}
 out=${OUT:-build/clock_skew}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-netlist=${NETLIST:-build/flow/results/ihp-sg13g2/cuesta_jta/base/6_final.v}
+netlist=${NETLIST:-build/flow/results/ihp-sg13g2/cuesta_jta/eco/6_final.v}
 build=${BUILD:-build/scan_shift}
 chains=8
 cases=3

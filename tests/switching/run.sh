@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 target=${1:-netlist}
-results=build/flow/results/ihp-sg13g2/cuesta_jta/base
+results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/eco}
 netlist=${NETLIST:-$results/6_final.v}
 sdf=${SDF:-build/switching/cuesta_jta_slow.sdf}
 build=${BUILD:-build/switching}

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/ihp-sg13g2/cuesta_jta/base
+results=${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/eco}
 netlist=${NETLIST:-$results/6_final.v}
 sdf=${SDF:-build/switching/cuesta_jta_slow.sdf}
 bad=build/switching/bad

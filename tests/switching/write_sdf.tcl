@@ -1,6 +1,6 @@
 # Slow-corner SDF for the switching simulation
 
-set results build/flow/results/ihp-sg13g2/cuesta_jta/base
+set results [expr {[info exists ::env(FINAL_RESULTS)] ? $::env(FINAL_RESULTS) : "build/flow/results/ihp-sg13g2/cuesta_jta/eco"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/6_final.odb"}]
 set sdf [expr {[info exists ::env(SDF)] ? $::env(SDF) : "build/switching/cuesta_jta_slow.sdf"}]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]

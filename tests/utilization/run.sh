@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 results=${RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/base}
 start=${START_DB:-$results/2_floorplan.odb}
-final=${FINAL_DB:-$results/6_final.odb}
+final=${FINAL_DB:-${FINAL_RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/eco}/6_final.odb}
 target=${START_TARGET:-52.0}
 out=${OUT:-build/utilization}
 mkdir -p "$out"

@@ -1,0 +1,83 @@
+# ECO detailed routing
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_repair.odb eco_start.sdc
+source [file join [file dirname [info script]] eco_common.tcl]
+set block [ord::get_db_block]
+
+# Route again the nets of pins that the router found no access to
+# An earlier attempt stopped with DRT-1231 on these pins. Their nets keep their guides.
+set pin_nets {}
+if {[file exists $::env(ECO_REROUTE_PINS)]} {
+  set file [open $::env(ECO_REROUTE_PINS)]
+  foreach pin_name [split [string trim [read $file]] \n] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on pin $pin_name"
+    }
+    lappend pin_nets [$iterm getNet]
+  }
+  close $file
+}
+puts "ECO: [eco_destroy_wires $pin_nets] wires destroyed on [llength $pin_nets] pins without access"
+
+# Route the changed nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+proc route_changed_nets {block route_args} {
+  set misread [eco_misread_nets $block]
+  puts "ECO: [eco_destroy_wires $misread] wires destroyed that the router would misread"
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
+}
+route_changed_nets $block $route_args
+if {[repair_antennas]} {
+  route_changed_nets $block $route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# Count the router's violations
+set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "ECO: $violations routing violations"
+if {![design_is_routed]} {
+  error "ECO: unrouted nets"
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Time the result from its own extraction
+# The flow's extraction is read once for each corner with the capacitance scale of the parasitics that the
+# repair read, so that before and after compare alike.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/6_0_eco_route.spef
+write_spef $spef
+set file [open $spef]
+set text [read $file]
+close $file
+foreach {corner source} $::env(ECO_PARASITICS) {
+  set file [open $source]
+  regexp -line {^\*C_UNIT .*$} [read $file 2000] unit
+  close $file
+  set corner_spef $::env(OBJECTS_DIR)/6_0_eco_route_$corner.spef
+  set file [open $corner_spef w]
+  puts -nonewline $file [regsub -line {^\*C_UNIT .*$} $text $unit]
+  close $file
+  puts "ECO: $corner_spef with $unit"
+  read_spef -corner $corner $corner_spef
+}
+eco_report_slacks routed
+
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
+  error "ECO: $violations routing violations remain"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
