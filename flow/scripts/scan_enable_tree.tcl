@@ -123,3 +123,6 @@ foreach name [lsort -unique $dead_nets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Connect the new buffers' supplies
+global_connect
