@@ -36,6 +36,89 @@ est::set_parasitics_src placement
 eco_report_slacks start
 set start_setup [sta::worst_slack_cmd max]
 
+# Hang late SRAM clock pins beside their capture flops' leaf
+# r22's worst setup path ran from bank 1's SRAM, whose clock pins sat on a leaf of the late branch into the bank 0
+# and 1 channel (3.14 ns), to a read capture flop clocked at 1.87 ns. Where an SRAM's clock pins arrive over 0.15 ns
+# after the mean of its capture flops, a buffer of the leaf's size on the net that drives the capture flops' most
+# common leaf, one level up, takes them over, so they arrive with those flops.
+# Instance names in the database keep their escaped brackets, as the timer's pin names want them.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc sram_clock_rehang {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    set name [$sram getName]
+    set prefix "[string range $name 0 [expr {[string first .u_sram $name] - 1}]].read_capture_q"
+    set arrivals {}
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      lappend arrivals [get_property [sta_pin $clock] arrival_max_rise]
+      foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict incr leaves [[$iterm getInst] getName]
+        }
+      }
+    }
+    set pins [list [$sram findITerm A_CLK] [$sram findITerm B_CLK]]
+    set sram_arrival [get_property [sta_pin [lindex $pins 0]] arrival_max_rise]
+    if {[llength $arrivals] == 0 || $sram_arrival eq ""} {
+      utl::error FLW 961 "no capture flop or clock arrival found for $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    if {$sram_arrival - $mean <= 0.15} {
+      puts [format "ECO: %s clock %.3f ns, capture flops %.3f ns, kept" $name $sram_arrival $mean]
+      continue
+    }
+    set done 0
+    foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+      set leaf [$block findInst $leaf]
+      set parent [[$leaf findITerm A] getNet]
+      set fanout [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      if {$fanout > 7} {
+        continue
+      }
+      set master [$leaf getMaster]
+      set buffer [odb::dbInst_create $block $master "sram_clock_eco_$moved"]
+      set net [odb::dbNet_create $block "sram_clock_eco_${moved}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      set offset [expr {([$sram getOrient] eq "R0" ? -20 : 20) * $dbu}]
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y + $offset}]
+      $buffer setPlacementStatus PLACED
+      puts [format "ECO: %s clock %.3f ns, capture flops %.3f ns, hung on %s beside %s" $name $sram_arrival $mean \
+        [$parent getName] [$leaf getName]]
+      incr moved
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts [format "ECO: %s clock %.3f ns, capture flops %.3f ns, no leaf driver with room" $name $sram_arrival $mean]
+    }
+  }
+  return $moved
+}
+puts "ECO: [sram_clock_rehang $block] SRAMs hung nearer their capture flops"
+estimate_parasitics -placement
+foreach {corner spef} $::env(ECO_PARASITICS) {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+
 # Delay the loads that miss hold in the extraction
 # repair_timing -hold gives up on some endpoints (RSZ-0064), among them the shift paths from scan_en to the FIFO
 # storage flops, and r15's first ECO left the SRAM B_DIN misses unchanged. Each round puts one delay cell ahead of

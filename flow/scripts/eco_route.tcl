@@ -53,6 +53,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database ahead of the extraction
+# extract_parasitics drops the router's patches from the wires, which left r22's database with 9,779 minimum area
+# violations in sign-off's routing check.
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
+  error "ECO: $violations routing violations remain"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Time the result from its own extraction
 # The flow's extraction is read once for each corner with the capacitance scale of the parasitics that the
 # repair read, so that before and after compare alike.
@@ -75,9 +84,3 @@ foreach {corner source} $::env(ECO_PARASITICS) {
   read_spef -corner $corner $corner_spef
 }
 eco_report_slacks routed
-
-if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
-  error "ECO: $violations routing violations remain"
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
