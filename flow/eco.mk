@@ -10,16 +10,19 @@ ECO_SCRIPTS = $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_
 
 # Parasitics
 # Sign-off's extraction serves when it was made from this database. Otherwise the flow's own extraction of the
-# final stage stands in at both corners.
+# final stage stands in, in a copy for each corner with sign-off's capacitance scale (1.12 slow, 0.88 fast). Read
+# twice from one file for the two corners, it stopped the timer with an assertion after the first repairs.
 SIGNOFF_DIR ?= $(CURDIR)/build/signoff/cuesta_jta
 ECO_SIGNOFF_SPEF = slow $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef fast $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
-ECO_FLOW_SPEF = slow $(RESULTS)/6_final.spef fast $(RESULTS)/6_final.spef
+ECO_FLOW_SPEF = slow $(ECO_RESULTS)/eco_start_slow.spef fast $(ECO_RESULTS)/eco_start_fast.spef
 
 # Repair and global routing
 $(ECO_RESULTS)/6_0_eco_repair.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > $(ECO_RESULTS)/eco_start.sdc
+	sed 's/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/eco_start_slow.spef
+	sed 's/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/eco_start_fast.spef
 	if cmp -s $(SIGNOFF_DIR)/layout/final.odb $(RESULTS)/6_final.odb; then \
 	  echo '$(ECO_SIGNOFF_SPEF)'; else echo '$(ECO_FLOW_SPEF)'; fi > $(ECO_RESULTS)/eco_parasitics.txt
 	rm -f $@
