@@ -170,3 +170,57 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      -
+   * - r19
+     - frozen outline, clock mux control on scan_clk, SRAM pin buffers, scan_en tree, SRAM clocks on leaves
+     - GDS
+     - -0.173 at global route (1 endpoint)
+     -
+     - +0.10 after the tree (margin 0.1)
+     - none
+     - 0 router violations
+     - 52.33% at the start
+   * - r20
+     - function sign-off of the mutant work
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r21
+     - sign-off and own checks of r19
+     - sign-off (FAIL, record)
+     - -0.088 (mode_b)
+     -
+     - -0.092 (slow), -0.184 (fast), -0.340 (shift)
+     -
+     - DRC 0, LVS clean
+     - 803,425 (57.7%)
+   * - r22, r23
+     - first ECO on r19 and its sign-off
+     - sign-off (FAIL)
+     - -0.093 (mode_b)
+     -
+     - met in every mode and corner
+     -
+     - 9,779 minimum area markers in the routing check, 1 DRC marker
+     -
+   * - r24
+     - ECO on r19, final database
+     - GDS
+     - -0.089 (flow constraints)
+     -
+     - -0.009 (fast)
+     -
+     - 0 router violations
+     -
+   * - r25, r26
+     - sign-off, own checks and views of r24; r26 with ``--record``
+     - sign-off (OPEN in r26)
+     - +0.167 (mode_a), -0.089 (mode_b)
+     -
+     - met except -0.009 (shift, fast)
+     -
+     - DRC 0, LVS clean, 2 antenna nets
+     - 57.8%
