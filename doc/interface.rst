@@ -336,3 +336,8 @@ Test mode
 With ``test_mode`` high every clock tree runs from ``scan_clk``, the reset synchronizers pass ``rst_n`` and
 ``ahb_hresetn`` straight through, and ``scan_en`` selects the scan path of the eight chains. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``.
+
+Every scan flop, the core clock mux's own control flops included, runs on ``scan_clk`` in test mode, so
+``fe_clk`` and ``ref_clk`` may run free or stand still during the test, and ``hclk`` must be held low. Change
+``test_mode`` only while ``rst_n`` is low, and keep ``rst_n`` low for at least 100 ns after ``test_mode`` falls
+with both sources running, because a scan load can leave both enables of the core clock mux set.
