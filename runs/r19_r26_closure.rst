@@ -311,7 +311,8 @@ Sign-off of r24's database, r25
 
 The whole sign-off on r24's database (build/flow_r24, eco variant) ended in SIGNOFF FAIL on the antenna check
 alone, with slack, clocks and electrical open. With the pending rows naming r25's figures, r26 ran it again on the
-same files with ``--record`` and rewrote ``runs/signoff.csv``.
+same files with ``--record`` and rewrote ``runs/signoff.csv``: SIGNOFF OPEN, 25 passed, open antenna, slack,
+clocks and electrical, the same figures as r25.
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,8 @@ signoff/cuesta_jta.toml` with every check in all three modes at every corner, an
 `build/flow_r19` and `build/flow_r24`, not `make signoff` from a clean checkout.
 
 Verdict of r25 (whole sign-off on r24): SIGNOFF FAIL on the antenna check alone, with slack, clocks and electrical
-open. r26 ran it again on the same files with the pending rows updated and `--record`; its verdict and
-`runs/signoff.csv` are r26's.
+open. r26 ran it again on the same files with the pending rows updated and `--record`: **SIGNOFF OPEN** (not
+signed off), 25 passed, open antenna, slack, clocks and electrical; `runs/signoff.csv` is r26's.
 
 | Group | Passing in r25 | Open (each in `signoff/pending`) |
 |---|---|---|
