@@ -139,6 +139,6 @@ The sign-off items are listed in `signoff/pending` with their figures (r25).
   the top-level bench from reaching inside.
 - `make signoff` has not been run from a clean checkout on the current files; release 1.0 and `signoff run
   --release` wait for an empty pending list.
-- CI: a fresh clone of commit d6f1a24 took 18 min 48 s with the two lanes (9 of 10 passed; the flow step failed
-  on the scan enable buffers' supplies, fixed in commit after it); the landing's CI run gives the figure for the
-  current files.
+- CI: `make ci` in a fresh clone of commit 7a3a16d with an empty HOME passed 10 of 10 in 16 min 23 s, with the two
+  lanes side by side and a whole sign-off running beside it (the first clone, at d6f1a24, took 18 min 48 s and
+  missed the flow step on the scan enable buffers' supplies, fixed since).
