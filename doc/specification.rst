@@ -249,6 +249,17 @@ Each SRAM's two clock pins hang on a buffer of their own beside the pins, placed
 the builder clusters and balances each SRAM with the registers of its channel. Directly on core_clk the builder
 gave the SRAM pins a branch of their own, and they were the latest sinks (run r16).
 
+The SRAM rows block Metal1 to Metal4 and carry the bank and pass-through wiring on Metal5, so a clock net can
+pass from one bank channel to another only through the side columns or the central gap. The tree builder does
+not know this: its global-route estimates gave 0.38 ns of core_clk skew for run r19, while the extraction of the
+routed block gave 1.08 ns, because nets from a buffer on one side of an SRAM row to loads on the other detoured
+round the row (clknet_7_105_0: 4,397 um of wire in a 669 um box, 0.64 ns on one wire at the slow corner). The
+clock round of the ECO (``eco_clock.tcl`` with ``clock_regroup.tcl``) mends the routed tree without adding a
+cell: it gives each sibling buffer the loads nearest it, moves the level 4 and level 7 buffers that have no load
+within 200 um next to their loads, so that a detour carries one load, and gives the registers that the builder
+hung on branch nets a leaf buffer, since they skipped a stage and came about 0.12 ns early. The changed nets are
+routed again and extracted before the repair round reads them.
+
 Crossings are the FIFO's Gray pointers, the AHB request and clear handshakes (toggles, with the request fields held
 stable while a toggle is pending), the codeword counter's Gray mirror, the mux selects and the resets. Each has a
 synchronizer and a ``set_max_delay`` no longer than the receiving clock's period.

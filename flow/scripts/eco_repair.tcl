@@ -1,22 +1,9 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_start.odb eco_start.sdc
+load_design 6_0_eco_clock.odb eco_start.sdc
 source [file join [file dirname [info script]] eco_common.tcl]
 set block [ord::get_db_block]
-
-# Record each cell's master, place and nets
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    set nets [lmap iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      expr {$net eq "NULL" ? "" : [$net getName]}
-    }]
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  }
-  return $state
-}
 
 remove_fillers
 set before [cell_state $block]
@@ -45,10 +32,12 @@ set delay_cell sg13g2_dlygate4sd3_1
 set setup_room 1.0
 set delays 0
 for {set round 1} {$round <= 6} {incr round} {
+  # The endpoints are taken from the paths before any slack query: a setup slack query can update the timing and
+  # free the path objects (r28 stopped with an assertion in the timer's edge table here).
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                              -endpoint_path_count 1] {get_property $path endpoint}]
   set loads [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+  foreach pin $endpoints {
     if {[$pin is_top_level_port]} {
       continue
     }
@@ -93,25 +82,50 @@ foreach port [get_ports scan_out*] {
 # (180 ps) came with about 0.25 ns at the slow corner.
 set_max_transition -clock_path 0.2 [all_clocks]
 
-# Buffer the nets over the slew and capacitance limits
+# Buffer the nets over the slew and capacitance limits, or within 5% of them
 # On this database repair_design builds its trees from the global routes whatever the parasitics, and the guides
-# miss pins on some nets (RSZ-0074). Each net over a limit gets a strong buffer at its driver instead.
+# miss pins on some nets (RSZ-0074). Each data net near a limit gets a strong buffer beside its driver instead.
+# r24's repair ended with no miss in its estimates and two capacitance misses once routed (307.6 fF for 300 on a
+# write value flop, 66.4 fF for 64 on an SRAM output), so nets within 5% of a limit count too. Clock nets are left
+# to the clock round.
 set drives 0
+set dbu [$block getDbUnitsPerMicron]
 foreach check {-max_slew -max_capacitance} {
   set nets [dict create]
-  foreach pin_name [eco_limit_pins $check] {
+  foreach pin_name [eco_limit_pins $check 0.05] {
     set net [get_nets -of_objects [get_pins $pin_name]]
-    dict set nets [get_full_name $net] $net
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [get_full_name $net] $db_net
   }
-  foreach net [dict values $nets] {
+  foreach {name db_net} $nets {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      set box [[$driver getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
     incr drives
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_buffer_$drives \
-      -net_name eco_drive_net_$drives
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name eco_drive_buffer_$drives \
+      -net_name eco_drive_net_$drives -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   puts "ECO: [dict size $nets] nets buffered for $check"
 }
-set slews [llength [eco_limit_pins -max_slew]]
-puts "ECO: $slews slew and [llength [eco_limit_pins -max_capacitance]] capacitance misses left"
+foreach check {-max_slew -max_capacitance} {
+  set left [eco_limit_pins $check]
+  puts "ECO: [llength $left] pins left over the $check limit: [lrange $left 0 19]"
+}
 
 # Repair hold again after the new buffers
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -121,115 +135,10 @@ if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd max] < $start_setu
   repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 }
 
-# Legalise new and resized cells only
-# Unchanged cells are locked for the placer, so that their wires stay valid.
-set after [cell_state $block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [dict get $after $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Collect the nets whose pins changed or moved
-# A cell that only got a new net on one pin, such as a flop behind a new delay cell, keeps the wires of its other
-# pins, its clock among them.
-set after [cell_state $block]
-set touched [dict create]
-set added 0
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  set nets [lindex $state 3]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
-    lappend nets {*}[lindex [dict get $before $name] 3]
-  } else {
-    set nets {}
-    foreach old_net [lindex [dict get $before $name] 3] new_net [lindex $state 3] {
-      if {$old_net ne $new_net} {
-        lappend nets $old_net $new_net
-      }
-    }
-  }
-  foreach net_name $nets {
-    set net [$block findNet $net_name]
-    if {$net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched $net_name $net
-    }
-  }
-}
-set removed 0
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-    foreach net_name [lindex $state 3] {
-      set net [$block findNet $net_name]
-      if {$net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched $net_name $net
-      }
-    }
-  }
-}
-set destroyed [eco_destroy_wires [dict values $touched]]
-puts "ECO: $added cells added, $removed removed, [dict size $touched] nets touched, $destroyed wires destroyed"
-
-# Connect one pin of each touched net again
-# The global router reroutes only the nets that change while it runs incrementally, and the repairs ran before.
-foreach net [dict values $touched] {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# Route the touched nets globally
-# Read back from a routed database, the detailed wires fill the gcells beyond the router's model, so it reports
-# congestion that the detailed router does not meet on the few nets it routes again.
-global_route -end_incremental -allow_congestion
-
-# Check that every touched or new net has guides
-proc unguided_nets {block} {
-  set missing {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-      lappend missing $net
-    }
-  }
-  return $missing
-}
-set missing [unguided_nets $block]
-if {[llength $missing]} {
-  puts "ECO: [llength $missing] nets without wires or guides, routed globally again: [lmap net [lrange $missing 0 9] {$net getName}]"
-  global_route -start_incremental
-  foreach net $missing {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion
-  set missing [unguided_nets $block]
-  if {[llength $missing]} {
-    utl::error FLW 960 "[llength $missing] nets still have neither wires nor guides: [lmap net [lrange $missing 0 9] {$net getName}]"
-  }
-}
+# Legalise the changed cells and route their nets globally
+eco_legalize $block $before
+set touched [eco_touched_nets $block $before]
+eco_route_globally $block $touched
 
 eco_report_slacks repaired
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb

@@ -1,7 +1,9 @@
 # ECO detailed routing
 
+# ECO_ROUTE_INPUT names the globally routed database, ECO_ROUTE_OUTPUT the routed and filled one, and
+# ECO_ROUTE_STEM the reports and the extraction of the round.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_repair.odb eco_start.sdc
+load_design $::env(ECO_ROUTE_INPUT) eco_start.sdc
 source [file join [file dirname [info script]] eco_common.tcl]
 set block [ord::get_db_block]
 
@@ -22,7 +24,7 @@ if {[file exists $::env(ECO_REROUTE_PINS)]} {
 puts "ECO: [eco_destroy_wires $pin_nets] wires destroyed on [llength $pin_nets] pins without access"
 
 # Route the changed nets
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_STEM)_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
@@ -34,13 +36,23 @@ proc route_changed_nets {block route_args} {
   puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
 }
 route_changed_nets $block $route_args
-if {[repair_antennas]} {
+
+# Repair antennas, up to three rounds
+# Rerouted long nets can break the rule again: r24's single round left two nets (272.5 and 231.8 for 200). A
+# round runs only while the checker finds a net over the rule, since each costs a detailed route of its own.
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_nets [check_antennas]
+  puts "ECO: $antenna_nets nets over the antenna rule before round $round"
+  if {$antenna_nets == 0} {
+    break
+  }
+  repair_antennas
   route_changed_nets $block $route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_ROUTE_STEM)_antennas.log
 
 # Count the router's violations
-set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt]
+set report [open $::env(REPORTS_DIR)/$::env(ECO_ROUTE_STEM)_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "ECO: $violations routing violations"
@@ -57,17 +69,17 @@ check_placement -verbose
 # extract_parasitics drops the router's patches from the wires, which left r22's database with 9,779 minimum area
 # violations in sign-off's routing check.
 if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_STEM)_failed.odb
   error "ECO: $violations routing violations remain"
 }
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUTPUT)
 
 # Time the result from its own extraction
 # The flow's extraction is read once for each corner with the capacitance scale of the parasitics that the
 # repair read, so that before and after compare alike.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/6_0_eco_route.spef
+set spef $::env(OBJECTS_DIR)/$::env(ECO_ROUTE_STEM).spef
 write_spef $spef
 set file [open $spef]
 set text [read $file]
@@ -76,7 +88,7 @@ foreach {corner source} $::env(ECO_PARASITICS) {
   set file [open $source]
   regexp -line {^\*C_UNIT .*$} [read $file 2000] unit
   close $file
-  set corner_spef $::env(OBJECTS_DIR)/6_0_eco_route_$corner.spef
+  set corner_spef $::env(OBJECTS_DIR)/$::env(ECO_ROUTE_STEM)_$corner.spef
   set file [open $corner_spef w]
   puts -nonewline $file [regsub -line {^\*C_UNIT .*$} $text $unit]
   close $file
