@@ -94,13 +94,15 @@ foreach check {-max_slew -max_capacitance} {
   set nets [dict create]
   foreach pin_name [eco_limit_pins $check 0.05] {
     set net [get_nets -of_objects [get_pins $pin_name]]
-    set db_net [$block findNet [get_full_name $net]]
+    # The database keeps brackets in names escaped, so the net is converted, not looked up by name
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
       continue
     }
-    dict set nets [get_full_name $net] $db_net
+    dict set nets [get_full_name $net] [list $net $db_net]
   }
-  foreach {name db_net} $nets {
+  foreach {name objects} $nets {
+    lassign $objects net db_net
     set driver ""
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -117,7 +119,7 @@ foreach check {-max_slew -max_capacitance} {
       set y [$box yCenter]
     }
     incr drives
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -buffer_name eco_drive_buffer_$drives \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_drive_buffer_$drives \
       -net_name eco_drive_net_$drives -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   puts "ECO: [dict size $nets] nets buffered for $check"
