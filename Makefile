@@ -30,7 +30,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final gds eco signoff own-checks image-final ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds eco signoff own-checks image-final image-clock ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -182,6 +182,15 @@ image: $(RESULTS)/3_place.odb
 image-final: $(ECO_RESULTS)/6_final.gds
 	IMAGE_GDS=$(ECO_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  IMAGE_PNG=$(ECO_RESULTS)/layout_routed.png QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
+
+# Clock tree picture: the core_clk tree's buffers and connections over the SRAMs, from TREE_DB (the final database
+# unless given), into TREE_PNG
+TREE_DB ?= $(ECO_RESULTS)/6_final.odb
+TREE_PNG ?= $(ECO_RESULTS)/clock_tree.png
+image-clock:
+	TREE_DB=$(TREE_DB) TREE_TXT=$(TREE_PNG:.png=.txt) openroad -exit -no_init $(SCRIPTS)/clock_tree_dump.tcl
+	TREE_TXT=$(TREE_PNG:.png=.txt) TREE_PNG=$(TREE_PNG) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) \
+	  $(SCRIPTS)/clock_tree_image.py
 
 clean-flow:
 	rm -rf $(WORK_HOME)
