@@ -125,7 +125,9 @@ covers it with its current state.
        insertion at 2.88 to 2.93 ns at the slow corner, over the 2.7 ns limit.
      - serious
      - The AND-OR is two levels of NAND gates with the same instance names.
-     - skew and insertion script (``tests/clock_skew``) on the routed database in each mode and corner.
+     - skew and insertion script (``tests/clock_skew``) on the routed database in each mode and corner; it
+       passes on r30's database (insertion 2.619 ns, skew 0.530 ns, mode B, slow corner) after the ECO's clock
+       round.
    * - D4
      - A bank's read-change-write loop ran from the forwarding select through its fanout buffers into the
        increment, 1.25 ns short at global routing.

@@ -60,8 +60,6 @@ Treat these views as estimates:
 * The parasitics. The platform's rules have one extraction corner, so the slow and fast models read the same
   SPEF. The kit's min and max rules for LibreLane gave a mode A setup slack of -7.39 ns at the slow corner on an earlier run (r15)
   against +0.48 ns with the platform's rules, so they are not used.
-* Every figure on this page and in the pin and timing sheet that names run r25, because r24's database is not
-  signed off.
 
 Placement
 ---------
@@ -122,7 +120,7 @@ Power
 -----
 
 VDD and VSS are pins on the block's TopMetal1 straps. The straps run south to north, 3.0 um wide, in VSS and VDD
-pairs 3.0 um apart, one pair every 75.6 um, 28 pairs in r25, each strap spanning the core height. Inside, Metal5 straps join the SRAMs' VDD!,
+pairs 3.0 um apart, one pair every 75.6 um, 28 pairs in r30, each strap spanning the core height. Inside, Metal5 straps join the SRAMs' VDD!,
 VDDARRAY! and VSS! pins, and Metal1 rails feed the rows.
 
 Feed the block from the chip's TopMetal2 grid with a macro grid that only connects: ``add_pdn_connect -layers
@@ -133,8 +131,8 @@ beside another for over 50 um, they must be at least 5 um apart. So space wide V
 or keep them 5 um wide or narrower.
 
 The static IR drop target is 3% of the supply on each rail, shared between the levels because their drops add.
-The block uses 0.26% (3.1 mV) at 82.2 mW, measured from its TopMetal1 pins with ideal supplies on them, in the
-sign-off of run r25. Budgeting 1% to the block (10.8 mV at 1.08 V) leaves 2% to the chip's grid down to those pins;
+The block uses 0.17% (2.0 mV) at 81.0 mW, measured from its TopMetal1 pins with ideal supplies on them, in the
+sign-off of run r30. Budgeting 1% to the block (10.8 mV at 1.08 V) leaves 2% to the chip's grid down to those pins;
 that split is a proposal for the chip team, not a figure of the specification.
 
 Clocks and modes
@@ -196,7 +194,7 @@ Test mode
 Hold ``test_mode`` high for the whole scan test. ``scan_clk`` then clocks every scan flop, the reset
 synchronizers pass the resets through, and ``scan_en`` selects shift. fe_clk and ref_clk may run free or stand
 still, and hclk must be held low. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced in
-length, and include the pass-through flops. In r25 they hold 4,833 flops with five lockup latches. Keep
+length, and include the pass-through flops. In r30 they hold 4,833 flops with five lockup latches. Keep
 ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low in functional operation, and note that
 ``scan_out`` is then low.
 

@@ -224,3 +224,39 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      - DRC 0, LVS clean, 2 antenna nets
      - 57.8%
+   * - r27
+     - ECO clock round on r19, first form (moves from load centres, depth 3 and below)
+     - clock round routed and extracted
+     - +0.116 (flow constraints, before repair)
+     - 0
+     - -0.397 (fast, before repair)
+     -
+     - 0 router violations
+     - core_clk skew 0.757 ns
+   * - r28
+     - ECO clock round, moves of level 4 and 7 buffers with no load within 200 um; repair round tried twice
+     - ECO routed
+     - +0.172 (flow constraints)
+     - 0
+     - -0.040 (fast, one scan input)
+     -
+     - 0 router violations, 7 capacitance pins (name look-up fault)
+     - core_clk skew 0.630 ns
+   * - r29
+     - ECO clock round, as r28 with branch-hung registers moved onto leaves
+     - clock round routed and extracted
+     - +0.092 (flow constraints, before repair)
+     - 0
+     - -0.279 (fast, before repair)
+     -
+     - 0 router violations
+     - core_clk skew 0.523 ns
+   * - r30
+     - ``make signoff`` in a clean clone (flow at 5ddfa5d, ECO at 3dd3ffb); sign-off and own checks
+     - sign-off (every check of the design passed; FAIL on the stale pending rows and record)
+     - +0.341 (mode_a), +0.085 (mode_b)
+     - 0
+     - +0.050 (fast)
+     -
+     - DRC 0, LVS clean, antenna 0
+     - 57.8%
