@@ -85,4 +85,4 @@ r28's repair round was run on to test the changed scripts:
   setup slack queries. The round now reads all endpoints first.
 - The second try ran through and left 8 pins over the capacitance limit in its own timing: nets whose names hold
   brackets were looked up by name and not found, since the database keeps the brackets escaped, so they were
-  never buffered. The nets are now converted from the timer's objects (commit after 74b16ae).
+  never buffered. The nets are now converted from the timer's objects (commit 3dd3ffb).
