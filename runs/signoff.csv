@@ -4,16 +4,16 @@ cuesta_jta,bench_cw_cycles_528,132
 cuesta_jta,bench_cw_cycles_544,135.9
 cuesta_jta,bench_stream_end_ns,212524
 cuesta_jta,bench_stream_start_ns,2574.1
-cuesta_jta,cell_area_um2,805906
+cuesta_jta,cell_area_um2,805352
 cuesta_jta,core_area_um2,2.7263e+06
 cuesta_jta,die_area_um2,2.80053e+06
 cuesta_jta,excepted_endpoints,748
 cuesta_jta,exceptions,34
-cuesta_jta,hold_slack_ns,-0.009056
+cuesta_jta,hold_slack_ns,0.050206
 cuesta_jta,max_delays_ns,34.8021
 cuesta_jta,period_ns,7.5294
-cuesta_jta,power_mw,82.207
-cuesta_jta,setup_slack_ns,-0.089297
+cuesta_jta,power_mw,81.0244
+cuesta_jta,setup_slack_ns,0.084572
 cuesta_jta,synth_cells,34060
 cuesta_jta,timed_endpoints,28213
-cuesta_jta,wire_length_um,3.35802e+06
+cuesta_jta,wire_length_um,3.32439e+06

@@ -6,15 +6,16 @@ for each of 64 phases of the injected jitter tone in eight two-port 256x32 SRAMs
 generator's 257-bit bus across the die with a fixed two-cycle latency. It is one flat block in IHP SG13G2 at
 137.5 MHz, with an AHB-Lite slave for its registers and bins.
 
-![Routed layout after the ECO, run r24](doc/layout_routed.png)
+![Routed layout after the ECO, run r30](doc/layout_routed.png)
 
-The design is **not signed off**. Run r24 is the routed database: the flow from synthesis in the frozen outline
-(r19) followed by the ECO stage on its routed database. The whole sign-off on it (r25, and r26 with `--record`
-once the pending rows named r25's misses) ends with five items open, each in `signoff/pending` with its figure:
-the bank 1 SRAM read path in mode_b (-0.089 ns setup), one shift scan link (-0.009 ns hold, fast corner), two
-pins over the capacitance limit, one clock pin over 150 ps at the typical corner, two nets over the antenna
-ratio after the ECO's routing, and the own clock-tree check (core_clk skew 1.078 ns and insertion 3.065 ns). The
-figures below come from commit 9781794's files and name their runs; records are in [runs/](runs/README.rst).
+**Release 1.0: SIGNOFF PASS** (run r31), with every own check passing (run r30), in modes A and B and in shift
+at every corner, on one routed database in the frozen outline. The database is run r30's: the flow from
+synthesis (built in a clean clone of commit 5ddfa5d; its extraction equals r19's) followed by the two-round ECO
+stage of commit 3dd3ffb. r30's whole sign-off on it failed only on five pending rows that had nothing left under
+them; with the pending list emptied, r31 ran it again with `--record`: SIGNOFF PASS, 28 passed, and lock, frozen,
+rebuilt, levels, faults and record not applicable. The release run, r32, is `make signoff`, `make views` and
+`signoff run --release` from this commit in the same clone. Records are in [runs/](runs/README.rst) (r27 to r29
+for the ECO's clock round, r30 to r32 for the release).
 
 ## Targets and results
 
@@ -22,45 +23,49 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r25 |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r25 |
-| Latency to the bins, polled | 265 cycles | 231 (bench) | r25 |
-| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r25 |
-| Setup, every mode and corner | no negative slack | +0.167 ns (mode_a), -0.089 ns (mode_b, 5 SRAM read paths of bank 1), +17.083 ns (shift) | r25 |
-| Hold, every mode and corner | no negative slack | +0.171 (slow), +0.153 (typical), +0.029 ns (fast) in mode_a and mode_b; shift -0.009 ns at the fast corner on one scan link | r25 |
-| Skew, core_clk and ref_clk | 0.6 ns | core_clk 1.078 ns, ref_clk 0.185 ns (extracted) | r25 |
-| Insertion delay from either source pin | 2.7 ns | core_clk 2.941 ns from fe_clk, 3.065 ns from ref_clk | r25 |
-| Static IR drop | 3% per rail | 0.26% (3.1 mV) at 82.2 mW | r25 |
-| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r25 |
-| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r19 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 | r24 |
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r30 |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r30 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r30 |
+| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r30 |
+| Setup, every mode and corner | no negative slack | +0.341 ns (mode_a), +0.085 ns (mode_b), +17.095 ns (shift) | r30 |
+| Hold, every mode and corner | no negative slack | +0.157 (slow), +0.144 (typical), +0.050 ns (fast), worst over the three modes | r30 |
+| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.530 ns (slow) and 0.407 ns (fast) in every mode; ref_clk 0.185 ns (extracted) | r30 |
+| Insertion delay from either source pin | 2.7 ns | core_clk 2.502 ns from fe_clk (mode_a), 2.619 ns from ref_clk (mode_b) | r30 |
+| Static IR drop | 3% per rail | 0.17% (2.0 mV) at 81.0 mW | r30 |
+| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r30 |
+| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r30 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 in global routing | r30 |
 
 ## Sign-off
 
-`make signoff` builds the routed database, runs the ECO stage on it, writes the GDS, runs `signoff run
-signoff/cuesta_jta.toml` with every check in all three modes at every corner, and then the project's own checks
-(`tests/run_own_checks.sh`). This session ran the same steps by their own targets in the work folders
-`build/flow_r19` and `build/flow_r24`, not `make signoff` from a clean checkout.
+`make signoff` builds the routed database, runs the ECO stage on it (a clock round and a repair round, each routed
+again), writes the GDS, runs `signoff run signoff/cuesta_jta.toml` with every check in all three modes at every
+corner, and then the project's own checks (`tests/run_own_checks.sh`).
 
-Verdict of r25 (whole sign-off on r24): SIGNOFF FAIL on the antenna check alone, with slack, clocks and electrical
-open. r26 ran it again on the same files with the pending rows updated and `--record`: **SIGNOFF OPEN** (not
-signed off), 25 passed, open antenna, slack, clocks and electrical; `runs/signoff.csv` is r26's.
+r30 is that target in a clean clone: the flow stages were built from commit 5ddfa5d, then the clone was advanced
+to commit 3dd3ffb, whose changes are the ECO scripts only, and `make signoff` built the ECO, ran the sign-off and
+the own checks. Every check of the design passed; the verdict was SIGNOFF FAIL only because the five pending rows
+no longer had anything under them (the tool asks for such rows to be removed) and the record still held r26's
+figures. With the pending list emptied (commit 1df71fb), r31 ran `signoff run signoff/cuesta_jta.toml --record`
+on the same files: **SIGNOFF PASS**, 28 passed. `runs/signoff.csv` is r31's.
 
-| Group | Passing in r25 | Open (each in `signoff/pending`) |
-|---|---|---|
-| Function | lock, design, size, structure, equiv, rtl, gatesim, crossings, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (90% and 90%), goals | |
-| Timing | corners, parasitics, sdc, constrained, exceptions | slack: -0.089 ns setup (mode_b), -0.009 ns hold (shift, fast); electrical: 2 capacitance pins (307.6 fF for 300, 66.4 fF for 64); clocks: 1 pin at 180.3 ps for 150 at the typical corner |
-| Layout | placement, macros, grid, routing (0 violations), drc (0 markers), lvs (10 of 10), power (82.2 mW), ir (0.26%) | antenna: 2 nets rerouted by the ECO (272.5 and 231.8 for 200) |
+| Group | Passing in r30 and r31 |
+|---|---|
+| Function | design, size, structure, equiv, rtl, gatesim (22 of 22), crossings, bench (17 of 17), coverage (lines 100%, branches 97.8%), mutants (90% and 90%), goals |
+| Timing | corners, parasitics, sdc, constrained, exceptions, slack (76 of 76 items with the pending row aside), electrical, clocks |
+| Layout | placement, macros, grid, routing (0 violations), antenna, drc (0 markers), lvs (10 of 10), power (81.0 mW), ir (0.17%) |
 
 | Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
 |---|---|---|---|---|---|---|
-| mode_a | +0.167 | +2.075 | +2.665 | +0.171 | +0.153 | +0.029 |
-| mode_b | -0.089 | +1.888 | +2.467 | +0.171 | +0.153 | +0.029 |
-| shift | +17.083 | +18.114 | +18.707 | +0.171 | +0.153 | -0.009 |
+| mode_a | +0.341 | +2.069 | +2.661 | +0.157 | +0.149 | +0.050 |
+| mode_b | +0.085 | +1.888 | +2.467 | +0.157 | +0.149 | +0.050 |
+| shift | +17.095 | +18.123 | +18.727 | +0.157 | +0.144 | +0.050 |
 
-All in ns, r25. The ECO stage's own timing of its result matched these to the picosecond at the slow corner.
-The DRC is the kit's main decks: the extra decks are left out, as a release leaves them out for a block of over
-10,000 cells (`[decks] extra_rules = false`, noted on every run).
+All in ns, r30. The ECO's own timing of its result (two corners in one session) read +0.085 ns setup at the slow
+corner, as sign-off did; it read -0.037 ns hold at the fast corner on one scan input (bank 6 ``s2_forward_hit``),
+which sign-off, one corner at a time, reads as met: with both corners loaded the generated scan clock takes the
+slow corner's latency. The DRC is the kit's main decks: the extra decks are left out, as a release leaves them out
+for a block of over 10,000 cells (`[decks] extra_rules = false`, noted on every run).
 
 ## Own checks
 
@@ -69,12 +74,12 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 
 | Check | What it does | Result | Run |
 |---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | fails: core_clk skew 1.078 ns (slow) and 0.842 ns (fast) in every mode, insertion 2.941 ns (mode_a) and 3.065 ns (mode_b); latest sinks in the bank 0 and 1 channel; ref_clk 0.185 ns and 1.397 ns pass | r25 |
-| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.8% | r25 |
-| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, 4,833 flops in eight chains with five lockup latches | r25 |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r25 |
-| `tests/switching` | requirement 6: 24 MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r25 |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r25 |
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30 |
+| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 |
+| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 |
+| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 |
 
 ## Using the repository
 
@@ -89,9 +94,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
 | `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow by stage, each keeping its database under `build/flow/` |
-| `make eco` | one repair round on the routed database (hold, setup, slew, capacitance, scan_out buffers) with incremental routing, as flow variant `eco`; sign-off, the own checks and the views read its result |
+| `make eco` | the ECO on the routed database as flow variant `eco`: a clock round (sibling loads regrouped, far tree buffers moved, branch-hung registers given a leaf) and a repair round (hold, setup, slew, capacitance, scan_out buffers), each routed again; sign-off, the own checks and the views read its result |
 | `make views`, `make pin-table` | the hand-off views (GDS, LEF, netlists, SPEF, mode SDCs, a Liberty model per mode and corner checked against the flat block) and the pin table of the pin and timing sheet; on an existing work folder add `-o` for the eco variant's 6_final.odb and 6_final.gds, since the rules go by dates |
-| `make check-place`, `make timing`, `make image-final` | placement checks, slack by clock and corner, the routed layout picture |
+| `make check-place`, `make timing`, `make image-final`, `make image-clock` | placement checks, slack by clock and corner, the routed layout picture, the core_clk tree picture |
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
@@ -115,30 +120,29 @@ ref_clk (reviewed as the design review describes, findings M1 to M3 in the desig
   and pattern generator.
 - [Integration notes](doc/integration.rst): how to place, supply and connect the block.
 - [Runs](runs/README.rst): every run that decided something.
+- Clock tree pictures, made by `make image-clock`: [the builder's tree of r19](doc/clock_tree_r19.png) and
+  [the tree after the ECO's clock round, r30](doc/clock_tree.png). Lines join each tree buffer to its loads,
+  coloured by depth; leaf connections to registers are left out.
 
 ## Open items
 
-The sign-off items are listed in `signoff/pending` with their figures (r25).
+`signoff/pending` is empty: the five rows that r25 needed (slack, electrical, clocks, antenna and the own
+clock-tree check) had nothing under them in r30 and are removed.
 
-- Setup -0.089 ns in mode_b on five SRAM read paths of bank 1. Its SRAM's clock pins hang on a leaf of the late
-  branch into the bank 0 and 1 channel (3.1 ns against 1.9 ns at the capture flops). Moving them beside the
-  capture flops inside the ECO took the path to +0.19 ns in the ECO's timing, but every form of that edit tried
-  stopped the timer with an assertion or failed legalization, so it is not in the flow.
-- Hold -0.009 ns on one shift scan link at the fast corner; two pins over the capacitance limit (307.6 and 66.4 fF);
-  one clock pin at 180.3 ps at the typical corner; two nets over the antenna ratio after the ECO's routing. No
-  second ECO round was run.
-- core_clk skew 1.078 ns and insertion 3.065 ns (own check, extracted), against 0.6 and 2.7 ns. The builder's
-  branch points that fall inside the SRAM stack are legalized to its edges, so the branches into the bank channels
-  cross the SRAMs (a level-4 net of 591 fF, 1.01 ns in one stage). Three attempts are described in the r19 to r26
-  record: the stock tree, the SRAM pins hung on register leaves with 60 um clusters (0.38 ns on estimates, 1.07 ns
-  extracted), and moving or splitting the displaced buffers (worse on global routes). A tree whose upper levels are
-  placed through the central column gap is the next step.
+- Weaknesses that the checks do not fail: the ECO's own two-corner timing reads hold on scan inputs pessimistically
+  (see Sign-off), so its hold repair may add a few delay cells that sign-off does not need. The fast models and
+  the fast-corner figures rest on the SRAM's -55 C view and are estimates (integration notes).
+- The clock round mends the builder's tree after routing; the builder itself still places branch points on the
+  far side of SRAM rows. A tree whose upper levels are placed through the central column gap before routing would
+  not need the round, and is not built.
 - Mutant survivors with written reasons: 15 and 21 (equivalent), 90 and 92 (the mutated condition cannot occur,
   proofs in runs/r20_mutants.rst), and 11 (core clock mux ref control on an inverted clock), which only a core_clk
   pulse check inside the design sees; the clock unit bench catches it, and the sign-off's design check forbids
   the top-level bench from reaching inside.
-- `make signoff` has not been run from a clean checkout on the current files; release 1.0 and `signoff run
-  --release` wait for an empty pending list.
+- The release run (r32) reran the sign-off and the own checks in the clone that built r30, advanced to the
+  release commit; its flow and ECO stages were not built again, since their inputs are unchanged. A clone of the
+  release commit built from nothing was not run.
 - CI: `make ci` in a fresh clone of commit 7a3a16d with an empty HOME passed 10 of 10 in 16 min 23 s, with the two
   lanes side by side and a whole sign-off running beside it (the first clone, at d6f1a24, took 18 min 48 s and
-  missed the flow step on the scan enable buffers' supplies, fixed since).
+  missed the flow step on the scan enable buffers' supplies, fixed since). The ECO changes of this release do not
+  reach the CI steps.
