@@ -260,3 +260,21 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      - DRC 0, LVS clean, antenna 0
      - 57.8%
+   * - r31
+     - whole sign-off of r30's files with the pending list emptied, ``--record``
+     - sign-off, SIGNOFF PASS
+     - +0.341 (mode_a), +0.085 (mode_b)
+     - 0
+     - +0.050 (fast)
+     -
+     - DRC 0, LVS clean, antenna 0
+     - 57.8%
+   * - r32
+     - release 1.0 (commit 9e3b152): ``make signoff``, ``make views``, ``signoff run --release`` in r30's clone
+     - sign-off and --release, SIGNOFF PASS both; own checks 6 of 6; views within 5.7 ps
+     - +0.341 (mode_a), +0.085 (mode_b)
+     - 0
+     - +0.050 (fast)
+     -
+     - DRC 0, LVS clean, antenna 0
+     - 57.8%

@@ -68,3 +68,53 @@ are removed, and the record check compared with r26's figures (setup 0.0846 agai
 
 The flow's last slack against sign-off's, slow corner setup: the ECO read +0.0846 ns, sign-off +0.0846 ns in
 mode_b (the flow's constraints time mode B's periods).
+
+r31: sign-off with the pending list emptied
+-------------------------------------------
+
+``signoff run signoff/cuesta_jta.toml --record`` on r30's files at commit bf3ee97, which empties
+``signoff/pending``. The tool's last line::
+
+    SIGNOFF PASS cuesta_jta: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+record was not applicable because the run wrote its 18 figures to ``runs/signoff.csv`` instead of comparing
+them. Its figures equal r30's: setup +0.341 (mode_a), +0.085 (mode_b), +17.095 (shift) at the slow corner, hold
++0.050 at the fast corner, power 81.0 mW, IR drop 0.17%.
+
+r32: the release run
+--------------------
+
+The clone was advanced to the release commit 9e3b152. Make found every flow and ECO stage up to date (their
+inputs are unchanged since r30), so ``make signoff`` ran the whole sign-off and the own checks; the hand-off
+views were removed first and rebuilt from nothing with ``make views pin-table VIEWS_RUN=r32``; then ``signoff run
+signoff/cuesta_jta.toml --release`` ran on the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make signoff``: sign-off
+     - ``SIGNOFF PASS cuesta_jta: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` (record
+       passed: every main figure within 2% of r31's)
+   * - ``make signoff``: own checks
+     - 6 passed, 0 failed (clock_skew, utilization, scan_shift, four_state, switching, sram_timing)
+   * - ``make views``
+     - six Liberty models, largest difference from flat timing 5.0 ps (modes A and B) and 5.7 ps (shift); LEF,
+       netlists, SPEF, mode SDCs, GDS
+   * - ``make pin-table``
+     - the generated tables equal r30's in every figure; only the run name differs
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS cuesta_jta: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``; report
+       marked as a release
+
+Comparison with the README: the 122 figures of r32's report equal r30's, which the README quotes, except the RTL
+simulation's run time (9.5 s in r30, 8.4 s in r32). lock was not applicable in the clone, which sits outside the
+project's folder; ``signoff lock`` in the project's own checkout passes (0 of 1 locked files missing or
+changed). No [frozen], [[rebuilt]], [[fault]] or hardened level is configured, so those checks had nothing to
+judge.
+
+What r32 did not do: it did not build the flow or the ECO again, and no clone of the release commit was built from
+nothing. The flow stages of the clone were built from 5ddfa5d and the ECO from 3dd3ffb; the files that those
+stages read are the same in 9e3b152.

@@ -14,7 +14,8 @@ synthesis (built in a clean clone of commit 5ddfa5d; its extraction equals r19's
 stage of commit 3dd3ffb. r30's whole sign-off on it failed only on five pending rows that had nothing left under
 them; with the pending list emptied, r31 ran it again with `--record`: SIGNOFF PASS, 28 passed, and lock, frozen,
 rebuilt, levels, faults and record not applicable. The release run, r32, is `make signoff`, `make views` and
-`signoff run --release` from this commit in the same clone. Records are in [runs/](runs/README.rst) (r27 to r29
+`signoff run --release` from the release commit 9e3b152 in the same clone: SIGNOFF PASS in both sign-off runs,
+own checks 6 of 6, views within 5.7 ps of flat timing, and every figure equal to r30's. Records are in [runs/](runs/README.rst) (r27 to r29
 for the ECO's clock round, r30 to r32 for the release).
 
 ## Targets and results
