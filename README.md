@@ -143,7 +143,9 @@ clock-tree check) had nothing under them in r30 and are removed.
 - The release run (r32) reran the sign-off and the own checks in the clone that built r30, advanced to the
   release commit; its flow and ECO stages were not built again, since their inputs are unchanged. A clone of the
   release commit built from nothing was not run.
-- CI: `make ci` in a fresh clone of commit 7a3a16d with an empty HOME passed 10 of 10 in 16 min 23 s, with the two
-  lanes side by side and a whole sign-off running beside it (the first clone, at d6f1a24, took 18 min 48 s and
-  missed the flow step on the scan enable buffers' supplies, fixed since). The ECO changes of this release do not
-  reach the CI steps.
+- CI: `make ci` in a fresh clone of commit 099133f (release 1.0 and the r32 record) with an empty HOME passed 10
+  of 10 in 18 min 50 s, with the two lanes side by side and nothing else running; the flow lane's run through global placement took
+  14 min 46 s of it, so the margin to the 20 minute aim is small.
+- A duplicate of nine lines stands in `flow/scripts/clock_regroup.tcl`: the tree walks of `clock_regroup` and
+  `clock_sinks_to_leaves` start alike. It was found after the release run and left as it is, since the script is
+  an input of the released database.
