@@ -90,37 +90,63 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Report the source trunks
-# Each source net reaches the core clock mux through its own trunk, so each mode has one live trunk.
-foreach {source pin} {fe_clk u_clock_reset.u_core_mux.u_gate_fe/A ref_clk u_clock_reset.u_core_mux.u_gate_ref/A} {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  if {$arrival ne ""} {
-    puts [format "SKEW %s %s trunk %s to the core clock mux %.3f ns" $mode $corner $source $arrival]
+# Test a figure
+# STA gives a pin without an arrival as INF or -INF, which Tcl reads as a number, so a figure counts only when it
+# is numeric and well short of the STA's infinity (1e30).
+proc finite {value} {
+  if {![string is double -strict $value] || [catch {expr {abs($value) < 1e29}} result]} {
+    return 0
   }
+  return $result
+}
+
+# Report the source trunks
+# Each source net reaches the core clock mux through its own trunk, so each mode has one live trunk. In shift the
+# trunks are skipped by mode, never by their value, so that a trunk lost in a functional mode still fails.
+set failures 0
+foreach {source pin} {fe_clk u_clock_reset.u_core_mux.u_gate_fe/A ref_clk u_clock_reset.u_core_mux.u_gate_ref/A} {
+  if {$mode eq "shift"} {
+    puts "SKEW $mode $corner trunk $source to the core clock mux not timed in shift, because the shift constraints create no clock on $source and hold it at 0, while test_mode selects scan_clk"
+    continue
+  }
+  set pins [get_pins -quiet $pin]
+  set arrival ""
+  if {[llength $pins] == 1} {
+    set arrival [get_property $pins arrival_max_rise]
+  }
+  if {![finite $arrival]} {
+    if {$arrival eq ""} {
+      set arrival missing
+    }
+    puts "SKEW FAIL $mode $corner trunk $source to the core clock mux arrival is $arrival"
+    incr failures
+    continue
+  }
+  puts [format "SKEW %s %s trunk %s to the core clock mux %.3f ns" $mode $corner $source $arrival]
 }
 
 # Measure each tree
 set block [ord::get_db_block]
 set core_net [[[$block findInst u_clock_reset.u_core_mux.u_test_mux.u_mux] findITerm X] getNet]
 set ref_net [[$block findBTerm ref_clk] getNet]
-set failures 0
 foreach {tree net} [list core_clk $core_net ref_clk $ref_net] {
   set sinks [tree_sinks $net]
   set late {}
   set early {}
   set worst_sink ""
   set worst 0.0
-  set unclocked 0
+  set lost {}
+  set unclocked {}
   foreach name $sinks {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
-      puts "SKEW ERROR sink $name not found in the timing graph"
-      exit 1
+      lappend lost $name
+      continue
     }
     set arrival [get_property $pin arrival_max_rise]
     set arrival_early [get_property $pin arrival_min_rise]
-    if {$arrival eq "" || $arrival_early eq ""} {
-      incr unclocked
+    if {![finite $arrival] || ![finite $arrival_early]} {
+      lappend unclocked $name
       continue
     }
     lappend late $arrival
@@ -130,30 +156,39 @@ foreach {tree net} [list core_clk $core_net ref_clk $ref_net] {
       set worst_sink $name
     }
   }
-  if {[llength $late] == 0} {
-    puts "SKEW ERROR $tree has no clocked sinks in $mode"
-    exit 1
+
+  # Fail sinks without a figure
+  # They are left out of the figures below, so each kind fails on its own and names its first sink.
+  if {[llength $lost]} {
+    puts "SKEW FAIL $mode $corner $tree [llength $lost] sinks not found in the timing graph, first [lindex $lost 0]"
+    incr failures
   }
+  if {[llength $unclocked]} {
+    puts "SKEW FAIL $mode $corner $tree [llength $unclocked] sinks carry no clock, first [lindex $unclocked 0]"
+    incr failures
+  }
+  if {[llength $late] == 0} {
+    puts "SKEW FAIL $mode $corner $tree has no clocked sinks, so its insertion and skew are missing"
+    incr failures
+    continue
+  }
+
   set late [lsort -real $late]
   set early [lsort -real $early]
   set insertion [lindex $late end]
   set skew [expr {[lindex $late end] - [lindex $late 0]}]
   puts [format "SKEW %s %s %s sinks=%d unclocked=%d insertion_min=%.3f insertion_max=%.3f skew=%.3f early_min=%.3f parasitics=%s worst=%s" \
-    $mode $corner $tree [llength $late] $unclocked [lindex $late 0] $insertion $skew [lindex $early 0] $parasitics $worst_sink]
+    $mode $corner $tree [llength $late] [llength $unclocked] [lindex $late 0] $insertion $skew [lindex $early 0] $parasitics $worst_sink]
 
   # Judge against the specification
   # Skew is judged in every mode and corner, insertion from the source pins at the slow corner of the functional
-  # modes. A tree with unclocked sinks fails, because its figures would leave them out.
+  # modes.
   if {$skew > 0.6} {
     puts [format "SKEW FAIL %s %s %s skew %.3f ns over 0.6 ns" $mode $corner $tree $skew]
     incr failures
   }
   if {$corner eq "slow" && $mode ne "shift" && $insertion > 2.7} {
     puts [format "SKEW FAIL %s %s %s insertion %.3f ns over 2.7 ns" $mode $corner $tree $insertion]
-    incr failures
-  }
-  if {$unclocked > 0} {
-    puts "SKEW FAIL $mode $corner $tree $unclocked sinks carry no clock"
     incr failures
   }
 }

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.."
 results=${RESULTS:-build/flow/results/ihp-sg13g2/cuesta_jta/eco}
 database=${SKEW_DB:-$results/6_final.odb}
 out=${OUT:-build/clock_skew}
+constraints=${SKEW_CONSTRAINTS:-flow/constraints}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 mkdir -p "$out"
 
@@ -18,8 +19,8 @@ fi
 
 passed=0
 failed=0
-for mode in mode_a mode_b shift; do
-  for corner in slow fast; do
+for mode in ${SKEW_MODES:-mode_a mode_b shift}; do
+  for corner in ${SKEW_CORNERS:-slow fast}; do
     # Use the extracted parasitics when the flow wrote them
     spef=${SKEW_SPEF-}
     if [ -z "$spef" ] && [ "$(basename "$database")" = 6_final.odb ]; then
@@ -28,7 +29,7 @@ for mode in mode_a mode_b shift; do
     log="$out/${mode}_${corner}.log"
     echo "clock skew: $mode at the $corner corner"
     SKEW_DB=$database SKEW_MODE=$mode SKEW_CORNER=$corner SKEW_SPEF=$spef \
-      SKEW_SDC=flow/constraints/cuesta_jta_${mode}.sdc \
+      SKEW_SDC=$constraints/cuesta_jta_${mode}.sdc \
       timeout 1200 openroad -exit -no_init -threads 4 flow/scripts/clock_skew.tcl > "$log" 2>&1
     status=$?
     grep "^SKEW" "$log"
