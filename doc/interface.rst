@@ -209,6 +209,8 @@ cycles. An access that needs the core while the core is in reset gets an ERROR r
      - RO
      - Bit 0 RESET: the core is held in reset by ``rst_n``. Bit 1 CLEARING: a clear is pending or running.
        Bit 2 SOURCE: the core clock source that the mux has enabled, 0 for fe_clk and 1 for ref_clk.
+       Bit 3 SATURATED (release 1.1, reads 0 in release 1.0): an update was lost on a full counter since the
+       last clear (see Saturation).
    * - 0x0010
      - CODEWORDS
      - RO
@@ -231,6 +233,42 @@ write to CLEAR until the clear ends, and then counts only codewords decoded afte
 clear is pending or running has no further effect.
 
 The bin window answers ERROR while a clear is pending or running. Poll STATUS.CLEARING or CLEAR until it falls.
+
+Saturation
+----------
+
+Release 1.1 adds STATUS.SATURATED, so that software can tell when a bin count has stopped growing. It rises when a
+codeword update or a burst update, in any bank, finds its counter already at 2^32 - 1 and so leaves it unchanged
+(a lost update). An update that brings a counter from 2^32 - 2 to 2^32 - 1 does not raise it, and neither do
+preloads, bin reads and clears, whatever value they find or leave. Once high, it stays high under any traffic until
+a clear.
+
+The flag is set in core_clk and passes a two-flop synchronizer into hclk, so its rise is seen within a bound.
+Outside a clear:
+
+* A STATUS read whose address phase ends at the fifth hclk rising edge, or any later one, after the core_clk edge
+  at which the lost update is written to its bank returns SATURATED = 1. Earlier reads may return 0 or 1.
+* If a MODE write changes the core clock source in that time, core_clk stops for the change-over and the bound
+  becomes the eighth hclk rising edge.
+* Counted from the ports, a lost update is written at most 265 core_clk cycles after the last beat of its
+  codeword. A STATUS read whose address phase starts 265 core_clk cycles plus 8 hclk cycles after that beat
+  therefore returns 1.
+
+A preload and an update of one counter that meet take effect in the order in which the bank took them (see
+Requests that meet), and the flag follows that order. An update taken after a preload of 2^32 - 1 is lost and
+raises the flag, one taken before it is not.
+
+A clear lowers the flag when its zeroing starts:
+
+* From the write to CLEAR until the clear ends, while CLEARING reads 1, a STATUS read may return SATURATED = 0 or 1.
+  An update lost by a codeword that finishes its updates ahead of the zeroing may or may not raise the flag, since
+  the zeroing clears it.
+* Every STATUS read that returns CLEARING = 0 after the clear returns SATURATED = 0, unless an update was lost by
+  a codeword decoded after the clear. Such an update raises the flag again.
+
+The clear at the end of an ``rst_n`` reset acts in the same way, and SATURATED reads 0 while ``rst_n`` holds the
+core in reset. ``ahb_hresetn`` alone leaves the flag as it is. In test mode SATURATED reads 0, so that a STATUS read
+captured by a scan pattern gives the value of release 1.0.
 
 Requests that meet
 ------------------
