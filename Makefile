@@ -118,14 +118,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 include flow/eco.mk
 include flow/views.mk
+include eco/saturation/saturation.mk
 
 # Sign-off
-# The installed sign-off command judges the routed database after its ECO round in every mode and corner. The own checks cover
-# what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
-# simulation and the SRAM wrapper timing. Both always run, and either failing fails the target.
+# The installed sign-off command judges the routed database after its closure ECO (release 1.0) and the saturation
+# ECO built on it (release 1.1), each in every mode and corner. The own checks cover what it does not measure:
+# skew and insertion per mode, the scan shift, the four-state run, the switching simulation and the SRAM wrapper
+# timing. Release 1.0 is judged while the ECO is built, and both releases' checks always run; any failure fails
+# the target.
 signoff: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/cuesta_jta.toml; status=$$?; \
-	tests/run_own_checks.sh || status=1; \
+	mkdir -p build/signoff_logs
+	( signoff run signoff/cuesta_jta.toml > build/signoff_logs/cuesta_jta.log 2>&1; status=$$?; \
+	  tests/run_own_checks.sh > build/signoff_logs/own_checks.log 2>&1 || status=1; \
+	  exit $$status ) & base=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory eco-saturation || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory own-checks-saturation > build/signoff_logs/own_checks_saturation.log 2>&1 & checks=$$!; \
+	  signoff run signoff/cuesta_jta_saturation.toml > build/signoff_logs/cuesta_jta_saturation.log 2>&1 || status=1; \
+	  wait $$checks || status=1; \
+	fi; \
+	wait $$base || status=1; \
+	for log in cuesta_jta own_checks cuesta_jta_saturation own_checks_saturation; do \
+	  echo "=== $$log"; cat build/signoff_logs/$$log.log 2>/dev/null || echo "missing: $$log did not run"; \
+	done; \
 	exit $$status
 
 own-checks:

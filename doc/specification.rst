@@ -197,6 +197,21 @@ decoder before its next codeword, waits until the decoder and the bank pipelines
 eight banks at once in 256 cycles. The codeword counter is zeroed when the zeroing starts and counts a codeword
 when its last update is written.
 
+Release 1.1 adds the saturation flag behind STATUS.SATURATED. Each bank marks an update that finds its counter at
+2^32 - 1. The changed value's bit 0 cannot tell a counter that was full from one that was one below full, so the
+bank keeps bit 0 of the value before the change in a flop at k + 2, with the update flag, and carries both to
+k + 3. At k + 4 a flop beside the SRAM holds the bank's lost-update term: update, old bit 0 set, and every bit of
+the written value set. The written value is read from the copy that the pipeline keeps one cycle after the port B
+flops, so the 32-input test adds no load to the forwarding loop through the port B data flops. The eight terms meet
+in one sticky flop in the bin engine at k + 5, which the zeroing of a clear resets, and a two-flop synchronizer
+takes it into hclk for the STATUS read mux.
+
+The new flops stay off the scan chains. Release 1.1 is an ECO on the routed release 1.0 database, whose chains,
+scan ports and pin order are frozen, and a flop added at a chain end would change every chain's length that the
+test program of release 1.0 loads. The cost is that the flag's 32-input tests and its sticky and synchronizer flops
+are observed only by functional patterns. That is about 170 of some 31,000 cells, or 0.6% of the stuck-at faults.
+A later derivative that is built from the RTL can stitch them like the rest.
+
 Clocking
 --------
 
@@ -376,3 +391,41 @@ missed setup by 1.723 ns at the slow corner behind a buffer tree for 380 operand
 A second change followed the design review finding that shift needed ``fe_clk`` and ``ref_clk`` pulsed with
 ``scan_clk`` (commit 41007f1): the core clock mux's control flops take their clocks through test muxes, so that no
 scan flop is clocked by anything but ``scan_clk`` in test mode.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the routed release 1.0 database and nothing else of it. The release 1.0 RTL, testbench,
+constraints and scripts stay as they are, so that ``make signoff`` still rebuilds the release 1.0 database exactly.
+The RTL, testbench and constraint changes are patches in ``eco/saturation``, which make applies to a copy of the
+sources in ``build/eco_saturation`` (``make eco-saturation-copy``). The copy is synthesized by the release 1.0
+synthesis in a flow variant of its own, and that netlist names the new registers and is what sign-off proves the
+ECO database against. ``make eco-saturation`` builds the ECO alone from an existing release 1.0 database, and
+``signoff/cuesta_jta_saturation.toml`` judges it, with the same limits file and a ``[frozen]`` table whose start is
+the released database.
+
+The ECO runs in three rounds on a copy of the released database:
+
+1. The edit round (``eco_saturation.tcl``) adds the flag's cells and nets by script, with the register names of the
+   patched synthesis. Each new cell is placed at the mean place of the cells that it connects to, the release cells
+   fixed and the new ones moving until the places settle, so that the bank terms sit beside their banks' flops,
+   the sticky flop between the banks and the AHB slave, and the synchronizer beside the slave's read register.
+   The new flops of a bank share one clock leaf with room within 60 um, or else a new leaf buffer, a copy of the
+   nearest leaf's buffer on the same branch, placed beside it. Only the new cells are legalised, and only the
+   changed nets lose their wires.
+2. The changed nets are routed and the result extracted. The repair round (``eco_saturation_repair.tcl``) then puts
+   delay cells ahead of the change's endpoints that miss hold, and reports its pins near a slew or capacitance
+   limit. Release endpoints are left alone.
+3. The repair's nets are routed, and the flow's final report and GDS follow.
+
+A metal-only ECO is not possible on release 1.0, because its database holds no spare cells. A later derivative that
+places spares after global placement can make such a change with the base layers fixed.
+
+The ECO's own targets come from this estimate, made before its first run. Each bank needs 18 cells (two muxes and
+two gates for the old bit 0 and the update flag, eight 4-input NANDs, two 4-input NORs and a 3-input AND for the
+all-ones test, and three flops), the sticky flop needs five, the synchronizer two, and the STATUS read decode nine,
+which gives 160 cells. Clock leaves and hold delays may add about ten, so the estimate is 170 cells. About 165 new
+nets are routed, with about 365 release nets that gain a load or a driver (the 32 ``written_q`` bits and eight
+pipeline flags of each bank, the AHB inputs, the clock leaves and resets), so the estimate is 600 rerouted nets,
+with some margin for neighbours that the router moves. Sign-off's goals allow twice each estimate, and no start
+cell may move or be removed.
