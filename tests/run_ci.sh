@@ -25,11 +25,12 @@ step() {
 
 # Accept a sign-off run only on its verdict line
 signoff_step() {
-  local out=$1
-  shift
+  local config=$1
+  local out=$2
+  shift 2
   local log
   log=$(mktemp)
-  signoff run signoff/cuesta_jta.toml "$@" --out "$out" > "$log" 2>&1
+  signoff run "$config" "$@" --out "$out" > "$log" 2>&1
   local status=$?
   cat "$log"
   local verdict
@@ -49,7 +50,7 @@ flow_lane() {
   step flow make --no-print-directory ci-flow
   step four_state tests/four_state/run.sh &
   step scan_shift env NETLIST=$placed BUILD=build/ci/scan_shift tests/scan_shift/run.sh &
-  step early signoff_step build/ci/early --early $placed &
+  step early signoff_step signoff/cuesta_jta.toml build/ci/early --early $placed &
   step floorplan_check_fails make --no-print-directory check-floorplan-fails &
   wait
 }
@@ -59,11 +60,20 @@ function_lane() {
   step unit_bins tb/unit/run_bins_unit.sh 1
   step unit_clocks tb/unit/run_clocks_unit.sh 1
   step sram_timing tests/sram_timing/run.sh
-  step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+  step function signoff_step signoff/cuesta_jta.toml build/ci/function --only lock,design,bench,coverage,mutants
+}
+
+# Release 1.1 runs on the patched copy of the design
+saturation_lane() {
+  step saturation_copy make --no-print-directory eco-saturation-copy
+  step saturation_unit_bins build/eco_saturation/tb/unit/run_bins_unit.sh 1
+  step saturation_function signoff_step signoff/cuesta_jta_saturation.toml build/ci/saturation \
+    --only lock,design,bench,coverage,mutants
 }
 
 flow_lane &
 function_lane &
+saturation_lane &
 wait
 
 # Report every step in a fixed order
@@ -71,7 +81,7 @@ passed=0
 failed=0
 missed=()
 for name in unit_decoder unit_bins unit_clocks function sram_timing flow four_state scan_shift early \
-            floorplan_check_fails; do
+            floorplan_check_fails saturation_copy saturation_unit_bins saturation_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null
   if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then
