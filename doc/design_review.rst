@@ -262,3 +262,79 @@ hold. Before the change the flow timed them on fe_clk and ref_clk alone, and r14
 shift hold at these synchronizers. The next routed run will show whether that is repaired. The mode, functional and
 flow constraints need no change, and dropping ``related_clocks`` is right, because no register in any mode is
 clocked by fe_clk or ref_clk in step with scan_clk.
+
+Release 1.1: saturation flag
+----------------------------
+
+The change that adds STATUS.SATURATED was read against the requirements, the specification and the release 1.0
+RTL before its RTL patch was written, by working the cases below through the planned pipeline cycle by cycle. The
+table keeps what was found and what covers it. Rows S1 to S7 come from that reading, S8 from the request for the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - S1
+     - A lost update is written at the fe_clk edge where a MODE change starts. core_clk stops for the change-over
+       before the flag's last two pipeline edges, so a STATUS read at the fifth hclk edge after the write can
+       still return 0 (up to about 60 ns late going from mode B to mode A).
+     - medium
+     - The interface document gives the eighth hclk edge as the bound when a MODE change-over falls in it, and
+       265 core_clk cycles plus 8 hclk cycles at the ports.
+     - Open: no bench case times a MODE write against a lost update. The top bench checks the port bound in mode A.
+   * - S2
+     - The slot's operation field reads BIN_UPDATE in every idle bank. After a preload of 2^32 - 1 and a read of
+       it, an idle bank would flag a lost update every cycle.
+     - medium
+     - An update is ``s2_valid`` with BIN_UPDATE, and the specification says so.
+     - ``+test=saturate``: preload 2^32 - 1, read it back, idle, flag must read 0. Unit bench: the engine flag
+       must stay 0 unless the model has lost an update. Both pass.
+   * - S3
+     - The new core_clk to hclk synchronizer is in no exception, and core_clk and hclk are in no asynchronous
+       group, so the crossing would be timed as a synchronous path across the die.
+     - medium
+     - The constraints patch adds ``u_ahb.u_saturated_sync*`` to the results group (``set_max_delay`` of the hclk
+       period, no hold), and the sign-off configuration lists ``u_bins.saturated`` as a synchronized crossing.
+     - Sign-off crossings, exceptions and slack on the release 1.1 configuration; see its run record.
+   * - S4
+     - The last update before a clear is lost in the cycle before the zeroing starts. Whether the sticky flop's
+       set or clear wins was open, and a set of one cycle could be missed by the synchronizer.
+     - low
+     - The zeroing clears the flag and wins over a set. The interface document lets SATURATED read 0 or 1 while
+       CLEARING reads 1, and requires 0 once CLEARING has fallen.
+     - Unit bench: a CLEAR write 0 to 23 cycles after a lost update, flag 0 after every clear. ``+test=saturate``:
+       a clear under traffic. Both pass.
+   * - S5
+     - In test mode a capture of a STATUS read loads the non-scan synchronizer's state into HRDATA bit 3, which a
+       release 1.0 test program does not expect and cannot set.
+     - medium
+     - STATUS bit 3 is ANDed with the inverse of ``test_mode``.
+     - Unit bench: STATUS read with ``test_mode`` high returns 0, passes. Sign-off's equivalence holds scan off and
+       does not judge this.
+   * - S6
+     - The per-bank flag flops, if left without reset, come out of a reset with a random value, and the sticky
+       flop can take it during the clear after reset.
+     - low
+     - Every new flop has an asynchronous reset on the core reset, the synchronizer on the hclk side of it.
+     - ``+test=saturate``: the flag reads 0 during ``rst_n`` and after the clear that follows it, passes. The
+       four-state own check on the patched RTL.
+   * - S7
+     - The bounds counted from an internal edge, and a preload racing an update, could not be checked from the
+       ports.
+     - low
+     - The interface document gives the bound at the ports and says that the flag follows the order in which the
+       bank took a preload and an update.
+     - Reference model: a codeword that may land on either side of a preload is accepted either way.
+   * - S8
+     - Two banks find full counters in one cycle.
+     - none
+     - The engine takes one update a cycle for all banks, so two bank terms can never meet in one cycle. The OR of
+       the eight terms takes them anyway.
+     - Unit bench: the last update of one codeword and the first of the next lost in two banks in consecutive
+       cycles, both seen. Passes.

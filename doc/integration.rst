@@ -205,3 +205,15 @@ Each of the eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs has its A_DLY and B_DLY 
 as the SRAM's datasheet asks. The SRAM's timing model ignores these pins and sign-off does not judge them, so
 nothing at the top depends on them, and you need not connect anything. The SRAMs' BIST inputs are held inactive
 inside the block.
+
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS.SATURATED (see the interface document) as an ECO on the routed release 1.0 database. Its
+ports, pin shapes, pin order and outline are those of release 1.0, and no release 1.0 cell has moved, so the
+release 1.0 LEF and floorplan slot take it unchanged. The new flops are not on a scan chain, so the release 1.0
+chains and test program apply as they are, and in test mode STATUS bit 3 reads 0 as before.
+
+A metal-only ECO is not possible on release 1.0, because its database holds no spare cells: every change adds
+cells, as release 1.1 does. A later derivative can place spare cells after global placement, and later changes
+can then keep the base layers.

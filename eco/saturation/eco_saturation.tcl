@@ -175,8 +175,11 @@ dict set clock_of "u_ahb.u_saturated_sync.sync_stage\\\[1\\\]\$_DFF_PN0_" [list 
 
 # Decode a STATUS read in the address phase
 # The read loads HRDATA in the idle bus state for a word read of address 0x000C. Outside it, and in test mode,
-# HRDATA bit 3 keeps its release 1.0 input.
-set idle [register_q u_ahb.bus_state\[0\]]
+# HRDATA bit 3 keeps its release 1.0 input. The bus state register is one-hot after synthesis, and the idle state
+# is decoded as none of the other three bits set, as synthesis decodes the default branch, so that the next state
+# of HRDATA bit 3 equals the patched synthesis's in every state of the register, not only the reachable ones.
+set idle [add_cell sg13g2_nor3_1 eco_sat_status_idle_nor \
+  [list A [register_q u_ahb.bus_state\[1\]] B [register_q u_ahb.bus_state\[2\]] C [register_q u_ahb.bus_state\[3\]]] Y]
 set request_n [add_cell sg13g2_nand4_1 eco_sat_status_request_nand \
   [list A [port_net ahb_hsel] B [port_net ahb_hready] C [port_net ahb_htrans\[1\]] D [port_net ahb_hsize\[1\]]] Y]
 set flag_n [add_cell sg13g2_nand4_1 eco_sat_status_flag_nand \

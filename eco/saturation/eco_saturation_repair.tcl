@@ -21,11 +21,13 @@ eco_report_slacks routed
 # Find the endpoints of the change
 # These are the pins of the new cells and the HRDATA bit that the flag joins. Release paths keep the timing that
 # sign-off passed, so their endpoints are left alone.
-proc change_endpoint {pin} {
-  set name [get_full_name $pin]
+proc change_name {name} {
   return [expr {[string match eco_sat_* $name] || [string match *update_odd* $name]
                 || [string match *update_lost* $name] || [string match u_bins.saturated* $name]
                 || [string match u_ahb.u_saturated_sync* $name] || [string match "u_ahb.ahb_hrdata\\\[3\\\]*" $name]}]
+}
+proc change_endpoint {pin} {
+  return [change_name [get_full_name $pin]]
 }
 
 # Delay the loads of the change that miss hold
@@ -61,18 +63,45 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "ECO: $delays delay cells"
 
-# Report the change's pins over a slew or capacitance limit
+# Buffer the change's nets over a slew or capacitance limit, or within 5% of one
+# A 4-input NOR or NAND of the all-ones test can drive a few hundred micrometres to the bank's term flop (2.62 ns
+# for a limit of 2.51 on bank 6 in the first round). Such a net gets a buffer beside its driver. Release nets keep
+# what sign-off passed.
+set dbu [$block getDbUnitsPerMicron]
+set drives 0
 foreach check {-max_slew -max_capacitance} {
-  set left {}
-  foreach pin [eco_limit_pins $check 0.05] {
-    if {[change_endpoint [get_pins $pin]]} {
-      lappend left $pin
+  set nets [dict create]
+  foreach pin_name [eco_limit_pins $check 0.05] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
     }
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![change_name [[$driver getInst] getName]]} {
+      puts "ECO: $pin_name near the $check limit is on a release net, left as it is"
+      continue
+    }
+    dict set nets [get_full_name $net] [list $net $driver]
   }
-  puts "ECO: [llength $left] pins of the change within 5% of the $check limit: [lrange $left 0 19]"
+  dict for {name objects} $nets {
+    lassign $objects net driver
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr drives
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco_sat_drive_buffer_$drives \
+      -net_name eco_sat_drive_net_$drives -location [list $x $y]
+  }
+  puts "ECO: [dict size $nets] nets of the change buffered for $check"
 }
 
-# Legalise the delay cells and route their nets globally
+# Legalise the new cells and route their nets globally
 eco_legalize $block $before
 set touched [eco_touched_nets $block $before]
 eco_route_globally $block $touched

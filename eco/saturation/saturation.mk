@@ -49,18 +49,23 @@ eco-saturation-synth: $(SAT_SYNTH_RESULTS)/1_2_yosys.v
 SAT_START_SPEF = slow $(SAT_RESULTS)/eco_start_slow.spef fast $(SAT_RESULTS)/eco_start_fast.spef
 
 # Detailed routing of a round
-# As in the closure ECO: nets of pins that the router found no access to (DRT-1231) are routed again from their
-# guides, up to three attempts. Arguments: input, output, stem, parasitics.
+# As in the closure ECO, nets of pins that the router found no access to (DRT-1231) are routed again from their
+# guides, up to three attempts, and so are nets whose wires it could not read (DRT-1010). Arguments: input, output,
+# stem, parasitics.
 define sat_route_round
-	rm -f $(SAT_RESULTS)/$(2) $(SAT_RESULTS)/$(3)_reroute_pins.txt
+	rm -f $(SAT_RESULTS)/$(2) $(SAT_RESULTS)/$(3)_reroute_pins.txt $(SAT_RESULTS)/$(3)_reroute_nets.txt
 	for attempt in 1 2 3; do \
 	  ECO_PARASITICS="$(4)" ECO_REROUTE_PINS=$(SAT_RESULTS)/$(3)_reroute_pins.txt \
+	  ECO_REROUTE_NETS=$(SAT_RESULTS)/$(3)_reroute_nets.txt SAT_FLOW_SCRIPTS=$(SCRIPTS) \
 	  ECO_ROUTE_INPUT=$(1) ECO_ROUTE_OUTPUT=$(2) ECO_ROUTE_STEM=$(3) \
-	    $(ORFS_SAT) run RUN_SCRIPT=$(SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=$(3)_$$attempt; \
+	    $(ORFS_SAT) run RUN_SCRIPT=$(CURDIR)/$(SAT_SOURCE)/eco_saturation_route.tcl RUN_LOG_NAME_STEM=$(3)_$$attempt; \
 	  test -f $(SAT_RESULTS)/$(2) && break; \
-	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) .*/\1/p' $(SAT_LOGS)/$(3)_$$attempt.log); \
-	  test -n "$$pins" || exit 1; \
-	  echo "$$pins" >> $(SAT_RESULTS)/$(3)_reroute_pins.txt; \
+	  log=$(SAT_LOGS)/$(3)_$$attempt.log; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log); \
+	  nets=$$(sed -n 's/.*\[ERROR DRT-1010\].* net \([^ ]*\).*/\1/p' $$log); \
+	  test -n "$$pins$$nets" || exit 1; \
+	  test -z "$$pins" || echo "$$pins" >> $(SAT_RESULTS)/$(3)_reroute_pins.txt; \
+	  test -z "$$nets" || echo "$$nets" >> $(SAT_RESULTS)/$(3)_reroute_nets.txt; \
 	done
 	test -f $(SAT_RESULTS)/$(2)
 endef
@@ -69,7 +74,8 @@ endef
 # The released database is copied, never changed. The new cells are added, placed without moving a release cell,
 # repaired for hold and routed globally.
 $(SAT_RESULTS)/6_0_saturation_global.odb: $(ECO_RESULTS)/6_final.odb $(SAT_SYNTH_RESULTS)/1_2_yosys.v \
-                                          $(SAT_SOURCE)/eco_saturation.tcl $(ECO_SCRIPTS)
+                                          $(SAT_SOURCE)/eco_saturation.tcl $(SAT_SOURCE)/eco_saturation_route.tcl \
+                                          $(SCRIPTS)/eco_common.tcl
 	@mkdir -p $(SAT_RESULTS) $(SAT_LOGS)
 	cp $(ECO_RESULTS)/6_final.odb $(SAT_RESULTS)/eco_start.odb
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(SAT_SDC) > $(SAT_RESULTS)/eco_start.sdc
@@ -110,14 +116,17 @@ eco-saturation: $(SAT_RESULTS)/6_final.gds
 # Own checks on the release 1.1 database
 # They run in the patched copy, so that the RTL-level checks read the patched design, and are pointed at the
 # ECO's database and netlists. Utilization starts from the release floorplan, which the ECO keeps. The four-state
-# run takes the patched synthesis, the others the ECO's final netlist.
+# run takes the patched synthesis, the others the ECO's final netlist. The switching simulation, the longest,
+# runs beside the rest.
 SAT_CHECKS_ENV = OUT=$(CURDIR)/build/own_checks_saturation RESULTS=$(SAT_RESULTS) FINAL_RESULTS=$(SAT_RESULTS) \
                  START_DB=$(RESULTS)/2_floorplan.odb
 own-checks-saturation: $(SAT_COPY)/design.json
 	cd $(SAT_COPY) && status=0; \
+	$(SAT_CHECKS_ENV) NETLIST=$(SAT_RESULTS)/6_final.v tests/run_own_checks.sh switching & switching=$$!; \
 	$(SAT_CHECKS_ENV) NETLIST=$(SAT_RESULTS)/6_final.v \
-	  tests/run_own_checks.sh clock_skew utilization scan_shift switching sram_timing || status=1; \
+	  tests/run_own_checks.sh clock_skew utilization scan_shift sram_timing || status=1; \
 	$(SAT_CHECKS_ENV) NETLIST=$(SAT_SYNTH_RESULTS)/1_2_yosys.v tests/run_own_checks.sh four_state || status=1; \
+	wait $$switching || status=1; \
 	exit $$status
 
 # Picture of the change: its cells by group over the SRAMs, with their connections
