@@ -399,8 +399,12 @@ Release 1.1 changes the routed release 1.0 database and nothing else of it. The 
 constraints and scripts stay as they are, so that ``make signoff`` still rebuilds the release 1.0 database exactly.
 The RTL, testbench and constraint changes are patches in ``eco/saturation``, which make applies to a copy of the
 sources in ``build/eco_saturation`` (``make eco-saturation-copy``). The copy is synthesized by the release 1.0
-synthesis in a flow variant of its own, and that netlist names the new registers and is what sign-off proves the
-ECO database against. ``make eco-saturation`` builds the ECO alone from an existing release 1.0 database, and
+synthesis in a flow variant of its own, and that netlist names the new registers. Synthesis maps the flat top as a
+whole, so the patched synthesis also restructures logic that the patch does not touch, and sign-off's equivalence
+check left three Chien search flags undecided against the release logic. The ECO database is therefore proved
+against a merged netlist (``merge_netlist.py``): the release 1.0 synthesis with the patched synthesis's added
+registers, and the changed ones of ``changed_registers.txt``, each with its fan-in cone copied from the patched
+synthesis. The rtl check compares the database with the patched RTL itself. ``make eco-saturation`` builds the ECO alone from an existing release 1.0 database, and
 ``signoff/cuesta_jta_saturation.toml`` judges it, with the same limits file and a ``[frozen]`` table whose start is
 the released database.
 

@@ -5,8 +5,10 @@ design = "build/eco_saturation/design_from_root.json"
 patience = 3
 
 [files]
-# The patched RTL's synthesis, which the ECO database is proved against
-synth = "build/flow/results/ihp-sg13g2/cuesta_jta/saturation_synth/1_2_yosys.v"
+# The release synthesis with the patched synthesis's changed registers and their cones (eco/saturation/
+# merge_netlist.py). Against the patched synthesis alone, equivalence leaves three Chien search flags undecided,
+# because synthesis restructures the unchanged logic; the rtl check compares the database with the patched RTL.
+synth = "build/flow/results/ihp-sg13g2/cuesta_jta/saturation_synth/1_2_yosys_merged.v"
 odb = "build/flow/results/ihp-sg13g2/cuesta_jta/saturation/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/cuesta_jta/saturation/6_final.gds"
 

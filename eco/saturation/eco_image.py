@@ -18,7 +18,7 @@ top = layout.create_cell("ECO_REGION")
 outline = layout.layer(1, 0)
 macros = layout.layer(2, 0)
 edges = layout.layer(3, 0)
-colours = {"bank": 0x1f77b4, "engine": 0xd62728, "slave": 0x2ca02c, "clock": 0x9467bd, "delay": 0xff7f0e}
+colours = {"bank": 0x1f77b4, "engine": 0xd62728, "slave": 0x2ca02c, "clock": 0x9467bd, "repair": 0xff7f0e}
 group_layers = {name: layout.layer(10 + index, 0) for index, name in enumerate(colours)}
 cells = 0
 with open(source) as lines:

@@ -30,8 +30,8 @@ proc change_group {name} {
   if {[string match eco_sat_clock_leaf_* $name]} {
     return clock
   }
-  if {[string match eco_sat_hold_delay_* $name]} {
-    return delay
+  if {[string match eco_sat_hold_delay_* $name] || [string match eco_sat_drive_buffer_* $name]} {
+    return repair
   }
   return ""
 }

@@ -65,10 +65,13 @@ puts "ECO: $delays delay cells"
 
 # Buffer the change's nets over a slew or capacitance limit, or within 5% of one
 # A 4-input NOR or NAND of the all-ones test can drive a few hundred micrometres to the bank's term flop (2.62 ns
-# for a limit of 2.51 on bank 6 in the first round). Such a net gets a buffer beside its driver. Release nets keep
-# what sign-off passed.
+# for a limit of 2.51 on bank 6 in the first round). Such a net gets a buffer beside its driver. A release net gets
+# one only where it is over the slew limit, which no release net was before the change: the ECO's routing can
+# lengthen a neighbour (bank 5's B_ADDR[0] read 0.62 ns for 0.60 after the first round). Release nets near a
+# capacitance limit keep what sign-off passed.
 set dbu [$block getDbUnitsPerMicron]
 set drives 0
+set over [eco_limit_pins -max_slew]
 foreach check {-max_slew -max_capacitance} {
   set nets [dict create]
   foreach pin_name [eco_limit_pins $check 0.05] {
@@ -83,7 +86,10 @@ foreach check {-max_slew -max_capacitance} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![change_name [[$driver getInst] getName]]} {
+    if {$driver eq ""} {
+      continue
+    }
+    if {![change_name [[$driver getInst] getName]] && ($check ne "-max_slew" || [lsearch -exact $over $pin_name] < 0)} {
       puts "ECO: $pin_name near the $check limit is on a release net, left as it is"
       continue
     }
@@ -98,7 +104,7 @@ foreach check {-max_slew -max_capacitance} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco_sat_drive_buffer_$drives \
       -net_name eco_sat_drive_net_$drives -location [list $x $y]
   }
-  puts "ECO: [dict size $nets] nets of the change buffered for $check"
+  puts "ECO: [dict size $nets] nets buffered for $check"
 }
 
 # Legalise the new cells and route their nets globally

@@ -41,7 +41,17 @@ $(SAT_SYNTH_RESULTS)/1_2_yosys.v: $(SAT_SOURCE)/rtl.patch $(SAT_SOURCE)/constrai
 	$(MAKE) --no-print-directory $(SAT_SYNTH_RESULTS)/1_synth.odb FLOW_VARIANT=saturation_synth SDC_FILE=$(SAT_SDC) \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(SAT_FILES))"
 
-eco-saturation-synth: $(SAT_SYNTH_RESULTS)/1_2_yosys.v
+# Netlist that the ECO database is proved against
+# The patched synthesis restructures logic that the patch does not touch (ABC maps the flat top as a whole), and
+# sign-off's equivalence check then leaves three Chien search flags undecided against the release logic. The
+# merged netlist is the release synthesis with the patched synthesis's added registers and the registers of
+# changed_registers.txt, each with its fan-in cone copied from the patched synthesis.
+$(SAT_SYNTH_RESULTS)/1_2_yosys_merged.v: $(RESULTS)/1_synth.odb $(SAT_SYNTH_RESULTS)/1_2_yosys.v \
+                                         $(SAT_SOURCE)/merge_netlist.py $(SAT_SOURCE)/changed_registers.txt
+	python3 $(SAT_SOURCE)/merge_netlist.py $(RESULTS)/1_2_yosys.v $(SAT_SYNTH_RESULTS)/1_2_yosys.v \
+	  $(SAT_SOURCE)/changed_registers.txt $@
+
+eco-saturation-synth: $(SAT_SYNTH_RESULTS)/1_2_yosys_merged.v
 
 # Parasitics
 # The edit round reads the closure ECO's own extraction of the release database, whose slack matched sign-off's,
@@ -73,7 +83,7 @@ endef
 # Edit round
 # The released database is copied, never changed. The new cells are added, placed without moving a release cell,
 # repaired for hold and routed globally.
-$(SAT_RESULTS)/6_0_saturation_global.odb: $(ECO_RESULTS)/6_final.odb $(SAT_SYNTH_RESULTS)/1_2_yosys.v \
+$(SAT_RESULTS)/6_0_saturation_global.odb: $(ECO_RESULTS)/6_final.odb $(SAT_SYNTH_RESULTS)/1_2_yosys_merged.v \
                                           $(SAT_SOURCE)/eco_saturation.tcl $(SAT_SOURCE)/eco_saturation_route.tcl \
                                           $(SCRIPTS)/eco_common.tcl
 	@mkdir -p $(SAT_RESULTS) $(SAT_LOGS)
