@@ -111,7 +111,6 @@ set lost_terms {}
 for {set bank 0} {$bank < 8} {incr bank} {
   set path "u_bins.g_bank\[$bank\].u_bank"
   set cell "u_bins.g_bank\\\[$bank\\\].u_bank"
-  set reset [register_pin_net $path.s3_valid RESET_B]
 
   # Select bit 0 of the value before the change, as the increment does
   set forward_bit [add_cell sg13g2_mux2_1 eco_sat_bank${bank}_forward_mux \
@@ -125,8 +124,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [list A [register_q $path.s2_op\[0\]] B [register_q $path.s2_op\[1\]]] Y]
   set update_odd [add_cell sg13g2_and3_1 eco_sat_bank${bank}_update_and \
     [list A [register_q $path.s2_valid] B $update C $old_bit] X]
-  set s3 [add_cell sg13g2_dfrbpq_1 "$cell.s3_update_odd\$_DFF_PN0_" [list D $update_odd RESET_B $reset] Q]
-  set s4 [add_cell sg13g2_dfrbpq_1 "$cell.s4_update_odd\$_DFF_PN0_" [list D $s3 RESET_B $reset] Q]
+  set s3 [add_cell sg13g2_dfrbpq_1 "$cell.s3_update_odd\$_DFF_PN0_" [list D $update_odd] Q]
+  set s4 [add_cell sg13g2_dfrbpq_1 "$cell.s4_update_odd\$_DFF_PN0_" [list D $s3] Q]
 
   # Test the written value for all ones
   set quads {}
@@ -143,7 +142,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set high [add_cell sg13g2_nor4_1 eco_sat_bank${bank}_ones_high_nor \
     [list A [lindex $quads 4] B [lindex $quads 5] C [lindex $quads 6] D [lindex $quads 7]] Y]
   set lost [add_cell sg13g2_and3_1 eco_sat_bank${bank}_lost_and [list A $low B $high C $s4] X]
-  lappend lost_terms [add_cell sg13g2_dfrbpq_1 "$cell.update_lost\$_DFF_PN0_" [list D $lost RESET_B $reset] Q]
+  lappend lost_terms [add_cell sg13g2_dfrbpq_1 "$cell.update_lost\$_DFF_PN0_" [list D $lost] Q]
 
   dict set clock_of "$cell.s3_update_odd\$_DFF_PN0_" [list core "bank $bank"]
   dict set clock_of "$cell.s4_update_odd\$_DFF_PN0_" [list core "bank $bank"]
@@ -161,15 +160,14 @@ set saturated [odb::dbNet_create $block eco_sat_saturated_net]
 set keep_n [add_cell sg13g2_nor3_1 eco_sat_keep_nor [list A $lost_low B $lost_high C $saturated] Y]
 set saturated_d [add_cell sg13g2_nor2_1 eco_sat_zeroing_nor [list A $keep_n B $zeroing] Y]
 add_cell sg13g2_dfrbpq_1 "u_bins.saturated\$_DFFE_PN0P_" \
-  [list D $saturated_d RESET_B [register_pin_net u_bins.core_ready RESET_B]] Q $saturated
+  [list D $saturated_d] Q $saturated
 dict set clock_of "u_bins.saturated\$_DFFE_PN0P_" [list core engine]
 
 # Synchronize the flag into hclk
-set hclk_reset [register_pin_net u_ahb.u_source_sync.sync_stage\[0\] RESET_B]
 set stage0 [add_cell sg13g2_dfrbpq_1 "u_ahb.u_saturated_sync.sync_stage\\\[0\\\]\$_DFF_PN0_" \
-  [list D $saturated RESET_B $hclk_reset] Q]
+  [list D $saturated] Q]
 set saturated_seen [add_cell sg13g2_dfrbpq_1 "u_ahb.u_saturated_sync.sync_stage\\\[1\\\]\$_DFF_PN0_" \
-  [list D $stage0 RESET_B $hclk_reset] Q]
+  [list D $stage0] Q]
 dict set clock_of "u_ahb.u_saturated_sync.sync_stage\\\[0\\\]\$_DFF_PN0_" [list hclk sync]
 dict set clock_of "u_ahb.u_saturated_sync.sync_stage\\\[1\\\]\$_DFF_PN0_" [list hclk sync]
 
@@ -279,24 +277,29 @@ foreach inst $added_cells {
   puts [format "ECO: %s at %.1f %.1f" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Hang each new flop group on a clock leaf
-# A group takes a leaf of its clock that has room within 60 um. Otherwise it gets a leaf buffer of its own, a copy
-# of the nearest leaf's buffer on the same branch net and placed beside it, so that it sees the latency of its
-# neighbours and only its own leaf wire is new. The flops of one bank share a leaf, so that their chain of one-cycle paths sees no skew. Leaves are
-# those of the release flops of the same unit: u_bins for core_clk, u_ahb for hclk.
+# Hang each new flop group on a clock leaf and a reset net
+# A group takes a net of its clock or reset that has room for it within 60 um of its flops. Otherwise it gets a
+# buffer of its own, a copy of the nearest net's buffer on the same parent net and placed beside it, so that it sees
+# the latency of its neighbours and only its own wire is new. The Liberty fanout limit of 8 binds every net. The
+# flops of one bank share their nets, so that their chain of one-cycle paths sees no skew. The candidate nets are
+# those of the release flops of the same unit and reset, and only nets driven by a buffer count, since reset pins
+# of flops without a reset are tied.
 set fanout_limit 8
-set leaf_reach [expr {60 * $dbu}]
-proc leaf_nets {prefix} {
-  set leaves [dict create]
+set net_reach [expr {60 * $dbu}]
+proc pin_nets {pattern pin} {
+  set nets [dict create]
   foreach inst [$::block getInsts] {
-    if {[string match $prefix [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-      set net [[$inst findITerm CLK] getNet]
+    if {[string match $pattern [$inst getName]] && [$inst findITerm $pin] ne "NULL"} {
+      set net [[$inst findITerm $pin] getNet]
       if {$net ne "NULL"} {
-        dict set leaves [$net getName] $net
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          dict set nets [$net getName] $net
+        }
       }
     }
   }
-  return [dict values $leaves]
+  return [dict values $nets]
 }
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -304,78 +307,82 @@ proc net_driver {net} {
       return $iterm
     }
   }
-  error "ECO: net [$net getName] has no driver"
+  return ""
 }
 proc sink_count {net} {
-  return [expr {[llength [$net getITerms]] - 1}]
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
 }
-set leaves(core) [leaf_nets u_bins.*]
-set leaves(hclk) [leaf_nets u_ahb.*]
+set candidates(CLK,core) [pin_nets u_bins.* CLK]
+set candidates(CLK,hclk) [pin_nets u_ahb.* CLK]
+set candidates(RESET_B,core) [pin_nets u_bins.* RESET_B]
+set candidates(RESET_B,hclk) [concat [pin_nets u_ahb.u_*_sync.* RESET_B] [pin_nets u_ahb.g_cw_sync* RESET_B]]
 set groups [dict create]
 dict for {name domain_group} $clock_of {
   dict lappend groups $domain_group [$block findInst $name]
 }
-set leaf_count 0
-dict for {domain_group flops} $groups {
-  set domain [lindex $domain_group 0]
-  set xs [lmap inst $flops {lindex [center $inst] 0}]
-  set ys [lmap inst $flops {lindex [center $inst] 1}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-  set ranked {}
-  foreach net $leaves($domain) {
-    lassign [center [[net_driver $net] getInst]] leaf_x leaf_y
-    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set leaf ""
-  foreach entry $ranked {
-    lassign $entry distance net
-    if {$distance > $leaf_reach} {
-      break
+set copies 0
+foreach pin {CLK RESET_B} {
+  dict for {domain_group flops} $groups {
+    set domain [lindex $domain_group 0]
+    set xs [lmap inst $flops {lindex [center $inst] 0}]
+    set ys [lmap inst $flops {lindex [center $inst] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set ranked {}
+    foreach net $candidates($pin,$domain) {
+      lassign [center [[net_driver $net] getInst]] net_x net_y
+      lappend ranked [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
     }
-    if {[sink_count $net] + [llength $flops] <= $fanout_limit} {
-      set leaf $net
-      puts [format "ECO: %s flops on %s, %d sinks, driver %.1f um away" $domain_group [$net getName] \
-              [sink_count $net] [expr {$distance / double($dbu)}]]
-      break
-    }
-  }
-  if {$leaf eq ""} {
+    set ranked [lsort -real -index 0 $ranked]
+    set chosen ""
     foreach entry $ranked {
       lassign $entry distance net
-      set driver [[net_driver $net] getInst]
-      set branch ""
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set branch [$iterm getNet]
-          set input_pin [[$iterm getMTerm] getName]
-        }
+      if {$distance > $net_reach} {
+        break
       }
-      if {$branch eq "" || [sink_count $branch] + 1 > $fanout_limit} {
-        continue
+      if {[sink_count $net] + [llength $flops] <= $fanout_limit} {
+        set chosen $net
+        puts [format "ECO: %s %s on %s, %d sinks, driver %.1f um away" $domain_group $pin [$net getName] \
+                [sink_count $net] [expr {$distance / double($dbu)}]]
+        break
       }
-      incr leaf_count
-      set name eco_sat_clock_leaf_$leaf_count
-      set leaf [odb::dbNet_create $block ${name}_net]
-      $leaf setSigType [$net getSigType]
-      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-      [$buffer findITerm $input_pin] connect $branch
-      [$buffer findITerm [[[net_driver $net] getMTerm] getName]] connect $leaf
-      lassign [center $driver] sibling_x sibling_y
-      $buffer setLocation [expr {round($sibling_x)}] [expr {round($sibling_y)}]
-      $buffer setPlacementStatus PLACED
-      lappend added_cells $buffer
-      puts [format "ECO: %s flops on new leaf %s (%s) from branch %s, sibling driver %.1f um away" $domain_group \
-              $name [[$driver getMaster] getName] [$branch getName] [expr {$distance / double($dbu)}]]
-      break
     }
-  }
-  if {$leaf eq ""} {
-    error "ECO: no $domain leaf or branch has room for $domain_group"
-  }
-  foreach inst $flops {
-    [$inst findITerm CLK] connect $leaf
+    if {$chosen eq ""} {
+      foreach entry $ranked {
+        lassign $entry distance net
+        set driver [[net_driver $net] getInst]
+        set parent ""
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set parent [$iterm getNet]
+            set input_pin [[$iterm getMTerm] getName]
+          }
+        }
+        if {$parent eq "" || [sink_count $parent] + 1 > $fanout_limit} {
+          continue
+        }
+        incr copies
+        set name eco_sat_[string tolower $pin]_buffer_$copies
+        set chosen [odb::dbNet_create $block ${name}_net]
+        $chosen setSigType [$net getSigType]
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        [$buffer findITerm $input_pin] connect $parent
+        [$buffer findITerm [[[net_driver $net] getMTerm] getName]] connect $chosen
+        lassign [center $driver] sibling_x sibling_y
+        $buffer setLocation [expr {round($sibling_x)}] [expr {round($sibling_y)}]
+        $buffer setPlacementStatus PLACED
+        lappend added_cells $buffer
+        puts [format "ECO: %s %s on new %s (%s) from %s, sibling driver %.1f um away" $domain_group $pin $name \
+                [[$driver getMaster] getName] [$parent getName] [expr {$distance / double($dbu)}]]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "ECO: no $pin net or parent net has room for $domain_group"
+    }
+    foreach inst $flops {
+      [$inst findITerm $pin] connect $chosen
+    }
   }
 }
 global_connect

@@ -30,6 +30,60 @@ proc change_endpoint {pin} {
   return [change_name [get_full_name $pin]]
 }
 
+# Keep the fanout limit on release nets that the change taps
+# Many release nets already drive the Liberty limit of eight loads, and the change adds one (the bank's selects and
+# candidates of the old bit 0). Such a net gets a buffer that takes the change's loads and the release load with the
+# most setup slack, so that the net keeps eight.
+set fanout_limit 8
+set splits 0
+set tapped [dict create]
+foreach cell [get_cells *] {
+  set cell_name [get_full_name $cell]
+  if {![change_name $cell_name] || [string match u_ahb.ahb_hrdata* $cell_name]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {CLK RESET_B}} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set tapped [get_full_name $net] $net
+    }
+  }
+}
+dict for {name net} $tapped {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $ports] <= $fanout_limit} {
+    continue
+  }
+  set change_loads {}
+  set release_load ""
+  set release_slack ""
+  foreach load $loads {
+    if {[change_endpoint $load]} {
+      lappend change_loads $load
+    } else {
+      set slack [get_property $load slack_max]
+      if {$release_load eq "" || $slack > $release_slack} {
+        set release_load $load
+        set release_slack $slack
+      }
+    }
+  }
+  if {$release_load eq "" || [llength $change_loads] == 0} {
+    puts "ECO: $name drives [llength $loads] loads and cannot be split"
+    continue
+  }
+  incr splits
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [concat $change_loads [list $release_load]] \
+    -buffer_name eco_sat_fanout_buffer_$splits -net_name eco_sat_fanout_net_$splits
+  puts [format "ECO: %s split, the change's %d loads and %s (setup slack %.3f ns) behind a buffer" $name \
+          [llength $change_loads] [get_full_name $release_load] $release_slack]
+}
+puts "ECO: $splits release nets split for the fanout limit"
+
 # Delay the loads of the change that miss hold
 # Each round puts one delay cell ahead of every failing endpoint of the change, where its setup slack leaves room.
 # The endpoints are read before any slack query, as in the closure ECO, since a setup query can free the paths.

@@ -621,7 +621,7 @@ diff -ruN a/tb/unit/bins_unit_tb.sv b/tb/unit/bins_unit_tb.sv
      end
    endtask
  
-+  // Saturation flag helpers
++  // Saturation flag checks
 +
 +  // Read STATUS once the banks are quiet and the flag has had time to cross, and compare with the plan
 +  task automatic expect_flag(input bit expected, input string label);
