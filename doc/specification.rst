@@ -414,12 +414,15 @@ The ECO runs in three rounds on a copy of the released database:
    patched synthesis. Each new cell is placed at the mean place of the cells that it connects to, the release cells
    fixed and the new ones moving until the places settle, so that the bank terms sit beside their banks' flops,
    the sticky flop between the banks and the AHB slave, and the synchronizer beside the slave's read register.
-   The new flops of a bank share one clock leaf with room within 60 um, or else a new leaf buffer, a copy of the
-   nearest leaf's buffer on the same branch, placed beside it. Only the new cells are legalised, and only the
-   changed nets lose their wires.
-2. The changed nets are routed and the result extracted. The repair round (``eco_saturation_repair.tcl``) then puts
-   delay cells ahead of the change's endpoints that miss hold, and reports its pins near a slew or capacitance
-   limit. Release endpoints are left alone.
+   The Liberty fanout limit of 8 binds every net, and many release nets already drive eight loads. The new flops
+   of a bank therefore share one clock net and one reset net with room within 60 um, or else a new buffer, a copy
+   of the nearest net's buffer on the same parent net, placed beside it. The STATUS decode reads the AHB inputs
+   behind their port cells, since sign-off wants a buffer between every port and logic. Only the new cells are
+   legalised, and only the changed nets lose their wires.
+2. The changed nets are routed and the result extracted. The repair round (``eco_saturation_repair.tcl``) gives
+   each tapped release net over the fanout limit a buffer that takes the change's loads and the release load with
+   the most setup slack, puts delay cells ahead of the change's endpoints that miss hold, and buffers the change's
+   nets near a slew or capacitance limit, and release nets over the slew limit. Release endpoints are left alone.
 3. The repair's nets are routed, and the flow's final report and GDS follow.
 
 A metal-only ECO is not possible on release 1.0, because its database holds no spare cells. A later derivative that

@@ -57,25 +57,27 @@ proc register_pin_net {name pin} {
   return $net
 }
 
-# Return the net that an input port drives inside the block, behind its input buffer if it has one
+# Return the net behind an input port's buffer
+# Sign-off wants a buffer between every port and logic, so the change reads the output of the port's input buffer,
+# or of a delay cell on the port where the port has no plain buffer.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "ECO: no port $name"
   }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          return [$iterm getNet]
+  foreach pattern {sg13g2_buf_* sg13g2_dlygate*} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            return [$output getNet]
+          }
         }
       }
     }
   }
-  return $net
+  error "ECO: port $name has no input buffer"
 }
 
 # Add a cell and its output net
