@@ -301,7 +301,7 @@ change.
      - medium
      - The constraints patch adds ``u_ahb.u_saturated_sync*`` to the results group (``set_max_delay`` of the hclk
        period, no hold), and the sign-off configuration lists ``u_bins.saturated`` as a synchronized crossing.
-     - Sign-off crossings, exceptions and slack on the release 1.1 configuration; see its run record.
+     - Sign-off on the release 1.1 configuration, run r33: crossings 13 of 13, exceptions and slack pass.
    * - S4
      - The last update before a clear is lost in the cycle before the zeroing starts. Whether the sticky flop's
        set or clear wins was open, and a set of one cycle could be missed by the synchronizer.
@@ -323,7 +323,7 @@ change.
      - low
      - Every new flop has an asynchronous reset on the core reset, the synchronizer on the hclk side of it.
      - ``+test=saturate``: the flag reads 0 during ``rst_n`` and after the clear that follows it, passes. The
-       four-state own check on the patched RTL.
+       four-state own check on the patched synthesis passes (run r33).
    * - S7
      - The bounds counted from an internal edge, and a preload racing an update, could not be checked from the
        ports.

@@ -278,3 +278,14 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      - DRC 0, LVS clean, antenna 0
      - 57.8%
+   * - r33
+     - release 1.1, the saturation flag ECO on r30's database: ``make eco-saturation``, ``signoff run
+       signoff/cuesta_jta_saturation.toml --record``, ``make own-checks-saturation`` (a first attempt on a stale
+       database is discarded; the second failed electrical on port buffers)
+     - sign-off, SIGNOFF PASS (30 passed); 210 cells added, 0 moved or removed, 801 nets rerouted
+     - +0.336 (mode_a), +0.079 (mode_b)
+     - 0
+     - +0.049 (fast)
+     -
+     - DRC 0, LVS clean, antenna 0
+     - 57.8%

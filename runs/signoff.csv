@@ -17,3 +17,21 @@ cuesta_jta,setup_slack_ns,0.084572
 cuesta_jta,synth_cells,34060
 cuesta_jta,timed_endpoints,28213
 cuesta_jta,wire_length_um,3.32439e+06
+cuesta_jta_saturation,bench_bin_latency,231
+cuesta_jta_saturation,bench_cw_cycles_528,132
+cuesta_jta_saturation,bench_cw_cycles_544,135.9
+cuesta_jta_saturation,bench_stream_end_ns,212524
+cuesta_jta_saturation,bench_stream_start_ns,2574.1
+cuesta_jta_saturation,cell_area_um2,809110
+cuesta_jta_saturation,core_area_um2,2.7263e+06
+cuesta_jta_saturation,die_area_um2,2.80053e+06
+cuesta_jta_saturation,excepted_endpoints,752
+cuesta_jta_saturation,exceptions,34
+cuesta_jta_saturation,hold_slack_ns,0.048858
+cuesta_jta_saturation,max_delays_ns,34.8021
+cuesta_jta_saturation,period_ns,7.5294
+cuesta_jta_saturation,power_mw,81.4322
+cuesta_jta_saturation,setup_slack_ns,0.079202
+cuesta_jta_saturation,synth_cells,34370
+cuesta_jta_saturation,timed_endpoints,28375
+cuesta_jta_saturation,wire_length_um,3.37011e+06

@@ -27,10 +27,11 @@ proc change_group {name} {
       || [string match eco_sat_hrdata_* $name]} {
     return slave
   }
-  if {[string match eco_sat_clock_leaf_* $name]} {
+  if {[string match eco_sat_clk_buffer_* $name] || [string match eco_sat_reset_b_buffer_* $name]} {
     return clock
   }
-  if {[string match eco_sat_hold_delay_* $name] || [string match eco_sat_drive_buffer_* $name]} {
+  if {[string match eco_sat_hold_delay_* $name] || [string match eco_sat_drive_buffer_* $name]
+      || [string match eco_sat_fanout_buffer_* $name]} {
     return repair
   }
   return ""

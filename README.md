@@ -18,24 +18,35 @@ rebuilt, levels, faults and record not applicable. The release run, r32, is `mak
 own checks 6 of 6, views within 5.7 ps of flat timing, and every figure equal to r30's. Records are in [runs/](runs/README.rst) (r27 to r29
 for the ECO's clock round, r30 to r32 for the release).
 
+**Release 1.1: STATUS.SATURATED** (see the interface document), an ECO on the routed release 1.0 database:
+SIGNOFF PASS in run r33 (30 passed), with @R11_OWNCOUNT@ own checks passing on its database (run r33). Release 1.1 is not yet released: its release run, `make signoff` from a fresh clone of the release commit with both databases built from nothing and then `signoff run --release`, was not made, and r33 built the ECO on r30's database in the main work folder. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
+ECO is a script on the released database (`make eco-saturation`), and `signoff/cuesta_jta_saturation.toml` judges
+it with the same limits, a `[frozen]` table on the released database and the ECO's own goals. The change and its
+run are recorded in [runs/r33_saturation_eco.rst](runs/r33_saturation_eco.rst); the picture shows its cells
+(blue in the banks, red in the bin engine, green at the AHB slave, purple clock and reset buffers, orange repair
+cells; grey lines join each cell to the cells it connects to).
+
+![Cells of the release 1.1 ECO over the SRAMs, run r33](doc/eco_region.png)
+
 ## Targets and results
 
 Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r30 |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r30 |
-| Latency to the bins, polled | 265 cycles | 231 (bench) | r30 |
-| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r30 |
-| Setup, every mode and corner | no negative slack | +0.341 ns (mode_a), +0.085 ns (mode_b), +17.095 ns (shift) | r30 |
-| Hold, every mode and corner | no negative slack | +0.157 (slow), +0.144 (typical), +0.050 ns (fast), worst over the three modes | r30 |
-| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.530 ns (slow) and 0.407 ns (fast) in every mode; ref_clk 0.185 ns (extracted) | r30 |
-| Insertion delay from either source pin | 2.7 ns | core_clk 2.502 ns from fe_clk (mode_a), 2.619 ns from ref_clk (mode_b) | r30 |
-| Static IR drop | 3% per rail | 0.17% (2.0 mV) at 81.0 mW | r30 |
-| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r30 |
-| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r30 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 in global routing | r30 |
+| Target | Specification | Release 1.0 | Run | Release 1.1 | Run |
+|---|---|---|---|---|---|
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r30 | 135.9 (bench) | r33 |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r30 | 132.0 (bench) | r33 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r30 | 231 (bench) | r33 |
+| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r30 | 34,370 cells in the merged netlist; the ECO added 210 cells | r33 |
+| Setup, every mode and corner | no negative slack | +0.341 ns (mode_a), +0.085 ns (mode_b), +17.095 ns (shift) | r30 | +0.336 ns (mode_a), +0.079 ns (mode_b), +17.084 ns (shift) | r33 |
+| Hold, every mode and corner | no negative slack | +0.157 (slow), +0.144 (typical), +0.050 ns (fast), worst over the three modes | r30 | +0.213 (slow), +0.136 (typical), +0.049 ns (fast), worst over the three modes | r33 |
+| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.530 ns (slow) and 0.407 ns (fast) in every mode; ref_clk 0.185 ns (extracted) | r30 | core_clk 0.529 ns (slow) and 0.419 ns (fast) in modes A and B; ref_clk 0.185 ns (extracted) | r33 |
+| Insertion delay from either source pin | 2.7 ns | core_clk 2.502 ns from fe_clk (mode_a), 2.619 ns from ref_clk (mode_b) | r30 | core_clk 2.501 ns from fe_clk (mode_a), 2.623 ns from ref_clk (mode_b) | r33 |
+| Static IR drop | 3% per rail | 0.17% (2.0 mV) at 81.0 mW | r30 | 0.17% (2.0 mV) at 81.4 mW | r33 |
+| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r30 | the same floorplan; 57.9% routed | r33 |
+| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r30 | unchanged (frozen check: outline, ports, pins and pin order unchanged) | r33 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 in global routing | r30 | no signal wire above Metal5 | r33 |
+| ECO: cells added, moved, removed; nets rerouted | at most 340, 0, 0 and 1,200 (twice the estimate) | | | 210, 0, 0 and 801 (estimate 170 cells and 600 nets) | r33 |
 
 ## Sign-off
 
@@ -68,19 +79,45 @@ which sign-off, one corner at a time, reads as met: with both corners loaded the
 slow corner's latency. The DRC is the kit's main decks: the extra decks are left out, as a release leaves them out
 for a block of over 10,000 cells (`[decks] extra_rules = false`, noted on every run).
 
+### Release 1.1
+
+`make signoff` now builds release 1.0 and then the ECO, and runs both sign-offs and the own checks on both
+databases: release 1.0's while the ECO is built, release 1.1's (`make own-checks-saturation`, in the patched copy)
+beside its sign-off. r33 is the ECO built with `make eco-saturation` on the release 1.0 database of r30 (in r30's
+clone), then `signoff run signoff/cuesta_jta_saturation.toml --record` and the own checks on its result.
+Its verdict: **SIGNOFF PASS**, 30 passed (lock, design, size, structure, bench, coverage, mutants, gatesim, equiv,
+rtl, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, goals), with rebuilt, levels, faults and record not applicable;
+it wrote release 1.1's rows of `runs/signoff.csv`. The frozen check found ports, pins, pin order, outline and
+placement unchanged: no start cell moved or removed. Power is 81.4 mW and the IR drop 0.17%.
+
+| Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
+|---|---|---|---|---|---|---|
+| mode_a | +0.336 | +2.072 | +2.663 | +0.213 | +0.136 | +0.051 |
+| mode_b | +0.079 | +1.888 | +2.467 | +0.213 | +0.136 | +0.051 |
+| shift | +17.084 | +18.117 | +18.724 | +0.213 | +0.136 | +0.049 |
+
+All in ns, r33. The configuration proves the ECO database against the release 1.0 synthesis merged with the
+patched synthesis's cones for the added and changed registers, because against the patched synthesis alone the
+equivalence check left three Chien search flags undecided (see the specification, Release 1.1 ECO); the rtl check
+compares the database with the patched RTL.
+
 ## Own checks
 
 These cover what the sign-off command does not measure. Each one was seen to fail on a bad input
-(`run_bad_input.sh` beside it, or the setting named).
+(`run_bad_input.sh` beside it, or the setting named). In shift the clock skew check now says that the source trunks
+are not timed (case analysis holds them) instead of printing an infinite arrival, and any infinite or missing
+figure in another mode fails it (`tests/clock_skew/run_bad_input.sh` holds fe_clk at 0 in mode A and passes only
+when the check fails; it did, on the release 1.0 database).
 
-| Check | What it does | Result | Run |
-|---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30 |
-| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 |
-| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 |
-| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 |
+| Check | What it does | Release 1.0 | Run | Release 1.1 | Run |
+|---|---|---|---|---|---|
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30 | PASS, 6 of 6: core_clk skew 0.529 ns (slow) and 0.419 ns (fast), insertion 2.501 ns (mode_a) and 2.623 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.394 ns; trunks not timed in shift | r33 |
+| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 | PASS, 52.33% and 57.8% | r33 |
+| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 | PASS on the patched synthesis | r33 |
+| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 | @R11_OWN_SWITCH@ | r33 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 | PASS on the patched RTL | r33 |
 
 ## Using the repository
 
@@ -90,14 +127,16 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (test command), in two lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`; and the flow through global placement with its constraint and floorplan checks, then the four-state run, the scan shift on the placed netlist, `signoff run --early` and the floorplan check's bad inputs |
-| `make signoff` | the flow to GDS, the ECO stage, the whole sign-off and the own checks |
+| `make ci` | the checks run on every landing (test command), in three lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`; release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement with its constraint and floorplan checks, then the four-state run, the scan shift on the placed netlist, `signoff run --early` and the floorplan check's bad inputs |
+| `make signoff` | the flow to GDS, the closure ECO, the release 1.1 ECO, both sign-offs and the own checks on both databases |
 | `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
 | `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow by stage, each keeping its database under `build/flow/` |
 | `make eco` | the ECO on the routed database as flow variant `eco`: a clock round (sibling loads regrouped, far tree buffers moved, branch-hung registers given a leaf) and a repair round (hold, setup, slew, capacitance, scan_out buffers), each routed again; sign-off, the own checks and the views read its result |
 | `make views`, `make pin-table` | the hand-off views (GDS, LEF, netlists, SPEF, mode SDCs, a Liberty model per mode and corner checked against the flat block) and the pin table of the pin and timing sheet; on an existing work folder add `-o` for the eco variant's 6_final.odb and 6_final.gds, since the rules go by dates |
 | `make check-place`, `make timing`, `make image-final`, `make image-clock` | placement checks, slack by clock and corner, the routed layout picture, the core_clk tree picture |
+| `make eco-saturation-copy`, `make eco-saturation-synth` | release 1.1's patched copy in `build/eco_saturation`, and its synthesis with the merged netlist that sign-off proves against |
+| `make eco-saturation`, `make own-checks-saturation`, `make image-saturation` | the release 1.1 ECO from an existing release 1.0 database, the own checks on it, and the picture of its cells |
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
@@ -127,6 +166,35 @@ ref_clk (reviewed as the design review describes, findings M1 to M3 in the desig
 
 ## Open items
 
+Release 1.1:
+
+- No check of release 1.1 failed in r33, so `signoff/pending` stays empty.
+- The release run of release 1.1 was not made: `make signoff` in a fresh clone of the release commit, building
+  release 1.0 and the ECO from nothing, and `signoff run signoff/cuesta_jta_saturation.toml --release`. r33
+  built the ECO in the main work folder on r30's database. A first attempt had been built on a stale database
+  left in that folder by an earlier closure ECO trial; its figures are discarded (see the run record).
+- Equivalence is proved against the release synthesis merged with the patched synthesis's cones, not against the
+  patched synthesis itself, against which three Chien search flags stay undecided at the check's effort. The rtl
+  check (patched RTL against the database) passes.
+- Design review row S1 (the bound across a MODE change-over) has no bench case, and the flag is checked in mode A
+  only. Row S5 (STATUS bit 3 in test mode) is checked in the unit bench only.
+- Sign-off's mutant sample on the patched design fell on none of the new lines (survivors 11, 15, 21, 90 and 92,
+  as in release 1.0). A deliberately broken bank term (flag on any all-ones write) failed both the unit bench and
+  `+test=saturate`, in a scratch copy.
+- The ECO's routing keeps the wires that the closure ECO's misread test would sweep (over 1,000 nets); the router
+  read them without a DRT-1010 stop in every round of r33, and sign-off's routing check passed.
+- Release 1.1's hand-off views are not built: `make views` writes release 1.0's. The ports, pins and outline are
+  unchanged (frozen check), so release 1.0's LEF applies; the Liberty models are not rebuilt for HRDATA bit 3.
+- `eco/saturation/eco_saturation_route.tcl` repeats most of `flow/scripts/eco_route.tcl`, and the
+  `sat_route_round` recipe repeats `eco_route_round`, because the release 1.0 scripts are inputs of the released
+  database and stay as they are.
+- CI with the third lane: `make ci` in a fresh clone of commit 4fbfc9c passed 13 of 13 in 27 min 55 s, measured
+  while an ECO run and a sign-off ran on the same machine; the flow lane took 22 min of it, against 14 min 46 s
+  alone in release 1.0's measurement. It was not measured alone, so whether it stays under 20 minutes is open.
+
+Release 1.0:
+
+
 `signoff/pending` is empty: the five rows that r25 needed (slack, electrical, clocks, antenna and the own
 clock-tree check) had nothing under them in r30 and are removed.
 
@@ -142,7 +210,8 @@ clock-tree check) had nothing under them in r30 and are removed.
   the top-level bench from reaching inside.
 - The release run (r32) reran the sign-off and the own checks in the clone that built r30, advanced to the
   release commit; its flow and ECO stages were not built again, since their inputs are unchanged. A clone of the
-  release commit built from nothing was not run.
+  release commit built from nothing was not run; it is the first part of release 1.1's release run, which was
+  not made either.
 - CI: `make ci` in a fresh clone of commit 099133f (release 1.0 and the r32 record) with an empty HOME passed 10
   of 10 in 18 min 50 s, with the two lanes side by side and nothing else running; the flow lane's run through global placement took
   14 min 46 s of it, so the margin to the 20 minute aim is small.
