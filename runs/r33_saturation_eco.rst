@@ -152,7 +152,8 @@ Slack before (release 1.0, r30) and after (r33), in ns:
 Own checks on the r33 database (``make own-checks-saturation``, in the patched copy): clock skew 6 of 6 (core_clk
 skew 0.529 ns slow and 0.419 ns fast, insertion 2.501 ns in mode A and 2.623 ns in mode B, ref_clk skew 0.185 ns),
 utilization (52.33% at the start, 57.76% routed), scan shift 3 of 3 cases, SRAM wrapper timing and four-state
-pass; @SWITCHING@
+pass; the switching simulation passes with 24 switches under traffic, shortest core_clk pulses
+3.666 ns high and 3.606 ns low, and 2048 counters equal to the model (32 min 19 s).
 
 
 Not done

@@ -19,7 +19,7 @@ own checks 6 of 6, views within 5.7 ps of flat timing, and every figure equal to
 for the ECO's clock round, r30 to r32 for the release).
 
 **Release 1.1: STATUS.SATURATED** (see the interface document), an ECO on the routed release 1.0 database:
-SIGNOFF PASS in run r33 (30 passed), with @R11_OWNCOUNT@ own checks passing on its database (run r33). Release 1.1 is not yet released: its release run, `make signoff` from a fresh clone of the release commit with both databases built from nothing and then `signoff run --release`, was not made, and r33 built the ECO on r30's database in the main work folder. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
+SIGNOFF PASS in run r33 (30 passed), with all six own checks passing on its database (run r33). Release 1.1 is not yet released: its release run, `make signoff` from a fresh clone of the release commit with both databases built from nothing and then `signoff run --release`, was not made, and r33 built the ECO on r30's database in the main work folder. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
 ECO is a script on the released database (`make eco-saturation`), and `signoff/cuesta_jta_saturation.toml` judges
 it with the same limits, a `[frozen]` table on the released database and the ECO's own goals. The change and its
 run are recorded in [runs/r33_saturation_eco.rst](runs/r33_saturation_eco.rst); the picture shows its cells
@@ -116,7 +116,7 @@ when the check fails; it did, on the release 1.0 database).
 | `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 | PASS, 52.33% and 57.8% | r33 |
 | `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33 |
 | `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 | PASS on the patched synthesis | r33 |
-| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 | @R11_OWN_SWITCH@ | r33 |
+| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, 2048 counters equal to the model | r33 |
 | `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 | PASS on the patched RTL | r33 |
 
 ## Using the repository
