@@ -71,9 +71,9 @@ saturation_lane() {
     --only lock,design,bench,coverage,mutants
 }
 
+# The release 1.1 lane follows the function lane, so that the flow's start shares the machine with one lane only
 flow_lane &
-function_lane &
-saturation_lane &
+{ function_lane; saturation_lane; } &
 wait
 
 # Report every step in a fixed order
