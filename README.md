@@ -127,7 +127,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (test command), in three lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`; release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement with its constraint and floorplan checks, then the four-state run, the scan shift on the placed netlist, `signoff run --early` and the floorplan check's bad inputs |
+| `make ci` | the checks run on every landing (test command), in two lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`, followed by release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement with its constraint and floorplan checks, then the four-state run, the scan shift on the placed netlist, `signoff run --early` and the floorplan check's bad inputs |
 | `make signoff` | the flow to GDS, the closure ECO, the release 1.1 ECO, both sign-offs and the own checks on both databases |
 | `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
 | `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
@@ -188,9 +188,10 @@ Release 1.1:
 - `eco/saturation/eco_saturation_route.tcl` repeats most of `flow/scripts/eco_route.tcl`, and the
   `sat_route_round` recipe repeats `eco_route_round`, because the release 1.0 scripts are inputs of the released
   database and stay as they are.
-- CI with the third lane: `make ci` in a fresh clone of commit 4fbfc9c passed 13 of 13 in 27 min 55 s, measured
-  while an ECO run and a sign-off ran on the same machine; the flow lane took 22 min of it, against 14 min 46 s
-  alone in release 1.0's measurement. It was not measured alone, so whether it stays under 20 minutes is open.
+- CI with release 1.1's lane: `make ci` in a fresh clone of commit e4dd90c with an empty HOME, nothing else
+  running, passed 13 of 13 in 19 min 55 s (flow lane 952 s), so the margin to the 20 minute aim is 5 s. With
+  the three lanes side by side (commit bc41fa7) it took 21 min 01 s, which is why release 1.1's lane now follows
+  the function lane.
 
 Release 1.0:
 
