@@ -30,7 +30,7 @@ define keep_sdc
 	  [ -e "$$file" ] && printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC) > "$$file"; done; true
 endef
 
-.PHONY: synth floorplan place cts route final gds eco signoff own-checks image-final image-clock ci-flow check-place check-setup check-floorplan \
+.PHONY: synth floorplan place cts route final gds eco signoff own-checks image-final image-clock ci-place ci-flow check-place check-setup check-floorplan \
         check-floorplan-fails check-setup-fails timing image clean-flow
 .DELETE_ON_ERROR:
 
@@ -153,8 +153,12 @@ own-checks:
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_SETTINGS ?= $(OBJECTS)/vars.tcl
 
-ci-flow: $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-setup check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+# ci-place builds the database and the settings file that the checks share, so that CI can start every check on
+# it side by side; ci-flow then runs the constraint and floorplan checks, each with its own log.
+ci-place: $(RESULTS)/3_3_place_gp.odb $(CHECK_SETTINGS)
+
+ci-flow: ci-place
+	$(MAKE) --no-print-directory -j2 check-setup check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
 
 # The same checks on the legalized placement, with the cells on their rows
 check-place: $(RESULTS)/3_place.odb
@@ -166,8 +170,9 @@ check-setup:
 $(OBJECTS)/vars.tcl: flow/config.mk
 	$(ORFS) vars
 
+CHECK_LOG_STEM ?= check_floorplan
 check-floorplan: $(CHECK_SETTINGS)
-	$(ORFS_RUN)$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	$(ORFS_RUN)$(SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG_STEM) \
 	  CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS))
 
 # Show that the floorplan check catches a moved macro, a broken chain and a wrong setting

@@ -43,11 +43,12 @@ signoff_step() {
   esac
 }
 
-# Run the steps that need the placed database once the flow has reached it
-# The flow through global placement takes most of the time, so everything else runs beside it.
+# Run the steps that need the placed database side by side once the flow has reached it
+# The flow through global placement takes most of the time, so the function lanes run beside it.
 placed=build/flow/results/ihp-sg13g2/cuesta_jta/base/3_3_place_gp.odb
 flow_lane() {
-  step flow make --no-print-directory ci-flow
+  step flow make --no-print-directory ci-place
+  step flow_checks make --no-print-directory ci-flow &
   step four_state tests/four_state/run.sh &
   step scan_shift env NETLIST=$placed BUILD=build/ci/scan_shift tests/scan_shift/run.sh &
   step early signoff_step signoff/cuesta_jta.toml build/ci/early --early $placed &
@@ -80,7 +81,7 @@ wait
 passed=0
 failed=0
 missed=()
-for name in unit_decoder unit_bins unit_clocks function sram_timing flow four_state scan_shift early \
+for name in unit_decoder unit_bins unit_clocks function sram_timing flow flow_checks four_state scan_shift early \
             floorplan_check_fails saturation_copy saturation_unit_bins saturation_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null

@@ -73,40 +73,54 @@ if (( status != 0 )); then
   fail "compilation, see $build/compile.log"
 fi
 
-# Shift once per source clock case
-# Stamp each progress line with the elapsed time on the console only, so the log keeps the bench's own lines.
+# Shift in each source clock case, one simulation a case side by side
+# Each simulation starts from the same reset and runs the one case that +case= names. Its progress lines are
+# stamped with the elapsed time on the console only, so the logs keep the bench's own lines.
 log="$build/scan_shift.log"
-echo "Running $cases cases, log in $log"
+echo "Running $cases cases side by side, logs in $build/case_*.log"
 start=$SECONDS
-: > "$log"
-timeout 1500 vvp -n "$build/scan_shift.vvp" $(cat "$build/chains.args") |
-  while IFS= read -r line; do
-    echo "$line" >> "$log"
-    if [[ "$line" == "  "* || "$line" == "Case "* || "$line" == *" case "* ]]; then
-      echo "$line ($((SECONDS - start)) s)"
-    else
-      echo "$line"
-    fi
-  done
-status=${PIPESTATUS[0]}
+pids=()
+for (( index = 0; index < cases; index++ )); do
+  : > "$build/case_$index.log"
+  (
+    timeout 1500 vvp -n "$build/scan_shift.vvp" $(cat "$build/chains.args") +case=$index |
+      while IFS= read -r line; do
+        echo "$line" >> "$build/case_$index.log"
+        if [[ "$line" == "  "* || "$line" == "Case "* || "$line" == *" case "* ]]; then
+          echo "$line ($((SECONDS - start)) s)"
+        fi
+      done
+    exit "${PIPESTATUS[0]}"
+  ) &
+  pids+=($!)
+done
+status=0
+for (( index = 0; index < cases; index++ )); do
+  wait "${pids[$index]}"
+  case_status=$?
+  if (( case_status != 0 )); then
+    echo "Case $index: the simulation exited with $case_status"
+    status=$case_status
+  fi
+done
 echo "Simulation took $((SECONDS - start)) s"
+cat "$build"/case_*.log > "$log"
+grep -E '^(PASS|FAIL) chain ' "$log"
 if (( status != 0 )); then
-  fail "the simulation exited with $status"
+  fail "a simulation exited with $status"
 fi
 
-# Judge on the case lines and the closing line
-last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+# Judge on the case lines and the closing lines
+# Every case's simulation must close with "1 passed, 0 failed" and one PASS case line.
+case_closes=$(grep -c -E '^1 passed, 0 failed$' "$log")
 case_passes=$(grep -c -E '^PASS case ' "$log")
-if [[ "$last" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]] &&
-   (( BASH_REMATCH[1] == cases && BASH_REMATCH[2] == 0 && case_passes == cases )) && ! grep -q '^FAIL' "$log"; then
+if (( case_closes == cases && case_passes == cases )) && ! grep -q '^FAIL' "$log" &&
+   ! grep -q -E '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
   echo "Scan shift PASS"
-  echo "$last"
+  echo "$cases passed, 0 failed"
   exit 0
 fi
 echo "Scan shift FAIL"
-if [[ "$last" =~ \ [1-9][0-9]*\ failed$ ]]; then
-  echo "$last"
-else
-  echo "0 passed, $cases failed"
-fi
+grep -E '^(FAIL|PASS) case ' "$log"
+echo "$case_passes passed, $((cases - case_passes)) failed"
 exit 1

@@ -254,6 +254,10 @@ module scan_shift_tb;
     $fflush();
   endtask
 
+  int first_case;
+  int last_case;
+  int given_case;
+
   initial begin
     // Read the traced lengths
     longest = 0;
@@ -292,10 +296,22 @@ module scan_shift_tb;
     ahb_hresetn = 1;
     #(PERIOD / 2);
 
-    // Flush once per source clock case
+    // Flush once per source clock case, or in the one case that +case= names
+    // The run script starts one simulation a case side by side; each starts from the same reset.
     passed = 0;
     failed = 0;
-    for (int index = 0; index < CASES; index++) begin
+    first_case = 0;
+    last_case = CASES - 1;
+    if ($value$plusargs("case=%d", given_case)) begin
+      if (given_case < 0 || given_case >= CASES) begin
+        $display("FAIL case %0d does not exist", given_case);
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+      first_case = given_case;
+      last_case = given_case;
+    end
+    for (int index = first_case; index <= last_case; index++) begin
       set_sources(index);
       if (index == FREE_RUNNING) begin
         $display("Case %s: fe_clk at 132.8125 MHz and ref_clk at 137.5 MHz", case_name(index));

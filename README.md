@@ -114,7 +114,7 @@ when the check fails; it did, on the release 1.0 database).
 |---|---|---|---|---|---|
 | `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30 | PASS, 6 of 6: core_clk skew 0.529 ns (slow) and 0.419 ns (fast), insertion 2.501 ns (mode_a) and 2.623 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.394 ns; trunks not timed in shift | r33 |
 | `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 | PASS, 52.33% and 57.8% | r33 |
-| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them three times: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33 |
+| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them in three cases, one simulation a case side by side: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33 |
 | `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 | PASS on the patched synthesis | r33 |
 | `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, 2048 counters equal to the model | r33 |
 | `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 | PASS on the patched RTL | r33 |
@@ -127,7 +127,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run on every landing (test command), in two lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`, followed by release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement with its constraint and floorplan checks, then the four-state run, the scan shift on the placed netlist, `signoff run --early` and the floorplan check's bad inputs |
+| `make ci` | the checks run on every landing (test command), in two lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`, followed by release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement, then side by side on that database its constraint and floorplan checks, the four-state run, the scan shift on the placed netlist (its three cases in three simulations), `signoff run --early` and the floorplan check's bad inputs (three at once) |
 | `make signoff` | the flow to GDS, the closure ECO, the release 1.1 ECO, both sign-offs and the own checks on both databases |
 | `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
 | `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
