@@ -22,7 +22,8 @@ VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VI
 VIEW_FILES = $(VIEWS)/cuesta_jta.gds $(VIEWS)/cuesta_jta.lef $(VIEWS)/cuesta_jta.v $(VIEWS)/cuesta_jta_pg.v \
              $(foreach extraction,$(VIEW_EXTRACTIONS),$(VIEWS)/cuesta_jta_$(extraction).spef) \
              $(foreach mode,$(VIEW_MODES),$(VIEWS)/cuesta_jta_$(mode).sdc) $(VIEW_LIBS)
-SDC_PARTS = flow/constraints/cuesta_jta_common.sdc flow/constraints/cuesta_jta_functional.sdc
+VIEW_CONSTRAINTS ?= flow/constraints
+SDC_PARTS = $(VIEW_CONSTRAINTS)/cuesta_jta_common.sdc $(VIEW_CONSTRAINTS)/cuesta_jta_functional.sdc
 
 .PHONY: views views-check views-check-fails pin-table
 
@@ -36,11 +37,11 @@ $(VIEWS)/cuesta_jta.gds: $(ECO_RESULTS)/6_final.gds
 # Write the mode SDCs, self-contained
 # The hand-off copy keeps every constraint. The copy for the timing models leaves out the input driving cell,
 # because write_timing_model would count its delay into every arc from the clock ports.
-$(VIEWS)/cuesta_jta_%.sdc: flow/constraints/cuesta_jta_%.sdc $(SDC_PARTS) $(SCRIPTS)/views_sdc.tcl
+$(VIEWS)/cuesta_jta_%.sdc: $(VIEW_CONSTRAINTS)/cuesta_jta_%.sdc $(SDC_PARTS) $(SCRIPTS)/views_sdc.tcl
 	@mkdir -p $(VIEWS)
 	tclsh $(SCRIPTS)/views_sdc.tcl $< $@
 
-$(VIEW_REPORTS)/liberty_%.sdc: flow/constraints/cuesta_jta_%.sdc $(SDC_PARTS) $(SCRIPTS)/views_sdc.tcl
+$(VIEW_REPORTS)/liberty_%.sdc: $(VIEW_CONSTRAINTS)/cuesta_jta_%.sdc $(SDC_PARTS) $(SCRIPTS)/views_sdc.tcl
 	@mkdir -p $(VIEW_REPORTS)
 	tclsh $(SCRIPTS)/views_sdc.tcl $< $@ no_driver
 

@@ -13,7 +13,7 @@ ORFS_SAT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 SAT_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
               $(SAT_COPY)/design_from_root.json)
 
-.PHONY: eco-saturation-copy eco-saturation-synth eco-saturation own-checks-saturation image-saturation
+.PHONY: eco-saturation-copy eco-saturation-synth eco-saturation own-checks-saturation image-saturation views-saturation
 
 # Patched copy
 # The release 1.0 sources stay as they are. The copy holds the design, testbench, tests and flow scripts with the
@@ -145,3 +145,12 @@ IMAGE_PNG ?= $(SAT_RESULTS)/eco_region.png
 image-saturation:
 	IMAGE_DB=$(IMAGE_DB) IMAGE_TXT=$(IMAGE_PNG:.png=.txt) openroad -exit -no_init $(SAT_SOURCE)/eco_image_dump.tcl
 	IMAGE_TXT=$(IMAGE_PNG:.png=.txt) IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SAT_SOURCE)/eco_image.py
+
+# Hand-off views of release 1.1
+# The release 1.0 rules write them from the ECO's database with the patched copy's constraints. The database is
+# taken as it stands (-o), because in the sub-make the release 1.0 ECO rules also name it.
+SAT_VIEWS = $(WORK_HOME)/views_saturation
+views-saturation: $(SAT_RESULTS)/6_final.gds | $(SAT_COPY)/design.json
+	$(MAKE) --no-print-directory views -o $(SAT_RESULTS)/6_final.odb -o $(SAT_RESULTS)/6_final.gds \
+	  FLOW_VARIANT=saturation ECO_RESULTS=$(SAT_RESULTS) VIEWS=$(SAT_VIEWS) \
+	  VIEW_CONSTRAINTS=$(abspath $(SAT_COPY))/flow/constraints
