@@ -287,7 +287,13 @@ change.
      - medium
      - The interface document gives the eighth hclk edge as the bound when a MODE change-over falls in it, and
        265 core_clk cycles plus 8 hclk cycles at the ports.
-     - Open: no bench case times a MODE write against a lost update. The top bench checks the port bound in mode A.
+     - ``+test=switch``: a counter at 2^32 - 1 loses an update and MODE is written 240 ns before to 20 ns after
+       the measured rise, in 5 ns steps, 53 times in each direction. Every STATUS read is held to the port bound
+       (265 cycles of the slower source plus 8 hclk cycles), the flag must stay high on the new source and fall
+       with a clear. ``+test=saturate`` runs its saturation round in mode B too. Both pass. The eighth hclk edge
+       itself is not checked, since the write of the lost update is not seen at the ports. A probe of internal
+       signals in a scratch copy (not kept) saw four attempts in each direction stop core_clk inside the flag's
+       window; two from B to A read 0 at the fifth edge and 1 at the sixth.
    * - S2
      - The slot's operation field reads BIN_UPDATE in every idle bank. After a preload of 2^32 - 1 and a read of
        it, an idle bank would flag a lost update every cycle.

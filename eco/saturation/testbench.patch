@@ -96,7 +96,15 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
      u_source.flush();
      u_source.code_now = 0;
      u_source.ready_must_be_low = 1;
-@@ -996,6 +1002,262 @@
+@@ -876,6 +882,7 @@
+     for (int bin = 24; bin < 32; bin++) bin_list.push_back(bin);
+     bin_list.push_back(40);
+     compare_bins(bin_list, 0, model.size(), "bins 24 to 31 and 40");
++    check_saturation_switch();
+   endtask
+ 
+   // Codewords beyond t, miscorrections, framing errors and long bursts
+@@ -996,6 +1003,448 @@
      compare_bins(bin_list, 0, model.size(), "error bins");
    endtask
  
@@ -356,10 +364,196 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
 +    saturated_under_traffic(4, 56, 63, "round 3, later traffic");
 +  endtask
 +
++  // Saturation flag across a core clock change
++
++  // A codeword can be counted partly on each source, so the port bound of a read that may follow a MODE write
++  // takes 265 cycles of the slower one. Where the change-over comes before the write of the lost update, its
++  // pause is taken from the three hclk cycles that the bound holds beyond the fifth edge.
++  function automatic realtime slower_period();
++    return 2 * fe_half > REF_PERIOD ? 2 * fe_half : REF_PERIOD;
++  endfunction
++
++  function automatic int switched_due(response_t response);
++    int surely;
++    int possibly;
++    realtime settled;
++    if (response.rdata[STATUS_RESET]) return 0;
++    if (response.rdata[STATUS_CLEARING]) return -1;
++    settled = response.address_time - HCLK_PERIOD - LOST_UPDATE_CYCLES * slower_period() - SATURATED_HCLK_CYCLES * HCLK_PERIOD;
++    model.lost_updates(flag_start, complete_before(response.end_time), surely, possibly);
++    if (surely >= 0 && model.records[surely].last_time <= settled) return 1;
++    if (possibly < 0) return 0;
++    return -1;
++  endfunction
++
++  function automatic int judge_switched(response_t response, string what);
++    int due;
++    if (response.error || response.dropped) begin
++      fail($sformatf("%s: STATUS read got %s", what, outcome_text(response)));
++      return -1;
++    end
++    due = switched_due(response);
++    if (due >= 0 && response.rdata[STATUS_SATURATED] != due)
++      fail($sformatf("%s: STATUS.SATURATED reads %0d where %0d was due (STATUS %08h, address phase ended %0.1f ns)", what,
++                     response.rdata[STATUS_SATURATED], due, response.rdata, response.address_time));
++    return due;
++  endfunction
++
++  // Clear with the source idle and check that the flag reads 0 after it
++  task automatic quiet_clear(string what);
++    response_t response;
++    wait_stream_sent();
++    ahb_write(CLEAR_ADDRESS, 1);
++    wait_clear_done(what);
++    flag_start = model.size();
++    u_master.transfer(read_request(STATUS_ADDRESS), response);
++    if (judge_switched(response, what) != 0) fail($sformatf("bench: %s: the model lets SATURATED be 1 after the clear", what));
++    if (response.rdata[STATUS_SATURATED]) fail($sformatf("%s: SATURATED reads 1 after the clear", what));
++  endtask
++
++  // One lost update with the flag low: counter 0 of bin preloaded to 2^32 - 1, then an error-free codeword in it.
++  // If switching is set, MODE is written to the other source once offset ns have passed since the last beat.
++  // STATUS is read back to back from then on, until three reads have started past the port bound, and every read
++  // is held to the model. Returns the rise and the end of the MODE write's data phase, both from the last beat.
++  task automatic lost_update_at_switch(int bin, bit switching, realtime offset, string what, output realtime rise,
++                                       output realtime write_end);
++    int numbers[$];
++    response_t response;
++    realtime last_time;
++    realtime bound;
++    int empty[$];
++    int index;
++    int due;
++    int late_reads;
++    int reads;
++
++    // Lose an update
++    preload_counter(bin, 0, 32'hFFFF_FFFF);
++    empty.delete();
++    index = push_shaped(bin, empty);
++    while (model.size() <= index) @(negedge fe_clk);
++    last_time = model.records[index].last_time;
++
++    // Change the source
++    write_end = -1;
++    if (switching) begin
++      wait_ns(last_time + offset - $realtime);
++      u_master.transfer(write_request(MODE_ADDRESS, 1 - mode_now), response);
++      if (response.error || response.dropped) fail($sformatf("%s: MODE write got %s", what, outcome_text(response)));
++      mode_now = 1 - mode_now;
++      write_end = response.end_time - last_time;
++    end
++
++    // Read past the bound
++    // Two reads wait in the master at all times, so that one address phase follows another with no gap.
++    bound = last_time + LOST_UPDATE_CYCLES * slower_period() + SATURATED_HCLK_CYCLES * HCLK_PERIOD;
++    numbers.delete();
++    repeat (2) numbers.push_back(u_master.submit(read_request(STATUS_ADDRESS)));
++    rise = -1;
++    late_reads = 0;
++    reads = 0;
++    while (numbers.size() > 0) begin
++      u_master.wait_for(numbers.pop_front(), response);
++      if (late_reads < 3 && reads < 400) numbers.push_back(u_master.submit(read_request(STATUS_ADDRESS)));
++      reads++;
++      due = judge_switched(response, what);
++      if (rise < 0 && response.rdata[STATUS_SATURATED]) rise = response.address_time - last_time;
++      if (response.address_time - HCLK_PERIOD >= bound) begin
++        late_reads++;
++        if (due != 1) fail($sformatf("bench: %s: the model gives SATURATED %0d past the bound", what, due));
++      end
++    end
++    if (rise < 0) fail($sformatf("%s: SATURATED still 0 past the port bound", what));
++
++    // Stay high once the new source runs
++    if (switching) wait_status(STATUS_SOURCE, 1'(mode_now), 100, {what, ", core clock source"});
++    repeat (3) begin
++      wait_ns(100);
++      u_master.transfer(read_request(STATUS_ADDRESS), response);
++      void'(judge_switched(response, {what, ", after the change-over"}));
++      if (!response.rdata[STATUS_SATURATED]) fail($sformatf("%s: SATURATED fell after the change-over (STATUS %08h)", what, response.rdata));
++    end
++
++    // Fall with a clear
++    quiet_clear({what, ", clear"});
++  endtask
++
++  // Flag in mode B: rise within the port bound, later traffic and a clear under traffic
++  task automatic check_saturation_mode_b();
++    int idle_lengths[$];
++    int fill_lengths[$];
++    int lose_lengths[$];
++    quiet_clear("mode B, clear before");
++    write_mode(1);
++    set_fe_period(7.35);
++    idle_lengths = '{1, 3};
++    fill_lengths = '{4};
++    lose_lengths = '{5};
++    saturation_round(29, 20, 5, idle_lengths, fill_lengths, lose_lengths, "mode B round");
++    saturated_under_traffic(6, 24, 31, "mode B round, later traffic");
++    clear_saturated(24, 31, "mode B round, clear");
++    set_fe_period(MODE_A_PERIOD);
++  endtask
++
++  // MODE written in both directions while a lost update crosses into hclk
++  task automatic check_saturation_switch();
++    realtime calibration[2];
++    realtime rise;
++    realtime write_end;
++    realtime offset;
++    realtime low_write[2];
++    realtime high_write[2];
++    realtime low_rise[2];
++    realtime high_rise[2];
++    int attempts[2];
++    int bin;
++    int from;
++    quiet_clear("flag cases, clear before");
++
++    // Rise with no MODE write, in each mode
++    for (int mode = 1; mode >= 0; mode--) begin
++      if (mode_now != mode) write_mode(mode);
++      lost_update_at_switch(50 + mode, 0, 0, $sformatf("mode %s, no MODE write", mode ? "B" : "A"), calibration[mode], write_end);
++      if (calibration[mode] < 0) calibration[mode] = LOST_UPDATE_CYCLES * core_period();
++      note($sformatf("mode %s: SATURATED rose %0.1f ns after the last beat with no MODE write", mode ? "B" : "A", calibration[mode]));
++    end
++
++    // Sweep the MODE write across the rise, from A to B and back at each step
++    // The range runs from 240 ns before the rise seen with no MODE write to 20 ns after it, so it holds the write
++    // edge of the lost update, which comes at most five hclk edges before the rise. The MODE write ends on an hclk
++    // edge, and the last beat falls at a new hclk phase in each attempt, so the 5 ns steps still spread its end
++    // over the whole range.
++    low_write = '{1e9, 1e9};
++    high_write = '{-1e9, -1e9};
++    low_rise = '{1e9, 1e9};
++    high_rise = '{-1e9, -1e9};
++    attempts = '{0, 0};
++    for (int step = 0; step < 53; step++) begin
++      for (int direction = 0; direction < 2; direction++) begin
++        from = mode_now;
++        bin = (7 * step + 3 * direction) % 64;
++        offset = calibration[from] - 240 + 5 * step;
++        lost_update_at_switch(bin, 1, offset, $sformatf("MODE from %s at %0.1f ns", from ? "B" : "A", offset), rise, write_end);
++        attempts[from]++;
++        if (write_end < low_write[from]) low_write[from] = write_end;
++        if (write_end > high_write[from]) high_write[from] = write_end;
++        if (write_end < rise) begin
++          if (rise < low_rise[from]) low_rise[from] = rise;
++          if (rise > high_rise[from]) high_rise[from] = rise;
++        end
++      end
++      if (step % 13 == 12) note($sformatf("%0d MODE writes against a lost update", 2 * (step + 1)));
++    end
++    for (int mode = 0; mode < 2; mode++)
++      note($sformatf("from mode %s: %0d MODE writes ending %0.1f to %0.1f ns after the last beat, SATURATED rose %0.1f to %0.1f ns after it where the write came first (%0.1f ns with none, bound %0.1f ns)",
++                     mode ? "B" : "A", attempts[mode], low_write[mode], high_write[mode], low_rise[mode], high_rise[mode],
++                     calibration[mode], LOST_UPDATE_CYCLES * slower_period() + (SATURATED_HCLK_CYCLES + 1) * HCLK_PERIOD));
++  endtask
++
    // Counters preloaded near 2^32 - 1 saturate
    task automatic run_saturate();
      int positions[$];
-@@ -1004,6 +1266,7 @@
+@@ -1004,6 +1453,7 @@
      int preload_counter_index[$];
      bit [31:0] preload_value[$];
      bit [31:0] data;
@@ -367,7 +561,7 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
      response_t response;
      int count;
      int bin_list[$];
-@@ -1024,6 +1287,7 @@
+@@ -1024,6 +1474,7 @@
      read_counter(63, 2, data, response);
      if (response.error || data != 32'h1234_5678) fail($sformatf("bin 63 counter 2 reads %08h after a second preload", data));
      note("13 counters preloaded near 2^32 - 1");
@@ -375,7 +569,7 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
  
      // Codewords that push the preloaded counters past the top
      positions.delete();
-@@ -1060,7 +1324,18 @@
+@@ -1060,7 +1511,19 @@
      if (count != model.size()) fail($sformatf("%0d codewords complete at the pins, CODEWORDS shows %0d", model.size(), count));
      bin_list = '{10, 27, 63};
      compare_bins(bin_list, 0, model.size(), "saturated bins");
@@ -391,6 +585,7 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
 +    check_saturated("after a clear", flag);
 +    note("SATURATED high after the lost updates, low after a clear");
 +    check_saturation_flag();
++    check_saturation_mode_b();
    endtask
  
    // Value whose only zero is bit z, or all ones for z = 32

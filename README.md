@@ -176,8 +176,13 @@ Release 1.1:
 - Equivalence is proved against the release synthesis merged with the patched synthesis's cones, not against the
   patched synthesis itself, against which three Chien search flags stay undecided at the check's effort. The rtl
   check (patched RTL against the database) passes.
-- Design review row S1 (the bound across a MODE change-over) has no bench case, and the flag is checked in mode A
-  only. Row S5 (STATUS bit 3 in test mode) is checked in the unit bench only.
+- Design review row S1 (the bound across a MODE change-over) has a bench case in ``+test=switch`` and the flag is
+  checked in mode B in ``+test=saturate``; both were added after commit 8c547cd, so the release run of 1.1 did
+  not run them. Both hold the flag
+  to the port bound only, which is loose: the flag rose about 1.53 to 1.60 us after the last beat against a bound
+  of about 2.1 to 2.2 us, so a delay of up to about 28 hclk cycles would pass them (a flag made one hclk cycle late
+  in mode B passed, one made 40 cycles late failed, in scratch copies). Row S5 (STATUS bit 3 in test mode) is
+  checked in the unit bench only.
 - Sign-off's mutant sample on the patched design fell on none of the new lines (survivors 11, 15, 21, 90 and 92,
   as in release 1.0). A deliberately broken bank term (flag on any all-ones write) failed both the unit bench and
   `+test=saturate`, in a scratch copy.
