@@ -589,6 +589,67 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
    endtask
  
    // Value whose only zero is bit z, or all ones for z = 32
+@@ -1734,6 +2197,47 @@
+     compare_bins(bin_list, 0, model.size(), "code change bins");
+   endtask
+ 
++  // Read a register back with HWDATA at the other value
++  // The slave applies a register write in its data phase, so a read whose address phase follows that phase must
++  // return the register and not HWDATA, which the master may drive freely outside a write's data phase.
++  task automatic read_back_apart(bit [13:0] address, bit value, string name);
++    bit [31:0] other;
++    bit [31:0] data;
++    bit write_ready;
++    bit write_resp;
++    bit read_ready;
++    bit read_resp;
++
++    other = value ? 32'h0000_0000 : 32'hFFFF_FFFF;
++
++    // Write the register
++    u_master.raw_begin();
++    @(negedge hclk);
++    u_master.raw_drive(write_request(address, 32'(value)));
++    @(negedge hclk);
++    write_ready = ahb_hreadyout;
++    write_resp = ahb_hresp;
++    u_master.raw_idle();
++    u_master.raw_data(32'(value));
++
++    // Read it in the next address phase, with every HWDATA bit inverted
++    @(negedge hclk);
++    u_master.raw_drive(read_request(address));
++    u_master.raw_data(other);
++    @(negedge hclk);
++    data = ahb_hrdata;
++    read_ready = ahb_hreadyout;
++    read_resp = ahb_hresp;
++    u_master.raw_idle();
++    u_master.raw_data(other);
++    u_master.raw_end();
++
++    if (!write_ready || write_resp) fail($sformatf("%s write of %0d was not a zero-wait OKAY", name, value));
++    if (!read_ready || read_resp) fail($sformatf("%s read after its write was not a zero-wait OKAY", name));
++    else if (data !== 32'(value))
++      fail($sformatf("%s reads %08h after a write of %0d, with HWDATA at %08h in the read", name, data, value, other));
++  endtask
++
+   // AHB-Lite protocol cases
+   task automatic run_ahb();
+     request_t request;
+@@ -1861,6 +2365,12 @@
+     ahb_write(CLEAR_ADDRESS, 0);
+     check_register(STATUS_ADDRESS, 0, "STATUS after writing 0 to CLEAR");
+ 
++    // Register reads after a write's data phase ignore HWDATA
++    read_back_apart(CODE_ADDRESS, 1, "CODE");
++    read_back_apart(CODE_ADDRESS, 0, "CODE");
++    read_back_apart(MODE_ADDRESS, 0, "MODE");
++    read_back_apart(CLEAR_ADDRESS, 0, "CLEAR");
++
+     // Light traffic, then every touched bin
+     start_stream(12, KIND_LIGHT, 5, 0, 3);
+     drain(count);
 diff -ruN a/tb/unit/bins_unit_tb.sv b/tb/unit/bins_unit_tb.sv
 --- a/tb/unit/bins_unit_tb.sv
 +++ b/tb/unit/bins_unit_tb.sv
