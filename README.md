@@ -137,6 +137,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make check-place`, `make timing`, `make image-final`, `make image-clock` | placement checks, slack by clock and corner, the routed layout picture, the core_clk tree picture |
 | `make eco-saturation-copy`, `make eco-saturation-synth` | release 1.1's patched copy in `build/eco_saturation`, and its synthesis with the merged netlist that sign-off proves against |
 | `make eco-saturation`, `make own-checks-saturation`, `make image-saturation` | the release 1.1 ECO from an existing release 1.0 database, the own checks on it, and the picture of its cells |
+| `make views-saturation` | release 1.1's hand-off views in `build/flow/views_saturation`, written by the release 1.0 view rules from the ECO's database with the patched copy's constraints |
+| `tests/mutant_proofs/run.sh` | a property proof (SymbiYosys, abc pdr) that the Chien search is busy only with valid flags, which makes a mutant of the bins' idle term harmless, and the reversed property, which must fail; run by hand, not in CI |
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
