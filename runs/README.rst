@@ -289,3 +289,23 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      - DRC 0, LVS clean, antenna 0
      - 57.8%
+   * - r34
+     - release run of 1.1 (commit 8c547cd): ``make signoff`` in a fresh clone, release 1.0 and the ECO from
+       nothing, then ``signoff run signoff/cuesta_jta_saturation.toml --release``
+     - sign-off of both, SIGNOFF PASS (30 and 31 passed) and --release PASS; own checks 6 of 6 on each; figures
+       equal to r30's and r33's
+     - +0.336 (mode_a), +0.079 (mode_b)
+     - 0
+     - +0.049 (fast)
+     -
+     - DRC 0, LVS clean, antenna 0
+     - 57.8%
+   * - r35
+     - mutant draws with seeds 2 and 3 on release 1.1's configuration, and a read-back check in ``+test=ahb``
+     - mutants, both draws passing; one survivor caught by the new check, nine answered with reasons
+     -
+     -
+     -
+     -
+     -
+     -

@@ -15,14 +15,23 @@ stage of commit 3dd3ffb. r30's whole sign-off on it failed only on five pending 
 them; with the pending list emptied, r31 ran it again with `--record`: SIGNOFF PASS, 28 passed, and lock, frozen,
 rebuilt, levels, faults and record not applicable. The release run, r32, is `make signoff`, `make views` and
 `signoff run --release` from the release commit 9e3b152 in the same clone: SIGNOFF PASS in both sign-off runs,
-own checks 6 of 6, views within 5.7 ps of flat timing, and every figure equal to r30's. Records are in [runs/](runs/README.rst) (r27 to r29
-for the ECO's clock round, r30 to r32 for the release).
+own checks 6 of 6, views within 5.7 ps of flat timing, and every figure equal to r30's. Release 1.1's release
+run, r34, built release 1.0 again from nothing in a fresh clone of commit 8c547cd: SIGNOFF PASS with 30 passed
+(lock judged), own checks 6 of 6, and 121 of the 122 figures of its report equal to r30's (the RTL simulation's
+run time differs). Records are in [runs/](runs/README.rst) (r27 to r29 for the ECO's clock round, r30 to r32 for
+the release, r34 for the rebuild).
 
-**Release 1.1: STATUS.SATURATED** (see the interface document), an ECO on the routed release 1.0 database:
-SIGNOFF PASS in run r33 (30 passed), with all six own checks passing on its database (run r33). Release 1.1 is not yet released: its release run, `make signoff` from a fresh clone of the release commit with both databases built from nothing and then `signoff run --release`, was not made, and r33 built the ECO on r30's database in the main work folder. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
+**Release 1.1: STATUS.SATURATED** (see the interface document), an ECO on the routed release 1.0 database, is
+released at commit 8c547cd. Its release run, r34, is `make signoff` in a fresh clone of that commit, which built
+release 1.0 and then the ECO from nothing: SIGNOFF PASS for `cuesta_jta` (30 passed) and for
+`cuesta_jta_saturation` (31 passed), the own checks 6 of 6 on each database, and then `signoff run
+signoff/cuesta_jta_saturation.toml --release`: SIGNOFF PASS, 31 passed. The frozen check found no start cell
+moved or removed (210 cells added, 801 nets rerouted), and every figure equals r33's, the first build of the ECO
+on r30's database. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
 ECO is a script on the released database (`make eco-saturation`), and `signoff/cuesta_jta_saturation.toml` judges
 it with the same limits, a `[frozen]` table on the released database and the ECO's own goals. The change and its
-run are recorded in [runs/r33_saturation_eco.rst](runs/r33_saturation_eco.rst); the picture shows its cells
+runs are recorded in [runs/r33_saturation_eco.rst](runs/r33_saturation_eco.rst) and
+[runs/r34_release_1_1.rst](runs/r34_release_1_1.rst); the picture shows its cells
 (blue in the banks, red in the bin engine, green at the AHB slave, purple clock and reset buffers, orange repair
 cells; grey lines join each cell to the cells it connects to).
 
@@ -34,19 +43,19 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
 
 | Target | Specification | Release 1.0 | Run | Release 1.1 | Run |
 |---|---|---|---|---|---|
-| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r30 | 135.9 (bench) | r33 |
-| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r30 | 132.0 (bench) | r33 |
-| Latency to the bins, polled | 265 cycles | 231 (bench) | r30 | 231 (bench) | r33 |
-| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r30 | 34,370 cells in the merged netlist; the ECO added 210 cells | r33 |
-| Setup, every mode and corner | no negative slack | +0.341 ns (mode_a), +0.085 ns (mode_b), +17.095 ns (shift) | r30 | +0.336 ns (mode_a), +0.079 ns (mode_b), +17.084 ns (shift) | r33 |
-| Hold, every mode and corner | no negative slack | +0.157 (slow), +0.144 (typical), +0.050 ns (fast), worst over the three modes | r30 | +0.213 (slow), +0.136 (typical), +0.049 ns (fast), worst over the three modes | r33 |
-| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.530 ns (slow) and 0.407 ns (fast) in every mode; ref_clk 0.185 ns (extracted) | r30 | core_clk 0.529 ns (slow) and 0.419 ns (fast) in modes A and B; ref_clk 0.185 ns (extracted) | r33 |
-| Insertion delay from either source pin | 2.7 ns | core_clk 2.502 ns from fe_clk (mode_a), 2.619 ns from ref_clk (mode_b) | r30 | core_clk 2.501 ns from fe_clk (mode_a), 2.623 ns from ref_clk (mode_b) | r33 |
-| Static IR drop | 3% per rail | 0.17% (2.0 mV) at 81.0 mW | r30 | 0.17% (2.0 mV) at 81.4 mW | r33 |
-| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r30 | the same floorplan; 57.9% routed | r33 |
-| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r30 | unchanged (frozen check: outline, ports, pins and pin order unchanged) | r33 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 in global routing | r30 | no signal wire above Metal5 | r33 |
-| ECO: cells added, moved, removed; nets rerouted | at most 340, 0, 0 and 1,200 (twice the estimate) | | | 210, 0, 0 and 801 (estimate 170 cells and 600 nets) | r33 |
+| Throughput, RS(544,514) | 136 cycles a codeword | 135.9 (bench) | r30, r34 | 135.9 (bench) | r33, r34 |
+| Throughput, RS(528,514) | 132 cycles a codeword | 132.0 (bench) | r30, r34 | 132.0 (bench) | r33, r34 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r30, r34 | 231 (bench) | r33, r34 |
+| Size | about 30,000 cells | 34,060 cells in the synthesized netlist, 27,402 without buffers and ties, 4,835 registers | r30, r34 | 34,370 cells in the merged netlist; the ECO added 210 cells | r33, r34 |
+| Setup, every mode and corner | no negative slack | +0.341 ns (mode_a), +0.085 ns (mode_b), +17.095 ns (shift) | r30, r34 | +0.336 ns (mode_a), +0.079 ns (mode_b), +17.084 ns (shift) | r33, r34 |
+| Hold, every mode and corner | no negative slack | +0.157 (slow), +0.144 (typical), +0.050 ns (fast), worst over the three modes | r30, r34 | +0.213 (slow), +0.136 (typical), +0.049 ns (fast), worst over the three modes | r33, r34 |
+| Skew, core_clk and ref_clk | 0.6 ns | core_clk 0.530 ns (slow) and 0.407 ns (fast) in every mode; ref_clk 0.185 ns (extracted) | r30, r34 | core_clk 0.529 ns (slow) and 0.419 ns (fast) in modes A and B; ref_clk 0.185 ns (extracted) | r33, r34 |
+| Insertion delay from either source pin | 2.7 ns | core_clk 2.502 ns from fe_clk (mode_a), 2.619 ns from ref_clk (mode_b) | r30, r34 | core_clk 2.501 ns from fe_clk (mode_a), 2.623 ns from ref_clk (mode_b) | r33, r34 |
+| Static IR drop | 3% per rail | 0.17% (2.0 mV) at 81.0 mW | r30, r34 | 0.17% (2.0 mV) at 81.4 mW | r33, r34 |
+| Utilization at the start | 52% | 52.33% in the floorplan database (52.11% predicted); 57.8% routed | r19, r30, r34 | the same floorplan; 57.9% routed | r33, r34 |
+| Outline | 1.6:1, long side west-east; die area goal 2,780,000 to 2,820,000 um2 | die 2116.80 x 1323.00 um (2,800,526 um2), core 2096.64 x 1300.32 um | r30, r34 | unchanged (frozen check: outline, ports, pins and pin order unchanged) | r33, r34 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal wire above Metal5; clock nets on Metal4 and Metal5 in global routing | r30, r34 | no signal wire above Metal5 | r33, r34 |
+| ECO: cells added, moved, removed; nets rerouted | at most 340, 0, 0 and 1,200 (twice the estimate) | | | 210, 0, 0 and 801 (estimate 170 cells and 600 nets) | r33, r34 |
 
 ## Sign-off
 
@@ -81,6 +90,10 @@ for a block of over 10,000 cells (`[decks] extra_rules = false`, noted on every 
 
 ### Release 1.1
 
+r34, the release run, gave the figures below again from a fresh clone of 8c547cd with both databases built from
+nothing: SIGNOFF PASS for both configurations, 31 passed for release 1.1 (lock now judged, with the locked files
+beside the clone), and `--release` PASS. The rest of this section describes r33, the first build.
+
 `make signoff` now builds release 1.0 and then the ECO, and runs both sign-offs and the own checks on both
 databases: release 1.0's while the ECO is built, release 1.1's (`make own-checks-saturation`, in the patched copy)
 beside its sign-off. r33 is the ECO built with `make eco-saturation` on the release 1.0 database of r30 (in r30's
@@ -112,12 +125,12 @@ when the check fails; it did, on the release 1.0 database).
 
 | Check | What it does | Release 1.0 | Run | Release 1.1 | Run |
 |---|---|---|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30 | PASS, 6 of 6: core_clk skew 0.529 ns (slow) and 0.419 ns (fast), insertion 2.501 ns (mode_a) and 2.623 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.394 ns; trunks not timed in shift | r33 |
-| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30 | PASS, 52.33% and 57.8% | r33 |
-| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them in three cases, one simulation a case side by side: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33 |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30 | PASS on the patched synthesis | r33 |
-| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30 | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, 2048 counters equal to the model | r33 |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30 | PASS on the patched RTL | r33 |
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion from the source pins, each mode at each corner, from the extracted SPEF | PASS, 6 of 6: core_clk skew 0.530 ns (slow) and 0.407 ns (fast), insertion 2.502 ns (mode_a) and 2.619 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.390 ns (slow, modes A and B) | r30, r34 | PASS, 6 of 6: core_clk skew 0.529 ns (slow) and 0.419 ns (fast), insertion 2.501 ns (mode_a) and 2.623 ns (mode_b); ref_clk skew 0.185 ns, insertion 1.394 ns; trunks not timed in shift | r33, r34 |
+| `tests/utilization` | utilization of the floorplan and final databases; start within 0.5 point of 52% (r15's 53.58% fails it) | PASS, 52.33% and 57.6% | r30, r34 | PASS, 52.33% and 57.8% | r33, r34 |
+| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them in three cases, one simulation a case side by side: fe_clk and ref_clk free-running at 132.8125 and 137.5 MHz, stopped low, stopped high | PASS, 3 of 3 cases, eight chains of 604 and 605 elements | r30, r34 | PASS, 3 of 3 cases on the same eight chains (4,833 scan flops); the new flops are not on a chain | r33, r34 |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp, scan_out after reset | PASS on the synthesized netlist | r30, r34 | PASS on the patched synthesis | r33, r34 |
+| `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30, r34 | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, 2048 counters equal to the model | r33, r34 |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30, r34 | PASS on the patched RTL | r33, r34 |
 
 ## Using the repository
 
@@ -170,11 +183,9 @@ ref_clk (reviewed as the design review describes, findings M1 to M3 in the desig
 
 Release 1.1:
 
-- No check of release 1.1 failed in r33, so `signoff/pending` stays empty.
-- The release run of release 1.1 was not made: `make signoff` in a fresh clone of the release commit, building
-  release 1.0 and the ECO from nothing, and `signoff run signoff/cuesta_jta_saturation.toml --release`. r33
-  built the ECO in the main work folder on r30's database. A first attempt had been built on a stale database
-  left in that folder by an earlier closure ECO trial; its figures are discarded (see the run record).
+- No check of release 1.1 failed in r33 or r34, so `signoff/pending` stays empty.
+- r33, the first build of the ECO, was made in the main work folder on r30's database, and a first attempt there
+  on a stale database is discarded (see its record). r34 built everything from nothing and gave r33's figures.
 - Equivalence is proved against the release synthesis merged with the patched synthesis's cones, not against the
   patched synthesis itself, against which three Chien search flags stay undecided at the check's effort. The rtl
   check (patched RTL against the database) passes.
@@ -187,11 +198,14 @@ Release 1.1:
   checked in the unit bench only.
 - Sign-off's mutant sample on the patched design fell on none of the new lines (survivors 11, 15, 21, 90 and 92,
   as in release 1.0). A deliberately broken bank term (flag on any all-ones write) failed both the unit bench and
-  `+test=saturate`, in a scratch copy.
+  `+test=saturate`, in a scratch copy. Draws with seeds 2 and 3 (r35) hit two new lines, both caught, and left ten
+  survivors in release 1.0's logic: one is now caught by a read-back check in `+test=ahb` (added after 8c547cd),
+  and nine have reasons, of which one is proved (`tests/mutant_proofs`) and four are argued by hand. Seed 2's draw
+  passes its bar with no mutant to spare.
 - The ECO's routing keeps the wires that the closure ECO's misread test would sweep (over 1,000 nets); the router
   read them without a DRT-1010 stop in every round of r33, and sign-off's routing check passed.
-- Release 1.1's hand-off views are not built: `make views` writes release 1.0's. The ports, pins and outline are
-  unchanged (frozen check), so release 1.0's LEF applies; the Liberty models are not rebuilt for HRDATA bit 3.
+- Release 1.1's hand-off views (`make views-saturation`) were written from r34's database after the release
+  commit, with the view rules of commit e707907; `doc/pin_timing.rst` still gives release 1.0's tables.
 - `eco/saturation/eco_saturation_route.tcl` repeats most of `flow/scripts/eco_route.tcl`, and the
   `sat_route_round` recipe repeats `eco_route_round`, because the release 1.0 scripts are inputs of the released
   database and stay as they are.
@@ -218,9 +232,10 @@ clock-tree check) had nothing under them in r30 and are removed.
   pulse check inside the design sees; the clock unit bench catches it, and the sign-off's design check forbids
   the top-level bench from reaching inside.
 - The release run (r32) reran the sign-off and the own checks in the clone that built r30, advanced to the
-  release commit; its flow and ECO stages were not built again, since their inputs are unchanged. A clone of the
-  release commit built from nothing was not run; it is the first part of release 1.1's release run, which was
-  not made either.
+  release commit; its flow and ECO stages were not built again, since their inputs are unchanged. r34 built
+  release 1.0 from nothing in a fresh clone of 8c547cd, whose RTL, constraints and flow rules for release 1.0's
+  database equal the release commit's (since then the Makefile's sign-off and CI targets and the clock skew check
+  changed): SIGNOFF PASS and 121 of 122 figures equal to r30's.
 - CI: `make ci` in a fresh clone of commit 099133f (release 1.0 and the r32 record) with an empty HOME passed 10
   of 10 in 18 min 50 s, with the two lanes side by side and nothing else running; the flow lane's run through global placement took
   14 min 46 s of it, so the margin to the 20 minute aim is small.
