@@ -87,9 +87,16 @@ The worst slow-corner hold path is the same in both databases, bank 6's ``write_
 Views
 -----
 
-``make views-saturation VIEWS_RUN=r34`` then wrote release 1.1's hand-off views from this database (from the
-project's checkout at commit e707907 or later, whose view rules read the clone's work folder). Its result is in the
-README's release 1.1 column.
+``make views-saturation VIEWS_RUN=r34`` then wrote release 1.1's hand-off views from this database, run from the
+project's checkout at commit 5ecfbbd with ``WORK_HOME`` and ``SAT_COPY`` set to the clone's folders. The six
+Liberty models passed their check against flat timing::
+
+    check_mode_a_slow: VIEWS CHECK compared 1008 arcs, largest difference 5.1 ps, tolerance 10.0 ps
+    check_mode_a_fast: VIEWS CHECK compared 1008 arcs, largest difference 4.9 ps, tolerance 10.0 ps
+    check_mode_b_slow: VIEWS CHECK compared 1008 arcs, largest difference 5.1 ps, tolerance 10.0 ps
+    check_mode_b_fast: VIEWS CHECK compared 1008 arcs, largest difference 4.9 ps, tolerance 10.0 ps
+    check_shift_slow: VIEWS CHECK compared 1038 arcs, largest difference 5.8 ps, tolerance 10.0 ps
+    check_shift_fast: VIEWS CHECK compared 1038 arcs, largest difference 5.1 ps, tolerance 10.0 ps
 
 What r34 did not do: the bench cases added after 8c547cd (MODE writes against a lost update, the flag in mode B,
 register read-back against HWDATA) were not part of this run; they ran in sign-off's function groups on the later
