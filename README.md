@@ -210,8 +210,9 @@ Release 1.1:
 - `eco/saturation/eco_saturation_route.tcl` repeats most of `flow/scripts/eco_route.tcl`, and the
   `sat_route_round` recipe repeats `eco_route_round`, because the release 1.0 scripts are inputs of the released
   database and stay as they are.
-- CI: `.ci/run` in a fresh clone of commit 8c547cd with an empty HOME passed 14 of 14 in 15 min 58 s, with
-  the release run of 1.1 in its synthesis and placement beside it. The flow through global placement took 857 s,
+- CI: `.ci/run` in a fresh clone of commit 119d68a with an empty HOME and nothing else running passed 14 of 14
+  in 15 min 37 s (flow through global placement 843 s). In a fresh clone of commit 8c547cd it passed 14 of 14 in
+  15 min 58 s, with the release run of 1.1 in its synthesis and placement beside it. The flow through global placement took 857 s,
   and the checks on its database then ran side by side (scan shift 97 s, floorplan bad inputs 89 s, early
   sign-off 83 s, constraint and floorplan checks 71 s). The run before, of commit e4dd90c with those checks one
   after another, took 19 min 55 s on a quiet machine, and the landing's CI of 56a6091 took 1249 s.
