@@ -26,7 +26,8 @@ released at commit 8c547cd. Its release run, r34, is `make signoff` in a fresh c
 release 1.0 and then the ECO from nothing: SIGNOFF PASS for `cuesta_jta` (30 passed) and for
 `cuesta_jta_saturation` (31 passed), the own checks 6 of 6 on each database, and then `signoff run
 signoff/cuesta_jta_saturation.toml --release`: SIGNOFF PASS, 31 passed. The frozen check found no start cell
-moved or removed (210 cells added, 801 nets rerouted), and every figure equals r33's, the first build of the ECO
+moved or removed (210 cells added, 801 nets rerouted), and every figure but the RTL simulation's run time
+equals r33's, the first build of the ECO
 on r30's database. Its sources are patches in [eco/saturation](eco/saturation) that make applies to a copy, the
 ECO is a script on the released database (`make eco-saturation`), and `signoff/cuesta_jta_saturation.toml` judges
 it with the same limits, a `[frozen]` table on the released database and the ECO's own goals. The change and its
