@@ -99,7 +99,8 @@ Liberty models passed their check against flat timing::
     check_shift_fast: VIEWS CHECK compared 1038 arcs, largest difference 5.1 ps, tolerance 10.0 ps
 
 The pin and timing sheet's tables, generated from these views into a scratch copy of the sheet, differ from
-release 1.0's (r30) only on the pass-through ports, by 1 to 2 ps. The sheet in the repository keeps release 1.0's.
+release 1.0's (r30) by 1 to 2 ps in the pass-through figures and in the sym_ready flop's insertion in shift at
+the fast corner. The sheet in the repository keeps release 1.0's.
 
 What r34 did not do: the bench cases added after 8c547cd (MODE writes against a lost update, the flag in mode B,
 register read-back against HWDATA) were not part of this run; they ran in sign-off's function groups on the later
