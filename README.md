@@ -208,7 +208,7 @@ Release 1.1:
 - Release 1.1's hand-off views (`make views-saturation`) were written from r34's database after the release
   commit, with the view rules of commit e707907: six Liberty models within 5.8 ps of flat timing (r34).
   `doc/pin_timing.rst` still gives release 1.0's tables. Generated from r34's release 1.1 views into a scratch
-  copy, they differ from them by 1 to 2 ps in 18 lines: the pass-through figures (stage insertion, pt_in arrival and
+  copy, they differ from them by 1 to 2 ps in 9 table rows: the pass-through figures (stage insertion, pt_in arrival and
   hold, pt_out arrival and slack) and the sym_ready flop's insertion in shift at the fast corner.
 - `eco/saturation/eco_saturation_route.tcl` repeats most of `flow/scripts/eco_route.tcl`, and the
   `sat_route_round` recipe repeats `eco_route_round`, because the release 1.0 scripts are inputs of the released
