@@ -20,23 +20,36 @@ export CLOCK_GATE_SKIP_MODULES = cuesta_bin_bank*
 # Tree: the core_clk gates are copied to the leaves after the tree is built (clock_gate_tree.tcl). A copy driving
 # six registers comes about as late as a leaf buffer driving eight (run r38). Leaf buffers are sg13g2_buf_4,
 # which holds eight registers within 60 um and loads its parent a fifth as much as the stock sg13g2_buf_16.
-export CLOCK_GATE_LEAF_CLOCKS = core_clk
-export CLOCK_GATE_CLUSTER_SIZE = 6
+export CLOCK_GATE_LEAF_CLOCKS = core_clk fe_clk_tree
+export CLOCK_GATE_CLUSTER_SIZE = 4
 export CLOCK_GATE_CLUSTER_DIAMETER = 60
-export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+export CLOCK_LEAF_BUFFER = sg13g2_buf_8
+# Before the gates go to the leaves, the lowest three levels of the gated trees are planned round the SRAM rows
+# (clock_tree_plan.tcl): a load across a row from its driver moves to a driver on its side within 150 um, or gets a
+# copy of its driver.
+export CLOCK_PLAN_LEVELS = 3
+export CLOCK_PLAN_REGROUP = 0
+export CLOCK_SOURCE_TRUNKS = 1
+export GATED_GRT_HORIZONTAL =
+export CLOCK_PLAN_DISTANCE = 150
 GATED_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
-                 -sink_clustering_max_diameter 60 -no_insertion_delay -sink_clustering_buffer $(CLOCK_LEAF_BUFFER)
+                 -sink_clustering_max_diameter 60 -no_insertion_delay -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) \
+                 -sink_clustering_levels 2
 export CLOCK_GATE_FREE = cuesta_clock_reset*/w:* cuesta_core_clock_mux*/w:* cuesta_clock_test_mux*/w:* cuesta_sync*/w:* \
                          cuesta_reset_sync*/w:* cuesta_pass_through*/w:* cuesta_rate_fifo*/w:input_* %u %u %u %u %u %u
 # The gates remove 38,800 um2 of enable multiplexers and their logic, so the gated netlist fills 50.7% of release
 # 1.1's core (run r37). The outline stays, so the flow goes on with a tolerance of 1.5 points; the own utilization
 # check keeps the specification's half point.
+# Every stage runs on four threads, so that the layout repeats exactly from one build to the next (the placer and
+# the detailed router give results that depend on the thread count).
+GATED_CORES = 4
 GATED_MAKE = $(MAKE) --no-print-directory WORK_HOME=$(GATED_WORK) FLOW_VARIANT=$(GATED_VARIANT) SDC_FILE=$(GATED_SDC) \
+             NUM_CORES=$(GATED_CORES) \
              FLOORPLAN_UTILIZATION_TOLERANCE=0.015 \
              VERILOG_FILES="$(addprefix $(CURDIR)/,$(SAT_FILES))" \
              SYNTH_CANONICALIZE_TCL=$(SCRIPTS)/synth_clock_gates.tcl \
              POST_FLOORPLAN_TCL=$(SCRIPTS)/clock_gate_scan.tcl POST_GLOBAL_PLACE_TCL=$(SCRIPTS)/scan_stitch_gated.tcl \
-             PRE_CTS_TCL=$(SCRIPTS)/pre_cts_gated.tcl POST_CTS_TCL=$(SCRIPTS)/post_cts_gated.tcl \
+             PRE_CTS_TCL=$(SCRIPTS)/pre_cts_gated.tcl PRE_GLOBAL_ROUTE_TCL=$(SCRIPTS)/pre_global_route_gated.tcl POST_CTS_TCL=$(SCRIPTS)/post_cts_gated.tcl \
              CTS_ARGS="$(GATED_CTS_ARGS)" ECO_CLOCK_ROUND=0
 
 .PHONY: gated-synth gated-floorplan gated-place gated-cts gated-route gated-final gated-gds gated-eco gated-timing
@@ -92,3 +105,16 @@ image-clock-gated:
 	TREE_TXT=$(GATED_TREE_PNG:.png=.txt) TREE_PNG=$(GATED_TREE_PNG) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) \
 	  $(SCRIPTS)/clock_tree_image.py
 .PHONY: image-clock-gated
+
+# Hand-off views and pin table of release 1.2
+# The release 1.0 rules write them from the gated ECO's database with release 1.2's constraints, as release 1.1's
+# are written (views-saturation). The database is taken as it stands (-o).
+GATED_VIEWS = $(GATED_WORK)/views
+GATED_VIEWS_MAKE = $(MAKE) --no-print-directory -o $(GATED_FINAL)/6_final.odb -o $(GATED_FINAL)/6_final.gds \
+                   WORK_HOME=$(GATED_WORK) FLOW_VARIANT=eco ECO_RESULTS=$(GATED_FINAL) VIEWS=$(GATED_VIEWS) \
+                   VIEW_CONSTRAINTS=$(GATED_CONSTRAINTS) VIEWS_RUN=$(or $(GATED_VIEWS_RUN),gated)
+.PHONY: views-gated pin-table-gated
+views-gated: | $(GATED_SDC)
+	$(GATED_VIEWS_MAKE) views
+pin-table-gated: | $(GATED_SDC)
+	$(GATED_VIEWS_MAKE) pin-table

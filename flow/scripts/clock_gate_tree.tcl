@@ -106,6 +106,8 @@ proc clock_gates_to_leaves {} {
   set max_fanout 8
   set cluster_size $::env(CLOCK_GATE_CLUSTER_SIZE)
   set reach [expr {$::env(CLOCK_GATE_CLUSTER_DIAMETER) * $dbu}]
+  # Distances to taps count the detour round an SRAM row (clock_tree_plan.tcl)
+  set rows [clock_plan_rows $block]
 
   # Collect the gated registers by gate, and the nets that drive leaf buffers
   set groups [dict create]
@@ -199,49 +201,46 @@ proc clock_gates_to_leaves {} {
     }
   }
 
-  # Record the nets one level up, which can take a new leaf-driving buffer
+  # Record each tree's nets by depth, for new leaf-driving buffers
   # Where every leaf-driving net near a cluster is full, a buffer like theirs is added beside the cluster on the
-  # nearest net one level up, so that the copy keeps its depth rather than reaching across the die.
-  set grand_taps [dict create]
+  # nearest net one level up with room, so that the copy keeps its depth rather than reaching across the die; where
+  # that level is full too, clock_plan_feed (clock_tree_plan.tcl) adds a buffer there in turn, fed from the level
+  # above.
   set tap_master [dict create]
-  set grand_seen [dict create]
   dict for {name net} $parents {
     if {[$block findNet $name] eq "NULL"} {
       continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    lassign [clock_plan_net $net] driver loads
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set root [clock_tree_root $net $sources]
-    if {$root eq ""} {
-      continue
+    if {$root ne ""} {
+      dict set tap_master $root [[$driver getInst] getMaster]
     }
-    dict set tap_master $root [$driver getMaster]
-    set grand [[$driver findITerm A] getNet]
-    if {[dict exists $grand_seen [$grand getName]]} {
-      continue
-    }
-    dict set grand_seen [$grand getName] 1
-    set loads 0
-    set grand_driver ""
-    foreach iterm [$grand getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      } elseif {[$iterm isOutputSignal]} {
-        set grand_driver [$iterm getInst]
+  }
+  set tree_feeds [dict create]
+  set grand_depth [dict create]
+  if {![info exists ::clock_plan_added]} {
+    set ::clock_plan_added 0
+  }
+  foreach root [dict keys $sources] {
+    set ::clock_plan_feeds [dict create]
+    dict for {level nets} [clock_plan_levels $block [list $root]] {
+      foreach net $nets {
+        lassign [clock_plan_net $net] driver loads
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [clock_plan_point $driver] x y
+        dict lappend ::clock_plan_feeds $level [list $net $x $y [llength $loads] [[$driver getInst] getMaster]]
+        if {[dict exists $parents [$net getName]]} {
+          dict set grand_depth $root [expr {$level - 1}]
+        }
       }
     }
-    if {$grand_driver eq ""} {
-      continue
-    }
-    lassign [$grand_driver getLocation] x y
-    dict lappend grand_taps $root [list [$grand getName] $x $y [expr {$max_fanout - $loads}]]
+    dict set tree_feeds $root $::clock_plan_feeds
   }
 
   # Cluster each gate's registers and give each cluster a copy of the gate
@@ -299,36 +298,23 @@ proc clock_gates_to_leaves {} {
       set index 0
       foreach tap [dict get $taps $root] {
         lassign $tap name x y room kind
-        set distance [expr {abs($x - $cx) + abs($y - $cy) + ($kind eq "leaf" ? 1000 * $reach : 0)}]
+        set distance [expr {[clock_plan_distance $rows $x $y $cx $cy $dbu] + ($kind eq "leaf" ? 1000 * $reach : 0)}]
         if {$room > 0 && ($best < 0 || $distance < $best_distance)} {
           set best $index
           set best_distance $distance
         }
         incr index
       }
-      if {($best < 0 || $best_distance > 2 * $reach) && [dict exists $grand_taps $root]} {
-        set grand_best -1
-        set grand_distance 0
-        set index 0
-        foreach tap [dict get $grand_taps $root] {
-          lassign $tap name x y room
-          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-          if {$room > 0 && ($grand_best < 0 || $distance < $grand_distance)} {
-            set grand_best $index
-            set grand_distance $distance
-          }
-          incr index
-        }
-        if {$grand_best >= 0} {
-          set grand_list [dict get $grand_taps $root]
-          lassign [lindex $grand_list $grand_best] grand_name gx gy room
-          dict set grand_taps $root [lreplace $grand_list $grand_best $grand_best \
-            [list $grand_name $gx $gy [expr {$room - 1}]]]
+      if {($best < 0 || $best_distance > 2 * $reach) && [dict exists $grand_depth $root]} {
+        set ::clock_plan_feeds [dict get $tree_feeds $root]
+        set grand_net [clock_plan_feed $block $rows [dict get $grand_depth $root] $cx $cy $max_fanout $dbu]
+        dict set tree_feeds $root $::clock_plan_feeds
+        if {$grand_net ne ""} {
           set tap_buffer [odb::dbInst_create $block [dict get $tap_master $root] "clock_gate_tap_$added_taps"]
           set tap_net [odb::dbNet_create $block "clock_gate_tap_net_$added_taps"]
           incr added_taps
           $tap_net setSigType CLOCK
-          [$tap_buffer findITerm A] connect [$block findNet $grand_name]
+          [$tap_buffer findITerm A] connect $grand_net
           [$tap_buffer findITerm X] connect $tap_net
           $tap_buffer setLocation $cx $cy
           $tap_buffer setPlacementStatus PLACED
@@ -382,7 +368,7 @@ proc clock_gates_to_leaves {} {
     }
     incr removed
   }
-  puts "Clock gates: $count leaf gates for $removed synthesis gates, $emptied leaf buffers removed, $added_taps leaf-driving buffers added, $far copies more than [expr {2 * $reach / $dbu}] um from their tap, $deeper on leaf nets"
+  puts "Clock gates: $count leaf gates for $removed synthesis gates, $emptied leaf buffers removed, $added_taps leaf-driving buffers added (with $::clock_plan_added feeding buffers of the plan), $far copies more than [expr {2 * $reach / $dbu}] um from their tap, $deeper on leaf nets"
 }
 
 # Give registers hung on branch nets a leaf of their own
