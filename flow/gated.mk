@@ -30,7 +30,10 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_8
 export CLOCK_PLAN_LEVELS = 3
 export CLOCK_PLAN_REGROUP = 0
 export CLOCK_SOURCE_TRUNKS = 1
-export GATED_GRT_HORIZONTAL =
+# Global routing keeps more of Metal3's and Metal5's tracks (derates 0.25 and 0.05 for release 1.0's 0.35 and 0.15):
+# without that, the gated layouts overflowed at the bank channels' mouths (r40; r42's pA, x1 and x2, 43 to 48
+# overflows), and with it x2 routed globally without overflow (pre_global_route_gated.tcl).
+export GATED_GRT_HORIZONTAL = 0.25 0.05
 export CLOCK_PLAN_DISTANCE = 150
 GATED_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
                  -sink_clustering_max_diameter 60 -no_insertion_delay -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) \
