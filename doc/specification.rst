@@ -537,28 +537,40 @@ Clock tree
 A gate adds a cell to the path of its registers, and release 1.1 meets the 2.7 ns insertion limit with 77 ps to
 spare and the 0.6 ns skew limit with 71 ps. Left as synthesis made them, each gate is a sink of the core tree with
 a tree of its own below it, and its registers come a gate and several buffers after the rest: 3.13 ns of insertion
-and 1.07 ns of skew on the estimates of run r37's tree. The core_clk gates are therefore moved to the leaves
-(``clock_gate_tree.tcl``):
+and 1.07 ns of skew on the estimates of run r37's tree. The gates of core_clk and fe_clk are therefore moved to the
+leaves (``clock_gate_tree.tcl``), and the tree's lowest levels are planned round the SRAM rows
+(``clock_tree_plan.tcl``), all in the tree stage's hooks, before routing:
 
-1. Before the tree is built, every register behind a core_clk gate is moved onto the gate's input clock, so the
-   tree builder clusters and balances all 3,300 core_clk sinks alike.
-2. After it is built, the gated registers leave their leaf buffers, and leaf buffers left without loads are
-   removed. Each gate's registers are cut into clusters of up to six within 60 um, and each cluster gets a copy of
-   the gate at its centre, clocked from the nearest net that drives leaf buffers and has room under the fanout
-   limit of 8. A copy thus stands in for a leaf buffer one level down, and its registers keep the depth of the
-   others.
-3. Registers that the builder hung directly on a branch net get a leaf buffer, since they skipped a stage.
+1. Before the tree is built, every register behind a core_clk or fe_clk gate is moved onto the gate's input clock,
+   so the tree builder clusters and balances all sinks of each clock alike.
+2. The builder makes an H-tree with two levels of sink clusters below it (``-sink_clustering_levels 2``): eight
+   registers a leaf within 60 um, leaves ``sg13g2_buf_8``. On the placement of run r40 this spread the core_clk
+   arrivals over 0.29 ns before the gates, against 0.46 ns with one level (run r42).
+3. The core clock mux's inputs are fed straight from the clock ports. The builder hangs them on the ref_clk and
+   fe_clk trees two buffer stages down, and ref_clk's tree has its root below the SRAMs while the port sits on the
+   top edge above the column gap, so the mux input's clock ran down the whole gap and back up round the lowest row.
+   Each mux input now takes a ``sg13g2_buf_16`` beside its port, which drives one wire down (ref_clk) or up
+   (fe_clk) the column gap to the mux, 0.19 ns earlier on estimates (run r42).
+4. The SRAMs' obstructions reach Metal4, where clock nets run upright, so a clock net whose driver and load lie on
+   opposite sides of an SRAM row detours round the row through the column gap or a side column after routing,
+   which the builder does not see. On the lowest three levels, deepest first, a load across a row from its driver
+   moves to a driver of its level on its own side with room within 150 um, or else its group gets a copy of its
+   driver beside it, fed from the level above by the net whose driver is nearest by route; where that level is
+   full, a buffer is added there in turn. The detour is then on a net driven by a tree buffer into one load.
+5. The gated registers leave their leaf buffers, and leaf buffers left without loads are removed. Each gate's
+   registers are cut into clusters of up to four within 60 um, and each cluster gets a copy of the gate at its
+   centre, clocked from the nearest net by route that drives leaf buffers and has room under the fanout limit of
+   8, or from a new leaf-driving buffer beside the cluster where none within 120 um has room. A copy stands in for a
+   leaf buffer, and its registers keep the depth of the others. A ``sg13g2_slgcp_1`` with six registers reached
+   141 to 164 ps of clock slew at the typical corner (run r41), over the 150 ps that sign-off allows; with four it
+   stays under it.
+6. Registers that the builder hung directly on a branch net get a leaf buffer, since they skipped a stage.
 
 Each copy's enable and test enable are buffered, one buffer for every six copies, since one enable can reach sixty
 copies across its unit, and every clock net left over the fanout limit of 8 (the builder can hang all branch
-buffers of a small tree on its root) is split one level down.
-
-Leaf buffers are ``sg13g2_buf_4`` rather than the builder's ``sg13g2_buf_16``. Eight registers within 60 um are
-well within its drive, its input loads the parent net a fifth as much, and a leaf then comes about as late as a gate
-copy that drives six registers. The fe_clk and hclk gates keep a tree of their own below them, since their trees
-are small and their leaf-driving nets have no room for copies. On fe_clk this puts the FIFO words a gate and two
-levels later than the symbol bus registers, which then stand 0.57 ns before the clock's mean arrival at its
-registers (run r39), over the 0.5 ns that sign-off allows a port register. This is open.
+buffers of a small tree on its root) is split one level down. The hclk gates keep a tree of their own below them:
+hclk's tree is small, and its port registers stood 0.33 ns from its mean arrival in run r39, within the 0.6 ns
+that sign-off allows there.
 
 The closure ECO is release 1.0's repair round (hold, setup, slew, capacitance) on the routed database, run by
 ``make gated-eco``. Release 1.0's clock round is left out: it takes a gate copy on a leaf-driving net for a register

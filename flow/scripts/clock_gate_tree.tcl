@@ -526,3 +526,73 @@ proc clock_fanout_repair {} {
   }
   puts "Clock tree: $split nets over the fanout limit split with $buffers buffers"
 }
+
+# Hang the gates of the trees that keep them whole a few levels higher
+# A gate left in place is a sink of its clock's tree with a tree of its own below it, so its registers come a gate
+# and its tree's levels later than the clock's free registers (r39: fe_clk's FIFO words, behind 16 gates, made the
+# clock's mean arrival 0.57 ns later than its symbol bus port registers). Each such gate's clock pin moves to the
+# net `levels` levels above its own, the nearest by route with room, or to a buffer added there beside the gate
+# (clock_plan_feed), so that its registers come about when the free ones do. The gates still cut their whole
+# trees, which copies at the leaves would not.
+proc clock_gates_raise {trees levels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [clock_plan_rows $block]
+  if {![info exists ::clock_plan_added]} {
+    set ::clock_plan_added 0
+  }
+  set raised 0
+  foreach root $trees {
+    set tree_levels [clock_plan_levels $block [list $root]]
+    set depth_of [dict create]
+    set ::clock_plan_feeds [dict create]
+    dict for {level nets} $tree_levels {
+      foreach net $nets {
+        dict set depth_of [$net getName] $level
+        lassign [clock_plan_net $net] driver loads
+        # The tree's root net counts too (its driver is the clock's test mux), so that the level below it can take
+        # a new buffer
+        if {$driver ne ""} {
+          set master [[$driver getInst] getMaster]
+          if {![string match sg13g2_buf_* [$master getName]]} {
+            set master [[ord::get_db] findMaster sg13g2_buf_16]
+          }
+          lassign [clock_plan_point $driver] x y
+          dict lappend ::clock_plan_feeds $level [list $net $x $y [llength $loads] $master]
+        }
+      }
+    }
+    set gates {}
+    dict for {level nets} $tree_levels {
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+              [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [list $iterm $level]
+          }
+        }
+      }
+    }
+    foreach entry $gates {
+      lassign $entry iterm level
+      set target [expr {$level - $levels}]
+      if {$target < 1} {
+        set target 1
+      }
+      lassign [clock_plan_point $iterm] x y
+      set net [clock_plan_feed $block $rows $target $x $y 8 $dbu]
+      if {$net eq ""} {
+        puts "Clock gates: [[$iterm getInst] getName] stays at depth $level, no net at depth $target"
+        continue
+      }
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      # The net left behind loses a load; its driver stays even if it has none left, so the tree keeps its shape
+      incr raised
+      puts [format "Clock gates: %s from %s (depth %d) to %s (depth %d)" [[$iterm getInst] getName] \
+        [$old getName] $level [$net getName] $target]
+    }
+  }
+  puts "Clock gates: $raised gates raised $levels levels, $::clock_plan_added feeding buffers in all"
+}

@@ -296,7 +296,7 @@ proc clock_plan_tree {roots levels_up max_fanout max_distance_um} {
 # level above, so that the new load keeps the depth of its siblings. The builder's upper levels drive two to four
 # loads, so the search ends within a level or two.
 proc clock_plan_feed {block rows depth x y max_fanout dbu} {
-  if {$depth < 1 || ![dict exists $::clock_plan_feeds $depth]} {
+  if {$depth < 0 || ![dict exists $::clock_plan_feeds $depth]} {
     return ""
   }
   set feeds [dict get $::clock_plan_feeds $depth]

@@ -26,6 +26,9 @@ if {$::env(CLOCK_PLAN_LEVELS) > 0} {
   clock_plan_report "after the plan" $::env(CLOCK_GATE_LEAF_CLOCKS)
 }
 clock_gates_to_leaves
+if {[info exists ::env(CLOCK_GATE_RAISE)] && [llength $::env(CLOCK_GATE_RAISE)] == 2} {
+  clock_gates_raise [lindex $::env(CLOCK_GATE_RAISE) 0] [lindex $::env(CLOCK_GATE_RAISE) 1]
+}
 clock_branch_leaves $::env(CLOCK_LEAF_BUFFER)
 clock_gate_enable_trees sg13g2_buf_2
 clock_fanout_repair
