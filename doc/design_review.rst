@@ -350,7 +350,7 @@ Release 1.2: clock gates
 
 The gating plan of the specification (Release 1.2 clock gates) was read against the requirements, the
 specification, the interface document, the release 1.1 RTL and constraints and the first gated synthesis, before
-the layout was built, by working the cases below through it. Rows G1 to G8 come from that reading.
+the layout was built, by working the cases below through it. Rows G1 to G8 come from that reading; G9 to G11 from runs r39 to r42.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,8 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
        Estimates after the tree: 3.13 ns and 1.07 ns with the gates as synthesized (run r37), 2.46 ns and
        0.45 ns with copies at the leaves (run r38). Routed and repaired (run r39): skew 0.771 ns and insertion
        2.947 ns (mode B), over the limits, with ungated bank registers behind detoured leaf nets as the latest
-       sinks. Open.
+       sinks. With the planned tree (G2) and the ports feeding the clock mux, routed before the ECO (run r42,
+       trial x2): skew 0.572 ns, insertion 2.484 (A) and 2.653 ns (B). The release run's figures are in run r43.
    * - G2
      - Release 1.0 met skew only after the ECO's clock round mended the routed tree (1.08 ns before it), and the
        gated flow has no such round.
@@ -380,8 +381,10 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
      - The gated tree is measured after routing first. A mending round, if needed, runs the release 1.0 ECO
        scripts on the gated work folder, and the run record says why.
      - ``tests/clock_skew`` on the routed gated database, with extracted parasitics. Run r39: release 1.0's clock
-       round moved 259 gate copies a level down and was dropped; the tree still crosses the SRAM rows at its leaf
-       level and misses skew and insertion after routing. Open: the tree's upper levels are to be planned.
+       round moved 259 gate copies a level down and was dropped; the tree crossed the SRAM rows and missed skew
+       and insertion after routing. Run r42: the tree's lowest three levels are planned round the rows in the
+       tree stage (``clock_tree_plan.tcl``), so no mending round runs; on gated2's placement the plan took the
+       routed skew from 0.736 to 0.541 ns and the insertion from 2.856 to 2.685 ns (mode B).
    * - G3
      - The first gating step flattened the design before the flow did, which renamed 46 register families
        (``u_fifo.beat_word``, ``u_ahb.ahb_hrdata``, the Gray sources), so crossing constraints and sign-off's
@@ -423,3 +426,24 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
      - low
      - It reads ``build/gated``, where make writes them.
      - ``make signoff`` in a fresh clone.
+   * - G9
+     - fe_clk's 16 FIFO gates kept trees of their own, so the FIFO's 768 registers set fe_clk's mean arrival
+       0.57 ns after the 50 symbol bus registers, which sign-off holds within 0.5 ns of it (run r39).
+     - high
+     - fe_clk's gates go to its leaves as core_clk's do (run r42, trial x2). That costs power (G11); hanging the
+       whole gates two levels higher instead (``CLOCK_GATE_RAISE``) is tried in trial x3.
+     - Sign-off's clocks check: 0.152 ns on trial x2 before the ECO; the release run's figure is in run r43.
+   * - G10
+     - A copy of ``sg13g2_slgcp_1`` driving six registers gave 141 to 164 ps of clock slew at the typical corner,
+       over sign-off's 150 ps (runs r39, r41).
+     - medium
+     - Copies take four registers.
+     - Sign-off's clocks check: 145.7 ps on trial x2 before the ECO (run r42); release run in run r43.
+   * - G11
+     - Copies at the leaves keep the tree above them running in every cycle: with fe_clk's gates at the leaves and
+       four registers a copy, 776 copies and 45 added leaf-driving buffers took the workload's clock network power
+       from 16.60 mW (run r39) to 22.30 mW, over the 20 mW goal, and the total from 64.78 to 71.28 mW, over 70.
+     - high
+     - Open. Whole gates hung higher in their tree keep cutting their trees (trial x3 for fe_clk); the figures of
+       the attempts are in the run record and the README.
+     - Sign-off's power check and goals (run r42 trial x2, run r43).

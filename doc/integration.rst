@@ -230,6 +230,10 @@ chains shift, and in capture each gate follows its functional enable. The chains
 608 registers (4,857 in all, against release 1.1's 4,833) with five lockup latches, so the test program must be
 generated again from release 1.2's netlist. Test mode is otherwise as described above.
 
+Each of ``ref_clk`` and ``fe_clk`` now drives two buffers inside the block rather than one: its tree's root, and
+a ``sg13g2_buf_16`` beside the pin that feeds the core clock mux (specification, Clock tree). The pin's load is in
+release 1.2's timing models and pin sheet.
+
 The block takes less power on the workload's sustained RS(544,514) stream in mode A: 64.8 mW against release
 1.1's 81.4 mW, 16.6 mW of it in the clock network (run r39, before the closure ECO; the release figure comes with
 the release run).

@@ -366,3 +366,26 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      -
      -
+   * - r42
+     - release 1.2's tree planned: probes of the builder's options, trials pA to pD, x1 to x3; x2 is the
+       committed settings (ports feed the clock mux, two clustering levels, the lowest three levels planned
+       round the SRAM rows, fe_clk gated at its leaves, four registers a copy), x3 the same with fe_clk's gates
+       whole and hung two levels higher
+     - x2 routed: core_clk skew 0.572 ns, insertion 2.653 ns (B); sign-off clocks pass; 71.28 mW, clock
+       22.30 mW
+     -
+     -
+     -
+     - x1 48, x2 0 (Metal3 and Metal5 derated less)
+     - 0
+     - 4 threads a stage
+   * - r43
+     - release run of commit 0ee5583: make signoff from nothing in a fresh clone, and --release
+     - sign-off FAIL, 27 passed (power goals 71.25 and 22.26 mW; two stale pending rows; record); own checks fail
+       utilization and switching (bins 56 to 63 X); core_clk skew 0.541 ns, insertion 2.622 ns (B)
+     - +0.092 (mode_b)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 56.9% routed

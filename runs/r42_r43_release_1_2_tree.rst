@@ -165,3 +165,87 @@ items, with fe_clk's port registers 0.152 ns from its mean arrival (r39: 0.574, 
 the typical corner 145.7 ps on ``u_fifo.storage[12][47]`` (r39: 161.3, at most 150). Electrical failed on what the
 closure ECO repairs: 39 pins over the slew limit (worst an SRAM ``B_DIN`` pin, 0.796 ns against 0.595, and one
 gate enable buffer's input) and 10 outputs over 300 fF.
+
+Trial x3: fe_clk's gates whole, hung higher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+x2's power (below, r43) missed both goals. ``clock_gates_raise`` (``CLOCK_GATE_RAISE = fe_clk_tree 2``) leaves
+fe_clk's 16 gates whole and moves each gate's clock pin two levels up its tree, to the net nearest by route with
+room or to one of two buffers added there, so that each gate still cuts its whole tree; core_clk is as in x2 (the
+command line: ``make gated-cts gated-route gated-final GATED_VARIANT=x3 CLOCK_GATE_LEAF_CLOCKS=core_clk
+CLOCK_GATE_RAISE="fe_clk_tree 2"`` from g4's placement). Routed, before the closure ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - x2 (r43's tree)
+     - x3
+     - Limit or goal
+   * - power_mw, clock_power_mw (sign-off, workload)
+     - 71.28, 22.30
+     - 67.23, 18.95
+     - 70, 20
+   * - fe_clk port registers from the mean (sign-off)
+     - 0.152
+     - 0.250
+     - 0.5
+   * - clock slew at typical (sign-off)
+     - 145.7 ps
+     - 129.1 ps
+     - 150 ps
+   * - core_clk skew, insertion A, B (flow's SPEF, slow)
+     - 0.572, 2.484, 2.653
+     - 0.583, 2.520, 2.706
+     - 0.6, 2.7, 2.7
+
+x3 meets both goals and sign-off's clock checks, and misses the own insertion limit from ref_clk by 6 ps before
+the ECO; its latest sink is ``u_bins.op_rdata[0]``, as in x2, 53 ps later after a different routing of the same
+core_clk tree. The closure ECO on x3 was started at the end of the session; its result is not recorded. x3 is not
+the committed default.
+
+r43: the release run of commit 0ee5583
+--------------------------------------
+
+A fresh clone of commit 0ee5583 (the x2 settings as defaults), ``make signoff NUM_CORES=8`` from nothing, with
+``signoff run signoff/cuesta_jta_gated.toml --release`` started beside it once the gated GDS existed (3 h 3 min to
+the release bars' end). The release 1.1 build (release 1.0's flow and ECO, then the saturation ECO, on eight
+threads) gave a database with every cell where r33's has it. The release 1.2 build (four threads a stage) gave a
+placement equal to g4's and a routed database equal to x2's, cell for cell. The closure ECO (release 1.0's repair
+round) added 116 cells: 62 delay cells, 25 nets buffered for slew and 20 for capacitance, none left over either
+limit. Its own two-corner timing read 314 fast-corner removal misses on reset pins (-0.338 ns); one corner at a
+time, kit Liberty on x2's extraction, the worst of them, ``u_bins.g_bank[4].u_bank.s1_valid`` RESET_B, has
++0.934 ns, and sign-off passed every slack item.
+
+Sign-off of release 1.2 (``cuesta_jta_gated``): SIGNOFF FAIL, 27 passed: lock, design, size, structure, equiv,
+crossings (13 of 13), antenna, placement, bench (17 of 17), coverage, grid, parasitics, slack (75 of 75), corners,
+frozen (4 of 4), macros, gatesim (22 of 22), power, mutants, routing, constrained, exceptions, sdc, rtl, ir, lvs
+(10 of 10), drc. Failed: goals (power_mw 71.249 against 70, clock_power_mw 22.263 against 20), and clocks and
+electrical only on the pending rows ``cuesta_jta_gated:clocks`` and ``:electrical``, under which nothing failed
+("remove the row"); record open. ``--release`` gave the same verdict. Figures: setup +0.349 (A), +0.092 (B),
++17.547 ns (shift) at the slow corner; hold +0.178 (slow), +0.134 (typical), +0.049 ns (fast); clock slew
+145.8 ps at typical; fe_clk port registers 0.152 ns from the mean (slow), hclk's 0.331 ns; IR drop 0.16%;
+sequential, combinational, macro and clock power 31.62, 16.25, 1.11 and 22.26 mW.
+
+Own checks on the database (``make own-checks-gated`` inside ``make signoff``): clock_skew passed (core_clk skew
+0.541 ns slow and 0.346 ns fast, insertion 2.447 ns from fe_clk and 2.622 ns from ref_clk, ref_clk skew 0.146 ns;
+the trunks from the ports to the clock mux 0.318 ns from fe_clk and 0.416 ns from ref_clk); clock_gates passed
+(779 gates); scan_shift passed (8 chains, 0 mismatches); four_state and sram_timing passed. utilization failed
+(51.04%, listed). The switching simulation failed: 24 switches under traffic, shortest core_clk pulses 3.686 ns
+high and 3.586 ns low (limit 3.3 ns), no codeword lost, bins 0 to 47 equal to the model, and every counter of bins
+56 to 63 read X (256 of 2048). r39's database passed the same bench. Sign-off's gate simulation and equivalence
+passed on r43's netlist, so the X comes from the delayed simulation; which cell or pin starts it was not found.
+
+The hand-off views were started in the clone (``make views-gated``) and stopped in release 1.0's
+``views_timing.tcl``: ``VIEWS ERROR pass-through stages not found``, since it looks for
+``u_pass_through.pt_out*`` and this synthesis names the pass-through's output registers ``east_stage``.
+
+.. image:: ../doc/clock_tree_gated_r43.png
+
+r43's core_clk tree (``make image-clock-gated``): tree buffers in black, connections coloured by depth, gate
+copies in purple with their connection to the net that clocks them.
+
+.. image:: ../doc/layout_routed_gated_r43.png
+
+r43's routed layout after the closure ECO.

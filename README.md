@@ -40,17 +40,26 @@ cells; grey lines join each cell to the cells it connects to).
 
 **Release 1.2: clock gates, not signed off yet.** Release 1.2 is release 1.1's function with 37 clock gates from
 synthesis over 2,188 of its 4,859 registers, laid out again from synthesis in release 1.1's outline and pins (see
-the specification, Release 1.2 clock gates). `make signoff` now builds and judges release 1.2; `make signoff-1.1`
-and `make signoff-1.0` build and judge the earlier releases (see below). The best database so far, run r39 (an
-earlier gating step's layout, with release 1.0's repair round), meets both power goals, 64.78 mW against 70 and
-16.60 mW of clock network against 20, and passes 28 sign-off checks, equivalence, timing, DRC and LVS among them.
-It fails sign-off's clock and electrical checks and the own clock skew check: core_clk skew 0.771 ns and insertion
-2.947 ns after routing, because the builder's leaf nets cross the SRAM rows and detour, and the tree's upper levels
-are not planned yet. The layout of the committed scripts (r40) overflows global routing. Open items are listed
-below and in `signoff/pending`; records in [runs/r36](runs/r36_clock_gate_census.rst) (census) and
-[runs/r37 to r41](runs/r37_r40_release_1_2.rst).
+the specification, Release 1.2 clock gates). `make signoff` builds and judges release 1.2; `make signoff-1.1` and
+`make signoff-1.0` build and judge the earlier releases (see below). Run r43 is `make signoff` in a fresh clone of
+commit 0ee5583, built from nothing: it rebuilt release 1.1's database exactly (every cell in the same place as
+r33's) and release 1.2 exactly as trial x2 of r42 had built it. Sign-off of release 1.2: **SIGNOFF FAIL**, 27
+passed. Every check of the design passed, clocks and electrical included, except the power goals: 71.25 mW over
+the workload against 70, and 22.26 mW of clock network against 20 (release 1.1: 81.43 and 28.34). The other
+failures are two pending rows left with nothing under them and the record. The own checks passed core_clk skew
+(0.541 ns) and insertion (2.447 ns from fe_clk, 2.622 ns from ref_clk), the clock gates, the scan shift, the
+four-state run and the SRAM timing; they failed the starting utilization (51.04%, outline kept, listed) and the
+switching simulation, whose bins 56 to 63 read X on the routed netlist with slow-corner delays (cause not found,
+listed). The tree is planned before routing: the clock ports feed the core clock mux through a buffer each, down
+and up the column gap; the builder clusters twice; the tree's lowest three levels are rebuilt round the SRAM rows;
+and the gates of core_clk and fe_clk are copied to the leaves, four registers a copy (r42). Trial x3 of r42 keeps
+fe_clk's gates whole and hangs them two levels higher instead: 67.23 mW and 18.95 mW of clock network, within both
+goals, with sign-off's clock checks passing, but core_clk's routed insertion from ref_clk was 2.706 ns before its
+ECO, 6 ps over the limit, so it is not the committed default. Open items are listed below and in
+`signoff/pending`; records in [runs/r36](runs/r36_clock_gate_census.rst) (census), [runs/r37 to
+r41](runs/r37_r40_release_1_2.rst) and [runs/r42 and r43](runs/r42_r43_release_1_2_tree.rst).
 
-![Core clock tree of r39 after the repair round, clock gates in purple](doc/clock_tree_gated.png)
+![Core clock tree of release 1.2, run r43, clock gates in purple](doc/clock_tree_gated_r43.png)
 
 ## Targets and results
 
@@ -74,27 +83,32 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
 
 ### Releases 1.1 and 1.2
 
-Release 1.2's figures are r39's database after the repair round (sign-off and own checks), unless marked.
+Release 1.2's figures are r43's, the release run of commit 0ee5583 (sign-off and own checks on the database after
+the closure ECO), unless marked; r39's, the earlier gated2 database, are given where they differ in kind.
 
 | Target | Specification or goal | Release 1.1 | Run | Release 1.2 | Run |
 |---|---|---|---|---|---|
-| Throughput, RS(544,514) and RS(528,514) | 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | r33, r34 | 135.9 and 132.0 (bench) | r39 |
-| Latency to the bins, polled | 265 cycles | 231 (bench) | r33, r34 | 231 (bench) | r39 |
-| Size | about 30,000 cells | 34,370 cells | r33, r34 | 27,353 cells synthesized, 24,305 without buffers and ties | r39 |
-| Clock gates | | none | | 37 from synthesis (18 core_clk, 16 fe_clk, 3 hclk) over 2,188 registers; 276 leaf copies of the core_clk gates | r38, r39 |
-| Power, workload stream, mode A | at most 70.0 mW | 81.43 mW | r34 | 64.78 mW | r39 |
-| Clock network power | at most 20.0 mW | 28.34 mW | r34 | 16.60 mW | r39 |
-| Sequential, combinational, macro power | | 35.68, 16.30, 1.11 mW | r34 | 31.34, 15.73, 1.11 mW | r39 |
-| Setup, slow corner | no negative slack | +0.336 (A), +0.079 (B), +17.084 ns (shift) | r33, r34 | +0.642 (A), +0.386 (B), +17.117 ns (shift) | r39 |
-| Hold, worst mode | no negative slack | +0.213 (slow), +0.136 (typical), +0.049 ns (fast) | r33, r34 | +0.107, +0.127, +0.041 ns | r39 |
-| Skew, core_clk | 0.6 ns | 0.529 (slow), 0.419 ns (fast) | r33, r34 | 0.771 (slow), 0.578 ns (fast), fails | r39 |
-| Insertion delay from either source pin | 2.7 ns | 2.501 (A), 2.623 ns (B) | r33, r34 | 2.689 (A), 2.947 ns (B), fails | r39 |
-| fe_clk port registers from the mean arrival | 0.5 ns (sign-off) | within | r34 | 0.574 ns, fails | r39 |
-| Static IR drop | 3% per rail | 0.17% | r33, r34 | 0.14% (1.7 mV) | r39 |
-| Utilization at the start | 52% within 0.5 point | 52.33% | r19, r34 | 51.05%, fails (outline kept) | r39 |
-| Outline, ports, pins, pin order | release 1.1's | | | unchanged (frozen check, 4 of 4) | r39 |
-| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.666 / 3.606 ns, 0 of 2048 differ | r33, r34 | 3.636 / 3.636 ns, 0 of 2048 differ | r39 |
-| Sign-off | SIGNOFF PASS | PASS, 31 passed | r34 | FAIL, 28 passed (clocks, electrical, record) | r39 |
+| Throughput, RS(544,514) and RS(528,514) | 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | r33, r34 | 135.9 and 132.0 (bench) | r43 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r33, r34 | 231 (bench) | r43 |
+| Size | about 30,000 cells | 34,370 cells | r33, r34 | 27,551 cells synthesized, 24,537 logic cells; 42,841 placed with the tree, taps, fillers aside | r43 |
+| Clock gates | | none | | 37 from synthesis (18 core_clk, 16 fe_clk, 3 hclk) over 2,188 registers; 776 leaf copies (367 core_clk over 1,331 registers, 409 fe_clk over 768), 4 registers a copy | r43 |
+| Clock tree | | builder's tree, clock round after routing | r30 | ports feed the clock mux through a buffer each; two clustering levels; lowest three levels planned round the SRAM rows before routing (10 loads moved, 14 buffers copied); 45 leaf-driving buffers added for copies; no mending round | r42, r43 |
+| Power, workload stream, mode A | at most 70.0 mW | 81.43 mW | r34 | 71.25 mW, misses the goal (r39: 64.78; trial x3: 67.23) | r43 |
+| Clock network power | at most 20.0 mW | 28.34 mW | r34 | 22.26 mW, misses the goal (r39: 16.60; trial x3: 18.95) | r43 |
+| Sequential, combinational, macro power | | 35.68, 16.30, 1.11 mW | r34 | 31.62, 16.25, 1.11 mW | r43 |
+| Setup, slow corner | no negative slack | +0.336 (A), +0.079 (B), +17.084 ns (shift) | r33, r34 | +0.349 (A), +0.092 (B), +17.547 ns (shift) | r43 |
+| Hold, worst mode | no negative slack | +0.213 (slow), +0.136 (typical), +0.049 ns (fast) | r33, r34 | +0.178, +0.134, +0.049 ns | r43 |
+| Skew, core_clk | 0.6 ns | 0.529 (slow), 0.419 ns (fast) | r33, r34 | 0.541 (slow), 0.346 ns (fast) (r39: 0.771, failed) | r43 |
+| Insertion delay from either source pin | 2.7 ns | 2.501 (A), 2.623 ns (B) | r33, r34 | 2.447 (A), 2.622 ns (B) (r39: 2.689, 2.947) | r43 |
+| Skew, ref_clk | 0.6 ns | 0.185 ns | r33, r34 | 0.146 ns | r43 |
+| fe_clk port registers from the mean arrival | 0.5 ns (sign-off) | within | r34 | 0.152 ns (r39: 0.574, failed) | r43 |
+| Clock slew at the typical corner | 150 ps (sign-off) | within | r34 | 145.8 ps (r39: 161.3, failed) | r43 |
+| Static IR drop | 3% per rail | 0.17% | r33, r34 | 0.16% (1.97 mV) | r43 |
+| Utilization at the start | 52% within 0.5 point | 52.33% | r19, r34 | 51.04%, fails (outline kept) | r43 |
+| Outline, ports, pins, pin order | release 1.1's | | | unchanged (frozen check, 4 of 4) | r43 |
+| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.666 / 3.606 ns, 0 of 2048 differ | r33, r34 | 3.686 / 3.586 ns; 256 of 2048 differ (bins 56 to 63 read X), fails (r39: 0 differ) | r43 |
+| Scan shift, four-state, SRAM timing, clock gates (own) | pass | pass | r34 | pass (chains of 607 and 608, 5 lockup latches) | r43 |
+| Sign-off | SIGNOFF PASS | PASS, 31 passed | r34 | FAIL, 27 passed (goals; two pending rows with nothing under them; record) | r43 |
 
 ## Sign-off
 
@@ -237,39 +251,47 @@ ref_clk (reviewed as the design review describes, findings M1 to M3 in the desig
 - [Runs](runs/README.rst): every run that decided something.
 - Clock tree pictures, made by `make image-clock`: [the builder's tree of r19](doc/clock_tree_r19.png) and
   [the tree after the ECO's clock round, r30](doc/clock_tree.png). Lines join each tree buffer to its loads,
-  coloured by depth; leaf connections to registers are left out. Release 1.2's tree of r39, with its gates in
-  purple, is [doc/clock_tree_gated.png](doc/clock_tree_gated.png) (`make image-clock-gated`), and its routed layout
-  [doc/layout_routed_gated.png](doc/layout_routed_gated.png).
+  coloured by depth; leaf connections to registers are left out. Release 1.2's tree of r43, with its gates in
+  purple, is [doc/clock_tree_gated_r43.png](doc/clock_tree_gated_r43.png) (`make image-clock-gated`), and its routed
+  layout [doc/layout_routed_gated_r43.png](doc/layout_routed_gated_r43.png); r39's are
+  [doc/clock_tree_gated.png](doc/clock_tree_gated.png) and [doc/layout_routed_gated.png](doc/layout_routed_gated.png).
 
 ## Open items
 
 Release 1.2 (each stands in `signoff/pending`):
 
-- Not signed off. r39's database (variant gated2) passes 28 sign-off checks and fails clocks, electrical and
-  record; it was built by an earlier gating step than the committed one (before registers were named ahead of the
-  optimisation), so it is a measurement, not the release database. The committed scripts' own layout (r40)
-  overflows global routing in the bank channels' mouths (101 and 91 with six and eight registers a copy), which
-  gated2's placement did not; the cause is not found yet. No release run was made.
-- core_clk skew 0.771 ns and insertion 2.947 ns (mode B) after routing (r39): the builder's leaf nets cross the
-  SRAM rows and detour, as release 1.0's did before its clock round, and the `sg13g2_buf_4` leaf buffers chosen for
-  power take up to 0.68 ns on such a net at the slow corner (0.25 ns on the estimates). With `sg13g2_buf_8` leaves
-  (r41, before any ECO) skew was 0.736 ns and insertion 2.856 ns: the crossings, not the leaf size, are the cause. Release 1.0's clock round moves the gate copies
-  a level down, so it is left out; a tree whose upper levels are placed through the central gap and the side
-  columns before routing is the planned fix, and is not built.
-- fe_clk: the FIFO word gates keep their own trees, so the symbol bus registers stand 0.574 ns before the clock's
-  mean arrival (sign-off allows 0.5). Copies at the leaves, as on core_clk, found no room on fe_clk's small tree.
-- Clock slew at the typical corner: 161 ps on 48 clock pins behind the most loaded gate copies (at most 150).
-- hclk's tree hung 32 branch buffers on its root; the flow now splits clock nets over eight loads after the tree
-  (routed in r41: 6 loads; not yet through sign-off).
-- Starting utilization 51.05% against 52% within half a point: the gates remove the enable multiplexers and the
-  outline is release 1.1's. The own check fails and stays listed.
+- Not signed off and not released. r43 (`make signoff` in a fresh clone of commit 0ee5583, built from nothing)
+  gives SIGNOFF FAIL, 27 passed, for `cuesta_jta_gated`; `signoff run --release` failed alike. Its design failures
+  are the two power goals only; the other failures are the rows `cuesta_jta_gated:clocks` and `:electrical`, which
+  had nothing left under them in r43 and are removed since, and the record.
+- Power goals: 71.25 mW and 22.26 mW of clock network (r43) against 70 and 20. Copies at the leaves keep the trees
+  above them running in every cycle, and r43 has 776 of them (409 for fe_clk's 16 FIFO gates) and 45 leaf-driving
+  buffers added beside clusters. The attempts: r39 (copies of six on core_clk only, fe_clk's gates whole at its
+  leaves): 64.78 and 16.60 mW, but fe_clk's port registers 0.574 ns from its mean arrival and clock slew 161 ps
+  at typical, both over sign-off's limits; r43 (fe_clk copied to the leaves too, copies of four): every clock
+  limit met, goals missed; r42's trial x3 (fe_clk's gates whole, hung two levels higher, `CLOCK_GATE_RAISE`):
+  67.23 and 18.95 mW with sign-off's clock checks passing, but core_clk's insertion from ref_clk 2.706 ns before
+  its ECO (limit 2.7), so it is not the default. Its ECO was started at the end of the session; its result is not
+  recorded.
+- Switching simulation on r43's routed netlist with slow-corner delays (own check): bins 56 to 63 read X, 256 of
+  2048 counters; the clock pulses passed (3.686 / 3.586 ns, 24 switches). r39's database passed it. The same run
+  without delays was started at the end of the session to tell a timing effect from the netlist; its result is
+  not recorded. Sign-off's gate simulation (22 of 22) and equivalence passed on r43.
+- Starting utilization 51.04% (r43) against 52% within half a point: the gates remove the enable multiplexers and
+  the outline is release 1.1's. The own check fails and stays listed.
+- Insertion margin: r43's core_clk insertion from ref_clk is 2.622 ns after the ECO (2.653 ns on the flow's
+  extraction before it), 78 ps inside the limit; x3's routing of the same tree settings came out 53 ps later, so
+  the figure moves by some tens of ps with the routing.
+- Hand-off views of release 1.2: `make views-gated` stops in release 1.0's `views_timing.tcl`, which looks for the
+  pass-through output stage as `u_pass_through.pt_out*`, its release 1.1 name; this synthesis names those
+  registers `east_stage`. The pin table (`make pin-table-gated`) was not written. The interface is release 1.1's
+  (no visible change).
 - rtl check: 4 of 17,342 compare points (three Chien search flags and one more) rest on 20,000 random cycles, as the
   check notes; equivalence with the gated synthesis is a full proof.
 - The census estimate (r36, and again on gated2's synthesis) uses release 1.1's tree, and census.py keeps the mode
   A clock frequencies, the goals and a table of synthesis names; mode B and shift were not simulated for power.
-- Hand-off views, pin table and interface changes of release 1.2 are not written; the interface is release 1.1's
-  (no visible change), and CI's flow lane still builds release 1.0. CI of commit abdefb0 (fresh clone, empty HOME,
-  nothing else running): 14 of 14 in 13 min 26 s.
+- CI's flow lane still builds release 1.0. CI of commit abdefb0 (fresh clone, empty HOME, nothing else running):
+  14 of 14 in 13 min 26 s; no CI run was made on this session's commits.
 
 Release 1.1:
 
