@@ -111,11 +111,13 @@ image-clock-gated:
 
 # Hand-off views and pin table of release 1.2
 # The release 1.0 rules write them from the gated ECO's database with release 1.2's constraints, as release 1.1's
-# are written (views-saturation). The database is taken as it stands (-o).
+# are written (views-saturation). The database is taken as it stands (-o). The gating step names the
+# pass-through's output registers east_stage (release 1.1: pt_out), which views_timing.tcl takes as a parameter.
 GATED_VIEWS = $(GATED_WORK)/views
 GATED_VIEWS_MAKE = $(MAKE) --no-print-directory -o $(GATED_FINAL)/6_final.odb -o $(GATED_FINAL)/6_final.gds \
                    WORK_HOME=$(GATED_WORK) FLOW_VARIANT=eco ECO_RESULTS=$(GATED_FINAL) VIEWS=$(GATED_VIEWS) \
-                   VIEW_CONSTRAINTS=$(GATED_CONSTRAINTS) VIEWS_RUN=$(or $(GATED_VIEWS_RUN),gated)
+                   VIEW_CONSTRAINTS=$(GATED_CONSTRAINTS) VIEWS_RUN=$(or $(GATED_VIEWS_RUN),gated) \
+                   VIEW_PT_OUT_STAGE='u_pass_through.east_stage*'
 .PHONY: views-gated pin-table-gated
 views-gated: | $(GATED_SDC)
 	$(GATED_VIEWS_MAKE) views

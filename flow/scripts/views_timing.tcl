@@ -57,8 +57,14 @@ proc write_port_reports {file_name} {
 write_port_reports $reports/flat_${mode}_${corner}_derated.jsonl
 
 # Report the pass-through stages
+# VIEW_PT_OUT_STAGE names the output stage's registers where a synthesis names them otherwise than release 1.1's
+# (release 1.2's gating step names them east_stage); by default they are pt_out.
+set east_pattern {u_pass_through.pt_out*}
+if {[info exists ::env(VIEW_PT_OUT_STAGE)] && $::env(VIEW_PT_OUT_STAGE) ne ""} {
+  set east_pattern $::env(VIEW_PT_OUT_STAGE)
+}
 set west [get_cells -quiet {u_pass_through.west_stage*}]
-set east [get_cells -quiet {u_pass_through.pt_out*}]
+set east [get_cells -quiet $east_pattern]
 if {[llength $west] == 0 || [llength $east] == 0} {
   puts "VIEWS ERROR pass-through stages not found"
   exit 1
@@ -72,7 +78,7 @@ foreach delay {max min} {
 
 # Report the insertion from the source pins to the port flops
 set groups [list symbol_capture {u_fifo.input_data* u_fifo.input_phase* u_fifo.input_first* u_fifo.input_valid*} \
-  sym_ready {u_fifo.sym_ready*} pass_through_west {u_pass_through.west_stage*} pass_through_east {u_pass_through.pt_out*}]
+  sym_ready {u_fifo.sym_ready*} pass_through_west {u_pass_through.west_stage*} pass_through_east $east_pattern]
 foreach {group pattern} $groups {
   set early {}
   set late {}
