@@ -237,9 +237,17 @@ high and 3.586 ns low (limit 3.3 ns), no codeword lost, bins 0 to 47 equal to th
 56 to 63 read X (256 of 2048). r39's database passed the same bench. Sign-off's gate simulation and equivalence
 passed on r43's netlist, so the X comes from the delayed simulation; which cell or pin starts it was not found.
 
+The same bench without delays (``SDF=none``, flops given 1 ns outputs, on r43's routed netlist) read the same 256
+counters as X, so the X is in the routed netlist's function in simulation rather than in its timing. Sign-off's
+gate simulation runs the bench on the synthesized netlist; no clock pin of r43's database is unconnected or
+undriven (odb scan of every clock pin); the cause was not found in the session.
+
 The hand-off views were started in the clone (``make views-gated``) and stopped in release 1.0's
 ``views_timing.tcl``: ``VIEWS ERROR pass-through stages not found``, since it looks for
-``u_pass_through.pt_out*`` and this synthesis names the pass-through's output registers ``east_stage``.
+``u_pass_through.pt_out*`` and this synthesis names the pass-through's output registers ``east_stage``. With that
+name as a parameter (commit 447566c), ``make views-gated pin-table-gated GATED_VIEWS_RUN=r43`` on r43's database
+wrote the views: every timing model within 5.7 ps of flat timing (1,008 arcs in modes A and B, 1,038 in shift,
+tolerance 10 ps), and ``doc/pin_timing.rst``'s tables.
 
 .. image:: ../doc/clock_tree_gated_r43.png
 

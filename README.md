@@ -273,25 +273,28 @@ Release 1.2 (each stands in `signoff/pending`):
   67.23 and 18.95 mW with sign-off's clock checks passing, but core_clk's insertion from ref_clk 2.706 ns before
   its ECO (limit 2.7), so it is not the default. Its ECO was started at the end of the session; its result is not
   recorded.
-- Switching simulation on r43's routed netlist with slow-corner delays (own check): bins 56 to 63 read X, 256 of
-  2048 counters; the clock pulses passed (3.686 / 3.586 ns, 24 switches). r39's database passed it. The same run
-  without delays was started at the end of the session to tell a timing effect from the netlist; its result is
-  not recorded. Sign-off's gate simulation (22 of 22) and equivalence passed on r43.
+- Switching simulation on r43's routed netlist (own check): bins 56 to 63 read X, 256 of 2048 counters, with
+  slow-corner delays and again without delays (flops given 1 ns outputs), so the X comes from the routed netlist's
+  function in simulation, not from timing; the clock pulses passed (3.686 / 3.586 ns, 24 switches). r39's database
+  passed the bench. Sign-off's gate simulation (22 of 22) runs on the synthesized netlist, and LVS matched the
+  routed netlist to the layout; no clock pin is unconnected or undriven in r43's database, and the cause is not
+  found. This stands against release 1.2 until it is explained.
 - Starting utilization 51.04% (r43) against 52% within half a point: the gates remove the enable multiplexers and
   the outline is release 1.1's. The own check fails and stays listed.
 - Insertion margin: r43's core_clk insertion from ref_clk is 2.622 ns after the ECO (2.653 ns on the flow's
   extraction before it), 78 ps inside the limit; x3's routing of the same tree settings came out 53 ps later, so
   the figure moves by some tens of ps with the routing.
-- Hand-off views of release 1.2: `make views-gated` stops in release 1.0's `views_timing.tcl`, which looks for the
-  pass-through output stage as `u_pass_through.pt_out*`, its release 1.1 name; this synthesis names those
-  registers `east_stage`. The pin table (`make pin-table-gated`) was not written. The interface is release 1.1's
-  (no visible change).
+- Hand-off views of release 1.2 were written from r43's database after the release commit (`make views-gated
+  pin-table-gated GATED_VIEWS_RUN=r43`, with `views_timing.tcl` taking the pass-through output stage's name,
+  `east_stage` in this synthesis, as a parameter): six Liberty models within 5.7 ps of flat timing, and
+  `doc/pin_timing.rst` now gives r43's tables. The release run's own attempt at commit 0ee5583 stopped on that
+  name. The interface is release 1.1's (no visible change).
 - rtl check: 4 of 17,342 compare points (three Chien search flags and one more) rest on 20,000 random cycles, as the
   check notes; equivalence with the gated synthesis is a full proof.
 - The census estimate (r36, and again on gated2's synthesis) uses release 1.1's tree, and census.py keeps the mode
   A clock frequencies, the goals and a table of synthesis names; mode B and shift were not simulated for power.
-- CI's flow lane still builds release 1.0. CI of commit abdefb0 (fresh clone, empty HOME, nothing else running):
-  14 of 14 in 13 min 26 s; no CI run was made on this session's commits.
+- CI's flow lane still builds release 1.0. CI of commit 447566c (fresh clone, empty HOME, with other runs on the
+  machine): 14 of 14 in 15 min 5 s.
 
 Release 1.1:
 
