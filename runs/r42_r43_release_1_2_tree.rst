@@ -202,8 +202,9 @@ CLOCK_GATE_RAISE="fe_clk_tree 2"`` from g4's placement). Routed, before the clos
 
 x3 meets both goals and sign-off's clock checks, and misses the own insertion limit from ref_clk by 6 ps before
 the ECO; its latest sink is ``u_bins.op_rdata[0]``, as in x2, 53 ps later after a different routing of the same
-core_clk tree. The closure ECO on x3 was started at the end of the session; its result is not recorded. x3 is not
-the committed default.
+core_clk tree. After release 1.0's repair round on x3 (``make gated-eco`` with x3's settings: 76 cells added, ECO
+setup +0.405 ns at the slow corner), ``tests/clock_skew`` on the ECO's extraction read core_clk skew 0.584 ns and
+insertion 2.519 (A) and 2.709 ns (B), 9 ps over the limit. x3 is not the committed default.
 
 r43: the release run of commit 0ee5583
 --------------------------------------
@@ -238,7 +239,8 @@ high and 3.586 ns low (limit 3.3 ns), no codeword lost, bins 0 to 47 equal to th
 passed on r43's netlist, so the X comes from the delayed simulation; which cell or pin starts it was not found.
 
 The same bench without delays (``SDF=none``, flops given 1 ns outputs, on r43's routed netlist) read the same 256
-counters as X, so the X is in the routed netlist's function in simulation rather than in its timing. Sign-off's
+counters as X, so the X is in the routed netlist's function in simulation rather than in its timing; x2's routed
+netlist before the closure ECO, without delays, read X from bin 56 on as well, so the ECO did not bring it. Sign-off's
 gate simulation runs the bench on the synthesized netlist; no clock pin of r43's database is unconnected or
 undriven (odb scan of every clock pin); the cause was not found in the session.
 

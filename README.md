@@ -271,12 +271,13 @@ Release 1.2 (each stands in `signoff/pending`):
   at typical, both over sign-off's limits; r43 (fe_clk copied to the leaves too, copies of four): every clock
   limit met, goals missed; r42's trial x3 (fe_clk's gates whole, hung two levels higher, `CLOCK_GATE_RAISE`):
   67.23 and 18.95 mW with sign-off's clock checks passing, but core_clk's insertion from ref_clk 2.706 ns before
-  its ECO (limit 2.7), so it is not the default. Its ECO was started at the end of the session; its result is not
-  recorded.
+  its ECO (limit 2.7), and 2.709 ns after release 1.0's repair round on it (skew 0.584 ns), so it is not the
+  default.
 - Switching simulation on r43's routed netlist (own check): bins 56 to 63 read X, 256 of 2048 counters, with
   slow-corner delays and again without delays (flops given 1 ns outputs), so the X comes from the routed netlist's
-  function in simulation, not from timing; the clock pulses passed (3.686 / 3.586 ns, 24 switches). r39's database
-  passed the bench. Sign-off's gate simulation (22 of 22) runs on the synthesized netlist, and LVS matched the
+  function in simulation, not from timing; the clock pulses passed (3.686 / 3.586 ns, 24 switches). x2's routed
+  netlist before the ECO, without delays, shows the same X, so the ECO did not bring it. r39's database passed the
+  bench. Sign-off's gate simulation (22 of 22) runs on the synthesized netlist, and LVS matched the
   routed netlist to the layout; no clock pin is unconnected or undriven in r43's database, and the cause is not
   found. This stands against release 1.2 until it is explained.
 - Starting utilization 51.04% (r43) against 52% within half a point: the gates remove the enable multiplexers and
