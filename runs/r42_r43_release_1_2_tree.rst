@@ -242,7 +242,7 @@ The same bench without delays (``SDF=none``, flops given 1 ns outputs, on r43's 
 counters as X, so the X is in the routed netlist's function in simulation rather than in its timing; x2's routed
 netlist before the closure ECO, without delays, read X from bin 56 on as well, so the ECO did not bring it. Sign-off's
 gate simulation runs the bench on the synthesized netlist; no clock pin of r43's database is unconnected or
-undriven (odb scan of every clock pin); the cause was not found in the session.
+undriven (odb scan of every clock pin); the cause is not found.
 
 The hand-off views were started in the clone (``make views-gated``) and stopped in release 1.0's
 ``views_timing.tcl``: ``VIEWS ERROR pass-through stages not found``, since it looks for

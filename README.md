@@ -119,9 +119,10 @@ it then runs `signoff run signoff/cuesta_jta_gated.toml` and the own checks on t
 ECO stage on it (a clock round and a repair round, each routed again), writes the GDS, runs `signoff run
 signoff/cuesta_jta.toml` with every check in all three modes at every corner and the own checks
 (`tests/run_own_checks.sh`), then builds the release 1.1 ECO and judges it likewise. `make signoff-1.0` stops after
-release 1.0. Releases 1.0 and 1.1 were last built from nothing by r34, in a fresh clone of commit 8c547cd; their
-build inputs are unchanged since (the flow's ECO rules take `ECO_CLOCK_ROUND`, whose default keeps release 1.0's
-clock round).
+release 1.0. Releases 1.0 and 1.1 were last built from nothing by r43, in a fresh clone of commit 0ee5583, as the
+first half of `make signoff`: release 1.1's database came out with every cell where r33's and r34's have it (r34
+built them from commit 8c547cd). Their build inputs are unchanged since, but for two parameters whose defaults keep
+them: the flow's ECO rules take `ECO_CLOCK_ROUND`, and the views' `views_timing.tcl` takes `VIEW_PT_OUT_STAGE`.
 
 The rest of this section describes release 1.0's sign-off.
 
