@@ -37,7 +37,9 @@ endef
 # Clock round
 # A layout whose tree needs no mending passes ECO_CLOCK_ROUND=0: its routed database and extraction then go to the
 # repair round unchanged.
+# ECO_CLOCK_SCRIPT names the round's script, release 1.0's by default; it reads the final stage's extraction.
 ECO_CLOCK_ROUND ?= 1
+ECO_CLOCK_SCRIPT ?= $(SCRIPTS)/eco_clock.tcl
 ifeq ($(ECO_CLOCK_ROUND),0)
 $(ECO_RESULTS)/6_0_eco_clock.odb: $(RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_OBJECTS)
@@ -46,7 +48,7 @@ $(ECO_RESULTS)/6_0_eco_clock.odb: $(RESULTS)/6_final.odb
 	sed 's/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_OBJECTS)/6_0_eco_clock_fast.spef
 	cp $(RESULTS)/6_final.odb $@
 else
-$(ECO_RESULTS)/6_0_eco_clock_global.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_regroup.tcl \
+$(ECO_RESULTS)/6_0_eco_clock_global.odb: $(RESULTS)/6_final.odb $(ECO_CLOCK_SCRIPT) $(SCRIPTS)/clock_regroup.tcl \
                                          $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
@@ -54,7 +56,7 @@ $(ECO_RESULTS)/6_0_eco_clock_global.odb: $(RESULTS)/6_final.odb $(SCRIPTS)/eco_c
 	sed 's/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/eco_start_slow.spef
 	sed 's/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/eco_start_fast.spef
 	rm -f $@
-	$(ORFS_ECO) run RUN_SCRIPT=$(SCRIPTS)/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
+	ECO_PARASITICS="$(ECO_START_SPEF)" $(ORFS_ECO) run RUN_SCRIPT=$(ECO_CLOCK_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco_clock
 	test -f $@
 
 $(ECO_RESULTS)/6_0_eco_clock.odb: $(ECO_RESULTS)/6_0_eco_clock_global.odb

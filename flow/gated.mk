@@ -15,12 +15,20 @@ export CLOCK_GATE_MIN_BITS = 8
 # on the forwarding loop, so the banks are not gated.
 export CLOCK_GATE_SKIP_MODULES = cuesta_bin_bank*
 # The closure ECO is release 1.0's repair round on the routed database (make gated-eco, in variant eco of the work
-# folder). Its clock round is left out, since it takes the gate copies on the leaf-driving nets for registers hung
-# on branch nets and moves them a level down (run r39).
+# folder). Release 1.0's clock round is left out, since it takes the gate copies on the leaf-driving nets for
+# registers hung on branch nets and moves them a level down (run r39). Its place goes to a round that moves an upper
+# level buffer lying far from all of its loads, above the tree's latest sinks only (eco_clock_late.tcl): on trial
+# x3 the builder left one 344 um from both of its loads, and the 127 sinks below it came 9 ps over the insertion
+# delay budget from ref_clk.
 # Tree: the core_clk gates are copied to the leaves after the tree is built (clock_gate_tree.tcl). A copy driving
 # six registers comes about as late as a leaf buffer driving eight (run r38). Leaf buffers are sg13g2_buf_4,
 # which holds eight registers within 60 um and loads its parent a fifth as much as the stock sg13g2_buf_16.
-export CLOCK_GATE_LEAF_CLOCKS = core_clk fe_clk_tree
+# fe_clk's gates stay whole and hang two levels higher in its tree (clock_gates_raise in clock_gate_tree.tcl).
+# Copied to the leaves as core_clk's are, their 409 copies kept the levels above them running in every cycle, and
+# the release run r43 missed both power goals (71.25 and 22.26 mW); whole, they met them on trial x3 (67.23 and
+# 18.95 mW).
+export CLOCK_GATE_LEAF_CLOCKS = core_clk
+export CLOCK_GATE_RAISE = fe_clk_tree 2
 export CLOCK_GATE_CLUSTER_SIZE = 4
 export CLOCK_GATE_CLUSTER_DIAMETER = 60
 export CLOCK_LEAF_BUFFER = sg13g2_buf_8
@@ -53,7 +61,7 @@ GATED_MAKE = $(MAKE) --no-print-directory WORK_HOME=$(GATED_WORK) FLOW_VARIANT=$
              SYNTH_CANONICALIZE_TCL=$(SCRIPTS)/synth_clock_gates.tcl \
              POST_FLOORPLAN_TCL=$(SCRIPTS)/clock_gate_scan.tcl POST_GLOBAL_PLACE_TCL=$(SCRIPTS)/scan_stitch_gated.tcl \
              PRE_CTS_TCL=$(SCRIPTS)/pre_cts_gated.tcl PRE_GLOBAL_ROUTE_TCL=$(SCRIPTS)/pre_global_route_gated.tcl POST_CTS_TCL=$(SCRIPTS)/post_cts_gated.tcl \
-             CTS_ARGS="$(GATED_CTS_ARGS)" ECO_CLOCK_ROUND=0
+             CTS_ARGS="$(GATED_CTS_ARGS)" ECO_CLOCK_SCRIPT=$(SCRIPTS)/eco_clock_late.tcl
 
 .PHONY: gated-synth gated-floorplan gated-place gated-cts gated-route gated-final gated-gds gated-eco gated-timing
 
