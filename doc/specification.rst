@@ -537,12 +537,12 @@ Clock tree
 A gate adds a cell to the path of its registers, and release 1.1 meets the 2.7 ns insertion limit with 77 ps to
 spare and the 0.6 ns skew limit with 71 ps. Left as synthesis made them, each gate is a sink of the core tree with
 a tree of its own below it, and its registers come a gate and several buffers after the rest: 3.13 ns of insertion
-and 1.07 ns of skew on the estimates of run r37's tree. The gates of core_clk and fe_clk are therefore moved to the
-leaves (``clock_gate_tree.tcl``), and the tree's lowest levels are planned round the SRAM rows
-(``clock_tree_plan.tcl``), all in the tree stage's hooks, before routing:
+and 1.07 ns of skew on the estimates of run r37's tree. The gates of core_clk are therefore moved to the leaves,
+fe_clk's gates are hung higher in their tree (``clock_gate_tree.tcl``), and the tree's lowest levels are planned
+round the SRAM rows (``clock_tree_plan.tcl``), all in the tree stage's hooks, before routing:
 
-1. Before the tree is built, every register behind a core_clk or fe_clk gate is moved onto the gate's input clock,
-   so the tree builder clusters and balances all sinks of each clock alike.
+1. Before the tree is built, every register behind a core_clk gate is moved onto the gate's input clock, so the
+   tree builder clusters and balances all of core_clk's sinks alike.
 2. The builder makes an H-tree with two levels of sink clusters below it (``-sink_clustering_levels 2``): eight
    registers a leaf within 60 um, leaves ``sg13g2_buf_8``. On the placement of run r40 this spread the core_clk
    arrivals over 0.29 ns before the gates, against 0.46 ns with one level (run r42).
@@ -564,7 +564,13 @@ leaves (``clock_gate_tree.tcl``), and the tree's lowest levels are planned round
    leaf buffer, and its registers keep the depth of the others. A ``sg13g2_slgcp_1`` with six registers reached
    141 to 164 ps of clock slew at the typical corner (run r41), over the 150 ps that sign-off allows; with four it
    stays under it.
-6. Registers that the builder hung directly on a branch net get a leaf buffer, since they skipped a stage.
+6. fe_clk's 16 gates stay whole, each a sink of fe_clk's tree with a tree of its own below it. Each gate's clock
+   pin moves to the net two levels above its own, the nearest by route with room, or to a buffer added there beside
+   the gate, so that its registers come about when fe_clk's free registers do. Copied to the leaves as core_clk's
+   are, fe_clk's gates needed 409 copies, which kept the levels above them running in every cycle: the release run
+   r43 used 71.25 mW and 22.26 mW in the clock network. With the gates whole, trial x3 used 67.23 and 18.95 mW
+   (run r42).
+7. Registers that the builder hung directly on a branch net get a leaf buffer, since they skipped a stage.
 
 Each copy's enable and test enable are buffered, one buffer for every six copies, since one enable can reach sixty
 copies across its unit, and every clock net left over the fanout limit of 8 (the builder can hang all branch
@@ -572,6 +578,12 @@ buffers of a small tree on its root) is split one level down. The hclk gates kee
 hclk's tree is small, and its port registers stood 0.33 ns from its mean arrival in run r39, within the 0.6 ns
 that sign-off allows there.
 
-The closure ECO is release 1.0's repair round (hold, setup, slew, capacitance) on the routed database, run by
-``make gated-eco``. Release 1.0's clock round is left out: it takes a gate copy on a leaf-driving net for a register
-hung on a branch net and moves it a level down, which undoes the copy's depth.
+The closure ECO on the routed database, run by ``make gated-eco``, has two rounds, each routed again. The clock
+round (``eco_clock_late.tcl``) reads the extraction and moves a core_clk tree buffer that lies off the way from
+its driver to its loads by more than 200 um onto its loads, but only where its sinks include the tree's latest (within
+40 ps) and none of its earliest (within 0.1 ns). It adds, removes and resizes no cell. The builder left
+``clkbuf_2_1_0_core_clk`` 344 um above its driver and both of its loads, and the sinks below it set the insertion
+delay from ref_clk, 2.706 ns on trial x3's routed database (run r42); the round moved it and took the insertion delay in mode B
+from 2.706 to 2.677 ns, and the skew from 0.583 to 0.573 ns (run r44). Release 1.0's clock round is left out: it
+takes a gate copy on a leaf-driving net for a register hung on a branch net and moves it a level down, which undoes
+the copy's depth. The repair round is release 1.0's (hold, setup, slew, capacitance).

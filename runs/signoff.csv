@@ -17,6 +17,24 @@ cuesta_jta,setup_slack_ns,0.084572
 cuesta_jta,synth_cells,34060
 cuesta_jta,timed_endpoints,28213
 cuesta_jta,wire_length_um,3.32439e+06
+cuesta_jta_gated,bench_bin_latency,231
+cuesta_jta_gated,bench_cw_cycles_528,132
+cuesta_jta_gated,bench_cw_cycles_544,135.9
+cuesta_jta_gated,bench_stream_end_ns,212524
+cuesta_jta_gated,bench_stream_start_ns,2574.1
+cuesta_jta_gated,cell_area_um2,767987
+cuesta_jta_gated,core_area_um2,2.7263e+06
+cuesta_jta_gated,die_area_um2,2.80053e+06
+cuesta_jta_gated,excepted_endpoints,752
+cuesta_jta_gated,exceptions,34
+cuesta_jta_gated,hold_slack_ns,0.047819
+cuesta_jta_gated,max_delays_ns,34.8021
+cuesta_jta_gated,period_ns,7.5294
+cuesta_jta_gated,power_mw,67.2065
+cuesta_jta_gated,setup_slack_ns,0.405321
+cuesta_jta_gated,synth_cells,27551
+cuesta_jta_gated,timed_endpoints,29949
+cuesta_jta_gated,wire_length_um,3.22982e+06
 cuesta_jta_saturation,bench_bin_latency,231
 cuesta_jta_saturation,bench_cw_cycles_528,132
 cuesta_jta_saturation,bench_cw_cycles_544,135.9
