@@ -100,6 +100,18 @@ else
   [ -n "$net" ] || fail "no core clock mux output found in $netlist"
   echo "core_clk net: $net (X of u_clock_reset.u_core_mux.u_test_mux.u_mux)"
 
+  # Start the flops without a reset and the SRAM outputs from 0, as the RTL run does
+  # Their outputs start unknown, and some of their logic keeps an unknown value where the chip resolves it: in bank
+  # 7 of r43's netlist the write value register's own output reaches its input on two paths that meet again, so
+  # X stayed X through the clear and every counter of bins 56 to 63 read X. From 20 to 120 ns, before either reset
+  # is released, the reset inside each such cell model is asserted. FLOP_INIT=0 runs without it.
+  flop_init=()
+  if [ "${FLOP_INIT:-1}" != 0 ]; then
+    perl tests/switching/flop_init.pl "$build/netlist_flat.v" "$build/switching_flop_init.svh" 20 100 \
+      || fail "no start values written for the flops without a reset"
+    flop_init=(-DFLOP_INIT -I"$build")
+  fi
+
   # Make the state-independent paths of the cell models unconditional
   # Icarus drops every edge-sensitive ifnone path, and each flop's only other clock-to-output paths need SCE high,
   # so in functional operation every flop would switch with no delay and hold races would appear between flops.
@@ -119,7 +131,7 @@ else
 
   # Compile the bench with the cell models and the SRAM model
   echo "compiling the bench on the netlist"
-  if ! iverilog -g2012 -gspecify -Tmax "${annotate[@]}" -DCORE_CLK_NET="dut.$net" \
+  if ! iverilog -g2012 -gspecify -Tmax "${annotate[@]}" "${flop_init[@]}" -DCORE_CLK_NET="dut.$net" \
       -o "$build/switching_tb.vvp" tests/switching/switching_tb.sv "$build/netlist_flat.v" \
       "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$build/sg13g2_stdcell_paths.v" \
       "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \

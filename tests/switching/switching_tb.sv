@@ -486,6 +486,11 @@ module switching_tb;
     $finish;
   end
 
+  // Start values of the flops without a reset
+`ifdef FLOP_INIT
+`include "switching_flop_init.svh"
+`endif
+
   // Stop a run that hangs
   initial begin
     #1;
