@@ -350,7 +350,7 @@ Release 1.2: clock gates
 
 The gating plan of the specification (Release 1.2 clock gates) was read against the requirements, the
 specification, the interface document, the release 1.1 RTL and constraints and the first gated synthesis, before
-the layout was built, by working the cases below through it. Rows G1 to G8 come from that reading; G9 to G11 from runs r39 to r42.
+the layout was built, by working the cases below through it. Rows G1 to G8 come from that reading; G9 to G13 from runs r39 to r44.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,8 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
        0.45 ns with copies at the leaves (run r38). Routed and repaired (run r39): skew 0.771 ns and insertion
        2.947 ns (mode B), over the limits, with ungated bank registers behind detoured leaf nets as the latest
        sinks. With the planned tree (G2) and the ports feeding the clock mux, routed before the ECO (run r42,
-       trial x2): skew 0.572 ns, insertion 2.484 (A) and 2.653 ns (B). The release run's figures are in run r43.
+       trial x2): skew 0.572 ns, insertion 2.484 (A) and 2.653 ns (B). Release run r45 (fe_clk's gates raised,
+       the ECO's clock round): skew 0.582 ns (slow) and 0.450 ns (fast), insertion 2.486 (A) and 2.669 ns (B).
    * - G2
      - Release 1.0 met skew only after the ECO's clock round mended the routed tree (1.08 ns before it), and the
        gated flow has no such round.
@@ -430,20 +431,44 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
      - fe_clk's 16 FIFO gates kept trees of their own, so the FIFO's 768 registers set fe_clk's mean arrival
        0.57 ns after the 50 symbol bus registers, which sign-off holds within 0.5 ns of it (run r39).
      - high
-     - fe_clk's gates go to its leaves as core_clk's do (run r42, trial x2). That costs power (G11); hanging the
-       whole gates two levels higher instead (``CLOCK_GATE_RAISE``) is tried in trial x3.
-     - Sign-off's clocks check: 0.152 ns on trial x2 before the ECO; the release run's figure is in run r43.
+     - fe_clk's gates stay whole and hang two levels higher in its tree (``CLOCK_GATE_RAISE``), so their
+       registers come about when the free ones do. Copying them to the leaves as core_clk's (run r42, trial x2,
+       and run r43) met this too, but cost power (G11).
+     - Sign-off's clocks check: 0.152 ns with the copies (run r43); 0.250 ns with the raised gates (runs r44 and
+       r45, the release run).
    * - G10
      - A copy of ``sg13g2_slgcp_1`` driving six registers gave 141 to 164 ps of clock slew at the typical corner,
        over sign-off's 150 ps (runs r39, r41).
      - medium
      - Copies take four registers.
-     - Sign-off's clocks check: 145.7 ps on trial x2 before the ECO (run r42); release run in run r43.
+     - Sign-off's clocks check: 145.7 ps on trial x2 before the ECO (run r42), 145.8 ps in run r43, 129.1 ps in
+       the release run r45 (fe_clk's gates whole).
    * - G11
      - Copies at the leaves keep the tree above them running in every cycle: with fe_clk's gates at the leaves and
        four registers a copy, 776 copies and 45 added leaf-driving buffers took the workload's clock network power
        from 16.60 mW (run r39) to 22.30 mW, over the 20 mW goal, and the total from 64.78 to 71.28 mW, over 70.
      - high
-     - Open. Whole gates hung higher in their tree keep cutting their trees (trial x3 for fe_clk); the figures of
-       the attempts are in the run record and the README.
-     - Sign-off's power check and goals (run r42 trial x2, run r43).
+     - fe_clk's gates stay whole, hung higher in their tree (G9), so they keep cutting their trees; core_clk's
+       stay at the leaves.
+     - Sign-off's power check and goals: 71.25 and 22.26 mW with fe_clk's copies (run r43), 67.21 and 18.93 mW
+       with its raised gates (runs r44 and r45), both goals met.
+   * - G12
+     - Trial x3's core_clk insertion delay from ref_clk was 2.706 ns routed and 2.709 ns after the repair round,
+       over the 2.7 ns limit. The builder had left ``clkbuf_2_1_0_core_clk`` 344 um above its driver and both of
+       its loads, and the latest sinks hang below it.
+     - medium
+     - An ECO clock round (``eco_clock_late.tcl``) moves a tree buffer that lies more than 200 um off the way from
+       its driver to its loads onto its loads, where its sinks include the tree's latest and none of its
+       earliest. It moved that one buffer.
+     - ``tests/clock_skew`` after the round and the repair round: insertion 2.669 ns in mode B, skew 0.582 ns
+       (runs r44 and r45).
+   * - G13
+     - The switching simulation on r43's routed netlist read bins 56 to 63 as X. Bank 7's write value register has
+       no reset, and its own output reaches its input on two paths that meet again, so an X there stays X in
+       four-state simulation where 0 and 1 give the same input, and the clear wrote X into the SRAM.
+     - low (simulation only; the chip resolves it, and equivalence proves the netlist)
+     - The bench asserts the reset inside every cell model whose reset is tied high while the design is in reset,
+       and clears the SRAM models' output registers, so the run starts where the RTL run does. This also starts
+       from 0 a flop that lost a reset it should have, which the switching run then no longer sees.
+     - Switching simulation with delays on r44's netlist: 0 of 2048 counters differ; without the start values
+       on r43's: 256 differ. Sign-off's equiv check for a lost reset.

@@ -234,6 +234,5 @@ Each of ``ref_clk`` and ``fe_clk`` now drives two buffers inside the block rathe
 a ``sg13g2_buf_16`` beside the pin that feeds the core clock mux (specification, Clock tree). The pin's load is in
 release 1.2's timing models and pin sheet.
 
-The block takes less power on the workload's sustained RS(544,514) stream in mode A: 64.8 mW against release
-1.1's 81.4 mW, 16.6 mW of it in the clock network (run r39, before the closure ECO; the release figure comes with
-the release run).
+The block takes less power on the workload's sustained RS(544,514) stream in mode A: 67.2 mW against release
+1.1's 81.4 mW, 18.9 mW of it in the clock network against 28.3 mW (release run r45).

@@ -579,11 +579,12 @@ hclk's tree is small, and its port registers stood 0.33 ns from its mean arrival
 that sign-off allows there.
 
 The closure ECO on the routed database, run by ``make gated-eco``, has two rounds, each routed again. The clock
-round (``eco_clock_late.tcl``) reads the extraction and moves a core_clk tree buffer that lies off the way from
-its driver to its loads by more than 200 um onto its loads, but only where its sinks include the tree's latest (within
+round (``eco_clock_late.tcl``) reads the extraction and moves a core_clk tree buffer that lies off the way from its
+driver to its loads by more than 200 um onto its loads, but only where its sinks include the tree's latest (within
 40 ps) and none of its earliest (within 0.1 ns). It adds, removes and resizes no cell. The builder left
 ``clkbuf_2_1_0_core_clk`` 344 um above its driver and both of its loads, and the sinks below it set the insertion
-delay from ref_clk, 2.706 ns on trial x3's routed database (run r42); the round moved it and took the insertion delay in mode B
-from 2.706 to 2.677 ns, and the skew from 0.583 to 0.573 ns (run r44). Release 1.0's clock round is left out: it
-takes a gate copy on a leaf-driving net for a register hung on a branch net and moves it a level down, which undoes
-the copy's depth. The repair round is release 1.0's (hold, setup, slew, capacitance).
+delay from ref_clk, 2.706 ns on trial x3's routed database (run r42); the round moved it and took the insertion
+delay in mode B from 2.706 to 2.677 ns, and the skew from 0.583 to 0.573 ns (run r44; after the repair round 2.669
+and 0.582 ns in the release run r45). Release 1.0's clock round is left out: it takes a gate copy on a leaf-driving
+net for a register hung on a branch net and moves it a level down, which undoes the copy's depth. The repair round
+is release 1.0's (hold, setup, slew, capacitance).

@@ -16,10 +16,10 @@ export CLOCK_GATE_MIN_BITS = 8
 export CLOCK_GATE_SKIP_MODULES = cuesta_bin_bank*
 # The closure ECO is release 1.0's repair round on the routed database (make gated-eco, in variant eco of the work
 # folder). Release 1.0's clock round is left out, since it takes the gate copies on the leaf-driving nets for
-# registers hung on branch nets and moves them a level down (run r39). Its place goes to a round that moves an upper
-# level buffer lying far from all of its loads, above the tree's latest sinks only (eco_clock_late.tcl): on trial
-# x3 the builder left one 344 um from both of its loads, and the 127 sinks below it came 9 ps over the insertion
-# delay budget from ref_clk.
+# registers hung on branch nets and moves them a level down (run r39). Its place goes to a round that moves a tree
+# buffer lying off the way from its driver to its loads, above the tree's latest sinks only (eco_clock_late.tcl):
+# on trial x3 the builder left one 344 um above its driver and both of its loads, and the sinks below it came 9 ps
+# over the insertion delay limit from ref_clk (run r44).
 # Tree: the core_clk gates are copied to the leaves after the tree is built (clock_gate_tree.tcl). A copy driving
 # six registers comes about as late as a leaf buffer driving eight (run r38). Leaf buffers are sg13g2_buf_4,
 # which holds eight registers within 60 um and loads its parent a fifth as much as the stock sg13g2_buf_16.

@@ -389,3 +389,27 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      - 0
      - 56.9% routed
+   * - r44
+     - trial x3's routed database through the gated ECO with the late clock round (clkbuf_2_1_0_core_clk moved
+       onto its loads) and the repair round; sign-off of the record's checks with --record; the switching bench's
+       start values traced and tried on r43's netlist
+     - routed, ECO; sign-off checks run all pass, goals met (67.21 mW, clock 18.93 mW); core_clk skew 0.582 ns,
+       insertion 2.669 ns (B); switching with delays 0 of 2048 differ
+     - +0.405 (mode_b)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 56.4% routed
+   * - r45
+     - release run of commit 45297d3 (records of 05c8e16 brought in before sign-off): make signoff from nothing in
+       a fresh clone, and --release
+     - SIGNOFF PASS, 31 passed, and --release PASS; 67.21 mW, clock 18.93 mW; own checks fail utilization (listed)
+       and commit 45297d3's switching bench (X); core_clk skew 0.582 ns, insertion 2.669 ns (B); netlist and DEF
+       equal r44's
+     - +0.405 (mode_b)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 56.4% routed

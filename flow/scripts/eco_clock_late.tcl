@@ -2,7 +2,7 @@
 
 # The builder can leave a buffer of the tree's upper levels off the way from its driver to its loads, so that its
 # input wire and its output wire both cross the distance (trial x3: clkbuf_2_1_0_core_clk sat 344 um above its
-# driver and both of its loads, and the 127 sinks below it set core_clk's insertion delay, 2.709 ns from ref_clk).
+# driver and both of its loads, and the sinks below it set core_clk's insertion delay, 2.709 ns from ref_clk).
 # This round moves such a buffer to its loads, but only where its sinks are among the latest of the tree and none
 # of them is among the earliest, so that both insertion delay and skew fall. It adds, removes and resizes no cell.
 

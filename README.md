@@ -38,28 +38,31 @@ cells; grey lines join each cell to the cells it connects to).
 
 ![Cells of the release 1.1 ECO over the SRAMs, run r33](doc/eco_region.png)
 
-**Release 1.2: clock gates, not signed off yet.** Release 1.2 is release 1.1's function with 37 clock gates from
-synthesis over 2,188 of its 4,859 registers, laid out again from synthesis in release 1.1's outline and pins (see
-the specification, Release 1.2 clock gates). `make signoff` builds and judges release 1.2; `make signoff-1.1` and
-`make signoff-1.0` build and judge the earlier releases (see below). Run r43 is `make signoff` in a fresh clone of
-commit 0ee5583, built from nothing: it rebuilt release 1.1's database exactly (every cell in the same place as
-r33's) and release 1.2 exactly as trial x2 of r42 had built it. Sign-off of release 1.2: **SIGNOFF FAIL**, 27
-passed. Every check of the design passed, clocks and electrical included, except the power goals: 71.25 mW over
-the workload against 70, and 22.26 mW of clock network against 20 (release 1.1: 81.43 and 28.34). The other
-failures are two pending rows left with nothing under them and the record. The own checks passed core_clk skew
-(0.541 ns) and insertion (2.447 ns from fe_clk, 2.622 ns from ref_clk), the clock gates, the scan shift, the
-four-state run and the SRAM timing; they failed the starting utilization (51.04%, outline kept, listed) and the
-switching simulation, whose bins 56 to 63 read X on the routed netlist with slow-corner delays (cause not found,
-listed). The tree is planned before routing: the clock ports feed the core clock mux through a buffer each, down
-and up the column gap; the builder clusters twice; the tree's lowest three levels are rebuilt round the SRAM rows;
-and the gates of core_clk and fe_clk are copied to the leaves, four registers a copy (r42). Trial x3 of r42 keeps
-fe_clk's gates whole and hangs them two levels higher instead: 67.23 mW and 18.95 mW of clock network, within both
-goals, with sign-off's clock checks passing, but core_clk's routed insertion from ref_clk was 2.706 ns before its
-ECO, 6 ps over the limit, so it is not the committed default. Open items are listed below and in
-`signoff/pending`; records in [runs/r36](runs/r36_clock_gate_census.rst) (census), [runs/r37 to
-r41](runs/r37_r40_release_1_2.rst) and [runs/r42 and r43](runs/r42_r43_release_1_2_tree.rst).
+**Release 1.2: clock gates, SIGNOFF PASS** (run r45), within both power goals. Release 1.2 is release 1.1's function with
+37 clock gates from synthesis over 2,188 of its 4,859 registers, laid out again from synthesis in release 1.1's
+outline and pins (see the specification, Release 1.2 clock gates). `make signoff` builds and judges release 1.2;
+`make signoff-1.1` and `make signoff-1.0` build and judge the earlier releases (see below). core_clk's 18 gates
+are copied to the tree's leaves (367 copies, four registers a copy), fe_clk's 16 stay whole and hang two levels
+higher in its tree, and hclk's 3 keep trees of their own. The tree is planned before routing, and an ECO clock
+round moves the one tree buffer that the builder left off the way to its loads above the latest sinks (r44).
+Run r45 is `make signoff` in a fresh clone of commit 45297d3, built from nothing, with the records of commit
+05c8e16 (release 1.2's rows of `runs/signoff.csv` and the pending list, written by r44) brought into the clone
+before sign-off. Sign-off of release 1.2: **SIGNOFF PASS**, 31 passed, with the lock
+judged, both power goals met (67.21 mW over the workload against 70, 18.93 mW of clock network against 20;
+release 1.1: 81.43 and 28.34) and the record equal to r44's; `signoff run signoff/cuesta_jta_gated.toml
+--release`, started beside it: **SIGNOFF PASS**, 31 passed. The build rebuilt releases 1.0 and 1.1 exactly (final
+DEFs equal r43's line for line) and release 1.2 exactly as r44 had built it. The own checks passed core_clk skew
+(0.582 ns) and insertion (2.486 ns from fe_clk, 2.669 ns from ref_clk), the clock gates, the scan shift, the
+four-state run and the SRAM timing, and failed the starting utilization (51.04%, outline kept, listed). The
+switching simulation of commit 45297d3 failed on bins 56 to 63 read as X, four-state pessimism in a register
+without a reset (run r44); the bench of commit a07fbdb, which starts such registers from 0 as the RTL run does,
+passes on r45's database: 24 switches under traffic, shortest core_clk pulses 3.676 ns high and 3.596 ns low,
+0 of 2048 counters differ. Release 1.2 is released at commit 05c8e16 with r45's database, the utilization listed.
+Records in [runs/r36](runs/r36_clock_gate_census.rst) (census), [runs/r37 to
+r41](runs/r37_r40_release_1_2.rst), [runs/r42 and r43](runs/r42_r43_release_1_2_tree.rst) and [runs/r44 and
+r45](runs/r44_r45_release_1_2_goals.rst).
 
-![Core clock tree of release 1.2, run r43, clock gates in purple](doc/clock_tree_gated_r43.png)
+![Core clock tree of release 1.2, run r45, clock gates in purple](doc/clock_tree_gated_r45.png)
 
 ## Targets and results
 
@@ -83,46 +86,48 @@ Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
 
 ### Releases 1.1 and 1.2
 
-Release 1.2's figures are r43's, the release run of commit 0ee5583 (sign-off and own checks on the database after
-the closure ECO), unless marked; r39's, the earlier gated2 database, are given where they differ in kind.
+Release 1.2's figures are r45's, the release run (sign-off and own checks on the database after the closure ECO),
+unless marked. r45's routed netlist and DEF equal r44's line for line, so r44's figures are r45's too.
 
 | Target | Specification or goal | Release 1.1 | Run | Release 1.2 | Run |
 |---|---|---|---|---|---|
-| Throughput, RS(544,514) and RS(528,514) | 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | r33, r34 | 135.9 and 132.0 (bench) | r43 |
-| Latency to the bins, polled | 265 cycles | 231 (bench) | r33, r34 | 231 (bench) | r43 |
-| Size | about 30,000 cells | 34,370 cells | r33, r34 | 27,551 cells synthesized, 24,537 logic cells; 42,841 placed with the tree, taps, fillers aside | r43 |
-| Clock gates | | none | | 37 from synthesis (18 core_clk, 16 fe_clk, 3 hclk) over 2,188 registers; 776 leaf copies (367 core_clk over 1,331 registers, 409 fe_clk over 768), 4 registers a copy | r43 |
-| Clock tree | | builder's tree, clock round after routing | r30 | ports feed the clock mux through a buffer each; two clustering levels; lowest three levels planned round the SRAM rows before routing (10 loads moved, 14 buffers copied); 45 leaf-driving buffers added for copies; no mending round | r42, r43 |
-| Power, workload stream, mode A | at most 70.0 mW | 81.43 mW | r34 | 71.25 mW, misses the goal (r39: 64.78; trial x3: 67.23) | r43 |
-| Clock network power | at most 20.0 mW | 28.34 mW | r34 | 22.26 mW, misses the goal (r39: 16.60; trial x3: 18.95) | r43 |
-| Sequential, combinational, macro power | | 35.68, 16.30, 1.11 mW | r34 | 31.62, 16.25, 1.11 mW | r43 |
-| Setup, slow corner | no negative slack | +0.336 (A), +0.079 (B), +17.084 ns (shift) | r33, r34 | +0.349 (A), +0.092 (B), +17.547 ns (shift) | r43 |
-| Hold, worst mode | no negative slack | +0.213 (slow), +0.136 (typical), +0.049 ns (fast) | r33, r34 | +0.178, +0.134, +0.049 ns | r43 |
-| Skew, core_clk | 0.6 ns | 0.529 (slow), 0.419 ns (fast) | r33, r34 | 0.541 (slow), 0.346 ns (fast) (r39: 0.771, failed) | r43 |
-| Insertion delay from either source pin | 2.7 ns | 2.501 (A), 2.623 ns (B) | r33, r34 | 2.447 (A), 2.622 ns (B) (r39: 2.689, 2.947) | r43 |
-| Skew, ref_clk | 0.6 ns | 0.185 ns | r33, r34 | 0.146 ns | r43 |
-| fe_clk port registers from the mean arrival | 0.5 ns (sign-off) | within | r34 | 0.152 ns (r39: 0.574, failed) | r43 |
-| Clock slew at the typical corner | 150 ps (sign-off) | within | r34 | 145.8 ps (r39: 161.3, failed) | r43 |
-| Static IR drop | 3% per rail | 0.17% | r33, r34 | 0.16% (1.97 mV) | r43 |
-| Utilization at the start | 52% within 0.5 point | 52.33% | r19, r34 | 51.04%, fails (outline kept) | r43 |
-| Outline, ports, pins, pin order | release 1.1's | | | unchanged (frozen check, 4 of 4) | r43 |
-| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.666 / 3.606 ns, 0 of 2048 differ | r33, r34 | 3.686 / 3.586 ns; 256 of 2048 differ (bins 56 to 63 read X), fails (r39: 0 differ) | r43 |
-| Scan shift, four-state, SRAM timing, clock gates (own) | pass | pass | r34 | pass (chains of 607 and 608, 5 lockup latches) | r43 |
-| Sign-off | SIGNOFF PASS | PASS, 31 passed | r34 | FAIL, 27 passed (goals; two pending rows with nothing under them; record) | r43 |
+| Throughput, RS(544,514) and RS(528,514) | 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | r33, r34 | 135.9 and 132.0 (bench) | r45 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r33, r34 | 231 (bench) | r45 |
+| Size | about 30,000 cells | 34,370 cells | r33, r34 | 27,551 cells synthesized, 24,537 logic cells; 42,156 placed with the tree, taps, fillers aside | r45 |
+| Clock gates | | none | | 37 from synthesis over 2,188 registers: core_clk's 18 copied to the leaves as 367 gates over 1,331 registers (four a copy), fe_clk's 16 whole over 768, hclk's 3 whole over 89; 386 gate cells | r45 |
+| Clock tree | | builder's tree, clock round after routing | r30 | ports feed the clock mux through a buffer each; two clustering levels; lowest three levels planned round the SRAM rows (10 loads moved, 14 buffers copied); fe_clk's gates hung two levels up (2 feeding buffers); core_clk eight buffer levels, a gate copy standing in for the last; ECO clock round moved one level 2 buffer | r44, r45 |
+| Power, workload stream, mode A | at most 70.0 mW | 81.43 mW | r34 | 67.21 mW (r43, fe_clk's gates copied to the leaves: 71.25) | r45 |
+| Clock network power | at most 20.0 mW | 28.34 mW | r34 | 18.93 mW (r43: 22.26) | r45 |
+| Sequential, combinational, macro power | | 35.68, 16.30, 1.11 mW | r34 | 31.45, 15.72, 1.11 mW | r45 |
+| Setup, slow corner | no negative slack | +0.336 (A), +0.079 (B), +17.084 ns (shift) | r33, r34 | +0.662 (A), +0.405 (B), +16.831 ns (shift) | r45 |
+| Hold, worst mode | no negative slack | +0.213 (slow), +0.136 (typical), +0.049 ns (fast) | r33, r34 | +0.183 (slow), +0.135 (typical), +0.048 ns (fast) | r45 |
+| Skew, core_clk | 0.6 ns | 0.529 (slow), 0.419 ns (fast) | r33, r34 | 0.582 (slow), 0.450 ns (fast) | r45 |
+| Insertion delay from either source pin | 2.7 ns | 2.501 (A), 2.623 ns (B) | r33, r34 | 2.486 (A), 2.669 ns (B) (trial x3 before the clock round: 2.520, 2.706) | r45 |
+| Skew, ref_clk | 0.6 ns | 0.185 ns | r33, r34 | 0.148 ns | r45 |
+| fe_clk port registers from the mean arrival | 0.5 ns (sign-off) | within | r34 | 0.250 ns | r45 |
+| Clock slew at the typical corner | 150 ps (sign-off) | within | r34 | 129.1 ps | r45 |
+| Static IR drop | 3% per rail | 0.17% | r33, r34 | 0.16% (1.97 mV) | r45 |
+| Utilization at the start | 52% within 0.5 point | 52.33% | r19, r34 | 51.04%, fails (outline kept) | r45 |
+| Outline, ports, pins, pin order | release 1.1's | | | unchanged (frozen check, 4 of 4) | r45 |
+| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.666 / 3.606 ns, 0 of 2048 differ | r33, r34 | 3.676 / 3.596 ns, 0 of 2048 differ with the bench of commit a07fbdb (the bench of 45297d3: 256 read X, four-state pessimism, run r44) | r45 |
+| Scan shift, four-state, SRAM timing, clock gates (own) | pass | pass | r34 | pass (chains of 607 and 608, 5 lockup latches; 386 gates) | r45 |
+| Sign-off | SIGNOFF PASS | PASS, 31 passed | r34 | PASS, 31 passed; --release PASS | r45 |
 
 ## Sign-off
 
-`make signoff` builds release 1.2: the gated flow from synthesis in `build/gated`, its closure ECO (release 1.0's
-repair round), and beside it release 1.0 and the release 1.1 ECO, whose database the frozen check compares with;
-it then runs `signoff run signoff/cuesta_jta_gated.toml` and the own checks on the gated database
-(`make own-checks-gated`). `make signoff-1.1` is the former `make signoff`: it builds the routed database, runs the
-ECO stage on it (a clock round and a repair round, each routed again), writes the GDS, runs `signoff run
-signoff/cuesta_jta.toml` with every check in all three modes at every corner and the own checks
-(`tests/run_own_checks.sh`), then builds the release 1.1 ECO and judges it likewise. `make signoff-1.0` stops after
-release 1.0. Releases 1.0 and 1.1 were last built from nothing by r43, in a fresh clone of commit 0ee5583, as the
-first half of `make signoff`: release 1.1's database came out with every cell where r33's and r34's have it (r34
-built them from commit 8c547cd). Their build inputs are unchanged since, but for two parameters whose defaults keep
-them: the flow's ECO rules take `ECO_CLOCK_ROUND`, and the views' `views_timing.tcl` takes `VIEW_PT_OUT_STAGE`.
+`make signoff` builds release 1.2: the gated flow from synthesis in `build/gated`, its closure ECO (a clock round
+that moves a detouring tree buffer above the latest sinks, then release 1.0's repair round), and beside it release
+1.0 and the release 1.1 ECO, whose database the frozen check compares with; it then runs `signoff run
+signoff/cuesta_jta_gated.toml` and the own checks on the gated database (`make own-checks-gated`). `make
+signoff-1.1` is the former `make signoff`: it builds the routed database, runs the ECO stage on it (a clock round
+and a repair round, each routed again), writes the GDS, runs `signoff run signoff/cuesta_jta.toml` with every check
+in all three modes at every corner and the own checks (`tests/run_own_checks.sh`), then builds the release 1.1 ECO
+and judges it likewise. `make signoff-1.0` stops after release 1.0. Releases 1.0 and 1.1 were last built from
+nothing by r45, in a fresh clone of commit 45297d3, as the first half of `make signoff`: both final DEFs equal
+r43's line for line, and r43's had every cell where r33's and r34's have it (r34 built them from commit 8c547cd).
+Their build inputs are unchanged since, but for three parameters whose defaults keep them: the flow's ECO rules
+take `ECO_CLOCK_ROUND` and `ECO_CLOCK_SCRIPT` (release 1.0's `eco_clock.tcl` unless given), and the views'
+`views_timing.tcl` takes `VIEW_PT_OUT_STAGE`.
 
 The rest of this section describes release 1.0's sign-off.
 
@@ -195,51 +200,24 @@ when the check fails; it did, on the release 1.0 database).
 | `tests/switching` | requirement 6: MODE switches under traffic on the routed netlist with SDF delays, core_clk pulse monitor, every bin against the model | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, no short or unknown pulse, 2048 counters equal to the model | r30, r34 | PASS: 24 switches, all under traffic, shortest core_clk pulses 3.666 ns high and 3.606 ns low, 2048 counters equal to the model | r33, r34 |
 | `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers over 210 codewords a code | PASS | r30, r34 | PASS on the patched RTL | r33, r34 |
 
-On release 1.2's r39 database (`make own-checks-gated`), in the patched copy: clock_gates PASS (295 gates: 276
-leaf copies on core_clk, 16 on fe_clk over 768 registers, 3 on hclk over 89), scan_shift PASS (3 of 3, eight chains
-of 607 and 608 with five lockup latches), four_state PASS on the gated synthesis, sram_timing PASS, switching PASS
-(24 switches under traffic, shortest core_clk pulses 3.636 ns high and low, 0 of 2048 counters differ);
-clock_skew FAIL (core_clk skew 0.771 ns slow and 0.578 ns fast, insertion 2.689 ns in mode A and 2.947 ns in mode
-B) and utilization FAIL (51.05%). `tests/clock_gates` is new, and `tests/clock_skew` now walks through the gates to
-the registers behind them; its figures on releases 1.0 and 1.1 are unchanged.
+On release 1.2's r45 database (`make own-checks-gated` inside `make signoff`, in the patched copy): clock_skew
+PASS (core_clk skew 0.582 ns slow and 0.450 ns fast in every mode, insertion 2.486 ns from fe_clk and 2.669 ns from
+ref_clk, 2.678 ns from scan_clk in shift; ref_clk skew 0.148 ns; trunks to the clock mux 0.317 ns from fe_clk and
+0.423 ns from ref_clk), clock_gates PASS (386 gates: 367 on core_clk over 1,331 registers, 16 on fe_clk over 768,
+3 on hclk over 89), scan_shift PASS (3 of 3, eight chains of 607 and 608 with five lockup latches), four_state PASS
+on the gated synthesis, sram_timing PASS, utilization FAIL (51.04% at the start, 56.26% routed). The switching
+simulation of that commit failed (bins 56 to 63 read X); the bench of commit a07fbdb on the same database: PASS,
+24 switches under traffic, shortest
+core_clk pulses 3.676 ns high and 3.596 ns low, 0 of 2048 counters differ (slow-corner SDF from r45's extraction).
 
-## Using the repository
-
-You need the installed tools: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
-Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the
-project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the checks run on every landing (test command), in two lanes side by side: unit benches, the SRAM wrapper timing and `signoff run --only lock,design,bench,coverage,mutants`, followed by release 1.1's patched copy, its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_saturation.toml`; and the flow through global placement, then side by side on that database its constraint and floorplan checks, the four-state run, the scan shift on the placed netlist (its three cases in three simulations), `signoff run --early` and the floorplan check's bad inputs (three at once) |
-| `make signoff` | release 1.2: the gated flow to GDS and its repair ECO, release 1.1's database beside it, the sign-off of `signoff/cuesta_jta_gated.toml` and the own checks on the gated database |
-| `make signoff-1.1`, `make signoff-1.0` | release 1.0's flow to GDS and its closure ECO, then (1.1) the release 1.1 ECO; the sign-offs and own checks of each |
-| `make gated-synth` ... `gated-gds`, `make gated-eco` | release 1.2's flow by stage in `build/gated` (variant `gated`, `GATED_VARIANT` for another), and its repair ECO in variant `eco` there; `GATED_MAKE_FLAGS="-o <database>"` holds a stage's input, since the rules go by dates |
-| `make own-checks-gated`, `make image-clock-gated` | the own checks on release 1.2's database (clock_skew, clock_gates, utilization, scan_shift, sram_timing, four_state, switching) and the core_clk tree picture with the gates |
-| `power/census/run.sh` | the clock gate census: every gate's enabled share over the workload on the gated synthesis, and the estimate of the savings (about 20 minutes) |
-| `tests/run_own_checks.sh [CHECK ...]` | the own checks on the routed database in `build/flow` |
-| `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow by stage, each keeping its database under `build/flow/` |
-| `make eco` | the ECO on the routed database as flow variant `eco`: a clock round (sibling loads regrouped, far tree buffers moved, branch-hung registers given a leaf) and a repair round (hold, setup, slew, capacitance, scan_out buffers), each routed again; sign-off, the own checks and the views read its result |
-| `make views`, `make pin-table` | the hand-off views (GDS, LEF, netlists, SPEF, mode SDCs, a Liberty model per mode and corner checked against the flat block) and the pin table of the pin and timing sheet; on an existing work folder add `-o` for the eco variant's 6_final.odb and 6_final.gds, since the rules go by dates |
-| `make check-place`, `make timing`, `make image-final`, `make image-clock` | placement checks, slack by clock and corner, the routed layout picture, the core_clk tree picture |
-| `make eco-saturation-copy`, `make eco-saturation-synth` | release 1.1's patched copy in `build/eco_saturation`, and its synthesis with the merged netlist that sign-off proves against |
-| `make eco-saturation`, `make own-checks-saturation`, `make image-saturation` | the release 1.1 ECO from an existing release 1.0 database, the own checks on it, and the picture of its cells |
-| `make views-saturation` | release 1.1's hand-off views in `build/flow/views_saturation`, written by the release 1.0 view rules from the ECO's database with the patched copy's constraints |
-| `tests/mutant_proofs/run.sh` | a property proof (SymbiYosys, abc pdr) that the Chien search is busy only with valid flags, which makes a mutant of the bins' idle term harmless, and the reversed property, which must fail; run by hand, not in CI |
-
-`build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
-outlive it.
-
-## RTL freeze
-
-The RTL is frozen at commit c607dc2, which built the routed run r09. After freeze an RTL change needs a reason from
-a report, a review or a failing test, written in its commit. One change has followed: commit 2dcecb6 gives the key
-solver a copy of its half flag for each coefficient, for the r11 slack report (half flag to discrepancy, -1.723 ns
-at the slow corner). The eight banks' own pipeline flops, the other fix that r11 called for, came from synthesis
-(each bank kept as a module until mapping), not from the RTL. A second change, commit 41007f1, follows a design review
-finding: the core clock mux's control flops take scan_clk in test mode, so shift needs no pulse on fe_clk or
-ref_clk (reviewed as the design review describes, findings M1 to M3 in the design review document).
+`tests/switching` starts every flop whose reset is tied high, and the SRAM models' output registers, from 0
+before reset is released (`flop_init.pl`, `FLOP_INIT=0` leaves it out). Icarus starts them from X, and a
+register whose output reaches its own input on two paths that meet again keeps that X where the chip resolves it
+(r43's bank 7, see run r44); the RTL run starts them from 0. Its bad inputs were run again with the start values:
+2 caught, 0 missed (the corrupted bin on the RTL; the ref_clk gate driven by MODE without its handshake on release
+1.0's netlist, 37 short core_clk pulses, the shortest 0.305 ns). `tests/clock_gates` walks the gates, and
+`tests/clock_skew` walks through them to the registers behind them; their figures on releases 1.0 and 1.1 are
+unchanged.
 
 ## Documents
 
@@ -252,51 +230,41 @@ ref_clk (reviewed as the design review describes, findings M1 to M3 in the desig
 - [Runs](runs/README.rst): every run that decided something.
 - Clock tree pictures, made by `make image-clock`: [the builder's tree of r19](doc/clock_tree_r19.png) and
   [the tree after the ECO's clock round, r30](doc/clock_tree.png). Lines join each tree buffer to its loads,
-  coloured by depth; leaf connections to registers are left out. Release 1.2's tree of r43, with its gates in
-  purple, is [doc/clock_tree_gated_r43.png](doc/clock_tree_gated_r43.png) (`make image-clock-gated`), and its routed
-  layout [doc/layout_routed_gated_r43.png](doc/layout_routed_gated_r43.png); r39's are
+  coloured by depth; leaf connections to registers are left out. Release 1.2's tree of r45, with its gates in
+  purple, is [doc/clock_tree_gated_r45.png](doc/clock_tree_gated_r45.png) (`make image-clock-gated`), and its routed
+  layout [doc/layout_routed_gated_r45.png](doc/layout_routed_gated_r45.png); r43's are
+  [doc/clock_tree_gated_r43.png](doc/clock_tree_gated_r43.png) and
+  [doc/layout_routed_gated_r43.png](doc/layout_routed_gated_r43.png), r39's
   [doc/clock_tree_gated.png](doc/clock_tree_gated.png) and [doc/layout_routed_gated.png](doc/layout_routed_gated.png).
 
 ## Open items
 
 Release 1.2 (each stands in `signoff/pending`):
 
-- Not signed off and not released. r43 (`make signoff` in a fresh clone of commit 0ee5583, built from nothing)
-  gives SIGNOFF FAIL, 27 passed, for `cuesta_jta_gated`; `signoff run --release` failed alike. Its design failures
-  are the two power goals only; the other failures are the rows `cuesta_jta_gated:clocks` and `:electrical`, which
-  had nothing left under them in r43 and are removed since, and the record.
-- Power goals: 71.25 mW and 22.26 mW of clock network (r43) against 70 and 20. Copies at the leaves keep the trees
-  above them running in every cycle, and r43 has 776 of them (409 for fe_clk's 16 FIFO gates) and 45 leaf-driving
-  buffers added beside clusters. The attempts: r39 (copies of six on core_clk only, fe_clk's gates whole at its
-  leaves): 64.78 and 16.60 mW, but fe_clk's port registers 0.574 ns from its mean arrival and clock slew 161 ps
-  at typical, both over sign-off's limits; r43 (fe_clk copied to the leaves too, copies of four): every clock
-  limit met, goals missed; r42's trial x3 (fe_clk's gates whole, hung two levels higher, `CLOCK_GATE_RAISE`):
-  67.23 and 18.95 mW with sign-off's clock checks passing, but core_clk's insertion from ref_clk 2.706 ns before
-  its ECO (limit 2.7), and 2.709 ns after release 1.0's repair round on it (skew 0.584 ns), so it is not the
-  default.
-- Switching simulation on r43's routed netlist (own check): bins 56 to 63 read X, 256 of 2048 counters, with
-  slow-corner delays and again without delays (flops given 1 ns outputs), so the X comes from the routed netlist's
-  function in simulation, not from timing; the clock pulses passed (3.686 / 3.586 ns, 24 switches). x2's routed
-  netlist before the ECO, without delays, shows the same X, so the ECO did not bring it. r39's database passed the
-  bench. Sign-off's gate simulation (22 of 22) runs on the synthesized netlist, and LVS matched the
-  routed netlist to the layout; no clock pin is unconnected or undriven in r43's database, and the cause is not
-  found. This stands against release 1.2 until it is explained.
-- Starting utilization 51.04% (r43) against 52% within half a point: the gates remove the enable multiplexers and
-  the outline is release 1.1's. The own check fails and stays listed.
-- Insertion margin: r43's core_clk insertion from ref_clk is 2.622 ns after the ECO (2.653 ns on the flow's
-  extraction before it), 78 ps inside the limit; x3's routing of the same tree settings came out 53 ps later, so
-  the figure moves by some tens of ps with the routing.
-- Hand-off views of release 1.2 were written from r43's database after the release commit (`make views-gated
-  pin-table-gated GATED_VIEWS_RUN=r43`, with `views_timing.tcl` taking the pass-through output stage's name,
-  `east_stage` in this synthesis, as a parameter): six Liberty models within 5.7 ps of flat timing, and
-  `doc/pin_timing.rst` now gives r43's tables. The release run's own attempt at commit 0ee5583 stopped on that
-  name. The interface is release 1.1's (no visible change).
+- Release 1.2 is released at commit 05c8e16 with r45's database: `make signoff` from nothing gave SIGNOFF PASS
+  and `--release` SIGNOFF PASS. `make signoff` itself still exits with an error, since two own checks failed in
+  it: the starting utilization (below) and the switching simulation of commit 45297d3, whose bench started the
+  registers without a reset from X. The bench of commit a07fbdb passes on r45's database; it has not run inside a
+  `make signoff` of its own.
+- Hand-off views of release 1.2 were written from r45's database in its clone (`make views-gated pin-table-gated
+  GATED_VIEWS_RUN=r45`): six Liberty models within 5.5 ps of flat timing (1,008 arcs in modes A and B, 1,038 in
+  shift, tolerance 10 ps), and `doc/pin_timing.rst` gives r45's tables. The interface is release 1.1's (no visible
+  change).
+- Starting utilization 51.04% (r43, r45; the floorplan has not changed) against 52% within half a point: the
+  gates remove the enable multiplexers and the outline is release 1.1's. The own check fails and stays listed, so
+  `signoff run --release` cannot pass while it stands, whatever the checks give.
+- Insertion margin: r45's core_clk insertion from ref_clk is 2.669 ns, 31 ps inside the limit, and its skew 0.582
+  ns, 18 ps inside. The figures move by some tens of ps with the routing (x2 and x3 of r42 differed by 53 ps on
+  the same tree settings), so a new layout must be measured again.
+- The switching simulation's start values (r44) start from 0 any flop whose reset is tied high, so a flop that
+  lost a reset it should have would start clean there too; sign-off's equivalence check catches that, not the
+  switching run.
 - rtl check: 4 of 17,342 compare points (three Chien search flags and one more) rest on 20,000 random cycles, as the
   check notes; equivalence with the gated synthesis is a full proof.
 - The census estimate (r36, and again on gated2's synthesis) uses release 1.1's tree, and census.py keeps the mode
   A clock frequencies, the goals and a table of synthesis names; mode B and shift were not simulated for power.
-- CI's flow lane still builds release 1.0. CI of commit 447566c (fresh clone, empty HOME, with other runs on the
-  machine): 14 of 14 in 15 min 5 s.
+- CI's flow lane still builds release 1.0. CI of commit a07fbdb (fresh clone, empty HOME, beside the release run
+  r45 on the same machine): 14 of 14 in 18 min 1 s.
 
 Release 1.1:
 
