@@ -101,8 +101,8 @@ without the clock round. Its own two-corner timing after routing: setup +0.405 n
      - bank 4 SRAM ``A_CLK``
      -
 
-ref_clk's skew is 0.148 ns (slow) and 0.084 ns (fast). The repair round's hold buffers took the earliest core_clk
-sink from 2.104 to 2.087 ns, which is why the skew rose again by 9 ps.
+ref_clk's skew is 0.148 ns (slow) and 0.084 ns (fast). After the repair round's routing the earliest core_clk sink
+came 17 ps earlier (2.104 to 2.087 ns), so the skew rose again by 9 ps; which change moved it was not traced.
 
 Sign-off of r44 (``signoff run signoff/cuesta_jta_gated.toml --only
 bench,size,placement,routing,power,slack,exceptions,constrained,clocks,goals --record``): every check that ran
