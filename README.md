@@ -263,8 +263,9 @@ Release 1.2 (each stands in `signoff/pending`):
   check notes; equivalence with the gated synthesis is a full proof.
 - The census estimate (r36, and again on gated2's synthesis) uses release 1.1's tree, and census.py keeps the mode
   A clock frequencies, the goals and a table of synthesis names; mode B and shift were not simulated for power.
-- CI's flow lane still builds release 1.0. CI of commit a07fbdb (fresh clone, empty HOME, beside the release run
-  r45 on the same machine): 14 of 14 in 18 min 1 s.
+- CI's flow lane still builds release 1.0. CI in a fresh clone with an empty HOME: 14 of 14 in 18 min 1 s on
+  commit a07fbdb (beside the release run r45) and in 18 min 18 s on commit bebcf93, under the 20 minutes aimed at
+  with little to spare.
 
 Release 1.1:
 
