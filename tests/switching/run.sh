@@ -14,6 +14,8 @@ switches=${SWITCHES:-24}
 seed=${SEED:-1}
 limit=${LIMIT_MINUTES:-40}
 jobs=${JOBS:-2}
+seeds=(${FLOP_INIT_SEED:-})
+parallel=${PARALLEL_RUNS:-3}
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 start=$(date +%s)
 
@@ -27,6 +29,13 @@ case "$target" in
   rtl | netlist) ;;
   *) fail "usage: run.sh [netlist | rtl]" ;;
 esac
+for seed_value in "${seeds[@]}"; do
+  [[ "$seed_value" =~ ^[0-9]+$ ]] && [ "$seed_value" -lt 4294967296 ] \
+    || fail "FLOP_INIT_SEED takes seeds from 0 to 4294967295, not $seed_value"
+done
+if [ ${#seeds[@]} -gt 0 ] && { [ "$target" = rtl ] || [ "${FLOP_INIT:-1}" = 0 ]; }; then
+  fail "FLOP_INIT_SEED needs the netlist and FLOP_INIT=1"
+fi
 mkdir -p "$build"
 
 # Build the stimulus and the expected bins with the reference model
@@ -68,6 +77,7 @@ if [ "$target" = "rtl" ]; then
   echo "running on the RTL, log in $log"
   timeout $((limit * 60)) "$build/rtl/switching_tb" "${plusargs[@]}" +core_net=core_clk 2>&1 | tee "$log"
   code=${PIPESTATUS[0]}
+  logs=("$log")
 
 else
 
@@ -104,9 +114,10 @@ else
   # Their outputs start unknown, and some of their logic keeps an unknown value where the chip resolves it: in bank
   # 7 of r43's netlist the write value register's own output reaches its input on two paths that meet again, so
   # X stayed X through the clear and every counter of bins 56 to 63 read X. From 20 to 120 ns, before either reset
-  # is released, the reset inside each such cell model is asserted. FLOP_INIT=0 runs without it.
+  # is released, the reset inside each such cell model is asserted. FLOP_INIT=0 runs without it, and FLOP_INIT_SEED
+  # gives them random start values instead (see below).
   flop_init=()
-  if [ "${FLOP_INIT:-1}" != 0 ]; then
+  if [ "${FLOP_INIT:-1}" != 0 ] && [ ${#seeds[@]} -eq 0 ]; then
     perl tests/switching/flop_init.pl "$build/netlist_flat.v" "$build/switching_flop_init.svh" 20 100 \
       || fail "no start values written for the flops without a reset"
     flop_init=(-DFLOP_INIT -I"$build")
@@ -129,6 +140,16 @@ else
     annotate=()
   fi
 
+  # Give the flops without a reset and the SRAM outputs random start values instead of 0
+  # A reset lost from a register that needs one shows only when its start value differs from its reset value. Each
+  # value follows from the seed and the register's name. The seeds are given at run time, so one compile serves them
+  # all, and each run lists its values in the build folder.
+  if [ ${#seeds[@]} -gt 0 ]; then
+    perl tests/switching/flop_init.pl --random "$build/sg13g2_stdcell_paths.v" "$build/netlist_flat.v" \
+      "$build/switching_flop_init.svh" 20 100 || fail "no random start values written for the flops without a reset"
+    flop_init=(-DFLOP_INIT -I"$build")
+  fi
+
   # Compile the bench with the cell models and the SRAM model
   echo "compiling the bench on the netlist"
   if ! iverilog -g2012 -gspecify -Tmax "${annotate[@]}" "${flop_init[@]}" -DCORE_CLK_NET="dut.$net" \
@@ -142,17 +163,54 @@ else
 
   # Run it
   # The SRAM's read path is one bus-wide path, for which Icarus applies the delay of bit 0 to every bit.
-  echo "running on the netlist with $([ "$sdf" = none ] && echo "1 ns flop outputs" || echo delays), log in $log"
-  timeout $((limit * 60)) stdbuf -oL vvp -n "$build/switching_tb.vvp" "${plusargs[@]}" +core_net="$net" 2>&1 \
-    | grep --line-buffered -v -e "^SDF WARNING" -e "multi-bit module path delays" -e "using the LSB delay" | tee "$log"
-  code=${PIPESTATUS[0]}
+  delays=$([ "$sdf" = none ] && echo "1 ns flop outputs" || echo delays)
+  if [ ${#seeds[@]} -eq 0 ]; then
+    echo "running on the netlist with $delays, log in $log"
+    timeout $((limit * 60)) stdbuf -oL vvp -n "$build/switching_tb.vvp" "${plusargs[@]}" +core_net="$net" 2>&1 \
+      | grep --line-buffered -v -e "^SDF WARNING" -e "multi-bit module path delays" -e "using the LSB delay" | tee "$log"
+    code=${PIPESTATUS[0]}
+    logs=("$log")
+  else
+
+    # Run the seeds side by side
+    logs=()
+    for seed_value in "${seeds[@]}"; do
+      while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+        wait -n
+      done
+      log=$build/switching_${target}_seed_$seed_value.log
+      logs+=("$log")
+      rm -f "$log" "$log.status"
+      echo "running on the netlist with $delays and start values from seed $seed_value, log in $log"
+      (
+        timeout $((limit * 60)) stdbuf -oL vvp -n "$build/switching_tb.vvp" "${plusargs[@]}" +core_net="$net" \
+          +flop_init_seed="$seed_value" +flop_init_list="$build/start_values_seed_$seed_value.txt" 2>&1 \
+          | grep --line-buffered -v -e "^SDF WARNING" -e "multi-bit module path delays" -e "using the LSB delay" > "$log"
+        echo "${PIPESTATUS[0]}" > "$log.status"
+      ) &
+    done
+    wait
+
+    # Report each seed
+    code=0
+    for log in "${logs[@]}"; do
+      status=$(cat "$log.status" 2>/dev/null || echo none)
+      echo "$(basename "$log"): simulator exit status $status"
+      grep -m 1 "^start values from seed" "$log"
+      grep -m 5 "^ERROR" "$log"
+      grep -e "^shortest core_clk" -e "^bins:" -e "^SWITCHING" "$log"
+      [ "$status" = 0 ] || code=1
+    done
+  fi
 
   # Every SDF entry must land on the netlist
-  errors=$(grep -c "^SDF ERROR" "$log")
-  if [ "$errors" -gt 0 ]; then
-    echo "$errors SDF entries were not annotated"
-    code=1
-  fi
+  for log in "${logs[@]}"; do
+    errors=$(grep -c "^SDF ERROR" "$log")
+    if [ "$errors" -gt 0 ]; then
+      echo "$errors SDF entries were not annotated"
+      code=1
+    fi
+  done
 fi
 
 minutes=$(( ($(date +%s) - start) / 60 ))
@@ -161,7 +219,9 @@ echo "wall time ${minutes} min ${seconds} s"
 if [ "$code" -ne 0 ]; then
   fail "simulator exit status $code"
 fi
-if [ "$(grep -E '^SWITCHING (PASS|FAIL)' "$log" | tail -n 1)" != "SWITCHING PASS" ]; then
-  fail "the bench did not pass"
-fi
+for log in "${logs[@]}"; do
+  if [ "$(grep -E '^SWITCHING (PASS|FAIL)' "$log" | tail -n 1)" != "SWITCHING PASS" ]; then
+    fail "the bench did not pass"
+  fi
+done
 echo "SWITCHING PASS"
