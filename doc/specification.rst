@@ -588,3 +588,153 @@ delay in mode B from 2.706 to 2.677 ns, and the skew from 0.583 to 0.573 ns (run
 and 0.582 ns in the release run r45). Release 1.0's clock round is left out: it takes a gate copy on a leaf-driving
 net for a register hung on a branch net and moves it a level down, which undoes the copy's depth. The repair round
 is release 1.0's (hold, setup, slew, capacitance).
+
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 is release 1.2's function laid out again with spare cells, in release 1.2's outline and with its pins
+and pin order, so that a later fix to the block can be made in the metal layers alone. The RTL, constraints and
+synthesis are release 1.2's. ``make spares-synth`` to ``make spares-eco`` build it in ``build/spares`` as flow
+variant ``spares`` with release 1.2's settings and one hook more: after global placement and the scan stitch,
+``flow/scripts/spare_cells.tcl`` adds the spares (``spare_cells_gated.tcl``). Release 1.2 keeps its own hook, so
+its build is unchanged.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The spares are sized from the one change that this block has needed so far. Release 1.1's ECO added 210 cells:
+161 for the saturation flag, 17 clock and reset buffers and 32 for hold, slew and fanout repair. The flag's logic
+holds 27 flops, three in each bank (the old bit 0 at k + 2 and k + 3 and the lost-update term), the sticky flop and
+two synchronizer flops. A metal-only change builds wide gates from 2-input ones: one bank's part of the flag is
+about 38 gates in 2-input form (31 of them for the 32-input all-ones test) and 3 flops. It also cannot copy a
+buffer, so clock, reset and fanout buffers come from the spares too.
+
+Each cluster holds the same kit of 42 spares, chosen from what a gate-level fix uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 6 each
+     - any function, wide gates as trees
+   * - ``sg13g2_inv_1``
+     - 4
+     - polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 3, 1
+     - AND-OR terms, enable logic
+   * - ``sg13g2_o21ai_1``
+     - 3
+     - OR-AND terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2 each
+     - parity, compare, syndrome and locator terms
+   * - ``sg13g2_mux2_1``
+     - 3
+     - select, hold a register's value
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 2 each
+     - fanout splits, long nets, a new clock leaf or reset branch
+   * - ``sg13g2_dlygate4sd3_1``
+     - 3
+     - hold repair
+   * - ``sg13g2_sdfrbp_1``
+     - 4
+     - registers, the design's own scan flop
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1, for the reset pin of a register without a reset
+
+One cluster in each half of a bank channel holds one bank's part of a change like release 1.1's (38 gates and 3
+flops). The 19 clusters hold 798 spares (76 of them flops, 76 buffers) and 266 tie cells, 14,930 um2 or 0.55 point
+of the core: room for two changes the size of release 1.1's (420 cells and 54 flops) with the 2-input trees that
+replace its wide gates. The count is set by that capacity, and the spares count in the starting utilization,
+whatever it comes to.
+
+Clusters
+~~~~~~~~
+
+Clusters lie where the logic is, by unit. Each group below gets its clusters at the k-means centres of its named
+cells' places after global placement, so that a fix in a unit finds spares among the unit's own cells. Only the
+banks keep hierarchical names on their gates, so elsewhere the centres follow the unit's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clusters
+     - Logic
+   * - engine, ahb
+     - 1 each
+     - the bin engine and the AHB slave, in the west column, where the late changes have landed
+   * - solver
+     - 3
+     - the key equation solver, the largest unit, along the south band
+   * - chien, syndrome, burst
+     - 1 each
+     - the Chien search, the syndrome unit and the burst tracker
+   * - fifo
+     - 1
+     - the rate FIFO
+   * - pass_through
+     - 2
+     - the pass-through's stages and the port cells along the west and east edges
+   * - upper_left, upper_right, lower_left, lower_right
+     - 2 each
+     - the bank logic in the channels between the SRAM rows (banks 0 and 1, 4 and 5, 2 and 3, 6 and 7)
+
+A cluster is a block of about 51 by 15 um, four rows of cells on the rows nearest its centre, and at least 70 um
+from the core's edges, so that the pass-through's stage columns and the port cells keep their places. Every cell is
+followed by two free sites, which take filler and leave the router room to reach the pins. ``tests/spare_cells``
+reports, for each group, the spares within 500 um, and for each cluster the clock, reset and scan enable nets with
+room under the fanout limit within 150 um.
+
+Ties, flops and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a ``sg13g2_tielo`` of its own cluster, placed next to it, with at most eight loads
+a tie cell (the library's fanout limit), so each tie net is a few microns long and carries no antenna risk. Outputs
+are open.
+
+The spare flops are ``sg13g2_sdfrbp_1``, the scan flop of the design. Their clock, data, scan data, scan enable
+and reset inputs are all tied low, so an unused spare is held in reset, never toggles and has a known state in
+simulation. They stay off the scan chains. A flop on a chain must be clocked, which would make every spare a sink
+of the clock tree, clocked in every cycle, and a spare with a tied data input would only lengthen the shift.
+
+Spares and tie cells are placed with status LOCKED (FIXED in the DEF) before legalization, so the detailed placer
+moves the logic round them. The flow's hooks free only FIRM and PLACED cells, so the spares keep their places
+through every stage and ECO round. They and the tie nets are marked do-not-touch, so that repair and resizing leave
+them alone. The flops are not clock sinks, so the tree builder does not meet a do-not-touch flop (ODB-0370).
+Sign-off sees the spares as cells with tied inputs and no observed output. Their stuck-at faults (about 2.6% of
+the cells) cannot be tested and are left out of the test figures.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A metal-only change reconnects spares and moves wires. It cannot add, remove, move or resize a cell, and it cannot
+rebuild the clock tree. You make one in this order:
+
+1. Clear the do-not-touch mark of each spare that the fix takes and of its tie net, since the database refuses to
+   reconnect a do-not-touch pin. Move each used input from its tie net to the new net. The tie cell stays.
+2. Hang a new register's clock pin on a leaf net of its clock with room under the fanout limit of 8. Where none is
+   near, a spare ``sg13g2_buf_8`` becomes a new leaf, fed from the leaf's parent net, and takes the new register
+   and some of a full leaf's registers. Its sinks then come one buffer later than their neighbours, which the
+   clock margin below allows for. Reset pins go to a reset net with room, split the same way, or for a register
+   without a reset to the cluster's ``sg13g2_tiehi``.
+3. Hold misses are mended with the spare delay cells, and nets over the slew or fanout limit with the spare
+   buffers.
+4. A new register stays off the scan chains, as release 1.1's did (section Release 1.1 ECO), unless the test
+   program may change. Spliced in, it lengthens one chain, so the chains are no longer balanced within one flop,
+   its neighbours must be on the same clock tree (the kit holds no lockup latch), and the new shift hop must meet
+   hold, if need be through a spare delay cell. Its scan enable then needs a scan_en net with room, and most of
+   them drive eight loads.
+5. A long new net may need an antenna fix, which a metal-only change makes by a jumper to a higher metal near the
+   gate, since it cannot add a diode.
+
+A spare flop added to a leaf net delays that leaf by a few picoseconds, a new leaf by about a buffer, and rerouted
+nets near the clock change its coupling. Release 1.3 therefore aims at more clock and hold margin than the
+requirements ask: at the slow corner a core_clk skew of at most 0.55 ns and an insertion delay of at most 2.65 ns
+from either source pin in every mode, and at the fast corner at least 50 ps of hold slack in every mode.

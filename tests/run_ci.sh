@@ -53,6 +53,7 @@ flow_lane() {
   step scan_shift env NETLIST=$placed BUILD=build/ci/scan_shift tests/scan_shift/run.sh &
   step early signoff_step signoff/cuesta_jta.toml build/ci/early --early $placed &
   step floorplan_check_fails make --no-print-directory check-floorplan-fails &
+  step spare_cells make --no-print-directory spares-placed-check SPARES_CHECK_DB=$placed SPARES_CHECK_OUT=build/ci/spares &
   wait
 }
 
@@ -82,7 +83,7 @@ passed=0
 failed=0
 missed=()
 for name in unit_decoder unit_bins unit_clocks function sram_timing flow flow_checks four_state scan_shift early \
-            floorplan_check_fails saturation_copy saturation_unit_bins saturation_function; do
+            floorplan_check_fails spare_cells saturation_copy saturation_unit_bins saturation_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null
   if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then

@@ -138,6 +138,16 @@ if [[ -n "$gate" ]]; then
   expect_edit_failure gate_scan_enable "$(pin_edit "$gate" SCE "1'b0")" "^FAIL chain [0-9]+: .* [1-9][0-9]* mismatches"
 fi
 
+# Clock one spare flop
+# Only a layout with spares has them, so the case is counted only there. A spare flop off the chains passes only
+# with its clock, scan data and scan enable tied.
+spare=$(sed -n -E 's/^ *sg13g2_sdfrbp_[0-9]+ \\?(spare_\S+) +\(.*/\1/p' "$netlist" | head -n 1)
+if [[ -n "$spare" && -n "${SCAN_SPARE_PATTERN:-}" ]]; then
+  total=$((total + 1))
+  echo "Clocking spare flop $spare from core_clk"
+  expect_edit_failure clocked_spare "$(pin_edit "$spare" CLK core_clk)" "^FAIL spare flop .* CLK not tied"
+fi
+
 # Clock the core clock mux's scan flops from the source pins again
 edits=""
 moved=0

@@ -24,6 +24,7 @@ puts "Reading [file size $netlist] bytes of $netlist"
 set pins_of {}
 set cell_of {}
 set loads_of {}
+set tied {}
 set aliases {}
 foreach statement [split [regsub -all {\s+} $text " "] ";"] {
   set statement [string trim [regsub -all {\(\*.*?\*\)} $statement ""]]
@@ -45,6 +46,9 @@ foreach statement [split [regsub -all {\s+} $text " "] ";"] {
     }
     set net [clean $net]
     dict set pins_of $inst $pin $net
+    if {$pin in {L_HI L_LO}} {
+      dict set tied $net $inst
+    }
     if {$pin ni {Q Q_N X Y L_HI L_LO}} {
       dict lappend loads_of $net [list $inst $pin]
     }
@@ -179,11 +183,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Find flops on no chain
+# Spare flops (names matching SCAN_SPARE_PATTERN) may stay off the chains, but only with their clock, scan data
+# and scan enable tied, so that a flop in use can never pass for a spare.
+set spare_pattern [expr {[info exists ::env(SCAN_SPARE_PATTERN)] ? $::env(SCAN_SPARE_PATTERN) : ""}]
 set missing {}
+set spares 0
 foreach inst $flops {
-  if {![dict exists $on_chain $inst]} {
-    lappend missing $inst
+  if {[dict exists $on_chain $inst]} {
+    continue
   }
+  if {$spare_pattern ne "" && [regexp $spare_pattern $inst]} {
+    set loose {}
+    foreach pin {CLK SCD SCE} {
+      if {![dict exists $pins_of $inst $pin] || ![dict exists $tied [dict get $pins_of $inst $pin]]} {
+        lappend loose $pin
+      }
+    }
+    if {[llength $loose] == 0} {
+      incr spares
+      continue
+    }
+    puts "FAIL spare flop $inst is on no chain and its [join $loose {, }] not tied"
+  }
+  lappend missing $inst
+}
+if {$spare_pattern ne ""} {
+  puts "$spares spare flops off the chains, clock, scan data and scan enable tied"
 }
 if {[llength $missing] > 0} {
   puts "FAIL [llength $missing] scan flops are on no chain, for example [join [lrange $missing 0 2] ", "]"
