@@ -120,27 +120,117 @@ include flow/eco.mk
 include flow/views.mk
 include eco/saturation/saturation.mk
 include flow/gated.mk
+include flow/spares.mk
+include flow/spares_checks.mk
 
 # Sign-off
 # The installed sign-off command judges each release's database in every mode and corner, and the own checks cover
-# what it does not measure: skew and insertion per mode, the scan shift, the four-state run, the switching
-# simulation and the SRAM wrapper timing. make signoff builds and judges release 1.2, the clock-gated layout, with
-# release 1.1's database beside it for the frozen ports, pins and outline. signoff-1.1 and signoff-1.0 build and
-# judge the earlier releases by the rules that built them. Any failure fails the target.
-signoff: | $(SAT_COPY)/design.json
-	mkdir -p build/signoff_logs
-	status=0; \
-	$(MAKE) --no-print-directory eco-saturation > build/signoff_logs/release_1_1_build.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory gated-eco > build/signoff_logs/release_1_2_build.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory own-checks-gated > build/signoff_logs/own_checks_gated.log 2>&1 & checks=$$!; \
-	  signoff run signoff/cuesta_jta_gated.toml > build/signoff_logs/cuesta_jta_gated.log 2>&1 || status=1; \
-	  wait $$checks || status=1; \
-	fi; \
-	for log in release_1_1_build release_1_2_build cuesta_jta_gated own_checks_gated; do \
-	  echo "=== $$log"; tail -n 40 build/signoff_logs/$$log.log 2>/dev/null || echo "missing: $$log did not run"; \
-	done; \
+# what it does not measure: skew and insertion per mode, the clock gates, utilization, the scan shift, the SRAM
+# wrapper timing, the four-state run, the switching simulation and, in release 1.3, the spare cells. make signoff
+# builds releases 1.1, 1.2 and 1.3 side by side and judges releases 1.2 and 1.3, each as soon as the databases that
+# it reads are built: release 1.2 is frozen against release 1.1, release 1.3 against release 1.2. signoff-1.2 and
+# signoff-1.3 build and judge one of them, and signoff-1.1 and signoff-1.0 the earlier releases by the rules that
+# built them.
+# A judged release gets a sign-off run, a run at the release bars and all its own checks. An own check that fails is
+# open when signoff/pending lists it as CHECK_TAG, with the release's tag (utilization_gated: release 1.2's
+# utilization check). Any other failure fails the target.
+SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_PENDING = signoff/pending
+SIGNOFF_JOBS = 4
+SWITCHING_CHECK ?= tests/switching/run_start_values.sh
+
+# Releases
+SIGNOFF_BUILD_1.1 = eco-saturation
+SIGNOFF_BUILD_1.2 = gated-eco
+SIGNOFF_BUILD_1.3 = spares-eco
+SIGNOFF_BUILDS_1.2 = 1.1 1.2
+SIGNOFF_BUILDS_1.3 = 1.2 1.3
+SIGNOFF_CONFIG_1.2 = cuesta_jta_gated
+SIGNOFF_CONFIG_1.3 = cuesta_jta_spares
+OWN_CHECK_TAG_1.2 = gated
+OWN_CHECK_TAG_1.3 = spares
+OWN_CHECK_DIR_1.2 = $(GATED_CHECKS)
+OWN_CHECK_DIR_1.3 = $(SPARES_CHECKS)
+OWN_CHECK_LIST_1.2 = clock_skew clock_gates utilization scan_shift sram_timing four_state switching
+OWN_CHECK_LIST_1.3 = $(OWN_CHECK_LIST_1.2) spare_cells
+
+# The patched copy runs the own checks with its own copy of the runner
+$(SAT_COPY)/design.json: tests/run_own_checks.sh
+
+.PHONY: signoff-1.2 signoff-1.3 signoff-verdict signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 \
+        signoff-run-1.2 signoff-run-1.3 signoff-own-1.2 signoff-own-1.3
+
+# Build and judge releases
+# The releases' logs and own check results are cleared first, so that a run that did not happen leaves none.
+signoff: SIGNOFF_RELEASES = 1.2 1.3
+signoff-1.2: SIGNOFF_RELEASES = 1.2
+signoff-1.3: SIGNOFF_RELEASES = 1.3
+signoff signoff-1.2 signoff-1.3: | $(GATED_SDC)
+	@mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(patsubst %,$(SIGNOFF_LOGS)/%.log,$(call signoff_logs,$(SIGNOFF_RELEASES))) \
+	  $(foreach release,$(SIGNOFF_RELEASES),$(OWN_CHECK_DIR_$(release))/*.result)
+	-$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) \
+	  $(foreach release,$(SIGNOFF_RELEASES),signoff-run-$(release) signoff-own-$(release))
+	$(MAKE) --no-print-directory signoff-verdict SIGNOFF_RELEASES="$(SIGNOFF_RELEASES)"
+
+# Build a release
+# Each build is a serial make without -k: a stage rule calls the flow for several steps at once, and they must run
+# in order.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -S -j1
+signoff-build-1.1 signoff-build-1.2 signoff-build-1.3: signoff-build-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD_$*) > $(SIGNOFF_LOGS)/release_$(subst .,_,$*)_build.log 2>&1
+
+# Judge a release
+# The sign-off runs wait for both databases that they compare, and the own checks for their release's database
+# only. Their failures are left to signoff-verdict, which reads the logs, so that every run ends and is reported.
+signoff-run-1.2: signoff-build-1.1 signoff-build-1.2
+signoff-run-1.3: signoff-build-1.2 signoff-build-1.3
+signoff-own-1.2: signoff-build-1.2
+signoff-own-1.3: signoff-build-1.3
+
+signoff-run-1.2 signoff-run-1.3: signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1
+	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --release --out build/signoff_release/$(SIGNOFF_CONFIG_$*) \
+	  > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*)_release.log 2>&1
+
+signoff-own-1.2 signoff-own-1.3: signoff-own-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(OWN_CHECK_DIR_$*)/*.result
+	-SWITCHING_CHECK=$(SWITCHING_CHECK) $(SIGNOFF_MAKE) own-checks-$(OWN_CHECK_TAG_$*) \
+	  > $(SIGNOFF_LOGS)/own_checks_$(OWN_CHECK_TAG_$*).log 2>&1
+
+# Verdict from the logs
+# A sign-off run passes with SIGNOFF PASS, or with SIGNOFF OPEN when all that failed is on the pending list. The run
+# at the release bars passes with SIGNOFF PASS alone. A log without a verdict is a run that did not end, and fails.
+# The own checks are judged by tests/run_own_checks.sh --verdict from their results. Without the builds, this
+# judges the logs and results as they stand.
+SIGNOFF_RELEASES ?= 1.2 1.3
+signoff_builds = $(subst .,_,$(sort $(foreach release,$(1),$(SIGNOFF_BUILDS_$(release)))))
+signoff_logs = $(patsubst %,release_%_build,$(call signoff_builds,$(1))) \
+               $(foreach release,$(1),$(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_CONFIG_$(release))_release \
+                 own_checks_$(OWN_CHECK_TAG_$(release)))
+release_verdict = echo "=== verdict of release $(1)"; \
+  for run in $(SIGNOFF_CONFIG_$(1)) $(SIGNOFF_CONFIG_$(1))_release; do \
+    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -n 1); \
+    case "$$verdict" in \
+      "SIGNOFF PASS "*) ;; \
+      "SIGNOFF OPEN "*) case $$run in *_release) status=1 ;; esac ;; \
+      *) status=1 ;; \
+    esac; \
+    echo "$$run: $${verdict:-no verdict in $(SIGNOFF_LOGS)/$$run.log}"; \
+  done; \
+  OUT=$(OWN_CHECK_DIR_$(1)) PENDING=$(SIGNOFF_PENDING) \
+    tests/run_own_checks.sh --verdict $(OWN_CHECK_TAG_$(1)) $(OWN_CHECK_LIST_$(1)) || status=1;
+signoff-verdict:
+	@for log in $(call signoff_logs,$(SIGNOFF_RELEASES)); do \
+	  echo "=== $$log"; tail -n 40 $(SIGNOFF_LOGS)/$$log.log 2>/dev/null || echo "missing: $$log did not run"; \
+	done
+	@status=0; \
+	$(foreach release,$(SIGNOFF_RELEASES),$(call release_verdict,$(release))) \
+	if [ $$status -eq 0 ]; then verdict=pass; else verdict=fail; fi; \
+	echo "releases $(SIGNOFF_RELEASES): $$verdict"; \
 	exit $$status
 
 signoff-1.1: $(ECO_RESULTS)/6_final.gds

@@ -21,3 +21,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "UTILIZATION %s %.2f%% cells %.0f um2 macros %.0f um2 core %.0f um2" [file tail $::env(UTIL_DB)] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# Sum the cells whose names match UTIL_PATTERN
+if {[info exists ::env(UTIL_PATTERN)] && $::env(UTIL_PATTERN) ne ""} {
+  set matched 0
+  set matched_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [string match $::env(UTIL_PATTERN) [$inst getName]]} {
+      incr matched
+      set matched_area [expr {$matched_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  puts [format "MATCHING %s %d cells %.0f um2" $::env(UTIL_PATTERN) $matched $matched_area]
+}
