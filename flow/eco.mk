@@ -72,10 +72,31 @@ $(ECO_RESULTS)/6_0_eco_repair.odb: $(ECO_RESULTS)/6_0_eco_clock.odb $(SCRIPTS)/e
 	  $(ORFS_ECO) run RUN_SCRIPT=$(SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
 	test -f $@
 
+# Hold round
+# ECO_HOLD_ROUND=1 routes the repair round, then mends hold to ECO_HOLD_MARGIN from that extraction
+# (eco_hold.tcl) and routes again. Without it, the repair round's changes go straight to the final routing.
+ECO_HOLD_ROUND ?= 0
+ECO_REPAIR_SPEF = slow $(ECO_OBJECTS)/6_0_eco_route_slow.spef fast $(ECO_OBJECTS)/6_0_eco_route_fast.spef
+ifeq ($(ECO_HOLD_ROUND),1)
+$(ECO_RESULTS)/6_0_eco_repair_routed.odb: $(ECO_RESULTS)/6_0_eco_repair.odb
+	$(call eco_route_round,6_0_eco_repair.odb,6_0_eco_repair_routed.odb,6_0_eco_route,$(ECO_CLOCK_SPEF))
+
+$(ECO_RESULTS)/6_0_eco_hold.odb: $(ECO_RESULTS)/6_0_eco_repair_routed.odb $(SCRIPTS)/eco_hold.tcl
+	rm -f $@
+	ECO_PARASITICS="$(ECO_REPAIR_SPEF)" \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_hold.odb
+	$(call eco_route_round,6_0_eco_hold.odb,6_1_fill.odb,6_0_eco_hold_route,$(ECO_REPAIR_SPEF))
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+else
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repair.odb
 	$(call eco_route_round,6_0_eco_repair.odb,6_1_fill.odb,6_0_eco_route,$(ECO_CLOCK_SPEF))
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+endif
 
 # Final report and GDS
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

@@ -27,8 +27,19 @@ export SPARE_CLUSTERS = engine 1 {^u_bins\.(?!g_bank)} ahb 1 {^u_ahb\.} \
                         upper_left 2 {^u_bins\.g_bank\[[01]\]\.} upper_right 2 {^u_bins\.g_bank\[[45]\]\.} \
                         lower_left 2 {^u_bins\.g_bank\[[23]\]\.} lower_right 2 {^u_bins\.g_bank\[[67]\]\.}
 
+# Clock and hold margin
+# A later metal-only change can neither rebuild the tree nor add cells, so release 1.3 aims at 0.55 ns of skew,
+# 2.65 ns of insertion delay and 50 ps of hold at the fast corner, against release 1.2's 0.582 ns, 2.669 ns and
+# 48 ps (r45). On r45's tree the latest sinks hung below one level 5 net whose loads lay two SRAM rows above its
+# driver, routed round the end of the rows (1,764 um), and mode B paid 0.18 ns more than mode A before the mux
+# because the ref_clk port also drove 1,001 um to its own tree's root. So the row plan covers every level below the
+# root's nets (CLOCK_PLAN_LEVELS), the root buffer sits beside the core clock mux and ref_clk's tree gets a feed
+# buffer beside the port (post_cts_spares.tcl), the ECO clock round gives the earliest leaves a stage more
+# (eco_clock_spares.tcl), and a hold round after the repair round mends hold to 0.08 ns on the routed extraction
+# (eco_hold.tcl).
 SPARES_MAKE = $(GATED_MAKE) WORK_HOME=$(SPARES_WORK) FLOW_VARIANT=$(SPARES_VARIANT) \
-              POST_GLOBAL_PLACE_TCL=$(SCRIPTS)/spare_cells_gated.tcl
+              POST_GLOBAL_PLACE_TCL=$(SCRIPTS)/spare_cells_gated.tcl POST_CTS_TCL=$(SCRIPTS)/post_cts_spares.tcl \
+              CLOCK_PLAN_LEVELS=7 ECO_CLOCK_SCRIPT=$(SCRIPTS)/eco_clock_spares.tcl ECO_HOLD_ROUND=1 ECO_HOLD_MARGIN=0.08
 
 .PHONY: spares-synth spares-floorplan spares-place spares-cts spares-route spares-final spares-gds spares-eco \
         spares-timing
@@ -53,3 +64,30 @@ spares-placed-check:
 	grep "^Spare cells: [0-9]" $(SPARES_CHECK_OUT)/insert.log
 	DB=$(SPARES_CHECK_OUT)/placed_spares.odb OUT=$(SPARES_CHECK_OUT)/check tests/spare_cells/run.sh
 	DB=$(SPARES_CHECK_OUT)/placed_spares.odb OUT=$(SPARES_CHECK_OUT)/bad tests/spare_cells/run_bad_input.sh
+
+# Hand-off views and pin table of release 1.3
+# Written as release 1.2's are (views-gated), from the spares ECO's database with release 1.2's constraints.
+SPARES_VIEWS = $(SPARES_WORK)/views
+SPARES_VIEWS_MAKE = $(MAKE) --no-print-directory -o $(SPARES_FINAL)/6_final.odb -o $(SPARES_FINAL)/6_final.gds \
+                    WORK_HOME=$(SPARES_WORK) FLOW_VARIANT=eco ECO_RESULTS=$(SPARES_FINAL) VIEWS=$(SPARES_VIEWS) \
+                    VIEW_CONSTRAINTS=$(GATED_CONSTRAINTS) VIEWS_RUN=$(or $(SPARES_VIEWS_RUN),spares) \
+                    VIEW_PT_OUT_STAGE='u_pass_through.east_stage*'
+.PHONY: views-spares pin-table-spares image-clock-spares
+views-spares: | $(GATED_SDC)
+	$(SPARES_VIEWS_MAKE) views
+pin-table-spares: | $(GATED_SDC)
+	$(SPARES_VIEWS_MAKE) pin-table
+
+# Clock tree picture of release 1.3
+image-clock-spares:
+	$(MAKE) --no-print-directory image-clock-gated GATED_TREE_DB=$(SPARES_FINAL)/6_final.odb \
+	  GATED_TREE_PNG=$(SPARES_FINAL)/clock_tree_spares.png
+
+# Routed layout picture with the spare cells marked
+image-spares: $(SPARES_FINAL)/6_final.gds
+	SPARE_BOXES_DB=$(SPARES_FINAL)/6_final.odb SPARE_BOXES=$(SPARES_FINAL)/spare_boxes.txt \
+	  openroad -exit -no_init $(SCRIPTS)/spare_cells_boxes.tcl
+	IMAGE_GDS=$(SPARES_FINAL)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  IMAGE_MARKS=$(SPARES_FINAL)/spare_boxes.txt IMAGE_PNG=$(SPARES_FINAL)/layout_routed_spares.png \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
+.PHONY: image-spares

@@ -25,6 +25,23 @@ for node in view.each_layer():
     if node.source_layer in (126, 134):
         node.visible = False
 
+# Mark chosen boxes, one "x0 y0 x1 y1" line in um each, on a layer of their own
+marks = os.environ.get("IMAGE_MARKS")
+if marks:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    mark_layer = layout.layer(1000, 0)
+    with open(marks) as lines:
+        for line in lines:
+            x0, y0, x1, y1 = (float(value) for value in line.split())
+            top.shapes(mark_layer).insert(db.DBox(x0, y0, x1, y1))
+    mark = lay.LayerPropertiesNode()
+    mark.source = "1000/0@1"
+    mark.fill_color = 0xFF00CC
+    mark.frame_color = 0xFF00CC
+    mark.dither_pattern = 0
+    view.insert_layer(view.end_layers(), mark)
+
 view.zoom_fit()
 view.save_image(out, 1600, 1000)
 print(f"layout image: {out}")

@@ -200,7 +200,8 @@ foreach {group count pattern} $::env(SPARE_CLUSTERS) {
         if {$tie_loads + [llength $inputs] > $tie_fanout} {
           incr tie_count
           set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_count]
-          set tie_net [odb::dbNet_create $block ${prefix}_tie_$tie_count]
+          # A net named as its cell reads back from SPEF as pins of that cell (STA-1652), hence the suffix
+          set tie_net [odb::dbNet_create $block ${prefix}_tie_${tie_count}_net]
           [$tie findITerm L_LO] connect $tie_net
           lappend cells $tie
           lappend tie_nets $tie_net

@@ -102,10 +102,10 @@ switch $::env(DAMAGE_CASE) {
     move_pin [first_input [first_spare spare_solver_2]] NULL
   }
   foreign_tie {
-    move_pin [first_input [first_spare spare_engine_1]] [$block findNet spare_ahb_1_tie_1]
+    move_pin [first_input [first_spare spare_engine_1]] [$block findNet spare_ahb_1_tie_1_net]
   }
   tie_overloaded {
-    set target [$block findNet spare_syndrome_1_tie_1]
+    set target [$block findNet spare_syndrome_1_tie_1_net]
     foreach inst [cluster_cells spare_syndrome_1] {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne $target && [$iterm getNet] ne "NULL"

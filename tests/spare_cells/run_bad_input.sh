@@ -57,7 +57,7 @@ expect_damage() {
 expect_damage cluster_removed "^spare cells fault: cluster spare_solver_2 is missing"
 expect_damage input_floating "^spare cells fault: spare_solver_2_[a-z0-9_]*/[A-Z_0-9]* is floating"
 expect_damage foreign_tie "^spare cells fault: spare_engine_1_.* is tied by spare_ahb_1_tie_1, not by a tie cell of spare_engine_1"
-expect_damage tie_overloaded "^spare cells fault: tie net spare_syndrome_1_tie_1 .* has 9 loads, more than 8"
+expect_damage tie_overloaded "^spare cells fault: tie net spare_syndrome_1_tie_1_net .* has 9 loads, more than 8"
 expect_damage output_used "^spare cells fault: spare_chien_1_.* is not open, it drives net damage_net"
 expect_damage not_fixed "^spare cells fault: spare_fifo_1_.* is FIRM, not LOCKED or FIXED"
 expect_damage tiehi_as_tie \
