@@ -47,6 +47,26 @@ for (@lines) {
   die "unexpected escape in $sdf_in: $_" if /\\/;
 }
 
+# Find the cells with no output connected
+# Such a cell drives nothing, so its IOPATH entries are left out. This matters for the spare cells: their inputs
+# share one tie net, and Icarus matches no module path from the second of two ports on one net, so their entries
+# would stay unannotated (1,444 on r46's netlist).
+my %pins;
+while ($text =~ /^\s*\w+\s+(\S+)\s*\((.*?)\);/msg) {
+  my ($name, $body) = ($1, $2);
+  $pins{$name}{$_} = 1 for ($body =~ /\.(\w+)\s*\(\s*[^\s)]/g);
+}
+my (%outputs, %open);
+my $current = '';
+for (@lines) {
+  $current = $1 if /^\s*\(INSTANCE\s+(\S+?)\)/;
+  $outputs{$current}{$1} = 1 if /^\s*\(IOPATH\s+(?:\((?:posedge|negedge)\s+\w+\)|\w+)\s+(\w+)/;
+}
+for my $name (keys %outputs) {
+  $open{$name} = 1 if exists $pins{$name} && !grep { $pins{$name}{$_} } keys %{$outputs{$name}};
+}
+printf "%d cells with every output open left out of %s\n", scalar(keys %open), $sdf_out;
+
 # Collect the wire delay into every cell input
 # Each wire delay is added to the IOPATH delays from the input pin that it feeds, because Icarus looks up every
 # INTERCONNECT port by a linear search of the flat netlist, which is far too slow at this size. Pins with no
@@ -100,7 +120,7 @@ for my $line (@lines) {
     # Name a bus output as a whole, as the SRAM model's full-connection path does
     # The model has no path to B_DOUT, which is left open because port B only writes.
     $tail =~ s/\[\d+\]//;
-    next if $tail =~ /\bB_DOUT\b/;
+    next if $tail =~ /\bB_DOUT\b/ || $open{$instance};
     my $delay = $wire{"$instance $pin"} // 0;
     if ($delay > 0) {
       $rest =~ s/(\d+\.\d+)/sprintf("%.4f", $1 + $delay)/ge;
