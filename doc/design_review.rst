@@ -471,4 +471,104 @@ the layout was built, by working the cases below through it. Rows G1 to G8 come 
        and clears the SRAM models' output registers, so the run starts where the RTL run does. This also starts
        from 0 a flop that lost a reset it should have, which the switching run then no longer sees.
      - Switching simulation with delays on r44's netlist: 0 of 2048 counters differ; without the start values
-       on r43's: 256 differ. Sign-off's equiv check for a lost reset.
+       on r43's: 256 differ. Sign-off's equiv check for a lost reset, and since release 1.3 the runs from seeded
+       random start values (``run_start_values.sh``): seeds 11 and 12 on r45's netlist give 0 differing, and a
+       reset of the CODE register tied off is caught by seed 2 (63 counters) and missed by the zero run.
+
+Release 1.3: spare cells
+------------------------
+
+The spare plan of the specification (Release 1.3 spare cells) was read against the requirements, the
+specification, release 1.1's ECO scripts and record and release 1.2's flow and databases before release 1.3's
+layout was made final, with probes on copies of release 1.2's placement and routed database. Rows M1 to M11 come
+from that reading. The first plan (13 clusters of 39 spares, FIRM status) was changed by M1, M2, M3 and M6 before
+the trial layout t1 started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - M1
+     - The first kit was sized from 13 flops, but release 1.1's flag added 27 (three a bank, the sticky flop and two
+       synchronizer flops), and one bank's part of it is about 38 gates in 2-input form. A channel cluster served
+       two banks with 36 gates and 3 flops.
+     - high
+     - 42 spares a cluster with 4 flops, 2 clusters in each bank channel, 19 clusters: 798 spares, 76 flops.
+     - ``tests/spare_cells`` counts the kit in every cluster and reports the spares and flops within 500 um of
+       each group: PASS on r46's routed database, 798 spares; within 500 um, 126 (fifo) to 405 (solver) spares.
+   * - M2
+     - The hook before global routing frees every FIRM sequential cell, and the ECO rounds' legalization frees the
+       PLACED ones, so FIRM spare flops would move after the tree.
+     - high
+     - Spares and tie cells are LOCKED (FIXED in the DEF), which no hook of the flow frees.
+     - ``tests/spare_cells`` fails a spare that is not LOCKED or FIXED (bad input not_fixed, caught); every spare
+       still LOCKED on r46's routed database after the ECO rounds.
+   * - M3
+     - The first insertion script tied only SIGNAL pins, so the spare flops' clock pins floated.
+     - high
+     - Every input other than a supply is tied.
+     - ``tests/spare_cells`` fails a floating input (bad input input_floating, caught); the scan trace fails a
+       spare flop whose clock is not tied (``tests/scan_shift/run_bad_input.sh``, case clocked_spare).
+   * - M4
+     - A fix that takes a spare flop needs a clock leaf, a reset net and for a splice a scan_en net with room
+       under the fanout limit of 8. On release 1.2's database 605 of 681 scan_en nets drive eight loads, the
+       decoder's clusters have no reset net with room within 150 um, and no cluster has a constant 1.
+     - medium
+     - The kit holds two ``sg13g2_buf_8`` that can start a new leaf or split a reset net, and a ``sg13g2_tiehi``
+       for the reset of a register without one. The specification's procedure says so.
+     - ``tests/spare_cells`` reports the nets with room within 150 um of each cluster, by clock, reset domain and
+       scan enable.
+   * - M5
+     - Splicing a spare flop into a chain breaks the one-flop balance of the chains, needs a neighbour on the
+       same clock tree (the kit has no lockup latch) and a new shift hop that meets hold.
+     - medium
+     - A new register stays off the chains unless the test program may change, as release 1.1's did; the
+       specification lists what a splice needs.
+     - Specification, A metal-only change. No splice was made.
+   * - M6
+     - The first pass-through cluster sat on the west stage column, and pushed the farthest stage flop to 58.1 um
+       from the edge, against the 60 um of the floorplan check.
+     - medium
+     - Clusters keep 70 um from the core's edges.
+     - Insertion log of r46: both pass-through clusters 72 um in from their centres, at x 79.7 to 130.6 and
+       1984.3 to 2035.2 um. The floorplan check was not run on release 1.3.
+   * - M7
+     - The constraint check (unclocked registers) and the floorplan check's scan items would flag every spare flop.
+     - low
+     - Neither runs on release 1.3; the scan trace, which does, takes spare flops with tied clock and scan pins
+       (SCAN_SPARE_PATTERN).
+     - Not run on release 1.3.
+   * - M8
+     - A fix must clear the do-not-touch mark of the spare and its tie net, or the database refuses the change.
+     - low
+     - Step 1 of the specification's procedure.
+     - Seen in the spare check's bad inputs, which clear and set the mark around each edit.
+   * - M9
+     - Sign-off's structure, equivalence and rtl checks meet cells with tied inputs and open outputs, and flops held
+       in reset with tied clocks.
+     - medium
+     - None planned: the cells drive nothing.
+     - Sign-off of r46: structure, equiv, rtl, gatesim, crossings and lvs pass with the spares present, once the
+       tie nets were named apart from their cells (a Verilog netlist cannot hold both names).
+   * - M10
+     - The spares add leakage, and the switching simulation forces start values into flops whose reset is tied
+       high. Spare flops have their reset tied low.
+     - low
+     - None: leakage is about 0.5 uW at the slow corner for the first plan.
+     - Sign-off's power check and the switching runs on release 1.3's database.
+   * - M11
+     - The release 1.3 aims (skew 0.55 ns, insertion 2.65 ns, hold 50 ps) are below release 1.2's figures (0.582
+       ns, 2.669 ns, +0.048 ns) and nothing in the first plan gains margin. The own skew check judges at the
+       requirements' limits.
+     - medium
+     - The row plan on every tree level, the root buffer beside the core clock mux, a feed buffer for ref_clk's
+       own tree, a buffer stage for the earliest sinks in the ECO clock round and a hold round at 0.08 ns
+       (``flow/spares.mk``). The aims are reported beside the limits.
+     - ``tests/clock_skew``: with release 1.2's settings 0.615 ns of skew on the spares' placement (r46); with
+       release 1.3's, 0.404 ns and 2.269 ns of insertion from ref_clk after the clock round (r48). Hold on r48 is
+       not measured yet.

@@ -236,3 +236,21 @@ release 1.2's timing models and pin sheet.
 
 The block takes less power on the workload's sustained RS(544,514) stream in mode A: 67.2 mW against release
 1.1's 81.4 mW, 18.9 mW of it in the clock network against 28.3 mW (release run r45).
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function and is laid out again with spare cells, in release 1.2's outline and with
+its ports, pin shapes and pin order, so it takes release 1.2's place in the floorplan unchanged. The LEF, netlist,
+SPEF and timing models are new, so use release 1.3's views throughout.
+
+The block carries 798 spare cells in 19 clusters (specification, Release 1.3 spare cells), so that a later fix to
+the block can be made in its metal layers alone and the chip's base masks stay. Ask for such a fix as a
+metal-only change of the block: you then receive a new GDS, netlist, SPEF and timing models with the same LEF. The
+spares are cells with tied inputs and open outputs. They appear in the netlist, so an equivalence or a gate-level
+run at the top sees them, and they drive nothing.
+
+Placement is new, so the scan chains are stitched again by location and the test program must be generated again
+from release 1.3's netlist. The spare flops are not on the chains. ``ref_clk`` now drives two buffers beside the
+pin, the trunk to the core clock mux and a feed to its own tree, so its pin load is in release 1.3's timing models
+and pin sheet.

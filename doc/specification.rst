@@ -708,8 +708,8 @@ Spares and tie cells are placed with status LOCKED (FIXED in the DEF) before leg
 moves the logic round them. The flow's hooks free only FIRM and PLACED cells, so the spares keep their places
 through every stage and ECO round. They and the tie nets are marked do-not-touch, so that repair and resizing leave
 them alone. The flops are not clock sinks, so the tree builder does not meet a do-not-touch flop (ODB-0370).
-Sign-off sees the spares as cells with tied inputs and no observed output. Their stuck-at faults (about 2.6% of
-the cells) cannot be tested and are left out of the test figures.
+Sign-off sees the spares as cells with tied inputs and no observed output. The stuck-at faults of the 798 spares
+(against 27,551 cells in the synthesized netlist) cannot be tested and are left out of the test figures.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~

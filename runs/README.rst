@@ -413,3 +413,31 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      - 0
      - 56.4% routed
+   * - r46
+     - release 1.3 trial: 798 spare cells in 19 clusters after global placement, release 1.2's tree and ECO
+       settings (tie nets renamed before the final report)
+     - routed, ECO; sign-off 30 passed, record failed (no row); core_clk skew 0.615 ns, over the limit
+     - +0.349
+     - 0
+     - +0.035 (fast)
+     - 0
+     - 0
+     -
+   * - r47
+     - r46's placement with release 1.3's tree: row plan on every level, root beside the mux, ref_clk feed
+     - routed; ECO stopped in the repair round; skew 0.644 ns, insertion 2.379 ns (B) before the ECO
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - r48
+     - r47's routed database through release 1.3's ECO: early-sink stage in the clock round, repair, hold round
+     - clock round routed: skew 0.404 ns, insertion 2.269 ns (B); later rounds not ended when recorded
+     -
+     -
+     -
+     - 0
+     -
+     -

@@ -64,6 +64,19 @@ r45](runs/r44_r45_release_1_2_goals.rst).
 
 ![Core clock tree of release 1.2, run r45, clock gates in purple](doc/clock_tree_gated_r45.png)
 
+**Release 1.3: spare cells, not yet released.** Release 1.3 lays out release 1.2's function again with 798 spare
+cells in 19 clusters (42 each: NAND2, NOR2, inverters, AND-OR and OR-AND cells, XOR, XNOR, MUX2, buffers of two
+strengths, hold delay cells, scan flops with reset and a tie-high), in release 1.2's outline and pins, so that a
+later fix can be made in the metal layers alone (see the specification, Release 1.3 spare cells). Spares are
+inserted after global placement at the k-means centres of each unit's cells, their inputs tied by tie cells of
+their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them on the routed database. The spares
+moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew (r46), over the limit,
+so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the core clock mux, feeds
+ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in the ECO clock round
+and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted, core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582 and 2.669 ns); r48's repair and hold rounds had not ended when this was written, so its hold margin, sign-off and own checks are not measured. r46, the same spares with release 1.2's settings, signed off with every check but the record (30 passed) and every own check but clock_skew. Release 1.3 has not had its release run:
+`make signoff` at one commit, building releases 1.2 and 1.3 from nothing, is still to come, and so is the record
+of release 1.2 from that commit. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst).
+
 ## Targets and results
 
 Timing figures are at the slow corner (1.08 V, 125 C) unless marked.
@@ -113,21 +126,50 @@ unless marked. r45's routed netlist and DEF equal r44's line for line, so r44's 
 | Scan shift, four-state, SRAM timing, clock gates (own) | pass | pass | r34 | pass (chains of 607 and 608, 5 lockup latches; 386 gates) | r45 |
 | Sign-off | SIGNOFF PASS | PASS, 31 passed | r34 | PASS, 31 passed; --release PASS | r45 |
 
+### Releases 1.2 and 1.3
+
+Release 1.3 is not released. Its figures below are from the trials r46 (spares, release 1.2's tree settings) and
+r48 (spares with release 1.3's tree and ECO settings); r48's are after its ECO clock round, routed and extracted.
+
+| Target | Specification or aim | Release 1.2 | Run | Release 1.3 trials | Run |
+|---|---|---|---|---|---|
+| Spare cells | room for about two changes the size of release 1.1's | none | | 798 in 19 clusters of 42 (76 flops, 76 buffers, 57 delay cells), 266 tie cells; within 500 um of each group 126 to 405 spares | r46 |
+| Farthest logic cell from a spare of each type | reported | | | 474 to 510 um (Manhattan) | r46 |
+| Skew, core_clk | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45 | 0.615 ns (slow) with release 1.2's settings; 0.404 (slow), 0.240 ns (fast) | r46, r48 |
+| Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (A), 2.669 ns (B) | r45 | 2.447 (A), 2.646 ns (B); 2.255 (A), 2.269 (B), 2.448 ns (shift, scan_clk) | r46, r48 |
+| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); r48 not measured | r46 |
+| Setup, slow corner | no negative slack | +0.405 ns (B) | r45 | +0.349 ns | r46 |
+| Power, workload stream, mode A | at most 70.0 mW | 67.21 mW | r45 | 67.18 mW | r46 |
+| Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45 | 51.58% with the spares counted | r46 |
+| Outline, ports, pins, pin order | release 1.2's | release 1.1's | r45 | unchanged (frozen check against release 1.2, 4 of 4) | r46 |
+| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.676 / 3.596 ns, 0 of 2048 differ, zero and seeds 11 and 12 | r45 | 3.686 / 3.586 ns, 0 of 2048 differ from zero and from seeds 11 and 12, but all three failed on 1,444 SDF entries of the spares left unannotated; with those left out (commit 44c95d6) the zero run passed | r46 |
+| Sign-off | SIGNOFF PASS | PASS, 31 passed; --release PASS | r45 | 30 passed, record failed (no release 1.3 row yet) | r46 |
+
+![Routed layout of r46 with the spare cells marked](doc/layout_routed_spares_r46.png)
+
+![Core clock tree of r48 after its ECO clock round, clock gates in purple](doc/clock_tree_spares_r48.png)
+
 ## Sign-off
 
-`make signoff` builds release 1.2: the gated flow from synthesis in `build/gated`, its closure ECO (a clock round
-that moves a detouring tree buffer above the latest sinks, then release 1.0's repair round), and beside it release
-1.0 and the release 1.1 ECO, whose database the frozen check compares with; it then runs `signoff run
-signoff/cuesta_jta_gated.toml` and the own checks on the gated database (`make own-checks-gated`). `make
-signoff-1.1` is the former `make signoff`: it builds the routed database, runs the ECO stage on it (a clock round
-and a repair round, each routed again), writes the GDS, runs `signoff run signoff/cuesta_jta.toml` with every check
-in all three modes at every corner and the own checks (`tests/run_own_checks.sh`), then builds the release 1.1 ECO
-and judges it likewise. `make signoff-1.0` stops after release 1.0. Releases 1.0 and 1.1 were last built from
-nothing by r45, in a fresh clone of commit 45297d3, as the first half of `make signoff`: both final DEFs equal
-r43's line for line, and r43's had every cell where r33's and r34's have it (r34 built them from commit 8c547cd).
-Their build inputs are unchanged since, but for three parameters whose defaults keep them: the flow's ECO rules
-take `ECO_CLOCK_ROUND` and `ECO_CLOCK_SCRIPT` (release 1.0's `eco_clock.tcl` unless given), and the views'
-`views_timing.tcl` takes `VIEW_PT_OUT_STAGE`.
+`make signoff` builds releases 1.1, 1.2 and 1.3 side by side (release 1.0 and the release 1.1 ECO in
+`build/flow`, the gated flow in `build/gated`, the spares flow in `build/spares`, each with its closure ECO), and
+judges releases 1.2 and 1.3 as soon as the databases that each reads are built: release 1.2 is frozen against
+release 1.1, release 1.3 against release 1.2. Each judged release gets `signoff run` on its configuration
+(`signoff/cuesta_jta_gated.toml`, `signoff/cuesta_jta_spares.toml`), a run with `--release`, and all its own checks
+(`make own-checks-gated`, `make own-checks-spares`), and the target then prints a verdict from the logs. It exits
+0 only when every sign-off run gives SIGNOFF PASS (the plain run may give SIGNOFF OPEN, the release run may not)
+and every own check passes or fails only under a row of `signoff/pending` named for the check and the release
+(`utilization_gated` is release 1.2's utilization), which is printed as OPEN with its reason. Any other failure,
+or a check that did not run, fails it, and so does a row under which nothing fails. `make signoff-verdict` gives
+the verdict from the logs as they stand; on release 1.2's r45 database the listed utilization gave OPEN and exit
+0, and the same results with the row taken out of a scratch copy of the list gave FAIL and exit 2. `make
+signoff-1.3` and `make signoff-1.2` build and judge one release, and `make signoff-1.1` and `make signoff-1.0` the
+earlier ones as before. Releases 1.0 and 1.1 were last built from nothing by r45, in a fresh clone of commit
+45297d3: both final DEFs equal r43's line for line, and r43's had every cell where r33's and r34's have it (r34
+built them from commit 8c547cd). Their build inputs and release 1.2's are unchanged since, but for parameters
+whose defaults keep them: the flow's ECO rules take `ECO_CLOCK_ROUND`, `ECO_CLOCK_SCRIPT` and `ECO_HOLD_ROUND`,
+and the views' `views_timing.tcl` takes `VIEW_PT_OUT_STAGE`. Release 1.3's flow is release 1.2's with its own
+hooks and settings in `flow/spares.mk`.
 
 The rest of this section describes release 1.0's sign-off.
 
@@ -219,6 +261,24 @@ register whose output reaches its own input on two paths that meet again keeps t
 `tests/clock_skew` walks through them to the registers behind them; their figures on releases 1.0 and 1.1 are
 unchanged.
 
+Release 1.3 adds two checks and a mode of a third. `tests/spare_cells` checks, on the routed database, the count
+of each spare type in every cluster against the kit, that every spare input is tied by a tie cell of its own
+cluster with at most eight loads, that every output is open, and that every spare and tie cell is LOCKED or FIXED
+and do-not-touch. It reports the farthest logic cell from each spare type, the spares within 500 um of each group,
+and the clock, reset and scan enable nets with room under the fanout limit within 150 um of each cluster. Its bad
+inputs (`run_bad_input.sh`: a cluster removed, an input left floating, a foreign tie, an overloaded tie, a used
+output, a FIRM spare, a spare left touchable, a tie-high used as a tie, a missing tie-high, a missing setting or
+database) gave 12 caught of 12, and CI runs it with its bad inputs on spares inserted into release 1.0's global
+placement. The scan trace lets spare flops stay off the chains only with their clock, scan data and scan enable
+tied (`SCAN_SPARE_PATTERN`; a spare clocked from core_clk fails it), and the utilization check adds the spares'
+area to the starting figure (`SPARE_PATTERN`). `tests/switching/run_start_values.sh` runs the switching simulation
+from zero start values and from seeded random ones (seeds 11 and 12 by default), each register's value drawn from
+its name and the seed, and passes only when every run's bins equal the model's: on r45's database all three gave
+0 of 2048 counters differing, and a reset of the CODE register tied off was caught by seed 2 (63 counters) and
+missed by the zero run. `make signoff` runs it for both releases. On r46, cells with every output open (the
+spares) left 1,444 SDF entries unannotated, which fails the run; their delays are now left out, since they drive
+nothing.
+
 ## Documents
 
 - [Specification](doc/specification.rst): the design, its budgets, floorplan, clocking and test.
@@ -239,13 +299,38 @@ unchanged.
 
 ## Open items
 
+Release 1.3 (work in progress, not released):
+
+- No release run yet. `make signoff` at one commit, building releases 1.1, 1.2 and 1.3 from nothing and judging
+  1.2 and 1.3 with `--release` and every own check, has not been run; release 1.2's record therefore still mixes
+  commits (r45 built 45297d3 with 05c8e16's records, and the README names 05c8e16). The next release run settles
+  both. `runs/signoff.csv` has no `cuesta_jta_spares` rows yet, so sign-off's record check fails on release 1.3
+  until a run with `--record` is committed.
+- r48 is the only layout with release 1.3's full settings, and its repair and hold rounds had not ended at the time
+  of writing: its hold margin (aim 50 ps), sign-off and own checks are not measured. The hold round
+  (`eco_hold.tcl`, 0.08 ns) has not yet run to its end on any layout.
+- r47 and r48 were built from r46's placement, made before the tie nets were named apart from their cells; their
+  tie nets were renamed by a scratch script before the ECO (r48) or the final report (r46). The committed flow
+  names them correctly from the start, and no layout has yet been built by it from nothing.
+- Fanout room for a metal-only change is short in places (design review M4): within 150 um, most clusters have
+  no fe_clk, hclk or reset net with room, and 7 of 19 have no scan_en net with room (r46). The procedure uses the
+  spare buffers to split a full net, which no run has tried.
+- No metal-only change has been made on the spares, so the procedure in the specification is untested. Splicing
+  a spare flop into a chain (M5), the constraint and floorplan checks on release 1.3 (M7), and the hand-off views,
+  pin sheet and integration figures of release 1.3 are not done.
+- Within 500 um of their clusters' centres the groups reach 126 (fifo), 127 (ahb) and 153 (upper_right) spares,
+  under the 210 cells of release 1.1's change; a change of that size there takes spares from further away.
+- CI: `.ci/run` in a fresh clone of commit 61da5de with an empty HOME passed 15 of 15 in 17 min 2 s, with the
+  spare check and its bad inputs on release 1.0's placement in the flow lane; CI_12B.
+
 Release 1.2 (each stands in `signoff/pending`):
 
 - Release 1.2 is released at commit 05c8e16 with r45's database: `make signoff` from nothing gave SIGNOFF PASS
-  and `--release` SIGNOFF PASS. `make signoff` itself still exits with an error, since two own checks failed in
+  and `--release` SIGNOFF PASS. At that commit `make signoff` exited with an error, since two own checks failed in
   it: the starting utilization (below) and the switching simulation of commit 45297d3, whose bench started the
-  registers without a reset from X. The bench of commit a07fbdb passes on r45's database; it has not run inside a
-  `make signoff` of its own.
+  registers without a reset from X. `make signoff` now prints the listed utilization as OPEN and exits 0 on it,
+  and runs the switching simulation from zero and seeded start values; neither has yet run inside a `make
+  signoff` from nothing.
 - Hand-off views of release 1.2 were written from r45's database in its clone (`make views-gated pin-table-gated
   GATED_VIEWS_RUN=r45`): six Liberty models within 5.5 ps of flat timing (1,008 arcs in modes A and B, 1,038 in
   shift, tolerance 10 ps), and `doc/pin_timing.rst` gives r45's tables. The interface is release 1.1's (no visible
