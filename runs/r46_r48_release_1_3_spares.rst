@@ -45,7 +45,9 @@ script and the final report and GDS written again; nothing else changed.
 
 Sign-off of r46 (``signoff run signoff/cuesta_jta_spares.toml``): 30 passed, the lock judged, structure, equiv,
 rtl, gatesim, frozen (4 of 4 against release 1.2), drc and lvs among them, power 67.18 mW. It failed only
-``record``, since ``runs/signoff.csv`` had no release 1.3 row yet. Own checks: clock_gates, utilization (51.58%,
+``record``, since ``runs/signoff.csv`` had no release 1.3 row yet. Run again with ``--record``: SIGNOFF PASS, 30
+passed, and the 18 figures written as release 1.3's rows (setup +0.349 ns, hold +0.035 ns, 67.18 mW, cell area
+782,470 um2, wire length 3.254 m). Own checks: clock_gates, utilization (51.58%,
 spares counted), scan_shift (39 spare flops off the chains with tied pins), sram_timing, spare_cells and
 four_state passed; clock_skew failed as above.
 
@@ -159,4 +161,5 @@ What failed or went unchecked
   shortest pulses 3.686 and 3.586 ns). The seeded runs were not repeated with the fix.
 - r47's ECO was stopped in its repair round's routing in favour of r48; its figures above are from before the ECO.
 - The constraint and floorplan checks, the hand-off views and a metal-only change on the spares were not run.
-- CI: 15 of 15 in 17 min 2 s on commit 61da5de in a fresh clone with an empty HOME.
+- CI: 15 of 15 in 17 min 2 s on commit 61da5de and in 17 min 52 s on commit 44c95d6, each in a fresh clone with an
+  empty HOME.

@@ -73,7 +73,7 @@ their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them 
 moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew (r46), over the limit,
 so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the core clock mux, feeds
 ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in the ECO clock round
-and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted, core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582 and 2.669 ns); r48's repair and hold rounds had not ended when this was written, so its hold margin, sign-off and own checks are not measured. r46, the same spares with release 1.2's settings, signed off with every check but the record (30 passed) and every own check but clock_skew. Release 1.3 has not had its release run:
+and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted, core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582 and 2.669 ns); r48's repair and hold rounds had not ended when this was written, so its hold margin, sign-off and own checks are not measured. r46, the same spares with release 1.2's settings, gave SIGNOFF PASS (30 passed, run with `--record`) and every own check but clock_skew. Release 1.3 has not had its release run:
 `make signoff` at one commit, building releases 1.2 and 1.3 from nothing, is still to come, and so is the record
 of release 1.2 from that commit. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst).
 
@@ -143,7 +143,7 @@ r48 (spares with release 1.3's tree and ECO settings); r48's are after its ECO c
 | Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45 | 51.58% with the spares counted | r46 |
 | Outline, ports, pins, pin order | release 1.2's | release 1.1's | r45 | unchanged (frozen check against release 1.2, 4 of 4) | r46 |
 | Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.676 / 3.596 ns, 0 of 2048 differ, zero and seeds 11 and 12 | r45 | 3.686 / 3.586 ns, 0 of 2048 differ from zero and from seeds 11 and 12, but all three failed on 1,444 SDF entries of the spares left unannotated; with those left out (commit 44c95d6) the zero run passed | r46 |
-| Sign-off | SIGNOFF PASS | PASS, 31 passed; --release PASS | r45 | 30 passed, record failed (no release 1.3 row yet) | r46 |
+| Sign-off | SIGNOFF PASS | PASS, 31 passed; --release PASS | r45 | 30 passed, record failed (no release 1.3 row yet); run again with `--record`: SIGNOFF PASS, 30 passed, which wrote release 1.3's rows of `runs/signoff.csv` | r46 |
 
 ![Routed layout of r46 with the spare cells marked](doc/layout_routed_spares_r46.png)
 
@@ -304,8 +304,9 @@ Release 1.3 (work in progress, not released):
 - No release run yet. `make signoff` at one commit, building releases 1.1, 1.2 and 1.3 from nothing and judging
   1.2 and 1.3 with `--release` and every own check, has not been run; release 1.2's record therefore still mixes
   commits (r45 built 45297d3 with 05c8e16's records, and the README names 05c8e16). The next release run settles
-  both. `runs/signoff.csv` has no `cuesta_jta_spares` rows yet, so sign-off's record check fails on release 1.3
-  until a run with `--record` is committed.
+  both. Release 1.3's rows of `runs/signoff.csv` are r46's (`signoff run signoff/cuesta_jta_spares.toml
+  --record`: SIGNOFF PASS, 30 passed), a trial with release 1.2's tree settings, so the release run's record check
+  compares its figures with r46's within 2% (slacks within 2% of the period).
 - r48 is the only layout with release 1.3's full settings, and its repair and hold rounds had not ended at the time
   of writing: its hold margin (aim 50 ps), sign-off and own checks are not measured. The hold round
   (`eco_hold.tcl`, 0.08 ns) has not yet run to its end on any layout.
@@ -321,7 +322,8 @@ Release 1.3 (work in progress, not released):
 - Within 500 um of their clusters' centres the groups reach 126 (fifo), 127 (ahb) and 153 (upper_right) spares,
   under the 210 cells of release 1.1's change; a change of that size there takes spares from further away.
 - CI: `.ci/run` in a fresh clone of commit 61da5de with an empty HOME passed 15 of 15 in 17 min 2 s, with the
-  spare check and its bad inputs on release 1.0's placement in the flow lane; CI_12B.
+  spare check and its bad inputs on release 1.0's placement in the flow lane, and 15 of 15 in 17 min 52 s on
+  commit 44c95d6 (beside the trial r48 and a sign-off run).
 
 Release 1.2 (each stands in `signoff/pending`):
 
