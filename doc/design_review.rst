@@ -570,5 +570,5 @@ the trial layout t1 started.
        own tree, a buffer stage for the earliest sinks in the ECO clock round and a hold round at 0.08 ns
        (``flow/spares.mk``). The aims are reported beside the limits.
      - ``tests/clock_skew``: with release 1.2's settings 0.615 ns of skew on the spares' placement (r46); with
-       release 1.3's, 0.404 ns and 2.269 ns of insertion from ref_clk after the clock round (r48). Hold on r48 is
-       not measured yet.
+       release 1.3's, 0.404 ns and 2.269 ns of insertion from ref_clk after the clock round (r48). Hold on r48:
+       +0.042 ns after the repair round; the hold round's routed result is not measured yet.

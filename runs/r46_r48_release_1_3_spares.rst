@@ -149,8 +149,19 @@ On r48's database after the clock round, routed and extracted (``6_0_eco_clock.o
      - 0.140
 
 All in ns. The repair round of r48 then added 156 hold delay cells (r47's, without the early stage: 142) and
-buffered 41 nets for slew and capacitance. Its routing, the hold round and the final report had not ended when
-this record was written, so r48's hold, sign-off, power and own checks are not measured here.
+buffered 41 nets for slew and capacitance. On its routed database (``6_0_eco_repair_routed.odb`` with the round's
+fast extraction, one mode and the fast libraries a session, as sign-off times; the same script gives 0.0352 ns on
+r46's final database, as sign-off did) the worst hold slack was +0.042 ns in every mode, under the 50 ps aim. The
+hold round then read 212 endpoints under its 0.08 ns margin, added 39 cells and stopped with RSZ-0064 (some
+endpoints not repaired within the margin), and left its own estimate at +0.065 ns::
+
+    ECO start fast hold worst -0.0162 tns -0.0162 failing 1 at u_bins.u_clear_req_sync.sync_stage[0]$_ALDFF_PN_/RESET_B
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    ECO held fast hold worst 0.0652 tns 0.0000 failing 0 at u_bins.g_bank[7].u_bank.read_address_q[3]$_DFF_P_/SCD
+
+(The start figure is the ECO's two-corner report, whose removal miss on a synchronizer reset sign-off does not
+see.) The hold round's routing and the final report had not ended when this record was written, so r48's final
+hold, sign-off, power and own checks are not measured here.
 
 What failed or went unchecked
 -----------------------------

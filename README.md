@@ -137,7 +137,7 @@ r48 (spares with release 1.3's tree and ECO settings); r48's are after its ECO c
 | Farthest logic cell from a spare of each type | reported | | | 474 to 510 um (Manhattan) | r46 |
 | Skew, core_clk | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45 | 0.615 ns (slow) with release 1.2's settings; 0.404 (slow), 0.240 ns (fast) | r46, r48 |
 | Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (A), 2.669 ns (B) | r45 | 2.447 (A), 2.646 ns (B); 2.255 (A), 2.269 (B), 2.448 ns (shift, scan_clk) | r46, r48 |
-| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); r48 not measured | r46 |
+| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); +0.042 ns on r48 after its repair round, before the hold round; r48's final not measured | r46, r48 |
 | Setup, slow corner | no negative slack | +0.405 ns (B) | r45 | +0.349 ns | r46 |
 | Power, workload stream, mode A | at most 70.0 mW | 67.21 mW | r45 | 67.18 mW | r46 |
 | Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45 | 51.58% with the spares counted | r46 |
@@ -307,9 +307,11 @@ Release 1.3 (work in progress, not released):
   both. Release 1.3's rows of `runs/signoff.csv` are r46's (`signoff run signoff/cuesta_jta_spares.toml
   --record`: SIGNOFF PASS, 30 passed), a trial with release 1.2's tree settings, so the release run's record check
   compares its figures with r46's within 2% (slacks within 2% of the period).
-- r48 is the only layout with release 1.3's full settings, and its repair and hold rounds had not ended at the time
-  of writing: its hold margin (aim 50 ps), sign-off and own checks are not measured. The hold round
-  (`eco_hold.tcl`, 0.08 ns) has not yet run to its end on any layout.
+- r48 is the only layout with release 1.3's full settings, and its hold round's routing had not ended at the time
+  of writing: its final hold margin (aim 50 ps), sign-off and own checks are not measured. Before the hold round
+  its worst fast-corner hold was +0.042 ns in every mode; the hold round (`eco_hold.tcl`, margin 0.08 ns) stopped
+  with endpoints left under its margin (RSZ-0064) at +0.065 ns on its own estimate, and its leftover pass, which
+  delays only endpoints with 1 ns of setup room, found none. Whether 50 ps holds after routing is open.
 - r47 and r48 were built from r46's placement, made before the tie nets were named apart from their cells; their
   tie nets were renamed by a scratch script before the ECO (r48) or the final report (r46). The committed flow
   names them correctly from the start, and no layout has yet been built by it from nothing.
