@@ -73,9 +73,15 @@ their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them 
 moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew (r46), over the limit,
 so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the core clock mux, feeds
 ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in the ECO clock round
-and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted, core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582 and 2.669 ns); r48's repair and hold rounds had not ended when this was written, so its hold margin, sign-off and own checks are not measured. r46, the same spares with release 1.2's settings, gave SIGNOFF PASS (30 passed, run with `--record`) and every own check but clock_skew. Release 1.3 has not had its release run:
-`make signoff` at one commit, building releases 1.2 and 1.3 from nothing, is still to come, and so is the record
-of release 1.2 from that commit. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst).
+and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted,
+core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from
+fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582
+and 2.669 ns); r48's hold round had not been routed when this was written (after the repair round its fast-corner
+hold was +0.042 ns, under the 50 ps aim), so its final hold, sign-off and own checks are not measured. r46, the
+same spares with release 1.2's settings, gave SIGNOFF PASS (30 passed, run with `--record`) and every own check but
+clock_skew. Release 1.3 has not had its release run: `make signoff` at one commit, building releases 1.2 and 1.3
+from nothing, is still to come, and so is the record of release 1.2 from that commit. Records in [runs/r46 to
+r48](runs/r46_r48_release_1_3_spares.rst).
 
 ## Targets and results
 
