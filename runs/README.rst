@@ -434,10 +434,10 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
    * - r48
      - r47's routed database through release 1.3's ECO: early-sink stage in the clock round, repair, hold round
-     - clock round routed: skew 0.404 ns, insertion 2.269 ns (B); later rounds not ended when recorded
+     - routed, ECO: skew 0.405 ns, insertion 2.257 ns (B), hold +0.054 ns (fast, every mode); sign-off not run
      -
      -
-     -
+     - +0.054 (fast)
      - 0
      -
      -

@@ -160,8 +160,10 @@ endpoints not repaired within the margin), and left its own estimate at +0.065 n
     ECO held fast hold worst 0.0652 tns 0.0000 failing 0 at u_bins.g_bank[7].u_bank.read_address_q[3]$_DFF_P_/SCD
 
 (The start figure is the ECO's two-corner report, whose removal miss on a synchronizer reset sign-off does not
-see.) The hold round's routing and the final report had not ended when this record was written, so r48's final
-hold, sign-off, power and own checks are not measured here.
+see.) After the hold round's routing (``6_1_fill.odb`` with its extraction), timed the same way, the worst hold
+slack at the fast corner was +0.054 ns in every mode, and ``tests/clock_skew`` gave 6 of 6: skew 0.405 ns slow and
+0.239 ns fast, insertion 2.256 ns (A), 2.257 ns (B) and 2.449 ns (shift). All three aims are met on r48. Its
+sign-off, power, switching and other own checks were not run in this session.
 
 What failed or went unchecked
 -----------------------------

@@ -73,15 +73,15 @@ their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them 
 moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew (r46), over the limit,
 so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the core clock mux, feeds
 ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in the ECO clock round
-and adds a hold round at 0.08 ns (r47, r48). On r48's database after its ECO clock round, routed and extracted,
-core_clk skew is 0.404 ns at the slow corner and 0.240 ns at the fast one, and the insertion delay 2.255 ns from
-fe_clk, 2.269 ns from ref_clk and 2.448 ns from scan_clk, inside the aims of 0.55 and 2.65 ns (release 1.2: 0.582
-and 2.669 ns); r48's hold round had not been routed when this was written (after the repair round its fast-corner
-hold was +0.042 ns, under the 50 ps aim), so its final hold, sign-off and own checks are not measured. r46, the
-same spares with release 1.2's settings, gave SIGNOFF PASS (30 passed, run with `--record`) and every own check but
-clock_skew. Release 1.3 has not had its release run: `make signoff` at one commit, building releases 1.2 and 1.3
-from nothing, is still to come, and so is the record of release 1.2 from that commit. Records in [runs/r46 to
-r48](runs/r46_r48_release_1_3_spares.rst).
+and adds a hold round at 0.08 ns (r47, r48). On r48's database after its last ECO round, routed and extracted,
+core_clk skew is 0.405 ns at the slow corner and 0.239 ns at the fast one, the insertion delay 2.256 ns from
+fe_clk, 2.257 ns from ref_clk and 2.449 ns from scan_clk, and the worst fast-corner hold +0.054 ns in every mode,
+inside all three aims (0.55 ns, 2.65 ns, 50 ps; release 1.2: 0.582 ns, 2.669 ns, +0.048 ns), measured by
+`tests/clock_skew` and by a one-mode-a-session timing run that reads r46's hold as sign-off did; sign-off, power
+and the other own checks were not run on r48. r46, the same spares with release 1.2's settings, gave SIGNOFF PASS
+(30 passed, run with `--record`) and every own check but clock_skew. Release 1.3 has not had its release run: `make
+signoff` at one commit, building releases 1.2 and 1.3 from nothing, is still to come, and so is the record of
+release 1.2 from that commit. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst).
 
 ## Targets and results
 
@@ -135,15 +135,16 @@ unless marked. r45's routed netlist and DEF equal r44's line for line, so r44's 
 ### Releases 1.2 and 1.3
 
 Release 1.3 is not released. Its figures below are from the trials r46 (spares, release 1.2's tree settings) and
-r48 (spares with release 1.3's tree and ECO settings); r48's are after its ECO clock round, routed and extracted.
+r48 (spares with release 1.3's tree and ECO settings); r48's are on its routed and extracted database after the
+last ECO round, before the final report, and sign-off did not run on it.
 
 | Target | Specification or aim | Release 1.2 | Run | Release 1.3 trials | Run |
 |---|---|---|---|---|---|
 | Spare cells | room for about two changes the size of release 1.1's | none | | 798 in 19 clusters of 42 (76 flops, 76 buffers, 57 delay cells), 266 tie cells; within 500 um of each group 126 to 405 spares | r46 |
 | Farthest logic cell from a spare of each type | reported | | | 474 to 510 um (Manhattan) | r46 |
-| Skew, core_clk | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45 | 0.615 ns (slow) with release 1.2's settings; 0.404 (slow), 0.240 ns (fast) | r46, r48 |
-| Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (A), 2.669 ns (B) | r45 | 2.447 (A), 2.646 ns (B); 2.255 (A), 2.269 (B), 2.448 ns (shift, scan_clk) | r46, r48 |
-| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); +0.042 ns on r48 after its repair round, before the hold round; r48's final not measured | r46, r48 |
+| Skew, core_clk | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45 | 0.615 ns (slow) with release 1.2's settings; 0.405 (slow), 0.239 ns (fast) | r46, r48 |
+| Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (A), 2.669 ns (B) | r45 | 2.447 (A), 2.646 ns (B); 2.256 (A), 2.257 (B), 2.449 ns (shift, scan_clk) | r46, r48 |
+| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); +0.054 ns in every mode (r48; +0.042 ns before its hold round) | r46, r48 |
 | Setup, slow corner | no negative slack | +0.405 ns (B) | r45 | +0.349 ns | r46 |
 | Power, workload stream, mode A | at most 70.0 mW | 67.21 mW | r45 | 67.18 mW | r46 |
 | Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45 | 51.58% with the spares counted | r46 |
@@ -313,11 +314,11 @@ Release 1.3 (work in progress, not released):
   both. Release 1.3's rows of `runs/signoff.csv` are r46's (`signoff run signoff/cuesta_jta_spares.toml
   --record`: SIGNOFF PASS, 30 passed), a trial with release 1.2's tree settings, so the release run's record check
   compares its figures with r46's within 2% (slacks within 2% of the period).
-- r48 is the only layout with release 1.3's full settings, and its hold round's routing had not ended at the time
-  of writing: its final hold margin (aim 50 ps), sign-off and own checks are not measured. Before the hold round
-  its worst fast-corner hold was +0.042 ns in every mode; the hold round (`eco_hold.tcl`, margin 0.08 ns) stopped
-  with endpoints left under its margin (RSZ-0064) at +0.065 ns on its own estimate, and its leftover pass, which
-  delays only endpoints with 1 ns of setup room, found none. Whether 50 ps holds after routing is open.
+- r48 is the only layout with release 1.3's full settings. Its clock and hold figures meet the aims (skew 0.405
+  ns, insertion 2.257 ns, hold +0.054 ns), but its sign-off, power, switching and other own checks were not run,
+  and its final report had not ended at the time of writing. The hold round (`eco_hold.tcl`, margin 0.08 ns)
+  stopped with endpoints left under its margin (RSZ-0064), and its leftover pass, which delays only endpoints with
+  1 ns of setup room, found none; the 54 ps are 4 ps over the aim.
 - r47 and r48 were built from r46's placement, made before the tie nets were named apart from their cells; their
   tie nets were renamed by a scratch script before the ECO (r48) or the final report (r46). The committed flow
   names them correctly from the start, and no layout has yet been built by it from nothing.
