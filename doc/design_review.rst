@@ -536,13 +536,20 @@ the trial layout t1 started.
      - medium
      - Clusters keep 70 um from the core's edges.
      - Insertion log of r46: both pass-through clusters 72 um in from their centres, at x 79.7 to 130.6 and
-       1984.3 to 2035.2 um. The floorplan check was not run on release 1.3.
+       1984.3 to 2035.2 um. ``make check-floorplan-spares`` on r46: every stage flop within 60 um on the global
+       placement with the spares; on the legalized placement ``u_pass_through.west_stage[6]`` lies 71.0 um from
+       its edge, exactly as on release 1.2's r45 placement without spares, so the detailed placement of release
+       1.2's flow moves it, not a cluster. Open: the sign-off timing of the pass-through passes with it.
    * - M7
      - The constraint check (unclocked registers) and the floorplan check's scan items would flag every spare flop.
      - low
-     - Neither runs on release 1.3; the scan trace, which does, takes spare flops with tied clock and scan pins
-       (SCAN_SPARE_PATTERN).
-     - Not run on release 1.3.
+     - Both checks leave out a flop that matches SCAN_SPARE_PATTERN only while its clock and every other input
+       sit on a tie cell's net, as the scan trace does. The floorplan check's chain item follows the clock through
+       the clock gates, which releases 1.2 and 1.3 need.
+     - ``make check-setup-spares check-floorplan-spares`` on r46's placements: constraint check 10 of 10 and 9 of
+       9 (76 spare flops left out), floorplan check 40 of 40 on the global placement and 39 of 40 on the
+       legalized one (row M6). ``make check-spares-fails``: 5 of 5 bad inputs caught (floating clock, floating
+       reset, clock on a clock net, a lockup latch removed behind a gate). Release 1.0's logs unchanged.
    * - M8
      - A fix must clear the do-not-touch mark of the spare and its tie net, or the database refuses the change.
      - low

@@ -48,7 +48,7 @@ rtl, gatesim, frozen (4 of 4 against release 1.2), drc and lvs among them, power
 ``record``, since ``runs/signoff.csv`` had no release 1.3 row yet. Run again with ``--record``: SIGNOFF PASS, 30
 passed, and the 18 figures written as release 1.3's rows (setup +0.349 ns, hold +0.035 ns, 67.18 mW, cell area
 782,470 um2, wire length 3.254 m). Own checks: clock_gates, utilization (51.58%,
-spares counted), scan_shift (39 spare flops off the chains with tied pins), sram_timing, spare_cells and
+spares counted), scan_shift (76 spare flops off the chains with tied pins), sram_timing, spare_cells and
 four_state passed; clock_skew failed as above.
 
 The spares, then, do not upset sign-off, but release 1.2's tree settings leave no skew margin on the new placement.

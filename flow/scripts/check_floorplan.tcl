@@ -405,6 +405,22 @@ result [expr {[llength $strays] == 0}] "grid layers" \
 # Scan chains
 # Each chain runs from scan_in[i] through SCD pins and lockup latches to input B of
 # u_scan_out_gate_i, and is traced through buffers.
+# A register behind a clock gate hangs in the tree of the gate's own clock, so clocks are compared at the root that
+# the trace reaches through the gates. Without that, every hop between a gated and an ungated register of core_clk
+# would ask for a lockup latch.
+proc clock_root {iterm} {
+  global block
+  set source [clock_source $iterm]
+  while {[regexp {^(.+)/GCLK$} [lindex $source 0] -> name]} {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+      break
+    }
+    set source [clock_source [$gate findITerm CLK]]
+  }
+  return $source
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[regexp {u_scan_out_gate_([0-9]+)$} [$inst getName] -> index]} {
@@ -455,8 +471,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$reset eq "" || ![string match sg13g2_tiehi* [[[$reset getInst] getMaster] getName]]} {
         lappend chain_problems "lockup latch [$inst getName] has RESET_B not tied high"
       }
-      if {$previous eq "" || [lindex [clock_source [$inst findITerm GATE_N]] 0] ne
-          [lindex [clock_source [$previous findITerm CLK]] 0]} {
+      if {$previous eq "" || [lindex [clock_root [$inst findITerm GATE_N]] 0] ne
+          [lindex [clock_root [$previous findITerm CLK]] 0]} {
         lappend chain_problems "lockup latch [$inst getName] is not clocked by its launching flop"
       }
       set latch $inst
@@ -471,8 +487,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set chain_of $inst $chain
     incr length
     if {$previous ne ""} {
-      set root [lindex [clock_source [$inst findITerm CLK]] 0]
-      set previous_root [lindex [clock_source [$previous findITerm CLK]] 0]
+      set root [lindex [clock_root [$inst findITerm CLK]] 0]
+      set previous_root [lindex [clock_root [$previous findITerm CLK]] 0]
       if {$root ne $previous_root && $latch eq ""} {
         lappend chain_problems "chain $chain changes clock at [$inst getName] without a lockup latch"
       }
@@ -493,12 +509,47 @@ result [expr {[llength $lengths] == $chain_count && [llength $chain_problems] ==
   [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 9] ", "] : "[llength $lengths] chains of $lengths flops, $lockups lockup latches"}]
 
 # Every flip-flop scanned or on a falling edge
+# A flip-flop whose name matches SCAN_SPARE_PATTERN may stay off the chains and scan_en only while its clock and every
+# other input sit on a net that a tie cell drives and no port reaches. A spare taken into use, or one with a floating
+# pin, is judged as any other flip-flop.
+set spare_pattern [expr {[info exists ::env(SCAN_SPARE_PATTERN)] ? $::env(SCAN_SPARE_PATTERN) : ""}]
+proc tied_spare {inst} {
+  global spare_pattern
+  if {$spare_pattern eq "" || ![regexp -- $spare_pattern [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set tie 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} {
+        set tie 1
+      }
+    }
+    if {!$tie} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set unscanned {}
 set falling {}
 set loose {}
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_flip_flop $inst]} {
+    continue
+  }
+  if {[tied_spare $inst]} {
+    incr spares
     continue
   }
   set master [[$inst getMaster] getName]
@@ -521,10 +572,11 @@ foreach inst [$block getInsts] {
     lappend loose [$inst getName]
   }
 }
+set spare_note [expr {$spare_pattern eq "" ? "" : ", $spares spare flops with tied inputs left out"}]
 result [expr {[llength $unscanned] == 0}] "scan coverage" \
-  [expr {[llength $unscanned] ? "[llength $unscanned] flip-flops outside the chains: [join [lrange $unscanned 0 9] {, }]" : "$scan_flops scan flops in chains, [llength $falling] falling-edge flops left out: [join $falling {, }]"}]
+  [expr {[llength $unscanned] ? "[llength $unscanned] flip-flops outside the chains: [join [lrange $unscanned 0 9] {, }]" : "$scan_flops scan flops in chains, [llength $falling] falling-edge flops left out: [join $falling {, }]"}]$spare_note
 result [expr {[llength $loose] == 0}] "scan enable" \
-  [expr {[llength $loose] ? "[llength $loose] SCE pins off scan_en: [join [lrange $loose 0 9] {, }]" : "every SCE on scan_en"}]
+  [expr {[llength $loose] ? "[llength $loose] SCE pins off scan_en: [join [lrange $loose 0 9] {, }]" : "every SCE on scan_en"}]$spare_note
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -37,6 +37,39 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 }
 estimate_parasitics -placement
 
+# Find the spare flops held by tie cells
+# A register whose name matches SCAN_SPARE_PATTERN is left out of the unclocked registers only while its clock and
+# every other input sit on a net that a tie cell drives and no port reaches. A spare taken into use, or one with a
+# floating pin, is judged as any other register.
+set spare_pattern [expr {[info exists ::env(SCAN_SPARE_PATTERN)] ? $::env(SCAN_SPARE_PATTERN) : ""}]
+set tied_spares {}
+foreach inst [expr {$spare_pattern eq "" ? {} : [$block getInsts]}] {
+  if {![regexp -- $spare_pattern [$inst getName]]} {
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie 0
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$driver getInst] getMaster] getName]]} {
+          set tie 1
+        }
+      }
+    }
+    if {!$tie} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict set tied_spares [$inst getName] 1
+  }
+}
+
 # Check that every endpoint is constrained and every register clocked
 # Registers that see several clocks are reported only, since the flow reads one SDC for all modes.
 foreach {flag item} {
@@ -50,21 +83,32 @@ foreach {flag item} {
   check_setup -verbose $flag
   set report [sta::redirect_string_end]
   set count 0
+  set spares 0
+  set lines {}
   foreach line [split $report "\n"] {
     if {[regexp {^Warning: There (?:are|is) ([0-9]+)} $line -> number]} {
       incr count $number
     } elseif {[regexp {^Warning:} $line]} {
       incr count
+    } elseif {$flag eq "-no_clock" && [regexp {^\s+(\S+)/[^/]+$} $line -> name] && [dict exists $tied_spares $name]} {
+      incr spares
+      continue
     }
+    lappend lines $line
   }
+  set count [expr {$count - $spares}]
   if {$flag eq "-multiple_clock"} {
     puts "INFO $item: $count"
     continue
   }
   if {$count > 0} {
-    puts [join [lrange [split $report "\n"] 0 40] "\n"]
+    puts [join [lrange $lines 0 40] "\n"]
   }
-  result [expr {$count == 0}] $item "$count found"
+  set detail "$count found"
+  if {$flag eq "-no_clock" && $spare_pattern ne ""} {
+    append detail ", $spares spare flops with tied inputs left out"
+  }
+  result [expr {$count == 0}] $item $detail
 }
 
 # Check the macros

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Slide the second bank onto the first
+# The move is taken from the gap between them, so that they overlap by 10 um whatever the bank channel's height.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
@@ -17,10 +18,11 @@ set banks [lsort -dictionary $banks]
 set first [$block findInst [lindex $banks 0]]
 set second [$block findInst [lindex $banks 1]]
 lassign [$second getLocation] x y
+set shift [expr {[[$first getBBox] yMin] + 10 * $dbu - [[$second getBBox] yMax]}]
 $second setPlacementStatus PLACED
-$second setLocation $x [expr {$y + 100 * $dbu}]
+$second setLocation $x [expr {$y + $shift}]
 $second setPlacementStatus FIRM
-puts "Moved [$second getName] 100 um north, onto [$first getName]"
+puts [format "Moved %s %.1f um north, onto %s" [$second getName] [expr {$shift / double($dbu)}] [$first getName]]
 
 # Take VDD off one cell
 foreach inst [$block getInsts] {
