@@ -117,6 +117,30 @@ image-clock-gated:
 	  $(SCRIPTS)/clock_tree_image.py
 .PHONY: image-clock-gated
 
+# Gating paths
+# The worst setup path into a clock gate's enable at the slow corner and the worst hold path at the fast corner, in
+# each mode, from a routed database with the flow's extraction. Each mode and corner gets a session of its own,
+# since a second corner in the session would mix the clock latencies.
+GATING_DB ?= $(GATED_FINAL)/6_final.odb
+GATING_SPEF ?= $(GATED_FINAL)/6_final.spef
+GATING_OUT ?= $(GATED_WORK)/gating_paths
+gating-paths: | $(GATED_SDC)
+	mkdir -p $(GATING_OUT)
+	status=0; \
+	for mode in mode_a mode_b shift; do \
+	  for check in slow:max fast:min; do \
+	    log=$(GATING_OUT)/$${mode}_$${check%:*}.log; \
+	    echo "Gating paths: $$mode, $${check%:*} corner"; \
+	    GATING_DB=$(GATING_DB) GATING_SPEF=$(GATING_SPEF) GATING_SDC=$(GATED_CONSTRAINTS)/cuesta_jta_$$mode.sdc \
+	      GATING_CORNER=$${check%:*} GATING_DELAY=$${check#*:} \
+	      timeout 1200 openroad -exit -no_init -threads 1 $(SCRIPTS)/report_gating.tcl > $$log 2>&1 || status=1; \
+	    grep -q "slack" $$log || { echo "FAIL no gating path in $$log"; status=1; }; \
+	    grep -m1 "slack" $$log; \
+	  done; \
+	done; \
+	exit $$status
+.PHONY: gating-paths
+
 # Hand-off views and pin table of release 1.2
 # The release 1.0 rules write them from the gated ECO's database with release 1.2's constraints, as release 1.1's
 # are written (views-saturation). The database is taken as it stands (-o). The gating step names the

@@ -91,3 +91,9 @@ image-spares: $(SPARES_FINAL)/6_final.gds
 	  IMAGE_MARKS=$(SPARES_FINAL)/spare_boxes.txt IMAGE_PNG=$(SPARES_FINAL)/layout_routed_spares.png \
 	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(SCRIPTS)/layout_image.py
 .PHONY: image-spares
+
+# Gating paths of release 1.3
+gating-paths-spares:
+	$(MAKE) --no-print-directory gating-paths GATING_DB=$(SPARES_FINAL)/6_final.odb \
+	  GATING_SPEF=$(SPARES_FINAL)/6_final.spef GATING_OUT=$(SPARES_WORK)/gating_paths
+.PHONY: gating-paths-spares
