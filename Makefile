@@ -122,6 +122,7 @@ include eco/saturation/saturation.mk
 include flow/gated.mk
 include flow/spares.mk
 include flow/spares_checks.mk
+include flow/metal_eco.mk
 
 # Sign-off
 # The installed sign-off command judges each release's database in every mode and corner, and the own checks cover
