@@ -738,3 +738,11 @@ A spare flop added to a leaf net delays that leaf by a few picoseconds, a new le
 nets near the clock change its coupling. Release 1.3 therefore aims at more clock and hold margin than the
 requirements ask: at the slow corner a core_clk skew of at most 0.55 ns and an insertion delay of at most 2.65 ns
 from either source pin in every mode, and at the fast corner at least 50 ps of hold slack in every mode.
+
+``make metal-eco`` makes one such change as a worked example: a spare delay cell spliced in front of the flop data
+pin with the least hold slack at the fast corner among those with 1 ns of setup room and a free spare within 150 um.
+Only the touched nets are routed again, and ``make metal-eco-check`` then compares the new GDS with the old one on
+every layer that is not a metal or via layer and on every cell placement, which must all be equal. Note that the
+router also moves wires of nets next to the change, clock trunks among them, so the clock figures must be measured
+again after any change. The delay cell adds about 0.9 ns at the slow corner, so an endpoint needs more than that of
+setup slack to take one.
