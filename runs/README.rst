@@ -441,3 +441,13 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      -
      -
+   * - r50
+     - metal-only change on r48's routed database (``make metal-eco``): a spare delay cell spliced in front of
+       ``u_ahb.ahb_hrdata[28]`` as a hold fix, the touched nets rerouted; base layers compared (r50_metal_only_change)
+     - routed, 0 violations, 331,156 cells before and after, every base layer equal; skew and insertion unchanged
+     - +0.165 (the changed endpoint)
+     -
+     - +0.033 (fast, mode A, flow's extraction)
+     - 0
+     -
+     -
