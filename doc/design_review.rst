@@ -579,4 +579,5 @@ the trial layout t1 started.
      - ``tests/clock_skew``: with release 1.2's settings 0.615 ns of skew on the spares' placement (r46); with
        release 1.3's, 0.404 ns and 2.269 ns of insertion from ref_clk after the clock round (r48). Hold on r48:
        +0.042 ns after the repair round, +0.054 ns after the hold round's routing, in every mode; skew 0.405 ns
-       and insertion 2.257 ns there.
+       and insertion 2.257 ns there. Release run r49 (sign-off and ``tests/clock_skew``): skew 0.401 ns and
+       insertion 2.257 ns met; hold +0.037 ns at bank 4's SRAM ``B_DIN[8]``, under the 50 ps aim. Open.
