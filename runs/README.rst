@@ -441,6 +441,17 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      -
      -
+   * - r49
+     - release run of commit 7213408: make signoff NUM_CORES=8 in a fresh clone, releases 1.0 to 1.3 built from
+       nothing side by side, 1.2 and 1.3 judged with sign-off, --release and every own check (r49_release_1_2_1_3)
+     - release 1.2: DEF equal r45's, SIGNOFF PASS, --release PASS, utilization listed; release 1.3: SIGNOFF PASS
+       31 passed, 67.41 mW, clock 19.05 mW, skew 0.401 ns, insertion 2.257 ns (B), spare_cells PASS
+     - +0.497 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 56.9% routed
    * - r50
      - metal-only change on r48's routed database (``make metal-eco``): a spare delay cell spliced in front of
        ``u_ahb.ahb_hrdata[28]`` as a hold fix, the touched nets rerouted; base layers compared (r50_metal_only_change)

@@ -57,31 +57,44 @@ four-state run and the SRAM timing, and failed the starting utilization (51.04%,
 switching simulation of commit 45297d3 failed on bins 56 to 63 read as X, four-state pessimism in a register
 without a reset (run r44); the bench of commit a07fbdb, which starts such registers from 0 as the RTL run does,
 passes on r45's database: 24 switches under traffic, shortest core_clk pulses 3.676 ns high and 3.596 ns low,
-0 of 2048 counters differ. Release 1.2 is released at commit 05c8e16 with r45's database, the utilization listed.
-Records in [runs/r36](runs/r36_clock_gate_census.rst) (census), [runs/r37 to
+0 of 2048 counters differ. Release 1.2 was first released at commit 05c8e16 with r45's database. r49, the release run
+of commit 7213408, built it again from nothing beside release 1.3 and judged it in one `make signoff`: final DEF
+equal to r45's line for line, SIGNOFF PASS (31 passed, record judged against r44's rows), `--release` SIGNOFF PASS,
+and every own check passing but the listed utilization (51.04%, OPEN), the switching simulation from zero start
+values and from seeds 11 and 12 included (0 of 2048 counters differ in each). **Release 1.2's release commit is
+7213408**, the commit that last built it. Records in [runs/r36](runs/r36_clock_gate_census.rst) (census), [runs/r37 to
 r41](runs/r37_r40_release_1_2.rst), [runs/r42 and r43](runs/r42_r43_release_1_2_tree.rst) and [runs/r44 and
-r45](runs/r44_r45_release_1_2_goals.rst).
+r45](runs/r44_r45_release_1_2_goals.rst) and [runs/r49](runs/r49_release_1_2_1_3.rst).
 
 ![Core clock tree of release 1.2, run r45, clock gates in purple](doc/clock_tree_gated_r45.png)
 
-**Release 1.3: spare cells, not yet released.** Release 1.3 lays out release 1.2's function again with 798 spare
-cells in 19 clusters (42 each: NAND2, NOR2, inverters, AND-OR and OR-AND cells, XOR, XNOR, MUX2, buffers of two
-strengths, hold delay cells, scan flops with reset and a tie-high), in release 1.2's outline and pins, so that a
-later fix can be made in the metal layers alone (see the specification, Release 1.3 spare cells). Spares are
-inserted after global placement at the k-means centres of each unit's cells, their inputs tied by tie cells of
-their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them on the routed database. The spares
-moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew (r46), over the limit,
-so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the core clock mux, feeds
-ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in the ECO clock round
-and adds a hold round at 0.08 ns (r47, r48). On r48's database after its last ECO round, routed and extracted,
-core_clk skew is 0.405 ns at the slow corner and 0.239 ns at the fast one, the insertion delay 2.256 ns from
-fe_clk, 2.257 ns from ref_clk and 2.449 ns from scan_clk, and the worst fast-corner hold +0.054 ns in every mode,
-inside all three aims (0.55 ns, 2.65 ns, 50 ps; release 1.2: 0.582 ns, 2.669 ns, +0.048 ns), measured by
-`tests/clock_skew` and by a one-mode-a-session timing run that reads r46's hold as sign-off did; sign-off, power
-and the other own checks were not run on r48. r46, the same spares with release 1.2's settings, gave SIGNOFF PASS
-(30 passed, run with `--record`) and every own check but clock_skew. Release 1.3 has not had its release run: `make
-signoff` at one commit, building releases 1.2 and 1.3 from nothing, is still to come, and so is the record of
-release 1.2 from that commit. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst).
+**Release 1.3: spare cells, SIGNOFF PASS** (run r49), released at commit 7213408. Release 1.3 lays out release 1.2's
+function again with 798 spare cells in 19 clusters (42 each: NAND2, NOR2, inverters, AND-OR and OR-AND cells, XOR,
+XNOR, MUX2, buffers of two strengths, hold delay cells, scan flops with reset and a tie-high), in release 1.2's
+outline and pins, so that a later fix can be made in the metal layers alone (see the specification, Release 1.3
+spare cells). Spares are inserted after global placement at the k-means centres of each unit's cells, their inputs
+tied by tie cells of their own cluster, LOCKED and do-not-touch, and `tests/spare_cells` checks them on the routed
+database. The spares moved the placement enough that release 1.2's tree settings gave 0.615 ns of core_clk skew
+(r46), over the limit, so release 1.3 plans the tree round the SRAM rows on every level, puts the root beside the
+core clock mux, feeds ref_clk's own tree from a buffer beside its port, gives the earliest sinks a buffer stage in
+the ECO clock round and adds a hold round at 0.08 ns (r47, r48). `make spares-eco` runs it all from synthesis, and
+`make signoff-1.3` builds and judges it.
+
+r49 is `make signoff NUM_CORES=8` in a fresh clone of commit 7213408, with nothing built and no record brought in.
+It built releases 1.0, 1.1, 1.2 and 1.3 side by side from nothing (release 1.3 in 4 h 27 min, the longest) and
+judged releases 1.2 and 1.3. Release 1.3: **SIGNOFF PASS**, 31 passed (lock judged, frozen against release 1.2's
+database 4 of 4, record within its bounds of r46's rows), `--release` **SIGNOFF PASS** (31 passed), power 67.41 mW and clock
+network 19.05 mW against the goals of 70 and 20, setup +0.497 ns, hold +0.037 ns at the fast corner. The own checks
+passed, `spare_cells` included: core_clk skew 0.401 ns (aim 0.55), insertion 2.254 ns from fe_clk and 2.257 ns from
+ref_clk (aim 2.65), utilization 51.58% at the start with the spares counted, scan shift 3 of 3, the switching
+simulation from zero and from seeds 11 and 12 (0 of 2048 counters differ in each, shortest core_clk pulses 3.676 ns
+high and 3.596 ns low). The hold aim of 50 ps is missed (+0.037 ns, against +0.048 ns in release 1.2), and the
+release goes on at the requirements' limit of no negative slack (see Open items). `make metal-eco` showed a
+metal-only change on the trial r48 (r50): a spare delay cell spliced in as a hold fix, routed with 0 violations,
+every base layer equal. Records in [runs/r46 to r48](runs/r46_r48_release_1_3_spares.rst),
+[runs/r49](runs/r49_release_1_2_1_3.rst) and [runs/r50](runs/r50_metal_only_change.rst).
+
+![Routed layout of release 1.3, run r49, spare clusters marked](doc/layout_routed_spares_r49.png)
 
 ## Targets and results
 
@@ -134,27 +147,41 @@ unless marked. r45's routed netlist and DEF equal r44's line for line, so r44's 
 
 ### Releases 1.2 and 1.3
 
-Release 1.3 is not released. Its figures below are from the trials r46 (spares, release 1.2's tree settings) and
-r48 (spares with release 1.3's tree and ECO settings); r48's are on its routed and extracted database after the
-last ECO round, before the final report, and sign-off did not run on it.
+Both columns are r49's, the release run of commit 7213408, which built both from nothing (release 1.2's database
+equals r45's line for line), unless marked. The aims of release 1.3 are stricter than the specification so that a
+metal-only change keeps room (specification, A metal-only change).
 
-| Target | Specification or aim | Release 1.2 | Run | Release 1.3 trials | Run |
+| Target | Specification or aim | Release 1.2 | Run | Release 1.3 | Run |
 |---|---|---|---|---|---|
-| Spare cells | room for about two changes the size of release 1.1's | none | | 798 in 19 clusters of 42 (76 flops, 76 buffers, 57 delay cells), 266 tie cells; within 500 um of each group 126 to 405 spares | r46 |
-| Farthest logic cell from a spare of each type | reported | | | 474 to 510 um (Manhattan) | r46 |
-| Skew, core_clk | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45 | 0.615 ns (slow) with release 1.2's settings; 0.405 (slow), 0.239 ns (fast) | r46, r48 |
-| Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (A), 2.669 ns (B) | r45 | 2.447 (A), 2.646 ns (B); 2.256 (A), 2.257 (B), 2.449 ns (shift, scan_clk) | r46, r48 |
-| Hold, fast corner | no negative slack; aim 50 ps | +0.048 ns | r45 | +0.035 ns (r46, no hold round); +0.054 ns in every mode (r48; +0.042 ns before its hold round) | r46, r48 |
-| Setup, slow corner | no negative slack | +0.405 ns (B) | r45 | +0.349 ns | r46 |
-| Power, workload stream, mode A | at most 70.0 mW | 67.21 mW | r45 | 67.18 mW | r46 |
-| Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45 | 51.58% with the spares counted | r46 |
-| Outline, ports, pins, pin order | release 1.2's | release 1.1's | r45 | unchanged (frozen check against release 1.2, 4 of 4) | r46 |
-| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.676 / 3.596 ns, 0 of 2048 differ, zero and seeds 11 and 12 | r45 | 3.686 / 3.586 ns, 0 of 2048 differ from zero and from seeds 11 and 12, but all three failed on 1,444 SDF entries of the spares left unannotated; with those left out (commit 44c95d6) the zero run passed | r46 |
-| Sign-off | SIGNOFF PASS | PASS, 31 passed; --release PASS | r45 | 30 passed, record failed (no release 1.3 row yet); run again with `--record`: SIGNOFF PASS, 30 passed, which wrote release 1.3's rows of `runs/signoff.csv` | r46 |
+| Throughput, RS(544,514) and RS(528,514) | 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | r45, r49 | 135.9 and 132.0 (bench) | r49 |
+| Latency to the bins, polled | 265 cycles | 231 (bench) | r45, r49 | 231 (bench) | r49 |
+| Size | about 30,000 cells | 27,551 synthesized, 42,156 placed | r45, r49 | 27,551 synthesized, 43,162 placed (spares and ties included) | r49 |
+| Spare cells | room for about two changes the size of release 1.1's (210 cells, 27 flops) | none | | 798 in 19 clusters of 42 (76 flops, 76 buffers, 57 delay cells), 266 tie cells; within 500 um of each group 126 (fifo) to 405 (solver) spares | r49 |
+| Farthest logic cell from a spare of each type | reported | | | 474 to 510 um (Manhattan) | r49 |
+| Skew, core_clk, every mode | 0.6 ns; aim 0.55 ns | 0.582 (slow), 0.450 ns (fast) | r45, r49 | 0.401 (slow), 0.236 ns (fast) | r49 |
+| Insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.486 (fe_clk, A), 2.669 ns (ref_clk, B) | r45, r49 | 2.254 (fe_clk, A), 2.257 ns (ref_clk, B); 2.445 ns from scan_clk in shift | r49 |
+| Skew, ref_clk | 0.6 ns | 0.148 ns | r45, r49 | 0.140 ns | r49 |
+| Hold, fast corner, worst mode | no negative slack; aim 50 ps | +0.048 ns | r45, r49 | +0.037 ns, aim missed (bank 4 SRAM `B_DIN[8]`) | r49 |
+| Setup, slow corner | no negative slack | +0.662 (A), +0.405 (B), +16.831 ns (shift) | r45, r49 | +0.582 (A), +0.497 (B), +17.253 ns (shift) | r49 |
+| Power, workload stream, mode A | at most 70.0 mW | 67.21 mW | r45, r49 | 67.41 mW | r49 |
+| Clock network power | at most 20.0 mW | 18.93 mW | r45, r49 | 19.05 mW | r49 |
+| Static IR drop | 3% per rail | 0.16% | r45, r49 | 0.18% (2.21 mV) | r49 |
+| Clock slew at the typical corner | 150 ps (sign-off) | 129.1 ps | r45, r49 | 135.8 ps | r49 |
+| Utilization at the start | 52% within 0.5 point | 51.04%, fails (listed) | r45, r49 | 51.58% with the spares counted | r49 |
+| Outline, ports, pins, pin order | release 1.2's | release 1.1's | r45, r49 | unchanged (frozen check against release 1.2, 4 of 4) | r49 |
+| Requirement 6, switching simulation | no pulse under 3.3 ns, bins equal | 3.676 / 3.596 ns, 0 of 2048 differ from zero and from seeds 11 and 12 | r49 | 3.676 / 3.596 ns, 0 of 2048 differ from zero and from seeds 11 and 12 | r49 |
+| Scan shift, four-state, SRAM timing, clock gates (own) | pass | pass | r45, r49 | pass (76 spare flops off the chains, every pin tied; 384 gates, 365 of them core_clk copies) | r49 |
+| Constraint and floorplan checks on the placement (own) | pass | not run | | constraint check pass; floorplan check 39 of 40, one pass-through stage flop 71.0 um from its edge (project rule 60 um), as on release 1.2's r45 placement | r46 |
+| Sign-off | SIGNOFF PASS | PASS, 31 passed; --release PASS | r49 | PASS, 31 passed; --release PASS; `make signoff` exit 0, releases 1.2 and 1.3 pass (utilization of 1.2 OPEN) | r49 |
 
-![Routed layout of r46 with the spare cells marked](doc/layout_routed_spares_r46.png)
+The hold aim was tried three ways: release 1.2's settings on the spares' placement gave +0.035 ns (r46, sign-off);
+the hold round at 0.08 ns on r47's routing read +0.054 ns by a one-mode-a-session timing run (r48, sign-off not run;
+r50's timing read +0.033 ns on r48's final database); the same settings from nothing gave +0.037 ns (r49, sign-off).
+The binding paths are the SRAM data pins: the SRAM's clock arrives up to 116 ps after its data flop's at the fast
+corner and its hold time is 0.355 ns, and the hold round mends them in the ECO's own two-corner view before
+routing, which read 0.080 ns where sign-off, after routing and extraction, reads 0.037 ns.
 
-![Core clock tree of r48 after its ECO clock round, clock gates in purple](doc/clock_tree_spares_r48.png)
+![Core clock tree of release 1.3, run r49, clock gates in purple](doc/clock_tree_spares_r49.png)
 
 ## Sign-off
 
@@ -171,9 +198,9 @@ or a check that did not run, fails it, and so does a row under which nothing fai
 the verdict from the logs as they stand; on release 1.2's r45 database the listed utilization gave OPEN and exit
 0, and the same results with the row taken out of a scratch copy of the list gave FAIL and exit 2. `make
 signoff-1.3` and `make signoff-1.2` build and judge one release, and `make signoff-1.1` and `make signoff-1.0` the
-earlier ones as before. Releases 1.0 and 1.1 were last built from nothing by r45, in a fresh clone of commit
-45297d3: both final DEFs equal r43's line for line, and r43's had every cell where r33's and r34's have it (r34
-built them from commit 8c547cd). Their build inputs and release 1.2's are unchanged since, but for parameters
+earlier ones as before. Releases 1.0, 1.1 and 1.2 were last built from nothing by r49, in a fresh clone of
+commit 7213408: their final DEFs equal r45's line for line, r45's equal r43's for releases 1.0 and 1.1, and r43's
+had every cell where r33's and r34's have it (r34 built them from commit 8c547cd). Their build inputs and release 1.2's are unchanged since, but for parameters
 whose defaults keep them: the flow's ECO rules take `ECO_CLOCK_ROUND`, `ECO_CLOCK_SCRIPT` and `ECO_HOLD_ROUND`,
 and the views' `views_timing.tcl` takes `VIEW_PT_OUT_STAGE`. Release 1.3's flow is release 1.2's with its own
 hooks and settings in `flow/spares.mk`.
@@ -306,42 +333,38 @@ nothing.
 
 ## Open items
 
-Release 1.3 (work in progress, not released):
+Release 1.3 (released at commit 7213408, run r49):
 
-- No release run yet. `make signoff` at one commit, building releases 1.1, 1.2 and 1.3 from nothing and judging
-  1.2 and 1.3 with `--release` and every own check, has not been run; release 1.2's record therefore still mixes
-  commits (r45 built 45297d3 with 05c8e16's records, and the README names 05c8e16). The next release run settles
-  both. Release 1.3's rows of `runs/signoff.csv` are r46's (`signoff run signoff/cuesta_jta_spares.toml
-  --record`: SIGNOFF PASS, 30 passed), a trial with release 1.2's tree settings, so the release run's record check
-  compares its figures with r46's within 2% (slacks within 2% of the period).
-- r48 is the only layout with release 1.3's full settings. Its clock and hold figures meet the aims (skew 0.405
-  ns, insertion 2.257 ns, hold +0.054 ns), but its sign-off, power, switching and other own checks were not run,
-  and its final report had not ended at the time of writing. The hold round (`eco_hold.tcl`, margin 0.08 ns)
-  stopped with endpoints left under its margin (RSZ-0064), and its leftover pass, which delays only endpoints with
-  1 ns of setup room, found none; the 54 ps are 4 ps over the aim.
-- r47 and r48 were built from r46's placement, made before the tie nets were named apart from their cells; their
-  tie nets were renamed by a scratch script before the ECO (r48) or the final report (r46). The committed flow
-  names them correctly from the start, and no layout has yet been built by it from nothing.
-- Fanout room for a metal-only change is short in places (design review M4): within 150 um, most clusters have
-  no fe_clk, hclk or reset net with room, and 7 of 19 have no scan_en net with room (r46). The procedure uses the
-  spare buffers to split a full net, which no run has tried.
-- No metal-only change has been made on the spares, so the procedure in the specification is untested. Splicing
-  a spare flop into a chain (M5), the constraint and floorplan checks on release 1.3 (M7), and the hand-off views,
-  pin sheet and integration figures of release 1.3 are not done.
+- Hold aim missed: +0.037 ns at the fast corner in every mode (sign-off, r49) against the aim of 50 ps, at bank 4's
+  SRAM `B_DIN[8]` (see Releases 1.2 and 1.3 for the three attempts and the cause). The requirements' limit, no
+  negative slack, is met. A hold round that judges the SRAM data pins on the routed extraction one corner at a time,
+  as sign-off does, rather than in the ECO's two-corner view before routing, is the next step and has not been
+  tried. A metal-only hold fix takes a spare delay cell (+0.31 ns at the fast corner, r50).
+- Fanout room for a metal-only change is short in places (design review M4): within 150 um, most clusters have no
+  fe_clk, hclk or reset net with room, and 7 of 19 have no scan_en net with room (r46; the same on r49). The
+  procedure uses the spare buffers to split a full net, which no run has tried. Only a hold fix with a spare delay
+  cell has been made (r50, on the trial r48, not on the released database); a change that takes a spare flop or
+  splices a chain (M5) has not. r50's change moved wires of 14 other nets, 11 of them clock trunks (skew and
+  insertion unchanged within 1 ps).
 - Within 500 um of their clusters' centres the groups reach 126 (fifo), 127 (ahb) and 153 (upper_right) spares,
   under the 210 cells of release 1.1's change; a change of that size there takes spares from further away.
-- CI: `.ci/run` in a fresh clone of commit 61da5de with an empty HOME passed 15 of 15 in 17 min 2 s, with the
-  spare check and its bad inputs on release 1.0's placement in the flow lane, and 15 of 15 in 17 min 52 s on
-  commit 44c95d6 (beside the trial r48 and a sign-off run).
+- The floorplan check on release 1.3's legalized placement (r46; not run on r49's) fails one item: the
+  pass-through stage flop `u_pass_through.west_stage[6]` lies 71.0 um from the west edge against the project's 60
+  um, as on release 1.2's r45 placement, so release 1.2's detailed placement moves it. The pass-through's timing
+  passes sign-off. The constraint and floorplan checks for release 1.3 (commit cf7ce44) came after the release
+  commit and are not part of `make signoff`.
+- `runs/signoff.csv` holds release 1.3's rows from r46 until the record run on r49's database (below) lands.
+- CI: `.ci/run` in a fresh clone of commit 30dde51 with an empty HOME passed 15 of 15 in 16 min 6 s beside the last
+  ECO round of r49, and in 22 min 12 s beside r49's three builds at full load; 17 min 2 s on commit 61da5de on a
+  quiet machine. The later commits of this release change documents and records only.
 
 Release 1.2 (each stands in `signoff/pending`):
 
-- Release 1.2 is released at commit 05c8e16 with r45's database: `make signoff` from nothing gave SIGNOFF PASS
-  and `--release` SIGNOFF PASS. At that commit `make signoff` exited with an error, since two own checks failed in
-  it: the starting utilization (below) and the switching simulation of commit 45297d3, whose bench started the
-  registers without a reset from X. `make signoff` now prints the listed utilization as OPEN and exits 0 on it,
-  and runs the switching simulation from zero and seeded start values; neither has yet run inside a `make
-  signoff` from nothing.
+- Release 1.2 was first released at commit 05c8e16 with r45's database, with a record that mixed commits. r49
+  built it again from nothing at commit 7213408 inside one `make signoff` (DEF equal to r45's): SIGNOFF PASS,
+  `--release` SIGNOFF PASS, own checks passing but the listed utilization, switching from zero and from seeds 11
+  and 12. `make signoff` printed the utilization as OPEN with its reason; that an unlisted own-check failure exits
+  non-zero was shown on r45's results (exit 2 with the row removed from a scratch copy of the list).
 - Hand-off views of release 1.2 were written from r45's database in its clone (`make views-gated pin-table-gated
   GATED_VIEWS_RUN=r45`): six Liberty models within 5.5 ps of flat timing (1,008 arcs in modes A and B, 1,038 in
   shift, tolerance 10 ps), and `doc/pin_timing.rst` gives r45's tables. The interface is release 1.1's (no visible
@@ -352,9 +375,9 @@ Release 1.2 (each stands in `signoff/pending`):
 - Insertion margin: r45's core_clk insertion from ref_clk is 2.669 ns, 31 ps inside the limit, and its skew 0.582
   ns, 18 ps inside. The figures move by some tens of ps with the routing (x2 and x3 of r42 differed by 53 ps on
   the same tree settings), so a new layout must be measured again.
-- The switching simulation's start values (r44) start from 0 any flop whose reset is tied high, so a flop that
-  lost a reset it should have would start clean there too; sign-off's equivalence check catches that, not the
-  switching run.
+- The switching simulation now runs from zero start values and from seeded random ones (seeds 11 and 12), so a
+  flop that lost a reset it should have shows as a difference between runs (a lost CODE reset was caught by seed
+  2 and missed by the zero run). Two seeds try two random start states, not every one.
 - rtl check: 4 of 17,342 compare points (three Chien search flags and one more) rest on 20,000 random cycles, as the
   check notes; equivalence with the gated synthesis is a full proof.
 - The census estimate (r36, and again on gated2's synthesis) uses release 1.1's tree, and census.py keeps the mode
