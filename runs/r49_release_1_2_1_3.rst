@@ -166,6 +166,11 @@ Verdict
     OWN CHECKS PASS spares: 8 passed
     releases 1.2 1.3: pass
 
+Release 1.3's rows of ``runs/signoff.csv`` were then written from r49's database by ``signoff run
+signoff/cuesta_jta_spares.toml --record`` in a worktree of the same commit (SIGNOFF PASS, 30 passed, record not
+compared), in place of r46's rows: setup +0.497 ns, hold +0.037 ns, power 67.41 mW, cell area 782,099 um2, wire
+length 3.233 m.
+
 Release 1.2's utilization was printed as OPEN with the reason from ``signoff/pending``. That an own-check failure
 without a pending row exits non-zero was shown on r45's results before this run (exit 2), not again here.
 

@@ -58,16 +58,16 @@ cuesta_jta_spares,bench_cw_cycles_528,132
 cuesta_jta_spares,bench_cw_cycles_544,135.9
 cuesta_jta_spares,bench_stream_end_ns,212524
 cuesta_jta_spares,bench_stream_start_ns,2574.1
-cuesta_jta_spares,cell_area_um2,782467
+cuesta_jta_spares,cell_area_um2,782099
 cuesta_jta_spares,core_area_um2,2.7263e+06
 cuesta_jta_spares,die_area_um2,2.80053e+06
 cuesta_jta_spares,excepted_endpoints,752
 cuesta_jta_spares,exceptions,34
-cuesta_jta_spares,hold_slack_ns,0.035248
+cuesta_jta_spares,hold_slack_ns,0.036899
 cuesta_jta_spares,max_delays_ns,34.8021
 cuesta_jta_spares,period_ns,7.5294
-cuesta_jta_spares,power_mw,67.1798
-cuesta_jta_spares,setup_slack_ns,0.348659
+cuesta_jta_spares,power_mw,67.4062
+cuesta_jta_spares,setup_slack_ns,0.497293
 cuesta_jta_spares,synth_cells,27551
 cuesta_jta_spares,timed_endpoints,29941
-cuesta_jta_spares,wire_length_um,3.25403e+06
+cuesta_jta_spares,wire_length_um,3.23338e+06

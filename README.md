@@ -353,7 +353,9 @@ Release 1.3 (released at commit 7213408, run r49):
   um, as on release 1.2's r45 placement, so release 1.2's detailed placement moves it. The pass-through's timing
   passes sign-off. The constraint and floorplan checks for release 1.3 (commit cf7ce44) came after the release
   commit and are not part of `make signoff`.
-- `runs/signoff.csv` holds release 1.3's rows from r46 until the record run on r49's database (below) lands.
+- Release 1.3's rows of `runs/signoff.csv` are r49's: after `make signoff`, `signoff run
+  signoff/cuesta_jta_spares.toml --record` on r49's database, from a worktree of the same commit, gave SIGNOFF PASS
+  (30 passed, record written, not compared) and replaced r46's rows. A later run is compared with these.
 - CI: `.ci/run` in a fresh clone of commit 30dde51 with an empty HOME passed 15 of 15 in 16 min 6 s beside the last
   ECO round of r49, and in 22 min 12 s beside r49's three builds at full load; 17 min 2 s on commit 61da5de on a
   quiet machine. The later commits of this release change documents and records only.
