@@ -313,6 +313,14 @@ missed by the zero run. `make signoff` runs it for both releases. On r46, cells 
 spares) left 1,444 SDF entries unannotated, which fails the run; their delays are now left out, since they drive
 nothing.
 
+On release 1.3's r49 database (`make own-checks-spares` inside `make signoff`) all eight own checks passed. Two
+checks came after the release commit and are not part of `make signoff`. `make check-setup-spares
+check-floorplan-spares` runs the constraint and floorplan checks on release 1.3's placements, leaving a spare flop
+out only while every input of it sits on a tie cell's net (on r46: constraint check pass, floorplan check 39 of 40,
+see Open items; `make check-spares-fails` catches 5 of 5 bad inputs). `make metal-eco-check` (`tests/metal_eco`)
+compares the GDS before and after a metal-only change on every layer that is not a metal or via layer and on the
+cell placements (r50: all equal; a cell moved by one site fails it).
+
 ## Documents
 
 - [Specification](doc/specification.rst): the design, its budgets, floorplan, clocking and test.
@@ -329,7 +337,10 @@ nothing.
   layout [doc/layout_routed_gated_r45.png](doc/layout_routed_gated_r45.png); r43's are
   [doc/clock_tree_gated_r43.png](doc/clock_tree_gated_r43.png) and
   [doc/layout_routed_gated_r43.png](doc/layout_routed_gated_r43.png), r39's
-  [doc/clock_tree_gated.png](doc/clock_tree_gated.png) and [doc/layout_routed_gated.png](doc/layout_routed_gated.png).
+  [doc/clock_tree_gated.png](doc/clock_tree_gated.png) and [doc/layout_routed_gated.png](doc/layout_routed_gated.png). Release 1.3's of r49 are
+  [doc/clock_tree_spares_r49.png](doc/clock_tree_spares_r49.png) (`make image-clock-spares`) and
+  [doc/layout_routed_spares_r49.png](doc/layout_routed_spares_r49.png) (`make image-spares`, spare clusters
+  marked).
 
 ## Open items
 
@@ -369,7 +380,8 @@ Release 1.2 (each stands in `signoff/pending`):
   non-zero was shown on r45's results (exit 2 with the row removed from a scratch copy of the list).
 - Hand-off views of release 1.2 were written from r45's database in its clone (`make views-gated pin-table-gated
   GATED_VIEWS_RUN=r45`): six Liberty models within 5.5 ps of flat timing (1,008 arcs in modes A and B, 1,038 in
-  shift, tolerance 10 ps), and `doc/pin_timing.rst` gives r45's tables. The interface is release 1.1's (no visible
+  shift, tolerance 10 ps). `doc/pin_timing.rst` now gives release 1.3's tables (r49), written the same way by
+  `make views-spares pin-table-spares`; r45's are in its history. The interface is release 1.1's (no visible
   change).
 - Starting utilization 51.04% (r43, r45; the floorplan has not changed) against 52% within half a point: the
   gates remove the enable multiplexers and the outline is release 1.1's. The own check fails and stays listed, so
