@@ -737,7 +737,9 @@ rebuild the clock tree. You make one in this order:
 A spare flop added to a leaf net delays that leaf by a few picoseconds, a new leaf by about a buffer, and rerouted
 nets near the clock change its coupling. Release 1.3 therefore aims at more clock and hold margin than the
 requirements ask: at the slow corner a core_clk skew of at most 0.55 ns and an insertion delay of at most 2.65 ns
-from either source pin in every mode, and at the fast corner at least 50 ps of hold slack in every mode.
+from either source pin in every mode, and at the fast corner at least 50 ps of hold slack in every mode. The
+released database (run r49) meets the first two with 0.401 ns and 2.257 ns and misses the third with 37 ps at an SRAM
+data pin, so a change near the SRAM rows must be timed for hold at the fast corner before it is taken.
 
 ``make metal-eco`` makes one such change as a worked example: a spare delay cell spliced in front of the flop data
 pin with the least hold slack at the fast corner among those with 1 ns of setup room and a free spare within 150 um.
