@@ -367,9 +367,10 @@ Release 1.3 (released at commit 7213408, run r49):
 - Release 1.3's rows of `runs/signoff.csv` are r49's: after `make signoff`, `signoff run
   signoff/cuesta_jta_spares.toml --record` on r49's database, from a worktree of the same commit, gave SIGNOFF PASS
   (30 passed, record written, not compared) and replaced r46's rows. A later run is compared with these.
-- CI: `.ci/run` in a fresh clone of commit 30dde51 with an empty HOME passed 15 of 15 in 16 min 6 s beside the last
-  ECO round of r49, and in 22 min 12 s beside r49's three builds at full load; 17 min 2 s on commit 61da5de on a
-  quiet machine. The later commits of this release change documents and records only.
+- CI: `.ci/run` in a fresh clone of commit 40ca748 with an empty HOME and nothing else running passed 15 of 15 in
+  18 min 57 s, under the 20 minutes aimed at with a minute to spare. On commit 30dde51 it passed in 16 min 6 s
+  beside the last ECO round of r49, and in 22 min 12 s beside r49's three builds at full load. The commits after
+  40ca748 change documents only.
 
 Release 1.2 (each stands in `signoff/pending`):
 
