@@ -210,7 +210,8 @@ cycles. An access that needs the core while the core is in reset gets an ERROR r
      - Bit 0 RESET: the core is held in reset by ``rst_n``. Bit 1 CLEARING: a clear is pending or running.
        Bit 2 SOURCE: the core clock source that the mux has enabled, 0 for fe_clk and 1 for ref_clk.
        Bit 3 SATURATED (release 1.1, reads 0 in release 1.0): an update was lost on a full counter since the
-       last clear (see Saturation).
+       last clear (see Saturation). Bit 4 UNCORRECTABLE (release 1.4, reads 0 in earlier releases): a codeword
+       was uncorrectable since the last clear (see Uncorrectable codewords).
    * - 0x0010
      - CODEWORDS
      - RO
@@ -269,6 +270,38 @@ A clear lowers the flag when its zeroing starts:
 The clear at the end of an ``rst_n`` reset acts in the same way, and SATURATED reads 0 while ``rst_n`` holds the
 core in reset. ``ahb_hresetn`` alone leaves the flag as it is. In test mode SATURATED reads 0, so that a STATUS read
 captured by a scan pattern gives the value of release 1.0.
+
+Uncorrectable codewords
+-----------------------
+
+Release 1.4 adds STATUS.UNCORRECTABLE, so that software can tell after each phase step of a jitter sweep whether
+any codeword failed, without reading the 64 bins. It rises when a codeword is decoded as uncorrectable, the event
+that counter 16 of the codeword's bin counts. It rises whether or not that counter's update is lost to saturation,
+and correctable codewords never raise it. Once high, it stays high under any traffic until a clear.
+
+The flag is set in core_clk when the decoder offers the codeword's update of counter 16 to the bins, and passes a
+two-flop synchronizer into hclk, as SATURATED does:
+
+* A STATUS read whose address phase ends at the fourth hclk rising edge, or any later one, after the core_clk
+  edge at which the flag is set returns UNCORRECTABLE = 1. Earlier reads may return 0 or 1.
+* Counted from the ports, the flag is set at most 265 core_clk cycles after the last beat of the uncorrectable
+  codeword, in mode A and in mode B, since the codeword's update is offered before it is written to its bin. A
+  STATUS read whose address phase starts 265 core_clk cycles plus 8 hclk cycles after that beat therefore returns
+  1.
+* A MODE write that changes the core clock source in that time stops core_clk for the change-over. The 265
+  cycles are then counted in core_clk rising edges, and the bound holds from the 265th edge after the beat. Once
+  the flag is set, a MODE change does not delay it, since the synchronizer runs on hclk.
+
+A clear lowers the flag when its zeroing starts, as it does SATURATED:
+
+* From the write to CLEAR until the clear ends, while CLEARING reads 1, a STATUS read may return
+  UNCORRECTABLE = 0 or 1.
+* Every STATUS read that returns CLEARING = 0 after the clear returns UNCORRECTABLE = 0, unless a codeword decoded
+  after the clear was uncorrectable. Such a codeword raises the flag again.
+
+The clear at the end of an ``rst_n`` reset acts in the same way, and UNCORRECTABLE reads 0 while ``rst_n`` holds
+the core in reset. ``ahb_hresetn`` alone leaves the flag as it is. In test mode UNCORRECTABLE reads 0, so that a
+STATUS read captured by a scan pattern gives the value of release 1.0.
 
 Requests that meet
 ------------------
