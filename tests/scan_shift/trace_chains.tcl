@@ -185,12 +185,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Find flops on no chain
 # Spare flops (names matching SCAN_SPARE_PATTERN) may stay off the chains, but only with their clock, scan data
 # and scan enable tied, so that a flop in use can never pass for a spare.
+# Spare flops that a metal-only change has taken (second field of each line of SPARE_USED) stay off the chains with
+# their scan data and scan enable tied.
 set spare_pattern [expr {[info exists ::env(SCAN_SPARE_PATTERN)] ? $::env(SCAN_SPARE_PATTERN) : ""}]
+set taken [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set taken [lindex $line 1] [lindex $line 0]
+  }
+  close $channel
+}
 set missing {}
 set spares 0
+set taken_off 0
 foreach inst $flops {
   if {[dict exists $on_chain $inst]} {
     continue
+  }
+  if {[dict exists $taken $inst]} {
+    set loose {}
+    foreach pin {SCD SCE} {
+      if {![dict exists $pins_of $inst $pin] || ![dict exists $tied [dict get $pins_of $inst $pin]]} {
+        lappend loose $pin
+      }
+    }
+    if {[llength $loose] == 0} {
+      puts "taken spare flop $inst ([dict get $taken $inst]) off the chains, scan data and scan enable tied"
+      incr taken_off
+      continue
+    }
+    puts "FAIL taken spare flop $inst is on no chain and its [join $loose {, }] not tied"
   }
   if {$spare_pattern ne "" && [regexp $spare_pattern $inst]} {
     set loose {}

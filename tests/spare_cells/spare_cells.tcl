@@ -34,6 +34,23 @@ foreach {master count} $::env(SPARE_KIT) {
 if {[catch {llength $::env(SPARE_CLUSTERS)} length] || $length == 0 || $length % 3} {
   give_up "SPARE_CLUSTERS is not a list of name, count and pattern triples"
 }
+# Read the spares that a change has taken
+# SPARE_USED names a file whose lines give a role and a spare's name. A taken spare is exempt from the tie and open
+# output checks, must be connected, and is reported as used.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED)} file]} {
+    give_up "SPARE_USED $::env(SPARE_USED) can't be read"
+  }
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] < 2} {
+      give_up "SPARE_USED line '$line' gives no spare"
+    }
+    dict set used [lindex $line 1] [lindex $line 0]
+  }
+  close $file
+}
+
 set groups [dict create]
 foreach {group count pattern} $::env(SPARE_CLUSTERS) {
   if {![string is integer -strict $count] || $count < 1} {
@@ -140,17 +157,18 @@ foreach inst $spares {
   }
 }
 
-puts [format "%-24s %6s %5s %5s %9s %9s" cluster spares flops ties "centre x" "centre y"]
+puts [format "%-24s %6s %5s %5s %5s %5s %9s %9s" cluster spares flops ties used free "centre x" "centre y"]
 set centres [dict create]
 foreach cluster $expected_clusters {
   if {![dict exists $members $cluster]} {
     fail "cluster $cluster is missing"
-    puts [format "%-24s %6d %5d %5d %9s %9s" $cluster 0 0 0 - -]
+    puts [format "%-24s %6d %5d %5d %5d %5d %9s %9s" $cluster 0 0 0 0 0 - -]
     continue
   }
   set spare_count 0
   set flop_count 0
   set tie_count 0
+  set used_count 0
   set xs {}
   set ys {}
   foreach inst [dict get $members $cluster] {
@@ -158,6 +176,7 @@ foreach cluster $expected_clusters {
     if {[dict exists $type_of $name]} {
       incr spare_count
       incr flop_count [dict exists $flops $name]
+      incr used_count [dict exists $used $name]
     } else {
       incr tie_count
     }
@@ -168,7 +187,8 @@ foreach cluster $expected_clusters {
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
   dict set centres $cluster [list $x $y]
-  puts [format "%-24s %6d %5d %5d %9.1f %9.1f" $cluster $spare_count $flop_count $tie_count $x $y]
+  puts [format "%-24s %6d %5d %5d %5d %5d %9.1f %9.1f" $cluster $spare_count $flop_count $tie_count $used_count \
+    [expr {$spare_count - $used_count}] $x $y]
   dict for {type copies} $kit {
     set found [expr {[dict exists $counts "$cluster $type"] ? [dict get $counts "$cluster $type"] : 0}]
     if {$found != $copies} {
@@ -219,10 +239,39 @@ foreach tie $ties {
   }
 }
 
+# Check the taken spares
+# Each must be one of the spares, with every input and at least one output connected.
+dict for {name role} $used {
+  if {![dict exists $type_of $name]} {
+    fail "$name, taken for $role, is not a spare"
+    continue
+  }
+  set inst [$block findInst $name]
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      fail "$name/[[$iterm getMTerm] getName], taken for $role, is floating"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    fail "$name, taken for $role, drives nothing"
+  }
+  puts [format "used %-34s %-14s %s" $name [dict get $type_of $name] $role]
+}
+
 # Check the spare pins
 foreach inst $spares {
   set name [$inst getName]
   set cluster [dict get $cluster_of $name]
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set pin $name/[[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -667,5 +716,5 @@ if {[llength $failures]} {
   puts "SPARE CELLS FAIL"
   exit 1
 }
-puts "spare cells: [llength $spares] spares and [llength $ties] tie cells in $clusters clusters as the kit gives"
+puts "spare cells: [llength $spares] spares ([dict size $used] used) and [llength $ties] tie cells in $clusters clusters as the kit gives"
 puts "SPARE CELLS PASS"
