@@ -123,18 +123,22 @@ include flow/gated.mk
 include flow/spares.mk
 include flow/spares_checks.mk
 include flow/metal_eco.mk
+include eco/uncorrectable/uncorrectable.mk
 
 # Sign-off
 # The installed sign-off command judges each release's database in every mode and corner, and the own checks cover
 # what it does not measure: skew and insertion per mode, the clock gates, utilization, the scan shift, the SRAM
-# wrapper timing, the four-state run, the switching simulation and, in release 1.3, the spare cells. make signoff
-# builds releases 1.1, 1.2 and 1.3 side by side and judges releases 1.2 and 1.3, each as soon as the databases that
-# it reads are built: release 1.2 is frozen against release 1.1, release 1.3 against release 1.2. signoff-1.2 and
-# signoff-1.3 build and judge one of them, and signoff-1.1 and signoff-1.0 the earlier releases by the rules that
-# built them.
+# wrapper timing, the four-state run, the switching simulation, the constraint and floorplan checks on the release's
+# placement, in releases 1.3 and 1.4 the spare cells and, in release 1.4, the wires held outside the change and the
+# rebuilt release 1.3 database. make signoff builds release 1.3 and the change on it and judges release 1.4, which
+# is frozen against release 1.3. signoff-1.2 and signoff-1.3 build and judge release 1.2 (frozen against release
+# 1.1) or release 1.3 (frozen against release 1.2), and signoff-1.1 and signoff-1.0 the earlier releases by the
+# rules that built them. Release 1.4 keeps release 1.3's placement, so its constraint and floorplan checks read
+# release 1.3's legalized placement, which the frozen check of sign-off holds equal cell by cell.
 # A judged release gets a sign-off run, a run at the release bars and all its own checks. An own check that fails is
 # open when signoff/pending lists it as CHECK_TAG, with the release's tag (utilization_gated: release 1.2's
-# utilization check). Any other failure fails the target.
+# utilization check). A check that reports items, as the constraint and floorplan checks do, is open only when the
+# row quotes the line of every item that failed. Any other failure fails the target.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_PENDING = signoff/pending
 SIGNOFF_JOBS = 4
@@ -144,29 +148,50 @@ SWITCHING_CHECK ?= tests/switching/run_start_values.sh
 SIGNOFF_BUILD_1.1 = eco-saturation
 SIGNOFF_BUILD_1.2 = gated-eco
 SIGNOFF_BUILD_1.3 = spares-eco
+SIGNOFF_BUILD_1.4 = uncorrectable-eco
 SIGNOFF_BUILDS_1.2 = 1.1 1.2
 SIGNOFF_BUILDS_1.3 = 1.2 1.3
+SIGNOFF_BUILDS_1.4 = 1.3 1.4
 SIGNOFF_CONFIG_1.2 = cuesta_jta_gated
 SIGNOFF_CONFIG_1.3 = cuesta_jta_spares
+SIGNOFF_CONFIG_1.4 = cuesta_jta_uncorrectable
 OWN_CHECK_TAG_1.2 = gated
 OWN_CHECK_TAG_1.3 = spares
+OWN_CHECK_TAG_1.4 = uncorrectable
 OWN_CHECK_DIR_1.2 = $(GATED_CHECKS)
 OWN_CHECK_DIR_1.3 = $(SPARES_CHECKS)
-OWN_CHECK_LIST_1.2 = clock_skew clock_gates utilization scan_shift sram_timing four_state switching
+OWN_CHECK_DIR_1.4 = $(UNC_CHECKS)
+OWN_CHECK_LIST_1.2 = clock_skew clock_gates utilization scan_shift sram_timing four_state switching check_setup \
+                     check_floorplan
 OWN_CHECK_LIST_1.3 = $(OWN_CHECK_LIST_1.2) spare_cells
+OWN_CHECK_LIST_1.4 = $(OWN_CHECK_LIST_1.3) wire_hold release_base
+
+# Placement of each release
+# The constraint and floorplan checks read it with the settings of the flow that built it, in a work folder of the
+# release's own checks. Release 1.3 leaves out the spare flops whose inputs are all tied.
+CHECK_DB_1.2 = $(GATED_RESULTS)/3_place.odb
+CHECK_DB_1.3 = $(SPARES_RESULTS)/3_place.odb
+CHECK_MAKE_1.2 = $(GATED_MAKE)
+CHECK_MAKE_1.3 = $(SPARES_MAKE)
+CHECK_ENV_1.3 = SCAN_SPARE_PATTERN='$(SPARES_FLOP_PATTERN)'
+CHECK_DB_1.4 = $(CHECK_DB_1.3)
+CHECK_MAKE_1.4 = $(CHECK_MAKE_1.3)
+CHECK_ENV_1.4 = $(CHECK_ENV_1.3)
 
 # The patched copy runs the own checks with its own copy of the runner
 $(SAT_COPY)/design.json: tests/run_own_checks.sh
 
-.PHONY: signoff-1.2 signoff-1.3 signoff-verdict signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 \
-        signoff-run-1.2 signoff-run-1.3 signoff-own-1.2 signoff-own-1.3
+.PHONY: signoff-1.2 signoff-1.3 signoff-1.4 signoff-verdict signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 \
+        signoff-build-1.4 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-own-1.2 signoff-own-1.3 \
+        signoff-own-1.4 check-setup-1.2 check-setup-1.3 check-setup-1.4 check-floorplan-1.2 check-floorplan-1.3 \
+        check-floorplan-1.4
 
 # Build and judge releases
 # The releases' logs and own check results are cleared first, so that a run that did not happen leaves none.
-signoff: SIGNOFF_RELEASES = 1.2 1.3
+signoff signoff-1.4: SIGNOFF_RELEASES = 1.4
 signoff-1.2: SIGNOFF_RELEASES = 1.2
 signoff-1.3: SIGNOFF_RELEASES = 1.3
-signoff signoff-1.2 signoff-1.3: | $(GATED_SDC)
+signoff signoff-1.2 signoff-1.3 signoff-1.4: | $(GATED_SDC) $(UNC_SDC)
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(patsubst %,$(SIGNOFF_LOGS)/%.log,$(call signoff_logs,$(SIGNOFF_RELEASES))) \
 	  $(foreach release,$(SIGNOFF_RELEASES),$(OWN_CHECK_DIR_$(release))/*.result)
@@ -178,7 +203,8 @@ signoff signoff-1.2 signoff-1.3: | $(GATED_SDC)
 # Each build is a serial make without -k: a stage rule calls the flow for several steps at once, and they must run
 # in order.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -S -j1
-signoff-build-1.1 signoff-build-1.2 signoff-build-1.3: signoff-build-%:
+signoff-build-1.4: signoff-build-1.3
+signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 signoff-build-1.4: signoff-build-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD_$*) > $(SIGNOFF_LOGS)/release_$(subst .,_,$*)_build.log 2>&1
 
@@ -189,29 +215,52 @@ signoff-run-1.2: signoff-build-1.1 signoff-build-1.2
 signoff-run-1.3: signoff-build-1.2 signoff-build-1.3
 signoff-own-1.2: signoff-build-1.2
 signoff-own-1.3: signoff-build-1.3
+signoff-run-1.4: signoff-build-1.3 signoff-build-1.4
+signoff-own-1.4: signoff-build-1.4
 
-signoff-run-1.2 signoff-run-1.3: signoff-run-%:
+signoff-run-1.2 signoff-run-1.3 signoff-run-1.4: signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1
 	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --release --out build/signoff_release/$(SIGNOFF_CONFIG_$*) \
 	  > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*)_release.log 2>&1
 
-signoff-own-1.2 signoff-own-1.3: signoff-own-%:
+# The placement checks run beside the others, from the project's own tree, with a log of their own.
+signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: signoff-own-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(OWN_CHECK_DIR_$*)/*.result
-	-SWITCHING_CHECK=$(SWITCHING_CHECK) $(SIGNOFF_MAKE) own-checks-$(OWN_CHECK_TAG_$*) \
-	  > $(SIGNOFF_LOGS)/own_checks_$(OWN_CHECK_TAG_$*).log 2>&1
+	-OUT=$(OWN_CHECK_DIR_$*) CHECK_RELEASE=$* MAKE="$(MAKE)" tests/run_own_checks.sh check_setup check_floorplan \
+	  > $(SIGNOFF_LOGS)/place_checks_$(OWN_CHECK_TAG_$*).log 2>&1 & \
+	SWITCHING_CHECK=$(SWITCHING_CHECK) $(SIGNOFF_MAKE) own-checks-$(OWN_CHECK_TAG_$*) \
+	  > $(SIGNOFF_LOGS)/own_checks_$(OWN_CHECK_TAG_$*).log 2>&1; \
+	wait
+
+# Check a release's placement
+# The floorplan check's settings file is written again on every run, so that it holds the release flow's variables
+# as they stand.
+check-setup-1.2 check-floorplan-1.2: CHECK_RELEASE = 1.2
+check-setup-1.3 check-floorplan-1.3: CHECK_RELEASE = 1.3
+check-setup-1.4 check-floorplan-1.4: CHECK_RELEASE = 1.4
+CHECK_WORK = $(OWN_CHECK_DIR_$(CHECK_RELEASE))/placement
+check_release = $(CHECK_ENV_$(CHECK_RELEASE)) $(CHECK_MAKE_$(CHECK_RELEASE)) WORK_HOME=$(CHECK_WORK) NUM_CORES=1 \
+                $(1) CHECK_DB=$(CHECK_DB_$(CHECK_RELEASE)) CHECK_LEGAL=1
+
+check-setup-1.2 check-setup-1.3 check-setup-1.4: | $(GATED_SDC)
+	$(call check_release,check-setup)
+
+check-floorplan-1.2 check-floorplan-1.3 check-floorplan-1.4: | $(GATED_SDC)
+	rm -f $(CHECK_WORK)/objects/*/*/*/vars.tcl
+	$(call check_release,check-floorplan)
 
 # Verdict from the logs
 # A sign-off run passes with SIGNOFF PASS, or with SIGNOFF OPEN when all that failed is on the pending list. The run
 # at the release bars passes with SIGNOFF PASS alone. A log without a verdict is a run that did not end, and fails.
 # The own checks are judged by tests/run_own_checks.sh --verdict from their results. Without the builds, this
 # judges the logs and results as they stand.
-SIGNOFF_RELEASES ?= 1.2 1.3
+SIGNOFF_RELEASES ?= 1.4
 signoff_builds = $(subst .,_,$(sort $(foreach release,$(1),$(SIGNOFF_BUILDS_$(release)))))
 signoff_logs = $(patsubst %,release_%_build,$(call signoff_builds,$(1))) \
                $(foreach release,$(1),$(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_CONFIG_$(release))_release \
-                 own_checks_$(OWN_CHECK_TAG_$(release)))
+                 own_checks_$(OWN_CHECK_TAG_$(release)) place_checks_$(OWN_CHECK_TAG_$(release)))
 release_verdict = echo "=== verdict of release $(1)"; \
   for run in $(SIGNOFF_CONFIG_$(1)) $(SIGNOFF_CONFIG_$(1))_release; do \
     verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log 2>/dev/null | tail -n 1); \

@@ -8,15 +8,17 @@ out=${OUT:-build/own_checks}
 
 # Judge the results in OUT against the pending list
 # Usage: run_own_checks.sh --verdict TAG CHECK... A failed check is open when signoff/pending (or PENDING) has the
-# row CHECK_TAG, for example utilization_gated. A check without a result did not run, and fails whatever is listed.
-# As in sign-off, a row under which nothing fails must be removed, so it fails too.
+# row CHECK_TAG, for example utilization_gated. A check whose log reports items (FAIL item: detail) is open only when
+# its row quotes every failed item's line, so that a new miss of a listed check still fails. A check without a
+# result did not run, and fails whatever is listed. As in sign-off, a row under which nothing fails must be removed,
+# so it fails too.
 verdict() {
   local tag=$1
   shift
   local pending=${PENDING:-signoff/pending}
   local -A reasons=()
   local -a open=() failed=()
-  local passed=0 key reason check result detail
+  local passed=0 key reason check result detail item unlisted
 
   if [ ! -f "$pending" ]; then
     echo "OWN CHECKS FAIL $tag: pending list $pending not found"
@@ -45,7 +47,19 @@ verdict() {
         fi
         ;;
       FAIL*)
+        unlisted=""
         if [ -n "${reasons[$key]+listed}" ]; then
+          while IFS= read -r item; do
+            if [[ "${reasons[$key]}" != *"$item"* ]]; then
+              unlisted=$item
+            fi
+          done < <(sed -n 's/^FAIL \([^:]*: .*\)$/\1/p' "$out/$check.log" 2>/dev/null)
+        fi
+        if [ -n "$unlisted" ]; then
+          printf 'FAIL  %-12s %s, see %s\n' "$check" "${result#FAIL }" "$out/$check.log"
+          printf '        fail %s: %s [not on the pending row %s]\n' "$check" "$unlisted" "$key"
+          failed+=("$check")
+        elif [ -n "${reasons[$key]+listed}" ]; then
           printf 'OPEN  %-12s %s, see %s\n' "$check" "${result#FAIL }" "$out/$check.log"
           printf '        fail %s: %s [open: %s]\n' "$check" "$detail" "${reasons[$key]}"
           open+=("$check")
