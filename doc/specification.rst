@@ -711,6 +711,14 @@ them alone. The flops are not clock sinks, so the tree builder does not meet a d
 Sign-off sees the spares as cells with tied inputs and no observed output. The stuck-at faults of the 798 spares
 (against 27,551 cells in the synthesized netlist) cannot be tested and are left out of the test figures.
 
+The constraint check and the floorplan check that CI runs on the global placement also run in ``make signoff``, on
+the legalized placement of each judged release and with the settings of the flow that built it
+(``make check-setup-1.3 check-floorplan-1.3`` runs them alone). In release 1.3 they leave out a spare flop only
+while its clock and every other input sit on a tie cell's net, so a spare taken into use is judged as any other
+flop. One item of the floorplan check is open in releases 1.2 and 1.3 alike: the detailed placement leaves the
+pass-through stage flop ``u_pass_through.west_stage[6]`` 71.0 um from the west edge, against the check's 60 um.
+A metal-only change cannot move it.
+
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
 
@@ -748,3 +756,162 @@ every layer that is not a metal or via layer and on every cell placement, which 
 router also moves wires of nets next to the change, clock trunks among them, so the clock figures must be measured
 again after any change. The delay cell adds about 0.9 ns at the slow corner, so an endpoint needs more than that of
 setup slack to take one.
+
+Release 1.4 metal-only change
+-----------------------------
+
+Release 1.4 adds STATUS.UNCORRECTABLE (interface document, Uncorrectable codewords) to release 1.3's released
+database in the metal layers alone. Every cell of release 1.3 keeps its master and place, fill included, and the
+change takes 14 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
+that make applies to a copy of release 1.3's sources (``make eco-uncorrectable-copy``), as release 1.1's were.
+
+Function
+~~~~~~~~
+
+The bin engine gets one register, ``uncorrectable``. It is reset by ``rst_n``, cleared while the clear sequence
+zeroes the bins, and set while the decoder offers an update of counter 16, which only an uncorrectable codeword
+makes:
+
+.. code-block:: systemverilog
+
+   else if (zeroing)                              uncorrectable <= 1'b0;
+   else if (upd_valid && upd_counter == 5'd16)   uncorrectable <= 1'b1;
+
+The flag is set while the update is offered, not when its bank writes it, so an update lost to saturation sets it
+too. Zeroing starts only when the decoder is idle and offers no update, so a clear meets the flag as it meets
+SATURATED. The AHB slave passes the flag through a two-flop synchronizer, ``u_uncorrectable_sync``, clocked by
+hclk and reset by the hclk copy of ``rst_n``, and STATUS bit 4 reads ``uncorrectable_seen && !test_mode``. The
+crossing is bounded as SATURATED's is: the synchronizer joins the destinations of the hclk results' maximum delay
+in the constraints, and the sign-off configuration lists the flag's register as a synchronized source.
+
+Gates in spare types
+~~~~~~~~~~~~~~~~~~~~
+
+The change is built from the spare kit alone. ``upd_valid`` already drives eight loads, so its flop's unused
+``Q_N`` output is taken and inverted. Bit 4 of the read value reaches ``ahb_hrdata[4]`` through an inverter of an
+AND-OR gate's output (``value4_n``). Bit 3's read gate shows how the STATUS term enters a read: an OR-AND gate
+whose first input blocks the STATUS term unless the read completes (``read_block``) and whose other OR input is the
+STATUS term. Bit 4 gets the same gate in place of its inverter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Equation
+     - Spare
+   * - ``uncorrectable_valid``
+     - INV(``upd_valid`` flop's ``Q_N``)
+     - ``sg13g2_inv_1``
+   * - ``uncorrectable_low01_n``
+     - NOR2(``upd_counter[0]``, ``upd_counter[1]``)
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable_low23_n``
+     - NOR2(``upd_counter[2]``, ``upd_counter[3]``)
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable_low_any``
+     - NAND2(``low01_n``, ``low23_n``)
+     - ``sg13g2_nand2_1``
+   * - ``uncorrectable_head_n``
+     - NAND2(``valid``, ``upd_counter[4]``)
+     - ``sg13g2_nand2_1``
+   * - ``uncorrectable_event``
+     - NOR2(``low_any``, ``head_n``), that is ``upd_valid && upd_counter == 16``
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable_keep_n``
+     - NOR2(``event``, ``uncorrectable``)
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable_next``
+     - NOR2(``keep_n``, ``zeroing``)
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable``
+     - flop, D = ``next``, core_clk, reset ``rst_n`` (core)
+     - ``sg13g2_sdfrbp_1``
+   * - ``uncorrectable_sync``
+     - flop, D = ``uncorrectable``, hclk, reset ``rst_n`` (hclk copy)
+     - ``sg13g2_sdfrbp_1``
+   * - ``uncorrectable_seen_n``
+     - flop ``Q_N``, D = ``uncorrectable_sync``, hclk, reset ``rst_n`` (hclk copy)
+     - ``sg13g2_sdfrbp_1``
+   * - ``uncorrectable_seen_term``
+     - NOR2(``test_mode``, ``seen_n``)
+     - ``sg13g2_nor2_1``
+   * - ``uncorrectable_status_term_n``
+     - NAND2(``seen_term``, ``status_select``)
+     - ``sg13g2_nand2_1``
+   * - ``uncorrectable_read_data``
+     - O21AI(A1 = ``read_block``, A2 = ``status_term_n``, B1 = ``value4_n``), to ``ahb_hrdata[4]``'s D
+     - ``sg13g2_o21ai_1``
+
+``zeroing`` is the NOR2 that decodes ``clear_state == 2``, ``test_mode``, ``status_select`` and ``read_block`` are
+the nets of bit 3's terms, and ``value4_n`` is bit 4's read value complemented. The old inverter keeps its input
+and drives an open net. The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
+function in the netlist (the registers by their RTL names, the gates by their types and pins from bit 3's
+saturation term), checks that each tapped net has room under the fanout limit of 8, and stops if any is missing.
+
+Spares, clock and reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side takes its spares from one cluster, the one whose longest distance to the cells that the side joins is
+the shortest, so that no new net is long. Within a cluster the spares of each type are taken in name order. On
+release 1.3's database (r49) that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Cluster
+     - Spares
+     - Longest new net
+   * - core_clk
+     - ``lower_left_1``, about (260, 716) um
+     - 5 NOR2, 2 NAND2, 1 INV, 1 flop
+     - the flag to the synchronizer, about 520 um
+   * - hclk
+     - ``ahb_1``, about (155, 1136) um
+     - 1 NOR2, 1 NAND2, 1 O21AI, 2 flops
+     - a few tens of um
+
+The flag flop hangs on the nearest core_clk leaf net with room and no clock gate above it, so that it is clocked in
+every cycle (``clknet_leaf_77_core_clk``, 5 loads before, 32 um away). The synchronizer's flops hang on the nearest
+ungated hclk leaf with room for two (``clknet_5_25__leaf_hclk_tree``, 5 loads before). Each reset pin goes to the
+nearest net of its reference register's reset buffer tree with room: the core reset tree of ``saturated`` and the
+hclk copy of ``rst_n`` of ``u_saturated_sync``. No leaf or reset net needs a split, so no spare buffer is taken.
+A sink on an existing leaf comes within a few picoseconds of its neighbours, and ``tests/clock_skew`` measures the
+new sinks with the rest of the tree.
+
+Scan
+~~~~
+
+The three flops stay off the scan chains, as release 1.1's new flops did. Spliced in, one chain would grow by up to
+three flops and lose its balance, the flag flop's chain neighbours would have to share its leaf's tree (the kit
+holds no lockup latch), and the tester's patterns would change. Off the chain, their scan data and scan enable pins
+stay on their tie nets, so they capture their functional input in every mode, and the chains, their lengths and
+``tests/scan_shift`` are release 1.3's. The cost is test coverage: the flops and the eight core_clk gates are
+neither controlled nor observed by scan, and test mode holds ``seen_term`` at 0, so of the hclk gates only the
+O21AI's B1 path to ``ahb_hrdata[4]`` is tested. That is about 90 stuck-at faults, under 0.1% of the block's.
+
+Routing with the other wires held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves wires of nets next to the ones that it routes, clock trunks among them, whatever their wire type or
+do-not-touch mark (r50 moved 14 nets). So ``eco/uncorrectable/eco_uncorrectable_route.tcl`` routes only the 40
+touched nets and holds every other wire: each held net's wire is detached and its shapes are written back as
+special wires, which the router keeps as obstacles, the touched nets are routed globally and in detail, and then
+the special wires are dropped and the detached wires attached again. The 40 touched nets are the 15 new nets, the 14
+release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``status_select``, ``read_block``,
+``value4_n``, the two clock leaves and the two reset nets), the old inverter's output, which loses
+``ahb_hrdata[4]``, and the 10 tie nets whose spare pins move. The specification's estimate of nets rerouted is
+therefore 40, and the release's goal is at most 80. ``tests/wire_hold`` compares the wiring of every net outside the
+change before and after.
+
+Limits of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds, removes, moves and resizes no cell, so it can neither add a diode nor a buffer beyond the spares,
+nor move the pass-through stage flop that the floorplan check finds 71.0 um from its edge, nor rebuild the clock
+tree, nor mend release 1.3's hold margin of 37 ps at bank 4's SRAM, which lies far from the change. A long new net
+that breaks the antenna rule would need a jumper to a higher metal near its gate, and the route step stops if any
+touched net is over the rule. The new paths are short: the core_clk cone is three gate levels from registers in the
+burst tracker and the bin engine, and the STATUS path three gates from the synchronizer, so the change aims at
+0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own paths, and at the
+release 1.3 figures of skew, insertion delay and worst hold (+0.037 ns) for the block.
