@@ -581,3 +581,46 @@ the trial layout t1 started.
        +0.042 ns after the repair round, +0.054 ns after the hold round's routing, in every mode; skew 0.405 ns
        and insertion 2.257 ns there. Release run r49 (sign-off and ``tests/clock_skew``): skew 0.401 ns and
        insertion 2.257 ns met; hold +0.037 ns at bank 4's SRAM ``B_DIN[8]``, under the 50 ps aim. Open.
+   * - U1
+     - Release 1.4 patches the RTL and constraints but not the testbench. Release 1.3's bench reads whole STATUS
+       words in places (``STATUS after ahb_hresetn`` must read exactly SOURCE, ``STATUS after a write`` 0), so it
+       fails as soon as such a read follows an uncorrectable codeword with no clear between. Nothing checks the
+       flag itself: its rise within four hclk edges, its fall at a clear and in ``rst_n``, that ``ahb_hresetn``
+       leaves it, and that it reads 0 in test mode. Mutants of the new RTL lines then survive.
+     - high
+     - A testbench patch in ``eco/uncorrectable``, written from the interface section by someone other than the
+       RTL's author. It gives bit 4 a due value (1, 0 or either) as SATURATED has, and adds an uncorrectable
+       codeword whose counter 16 was preloaded to 2^32 - 1, correctable codewords with 15 single-symbol runs and
+       with one 15-symbol burst, a RS(528,514) codeword with L = 8 and eight roots, a clear and an ``rst_n`` reset
+       after the flag is set, ``ahb_hresetn`` alone, and a MODE change between the codeword and the read.
+     - Bench run of the release 1.4 copy; sign-off bench, mutants and coverage on release 1.4's database. State:
+       open until the release 1.4 run.
+   * - U2
+     - The new STATUS path misses hold at the fast corner. The synchronizer's second flop
+       (``spare_ahb_1_sdfrbp_1_39``) hangs on the ungated leaf ``clknet_5_25__leaf_hclk_tree`` (clock at
+       0.283 ns), while ``u_ahb.ahb_hrdata[4]`` sits behind the hclk gate ``_32992_`` (clock at 0.566 ns). Through
+       Q_N, the NOR2, the NAND2 and the O21AI the data arrives at 0.445 ns against 0.505 ns required, a slack
+       of -0.060 ns in mode A and in mode B. This was timed on the changed database of r49 with r49's
+       fast-corner extraction and no wire on the new nets. Their routed wires (about 180 um) add some tens of
+       picoseconds, which does not reach the 50 ps aim. Bit 3's gate of the same form carries ``hold21935``
+       (0.248 ns) for this reason.
+     - medium
+     - Take one of the three ``sg13g2_dlygate4sd3_1`` of cluster ``ahb_1`` onto ``uncorrectable_seen_n``, between
+       the second flop's Q_N and the NOR2. That delays only the new path, which has a whole hclk period of setup,
+       and leaves the release paths into ``ahb_hrdata[4]`` as they are. The specification's gate table, the spare
+       count and the touched-net count grow by one.
+     - Sign-off corners on release 1.4's database (hold at the fast corner, modes A and B). State: open until the
+       release 1.4 run.
+   * - U3
+     - The flag net runs about 520 um from ``spare_lower_left_1_sdfrbp_1_38`` to the D pin of
+       ``spare_ahb_1_sdfrbp_1_38``, whose gate area is 0.2262 um2. At the kit's cumulative ratio of 200 on Metal2
+       to Metal5, a wire that reaches that pin before it joins the driver may hold only 45 um2, about 226 um at
+       0.2 um width. If the router lays the long run on a layer below the one that joins the driver, the net is
+       over the rule. The route script then stops, and the plan has no repair, although a jumper is the
+       specification's own fix.
+     - medium
+     - Run ``repair_antennas -jumper_only`` between ``global_route`` and ``detailed_route`` in
+       ``eco_uncorrectable_route.tcl``. Only the touched nets have guides, and a jumper adds wires and vias
+       alone. Then keep the check as it is.
+     - The route step's antenna check on the touched nets; sign-off antenna on release 1.4's database. State: open
+       until the release 1.4 run.

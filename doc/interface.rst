@@ -277,10 +277,11 @@ Uncorrectable codewords
 Release 1.4 adds STATUS.UNCORRECTABLE, so that software can tell after each phase step of a jitter sweep whether
 any codeword failed, without reading the 64 bins. It rises when a codeword is decoded as uncorrectable, the event
 that counter 16 of the codeword's bin counts. It rises whether or not that counter's update is lost to saturation,
-and correctable codewords never raise it. Once high, it stays high under any traffic until a clear.
+and correctable codewords never raise it, nor do preloads, bin reads and clears of counter 16. Once high, it stays
+high under any traffic until a clear or an ``rst_n`` reset.
 
 The flag is set in core_clk when the decoder offers the codeword's update of counter 16 to the bins, and passes a
-two-flop synchronizer into hclk, as SATURATED does:
+two-flop synchronizer into hclk, as SATURATED does. Outside a clear:
 
 * A STATUS read whose address phase ends at the fourth hclk rising edge, or any later one, after the core_clk
   edge at which the flag is set returns UNCORRECTABLE = 1. Earlier reads may return 0 or 1.

@@ -762,7 +762,7 @@ Release 1.4 metal-only change
 
 Release 1.4 adds STATUS.UNCORRECTABLE (interface document, Uncorrectable codewords) to release 1.3's released
 database in the metal layers alone. Every cell of release 1.3 keeps its master and place, fill included, and the
-change takes 14 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
+change takes 15 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
 that make applies to a copy of release 1.3's sources (``make eco-uncorrectable-copy``), as release 1.1's were.
 
 Function
@@ -829,9 +829,12 @@ STATUS term. Bit 4 gets the same gate in place of its inverter:
    * - ``uncorrectable_sync``
      - flop, D = ``uncorrectable``, hclk, reset ``rst_n`` (hclk copy)
      - ``sg13g2_sdfrbp_1``
-   * - ``uncorrectable_seen_n``
+   * - ``uncorrectable_sync_n``
      - flop ``Q_N``, D = ``uncorrectable_sync``, hclk, reset ``rst_n`` (hclk copy)
      - ``sg13g2_sdfrbp_1``
+   * - ``uncorrectable_seen_n``
+     - DLY(``sync_n``), for hold into ``ahb_hrdata[4]``
+     - ``sg13g2_dlygate4sd3_1``
    * - ``uncorrectable_seen_term``
      - NOR2(``test_mode``, ``seen_n``)
      - ``sg13g2_nor2_1``
@@ -843,8 +846,11 @@ STATUS term. Bit 4 gets the same gate in place of its inverter:
      - ``sg13g2_o21ai_1``
 
 ``zeroing`` is the NOR2 that decodes ``clear_state == 2``, ``test_mode``, ``status_select`` and ``read_block`` are
-the nets of bit 3's terms, and ``value4_n`` is bit 4's read value complemented. The old inverter keeps its input
-and drives an open net. The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
+the nets of bit 3's terms, and ``value4_n`` is bit 4's read value complemented. The old inverter keeps its input,
+and its output is disconnected and its net removed, since the router stops on a pin that no wire reaches. The
+synchronizer hangs on an ungated hclk leaf and ``ahb_hrdata`` behind the hclk clock gate, whose clock comes about
+0.28 ns later at the fast corner, so the STATUS term passes a spare delay cell, as bit 3's passes a hold buffer
+(without it, hold at ``ahb_hrdata[4]`` read -0.060 ns on r49's extraction with the new nets unwired). The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
 function in the netlist (the registers by their RTL names, the gates by their types and pins from bit 3's
 saturation term), checks that each tapped net has room under the fanout limit of 8, and stops if any is missing.
 
@@ -852,8 +858,10 @@ Spares, clock and reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each side takes its spares from one cluster, the one whose longest distance to the cells that the side joins is
-the shortest, so that no new net is long. Within a cluster the spares of each type are taken in name order. On
-release 1.3's database (r49) that gives:
+the shortest. For the core_clk side those cells include the synchronizer, so the gates sit between the burst
+tracker and the AHB slave, 150 to 230 um from the counter bits, and the flag's net to the synchronizer stays near
+520 um rather than 800 um from the burst tracker's own cluster. Within a cluster the spares of each type are taken
+in name order. On release 1.3's database (r49) that gives:
 
 .. list-table::
    :header-rows: 1
@@ -868,7 +876,7 @@ release 1.3's database (r49) that gives:
      - the flag to the synchronizer, about 520 um
    * - hclk
      - ``ahb_1``, about (155, 1136) um
-     - 1 NOR2, 1 NAND2, 1 O21AI, 2 flops
+     - 1 NOR2, 1 NAND2, 1 O21AI, 1 delay cell, 2 flops
      - a few tens of um
 
 The flag flop hangs on the nearest core_clk leaf net with room and no clock gate above it, so that it is clocked in
@@ -887,22 +895,28 @@ three flops and lose its balance, the flag flop's chain neighbours would have to
 holds no lockup latch), and the tester's patterns would change. Off the chain, their scan data and scan enable pins
 stay on their tie nets, so they capture their functional input in every mode, and the chains, their lengths and
 ``tests/scan_shift`` are release 1.3's. The cost is test coverage: the flops and the eight core_clk gates are
-neither controlled nor observed by scan, and test mode holds ``seen_term`` at 0, so of the hclk gates only the
-O21AI's B1 path to ``ahb_hrdata[4]`` is tested. That is about 90 stuck-at faults, under 0.1% of the block's.
+neither controlled nor observed by scan, test mode holds ``seen_term`` at 0, so of the hclk gates only the O21AI's
+B1 path to ``ahb_hrdata[4]`` is tested, and the old inverter drives nothing. That is about 100 stuck-at faults,
+under 0.1% of the block's.
 
 Routing with the other wires held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router moves wires of nets next to the ones that it routes, clock trunks among them, whatever their wire type or
-do-not-touch mark (r50 moved 14 nets). So ``eco/uncorrectable/eco_uncorrectable_route.tcl`` routes only the 40
-touched nets and holds every other wire: each held net's wire is detached and its shapes are written back as
-special wires, which the router keeps as obstacles, the touched nets are routed globally and in detail, and then
-the special wires are dropped and the detached wires attached again. The 40 touched nets are the 15 new nets, the 14
+do-not-touch mark (r50 moved 14 nets). So ``eco/uncorrectable/eco_uncorrectable_route.tcl`` routes only the touched
+nets and holds every other wire. It writes the changed layout twice as DEF: once with every release wire as it is,
+and once with each held net's wire as special wires of the same shapes, which the router keeps as obstacles. A
+routing session of its own reads the second, routes the touched nets globally, repairs antennas with jumpers only
+and routes them in detail (routed from the database, the router crashed writing its pin access points back).
+``eco/uncorrectable/splice_routes.py`` then puts the routed nets into the first DEF statement by statement, and the
+layout is read back from it with its do-not-touch marks. Where the router leaves a violation against a held net,
+that neighbour is freed and routed with the change, up to three attempts, and the run record lists it.
+
+The estimate of nets rerouted, written before the first run, was 40: the 15 new nets of the first plan, the 14
 release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``status_select``, ``read_block``,
-``value4_n``, the two clock leaves and the two reset nets), the old inverter's output, which loses
-``ahb_hrdata[4]``, and the 10 tie nets whose spare pins move. The specification's estimate of nets rerouted is
-therefore 40, and the release's goal is at most 80. ``tests/wire_hold`` compares the wiring of every net outside the
-change before and after.
+``value4_n``, the two clock leaves and the two reset nets), the old inverter's output and the 10 tie nets whose
+spare pins move. The release's goal is twice that, at most 80. The delay cell of the review adds one net.
+``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after.
 
 Limits of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -912,6 +926,6 @@ nor move the pass-through stage flop that the floorplan check finds 71.0 um from
 tree, nor mend release 1.3's hold margin of 37 ps at bank 4's SRAM, which lies far from the change. A long new net
 that breaks the antenna rule would need a jumper to a higher metal near its gate, and the route step stops if any
 touched net is over the rule. The new paths are short: the core_clk cone is three gate levels from registers in the
-burst tracker and the bin engine, and the STATUS path three gates from the synchronizer, so the change aims at
+burst tracker and the bin engine, and the STATUS path a delay cell and three gates from the synchronizer, so the change aims at
 0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own paths, and at the
 release 1.3 figures of skew, insertion delay and worst hold (+0.037 ns) for the block.

@@ -225,6 +225,7 @@ set next_gate [take $core_cluster sg13g2_nor2_1 flag_next]
 set flag_flop [take $core_cluster sg13g2_sdfrbp_1 u_bins.uncorrectable]
 set sync0_flop [take $bus_cluster sg13g2_sdfrbp_1 u_ahb.u_uncorrectable_sync.sync_stage\[0\]]
 set sync1_flop [take $bus_cluster sg13g2_sdfrbp_1 u_ahb.u_uncorrectable_sync.sync_stage\[1\]]
+set seen_delay [take $bus_cluster sg13g2_dlygate4sd3_1 seen_n]
 set seen_gate [take $bus_cluster sg13g2_nor2_1 seen_term]
 set select_gate [take $bus_cluster sg13g2_nand2_1 status_term_n]
 set data4_gate [take $bus_cluster sg13g2_o21ai_1 data4]
@@ -404,7 +405,10 @@ connect $flag_flop RESET_B $core_reset
 connect $flag_flop Q $flag
 
 # Pass it to hclk and into STATUS bit 4
+# The synchronizer runs on an ungated hclk leaf and ahb_hrdata behind the hclk clock gate, whose clock comes about
+# 0.28 ns later at the fast corner, so the STATUS term passes a delay cell, as bit 3's does, to keep hold.
 set seen [new_net uncorrectable_sync]
+set sync_n [new_net uncorrectable_sync_n]
 set seen_n [new_net uncorrectable_seen_n]
 set seen_term [new_net uncorrectable_seen_term]
 set status_term_n [new_net uncorrectable_status_term_n]
@@ -416,7 +420,9 @@ foreach flop [list $sync0_flop $sync1_flop] {
 connect $sync0_flop D $flag
 connect $sync0_flop Q $seen
 connect $sync1_flop D $seen
-connect $sync1_flop Q_N $seen_n
+connect $sync1_flop Q_N $sync_n
+connect $seen_delay A $sync_n
+connect $seen_delay X $seen_n
 connect $seen_gate A $test_mode_net
 connect $seen_gate B $seen_n
 connect $seen_gate Y $seen_term
@@ -457,4 +463,19 @@ foreach {name net} [list zeroing $zeroing_net test_mode $test_mode_net status_se
                       core_reset $core_reset bus_reset $bus_reset] {
   puts "Uncorrectable ECO: net $name [$net getName], [llength [loads $net]] loads"
 }
+
+# Write the do-not-touch marks
+# The route step reads the layout back from DEF, which carries no such mark.
+set file [open $::env(UNC_MARKS) w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $file "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $file "net [$net getName]"
+  }
+}
+close $file
 write_db $::env(UNC_OUTPUT_DB)

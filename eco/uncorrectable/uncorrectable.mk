@@ -70,7 +70,7 @@ $(UNC_RESULTS)/6_0_changed.odb: $(SPARES_FINAL)/6_final.odb $(UNC_SOURCE)/eco_un
 	@mkdir -p $(UNC_RESULTS) $(UNC_REPORTS) $(UNC_LOGS)
 	rm -f $@
 	UNC_INPUT_DB=$(SPARES_FINAL)/6_final.odb UNC_OUTPUT_DB=$@ UNC_ROLES=$(UNC_RESULTS)/roles.txt \
-	  UNC_TOUCHED=$(UNC_RESULTS)/touched.txt \
+	  UNC_TOUCHED=$(UNC_RESULTS)/touched.txt UNC_MARKS=$(UNC_RESULTS)/marks.txt \
 	  openroad -exit -no_init -threads 1 $(UNC_SOURCE)/eco_uncorrectable.tcl > $(UNC_LOGS)/6_0_changed.log 2>&1 || \
 	  { tail -n 20 $(UNC_LOGS)/6_0_changed.log; exit 1; }
 	grep "^Uncorrectable ECO" $(UNC_LOGS)/6_0_changed.log
@@ -90,25 +90,52 @@ $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc: $(UNC_SDC) $(UNC_RESULTS)/6_0_cha
 	done
 	grep -c "spare_" $(UNC_LAYOUT_CONSTRAINTS)/*.sdc
 
+# Route the change
+# The held layout goes to a routing session of its own. Where the router leaves a violation against a held net,
+# that neighbour is freed (free_nets.txt) and the change routed again, up to three attempts. The routed nets are then
+# spliced into the layout, which is read back with its do-not-touch marks.
+UNC_ROUTE_ENV = UNC_CHANGED_DB=$(UNC_RESULTS)/6_0_changed.odb UNC_TOUCHED=$(UNC_RESULTS)/touched.txt \
+                UNC_FREE=$(UNC_RESULTS)/free_nets.txt UNC_MARKS=$(UNC_RESULTS)/marks.txt UNC_RESULTS=$(UNC_RESULTS) \
+                UNC_REPORTS=$(UNC_REPORTS) UNC_ROUTE_END_ITERATION=20
 $(UNC_RESULTS)/6_final.odb: $(UNC_RESULTS)/6_0_changed.odb $(UNC_SOURCE)/eco_uncorrectable_route.tcl \
-                            $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
-	rm -f $@
-	UNC_CHANGED_DB=$(UNC_RESULTS)/6_0_changed.odb UNC_TOUCHED=$(UNC_RESULTS)/touched.txt \
-	  UNC_RESULTS=$(UNC_RESULTS) UNC_REPORTS=$(UNC_REPORTS) \
-	  $(ORFS_UNC) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_route
-	printf 'set ::clock_tree_built 1\nsource %s\n' $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc > $(UNC_RESULTS)/6_final.sdc
+                            $(UNC_SOURCE)/splice_routes.py
+	rm -f $@ $(UNC_RESULTS)/6_0_routed.def $(UNC_RESULTS)/free_nets.txt
+	touch $(UNC_RESULTS)/free_nets.txt
+	for attempt in 1 2 3; do \
+	  $(UNC_ROUTE_ENV) UNC_ROUTE_STEP=hold \
+	    $(ORFS_UNC) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_hold_$$attempt \
+	    || exit 1; \
+	  $(UNC_ROUTE_ENV) UNC_ROUTE_STEP=route \
+	    $(ORFS_UNC) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt \
+	    && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	  nets=$$(sed -n 's/^\s*srcs: //p' $(UNC_REPORTS)/6_0_route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+	    | grep -vxF -f $(UNC_RESULTS)/touched.txt | grep -vxF -f $(UNC_RESULTS)/free_nets.txt); \
+	  test -n "$$nets" || exit 1; \
+	  echo "Freed for attempt $$((attempt + 1)): $$nets"; \
+	  echo "$$nets" >> $(UNC_RESULTS)/free_nets.txt; \
+	done
+	cat $(UNC_RESULTS)/touched.txt $(UNC_RESULTS)/free_nets.txt > $(UNC_RESULTS)/routed_nets.txt
+	python3 $(UNC_SOURCE)/splice_routes.py $(UNC_RESULTS)/6_0_unrouted.def $(UNC_RESULTS)/6_0_routed.def \
+	  $(UNC_RESULTS)/routed_nets.txt $(UNC_RESULTS)/6_0_final.def
+	$(UNC_ROUTE_ENV) UNC_ROUTE_STEP=final \
+	  $(ORFS_UNC) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_final
 	test -f $@
+
+$(UNC_RESULTS)/6_final.sdc: $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $< > $@
 
 $(UNC_RESULTS)/6_final.gds: $(UNC_RESULTS)/6_final.odb
 	$(ORFS_UNC) do-gds
 
 .PHONY: uncorrectable-eco
-uncorrectable-eco: $(UNC_RESULTS)/6_final.gds $(UNC_MERGED)
+uncorrectable-eco: $(UNC_RESULTS)/6_final.gds $(UNC_RESULTS)/6_final.sdc $(UNC_MERGED)
 
 # Own checks on the release 1.4 database
 # They run in the release 1.4 copy, as release 1.3's run in its own, on the changed database. Utilization starts
 # from release 1.3's floorplan, which the change keeps. The four-state run takes the netlist that sign-off proves the
-# database against. The spare check is told which spares the change took.
+# database against. The spare check is told which spares the change took. The wire check holds every net outside
+# the change's touched nets to release 1.3's wiring, so a neighbour freed for the router shows there as moved.
 UNC_CHECKS = $(CURDIR)/build/own_checks_uncorrectable
 UNC_CHECKS_ENV = OUT=$(UNC_CHECKS) RESULTS=$(UNC_RESULTS) FINAL_RESULTS=$(UNC_RESULTS) \
                  START_DB=$(SPARES_RESULTS)/2_floorplan.odb SKEW_CONSTRAINTS=$(UNC_LAYOUT_CONSTRAINTS) \
@@ -123,6 +150,9 @@ own-checks-uncorrectable: $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	  tests/run_own_checks.sh clock_skew clock_gates utilization scan_shift sram_timing || status=1; \
 	$(UNC_CHECKS_ENV) DB=$(UNC_RESULTS)/6_final.odb ODB=$(UNC_RESULTS)/6_final.odb \
 	  tests/run_own_checks.sh spare_cells || status=1; \
+	$(UNC_CHECKS_ENV) BEFORE_DEF=$(SPARES_FINAL)/6_final.def AFTER_DEF=$(UNC_RESULTS)/6_final.def \
+	  CHANGE_NETS=$(UNC_RESULTS)/touched.txt BASE_DEF=$(SPARES_FINAL)/6_final.def BASE_SUMS=$(CURDIR)/$(BASE_SUMS) \
+	  tests/run_own_checks.sh wire_hold release_base || status=1; \
 	$(UNC_CHECKS_ENV) SOURCE=netlist NETLIST=$(UNC_MERGED) BUILD=$(UNC_CHECKS)/four_state \
 	  tests/run_own_checks.sh four_state || status=1; \
 	wait $$switching || status=1; \
@@ -137,3 +167,17 @@ release-base-checksum:
 	{ echo "# SHA-256 of release 1.3's final DEF from $(BASE_RUN), written by make release-base-checksum"; \
 	  sha256sum "$(BASE_DEF)" | awk '{ print $$1 "  6_final.def" }'; } > $(BASE_SUMS)
 	cat $(BASE_SUMS)
+
+# Picture of the change
+# The taken spares (magenta) and the routed wires of the change (cyan) over the dimmed routed layout, in the window
+# that holds both clusters.
+UNC_IMAGE_WINDOW ?= 60 380 560 1260
+.PHONY: image-uncorrectable
+image-uncorrectable: $(UNC_RESULTS)/6_final.gds
+	CHANGE_DB=$(UNC_RESULTS)/6_final.odb CHANGE_ROLES=$(UNC_RESULTS)/roles.txt CHANGE_NETS=$(UNC_RESULTS)/routed_nets.txt \
+	  CHANGE_SPARES=$(UNC_RESULTS)/change_spares.txt CHANGE_WIRES=$(UNC_RESULTS)/change_wires.txt \
+	  openroad -exit -no_init -threads 1 $(UNC_SOURCE)/change_boxes.tcl
+	IMAGE_GDS=$(UNC_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  CHANGE_SPARES=$(UNC_RESULTS)/change_spares.txt CHANGE_WIRES=$(UNC_RESULTS)/change_wires.txt \
+	  IMAGE_WINDOW="$(UNC_IMAGE_WINDOW)" IMAGE_PNG=$(UNC_RESULTS)/change_uncorrectable.png \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(UNC_SOURCE)/change_image.py
