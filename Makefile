@@ -218,6 +218,9 @@ signoff-own-1.3: signoff-build-1.3
 signoff-run-1.4: signoff-build-1.3 signoff-build-1.4
 signoff-own-1.4: signoff-build-1.4
 
+# The patched copies and constraints are made once, ahead of the runs that read them side by side
+signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: | $(GATED_SDC) $(UNC_SDC)
+
 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4: signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1

@@ -254,3 +254,19 @@ Placement is new, so the scan chains are stitched again by location and the test
 from release 1.3's netlist. The spare flops are not on the chains. ``ref_clk`` now drives two buffers beside the
 pin, the trunk to the core clock mux and a feed to its own tree, so its pin load is in release 1.3's timing models
 and pin sheet.
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS.UNCORRECTABLE (see the interface document) to release 1.3 as a metal-only change. Every
+cell of release 1.3 stays where it was, so its base masks, LEF, pin shapes, pin order and outline are those of
+release 1.3, and only the metal and via masks change. Take release 1.4's GDS, netlist, SPEF and timing models
+with release 1.3's LEF.
+
+The change takes 15 spare cells, three of them flops, which stay off the scan chains. The chains and their lengths
+are release 1.3's, so release 1.3's test program still applies. In test mode STATUS bit 4 reads 0, as bit 3 does,
+so a STATUS read captured by a scan pattern is unchanged. The flag's gates cannot be tested by scan.
+
+Software that polls STATUS.UNCORRECTABLE after each phase step should clear the bins at the step's start, wait for
+CLEARING to read 0, and read the flag once the step's last codeword has passed, with the delay that the interface
+document gives. Release 1.3 and earlier read 0 in bit 4.

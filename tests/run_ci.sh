@@ -65,17 +65,17 @@ function_lane() {
   step function signoff_step signoff/cuesta_jta.toml build/ci/function --only lock,design,bench,coverage,mutants
 }
 
-# Release 1.1 runs on the patched copy of the design
-saturation_lane() {
-  step saturation_copy make --no-print-directory eco-saturation-copy
-  step saturation_unit_bins build/eco_saturation/tb/unit/run_bins_unit.sh 1
-  step saturation_function signoff_step signoff/cuesta_jta_saturation.toml build/ci/saturation \
+# The current release runs on its patched copy of the design, release 1.1's patches and release 1.4's
+release_lane() {
+  step release_copy make --no-print-directory eco-uncorrectable-copy
+  step release_unit_bins build/eco_uncorrectable/tb/unit/run_bins_unit.sh 1
+  step release_function signoff_step signoff/cuesta_jta_uncorrectable.toml build/ci/release \
     --only lock,design,bench,coverage,mutants
 }
 
-# The release 1.1 lane follows the function lane, so that the flow's start shares the machine with one lane only
+# The release lane follows the function lane, so that the flow's start shares the machine with one lane only
 flow_lane &
-{ function_lane; saturation_lane; } &
+{ function_lane; release_lane; } &
 wait
 
 # Report every step in a fixed order
@@ -83,7 +83,7 @@ passed=0
 failed=0
 missed=()
 for name in unit_decoder unit_bins unit_clocks function sram_timing flow flow_checks four_state scan_shift early \
-            floorplan_check_fails spare_cells saturation_copy saturation_unit_bins saturation_function; do
+            floorplan_check_fails spare_cells release_copy release_unit_bins release_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null
   if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then

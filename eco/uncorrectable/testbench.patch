@@ -1,15 +1,13 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -81,7 +81,10 @@
+@@ -81,7 +81,8 @@
        "+test=clear",
        "+test=resets",
        "+test=code_change",
 -      "+test=ahb"
 +      "+test=ahb",
-+      "+test=uncorrectable",
-+      "+test=uncorrectable_switch",
-+      "+test=uncorrectable_test_mode"
++      "+test=uncorrectable"
      ]
    },
    "spec": "doc/specification.rst",
@@ -771,28 +769,14 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
      wait_clear_done("rst_n alone");
      wait_status(STATUS_SOURCE, 0, 100, "core clock source after rst_n");
  
-@@ -2472,12 +2988,36 @@
+@@ -2472,12 +2988,22 @@
    end
  
    initial begin
 +    wait (runs_may_start);
 +    if (test_name == "uncorrectable") begin
 +      run_uncorrectable();
-+      run_finished = 1;
-+    end
-+  end
-+
-+  initial begin
-+    wait (runs_may_start);
-+    if (test_name == "uncorrectable_switch") begin
 +      run_uncorrectable_switch();
-+      run_finished = 1;
-+    end
-+  end
-+
-+  initial begin
-+    wait (runs_may_start);
-+    if (test_name == "uncorrectable_test_mode") begin
 +      run_uncorrectable_test_mode();
 +      run_finished = 1;
 +    end
@@ -805,20 +789,19 @@ diff -ruN a/tb/cuesta_jta_tb.sv b/tb/cuesta_jta_tb.sv
      if ($value$plusargs("period_ns=%f", stated_period)) note($sformatf("stated clock period %0.4f ns", stated_period));
      known = '{"workload_544", "workload_528", "mode_b", "switch", "errors", "saturate", "race", "clear", "resets",
 -              "code_change", "ahb"};
-+              "code_change", "ahb", "uncorrectable", "uncorrectable_switch", "uncorrectable_test_mode"};
++              "code_change", "ahb", "uncorrectable"};
      reed_solomon::build_tables();
      model = new;
      u_source.attach(model);
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -6,7 +6,8 @@
+@@ -6,7 +6,7 @@
  
  build=build/bench
  kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 -tests=(workload_544 workload_528 mode_b switch errors saturate race clear resets code_change ahb)
-+tests=(workload_544 workload_528 mode_b switch errors saturate race clear resets code_change ahb uncorrectable
-+       uncorrectable_switch uncorrectable_test_mode)
++tests=(workload_544 workload_528 mode_b switch errors saturate race clear resets code_change ahb uncorrectable)
  if [ $# -gt 0 ]; then
    tests=("$@")
  fi

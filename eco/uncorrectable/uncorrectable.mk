@@ -181,3 +181,16 @@ image-uncorrectable: $(UNC_RESULTS)/6_final.gds
 	  CHANGE_SPARES=$(UNC_RESULTS)/change_spares.txt CHANGE_WIRES=$(UNC_RESULTS)/change_wires.txt \
 	  IMAGE_WINDOW="$(UNC_IMAGE_WINDOW)" IMAGE_PNG=$(UNC_RESULTS)/change_uncorrectable.png \
 	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(UNC_SOURCE)/change_image.py
+
+# Hand-off views and pin table of release 1.4
+# Written as release 1.3's are (views-spares), from the changed database with its layout constraints.
+UNC_VIEWS = $(UNC_WORK)/views
+UNC_VIEWS_MAKE = $(MAKE) --no-print-directory -o $(UNC_RESULTS)/6_final.odb -o $(UNC_RESULTS)/6_final.gds \
+                 WORK_HOME=$(UNC_WORK) FLOW_VARIANT=uncorrectable ECO_RESULTS=$(UNC_RESULTS) VIEWS=$(UNC_VIEWS) \
+                 VIEW_CONSTRAINTS=$(UNC_LAYOUT_CONSTRAINTS) VIEWS_RUN=$(or $(UNC_VIEWS_RUN),uncorrectable) \
+                 VIEW_PT_OUT_STAGE='u_pass_through.east_stage*'
+.PHONY: views-uncorrectable pin-table-uncorrectable
+views-uncorrectable: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
+	$(UNC_VIEWS_MAKE) views
+pin-table-uncorrectable: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
+	$(UNC_VIEWS_MAKE) pin-table
