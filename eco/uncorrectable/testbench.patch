@@ -1,6 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
+@@ -41,7 +41,7 @@
+     },
+     {
+       "port": "scan_clk",
+-      "period_ns": null,
++      "period_ns": 40.0,
+       "target_ns": 40.0
+     }
+   ],
 @@ -81,7 +81,8 @@
        "+test=clear",
        "+test=resets",

@@ -194,3 +194,25 @@ views-uncorrectable: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	$(UNC_VIEWS_MAKE) views
 pin-table-uncorrectable: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	$(UNC_VIEWS_MAKE) pin-table
+
+# Worst paths of the change
+# The worst setup path at the slow corner and the worst hold path at the fast corner into each endpoint of the
+# change, with the new sinks' clock arrivals, in each mode, from sign-off's own extraction of the changed
+# database. Each mode and corner gets a session of its own.
+UNC_PATHS = $(UNC_WORK)/change_paths
+UNC_SIGNOFF = build/signoff/cuesta_jta_uncorrectable
+.PHONY: change-paths-uncorrectable
+change-paths-uncorrectable:
+	mkdir -p $(UNC_PATHS)
+	status=0; \
+	for mode in mode_a mode_b shift; do \
+	  for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    log=$(UNC_PATHS)/$${mode}_$${corner%%:*}.log; \
+	    PATHS_DB=$(UNC_RESULTS)/6_final.odb PATHS_SDC=$(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_$$mode.sdc \
+	      PATHS_SPEF=$(UNC_SIGNOFF)/parasitics/$${corner#*:}.spef PATHS_CORNER=$${corner%%:*} PATHS_MODE=$$mode \
+	      PATHS_ROLES=$(UNC_RESULTS)/roles.txt \
+	      timeout 1200 openroad -exit -no_init -threads 1 $(UNC_SOURCE)/report_change_paths.tcl > $$log 2>&1 || status=1; \
+	    grep "^Change paths" $$log || { echo "FAIL no change paths in $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
