@@ -464,12 +464,15 @@ foreach {name net} [list zeroing $zeroing_net test_mode $test_mode_net status_se
   puts "Uncorrectable ECO: net $name [$net getName], [llength [loads $net]] loads"
 }
 
-# Write the do-not-touch marks
-# The route step reads the layout back from DEF, which carries no such mark.
+# Write the do-not-touch marks and the locked cells
+# The route step reads the layout back from DEF, which carries no do-not-touch mark and reads LOCKED back as FIRM.
 set file [open $::env(UNC_MARKS) w]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     puts $file "inst [$inst getName]"
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    puts $file "locked [$inst getName]"
   }
 }
 foreach net [$block getNets] {

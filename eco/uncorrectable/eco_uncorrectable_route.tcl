@@ -115,22 +115,28 @@ switch $::env(UNC_ROUTE_STEP) {
   }
 
   final {
-    # Read the layout with the routed change back and mark it
+    # Read the layout with the routed change back, mark it and lock the cells that were locked
     read_layout $::env(UNC_RESULTS)/6_0_final.def
     set block [ord::get_db_block]
     set file [open $::env(UNC_MARKS)]
     set marks 0
+    set locked 0
     foreach line [split [string trim [read $file]] \n] {
-      regexp {^(inst|net) (.*)$} $line -> kind name
-      set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+      regexp {^(inst|net|locked) (.*)$} $line -> kind name
+      set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
       if {$object eq "NULL"} {
-        error "Uncorrectable route: no $kind $name to mark do-not-touch"
+        error "Uncorrectable route: no cell or net $name to mark"
       }
-      $object setDoNotTouch 1
-      incr marks
+      if {$kind eq "locked"} {
+        $object setPlacementStatus LOCKED
+        incr locked
+      } else {
+        $object setDoNotTouch 1
+        incr marks
+      }
     }
     close $file
-    puts "Uncorrectable route: $marks do-not-touch marks set again"
+    puts "Uncorrectable route: $marks do-not-touch marks set again, $locked cells locked again"
     set unrouted {}
     foreach name [concat $change_names $freed_names] {
       set net [$block findNet $name]

@@ -133,8 +133,8 @@ uncorrectable-eco: $(UNC_RESULTS)/6_final.gds $(UNC_RESULTS)/6_final.sdc $(UNC_M
 
 # Own checks on the release 1.4 database
 # They run in the release 1.4 copy, as release 1.3's run in its own, on the changed database. Utilization starts
-# from release 1.3's floorplan, which the change keeps. The four-state run takes the netlist that sign-off proves the
-# database against. The spare check is told which spares the change took. The wire check holds every net outside
+# from release 1.3's floorplan, which the change keeps. The four-state run takes the patched synthesis, as release
+# 1.1's does. The spare check is told which spares the change took. The wire check holds every net outside
 # the change's touched nets to release 1.3's wiring, so a neighbour freed for the router shows there as moved.
 UNC_CHECKS = $(CURDIR)/build/own_checks_uncorrectable
 UNC_CHECKS_ENV = OUT=$(UNC_CHECKS) RESULTS=$(UNC_RESULTS) FINAL_RESULTS=$(UNC_RESULTS) \
@@ -153,7 +153,7 @@ own-checks-uncorrectable: $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	$(UNC_CHECKS_ENV) BEFORE_DEF=$(SPARES_FINAL)/6_final.def AFTER_DEF=$(UNC_RESULTS)/6_final.def \
 	  CHANGE_NETS=$(UNC_RESULTS)/touched.txt BASE_DEF=$(SPARES_FINAL)/6_final.def BASE_SUMS=$(CURDIR)/$(BASE_SUMS) \
 	  tests/run_own_checks.sh wire_hold release_base || status=1; \
-	$(UNC_CHECKS_ENV) SOURCE=netlist NETLIST=$(UNC_MERGED) BUILD=$(UNC_CHECKS)/four_state \
+	$(UNC_CHECKS_ENV) SOURCE=netlist NETLIST=$(UNC_SYNTH_RESULTS)/1_2_yosys.v BUILD=$(UNC_CHECKS)/four_state \
 	  tests/run_own_checks.sh four_state || status=1; \
 	wait $$switching || status=1; \
 	exit $$status
