@@ -54,6 +54,33 @@ switch $::env(UNC_ROUTE_STEP) {
       }
     }
     write_def $::env(UNC_RESULTS)/6_0_unrouted.def
+
+    # Collect the router's patches from the DEF
+    # The wire path iterator gives segments and vias but not the RECT patches that fill minimum areas, and a patch
+    # that the router cannot see gets shorted (r51), so each is read from the DEF with its statement's layer.
+    set patches [dict create]
+    set file [open $::env(UNC_RESULTS)/6_0_unrouted.def]
+    set in_nets 0
+    while {[gets $file line] >= 0} {
+      if {[string match "NETS *" $line]} {
+        set in_nets 1
+      } elseif {[string match "END NETS*" $line]} {
+        break
+      } elseif {$in_nets} {
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+          set net_name $name
+        }
+        regexp {(?:ROUTED|NEW) (\S+)} $line -> layer_name
+        if {[regexp {\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> x y dx1 dy1 dx2 dy2]} {
+          dict lappend patches $net_name [list $layer_name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] \
+            [expr {$y + $dy2}]]
+        }
+      }
+    }
+    close $file
+    set tech [ord::get_db_tech]
+    set patch_count 0
+
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set held 0
@@ -82,11 +109,18 @@ switch $::env(UNC_ROUTE_STEP) {
           incr shapes
         }
       }
+      if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+          lassign $patch layer_name x1 y1 x2 y2
+          odb::dbSBox_create $swire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+          incr patch_count
+        }
+      }
       odb::dbWire_destroy $wire
       $net setSpecial
       incr held
     }
-    puts "Uncorrectable route: $held nets held as $shapes special shapes, [dict size $change] to route,\
+    puts "Uncorrectable route: $held nets held as $shapes special shapes and $patch_count patches, [dict size $change] to route,\
       [llength $freed_names] of them freed neighbours: $freed_names"
     write_def $::env(UNC_RESULTS)/6_0_held.def
   }
