@@ -95,10 +95,15 @@ proc register {name} {
 }
 
 # Find the nets of the change
+# upd_valid and upd_counter[4] enter through their flops' unused Q_N outputs: upd_valid's Q already drives eight
+# loads, and upd_counter[4]'s Q net, routed again with a new branch, came 2.4% over the antenna rule (r52).
 set valid_flop [register u_decoder.u_burst_tracker.upd_valid]
-set counter_nets [lmap bit {0 1 2 3 4} {pin_net [register "u_decoder.u_burst_tracker.upd_counter\[$bit\]"] Q}]
-if {[pin_net $valid_flop Q_N] ne "NULL"} {
-  fail "upd_valid's Q_N is taken"
+set head_flop [register u_decoder.u_burst_tracker.upd_counter\[4\]]
+set counter_nets [lmap bit {0 1 2 3} {pin_net [register "u_decoder.u_burst_tracker.upd_counter\[$bit\]"] Q}]
+foreach flop [list $valid_flop $head_flop] {
+  if {[pin_net $flop Q_N] ne "NULL"} {
+    fail "[$flop getName]'s Q_N is taken"
+  }
 }
 
 # The zeroing state of the bin engine's clear sequence, clear_state == 2
@@ -209,18 +214,17 @@ proc take {cluster cell role} {
 }
 
 set roles {}
-set core_cluster [nearest_cluster [concat $valid_flop [lmap net $counter_nets {[driver $net] getInst}] \
+set core_cluster [nearest_cluster [concat $valid_flop $head_flop [lmap net $counter_nets {[driver $net] getInst}] \
                                      [[driver $zeroing_net] getInst] [register u_ahb.u_saturated_sync.sync_stage\[0\]]]]
 set bus_cluster [nearest_cluster [list [register u_ahb.u_saturated_sync.sync_stage\[1\]] $hrdata4 $status_gate $read_gate]]
 puts "Uncorrectable ECO: core side from cluster $core_cluster, bus side from cluster $bus_cluster"
 
-set valid_inverter [take $core_cluster sg13g2_inv_1 valid]
 set low01_gate [take $core_cluster sg13g2_nor2_1 low01_n]
 set low23_gate [take $core_cluster sg13g2_nor2_1 low23_n]
 set low_gate [take $core_cluster sg13g2_nand2_1 low_any]
-set head_gate [take $core_cluster sg13g2_nand2_1 head_n]
-set event_gate [take $core_cluster sg13g2_nor2_1 event]
-set keep_gate [take $core_cluster sg13g2_nor2_1 keep_n]
+set none_inverter [take $core_cluster sg13g2_inv_1 low_none]
+set head_gate [take $core_cluster sg13g2_nor2_1 head]
+set keep_gate [take $core_cluster sg13g2_a21oi_1 keep_n]
 set next_gate [take $core_cluster sg13g2_nor2_1 flag_next]
 set flag_flop [take $core_cluster sg13g2_sdfrbp_1 u_bins.uncorrectable]
 set sync0_flop [take $bus_cluster sg13g2_sdfrbp_1 u_ahb.u_uncorrectable_sync.sync_stage\[0\]]
@@ -366,18 +370,17 @@ proc new_net {name} {
 
 # Build the flag
 set valid_n [new_net uncorrectable_valid_n]
-set valid [new_net uncorrectable_valid]
+set head_bit_n [new_net uncorrectable_counter4_n]
 set low01_n [new_net uncorrectable_low01_n]
 set low23_n [new_net uncorrectable_low23_n]
 set low_any [new_net uncorrectable_low_any]
-set head_n [new_net uncorrectable_head_n]
-set event [new_net uncorrectable_event]
+set low_none [new_net uncorrectable_low_none]
+set head [new_net uncorrectable_head]
 set keep_n [new_net uncorrectable_keep_n]
 set flag_next [new_net uncorrectable_next]
 set flag [new_net uncorrectable]
 connect $valid_flop Q_N $valid_n
-connect $valid_inverter A $valid_n
-connect $valid_inverter Y $valid
+connect $head_flop Q_N $head_bit_n
 connect $low01_gate A [lindex $counter_nets 0]
 connect $low01_gate B [lindex $counter_nets 1]
 connect $low01_gate Y $low01_n
@@ -387,14 +390,14 @@ connect $low23_gate Y $low23_n
 connect $low_gate A $low01_n
 connect $low_gate B $low23_n
 connect $low_gate Y $low_any
-connect $head_gate A $valid
-connect $head_gate B [lindex $counter_nets 4]
-connect $head_gate Y $head_n
-connect $event_gate A $low_any
-connect $event_gate B $head_n
-connect $event_gate Y $event
-connect $keep_gate A $event
-connect $keep_gate B $flag
+connect $none_inverter A $low_any
+connect $none_inverter Y $low_none
+connect $head_gate A $valid_n
+connect $head_gate B $head_bit_n
+connect $head_gate Y $head
+connect $keep_gate A1 $head
+connect $keep_gate A2 $low_none
+connect $keep_gate B1 $flag
 connect $keep_gate Y $keep_n
 connect $next_gate A $keep_n
 connect $next_gate B $zeroing_net

@@ -127,20 +127,22 @@ switch $::env(UNC_ROUTE_STEP) {
 
   route {
     # Route the change
-    # The antenna repair takes jumpers only, since a metal-only change cannot add a diode.
+    # The antenna repair takes jumpers only, since a metal-only change cannot add a diode. It works on the global
+    # routes with a margin of 30%, because the detailed routes came out up to 2.4% over the global estimate (r52,
+    # u_bins.upd_counter[4] at 204.7 against 200), and jumpers added after detailed routing mended nothing.
     read_layout $::env(UNC_RESULTS)/6_0_held.def
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(FASTROUTE_TCL)
     global_route -verbose
-    repair_antennas -jumper_only
+    repair_antennas -jumper_only -ratio_margin 30
     set drc_report $::env(UNC_REPORTS)/6_0_route_drc.rpt
     set start [clock seconds]
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(UNC_ROUTE_END_ITERATION)
     puts "Uncorrectable route: detailed routing took [expr {[clock seconds] - $start}] s"
+    set antennas [check_antennas -report_file $::env(UNC_REPORTS)/6_0_route_antennas.rpt]
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
-    set antennas [check_antennas]
     puts "Uncorrectable route: $violations routing violations, $antennas nets over the antenna rule"
     write_def $::env(UNC_RESULTS)/6_0_routed.def
     if {$violations > 0 || $antennas > 0} {
