@@ -762,7 +762,7 @@ Release 1.4 metal-only change
 
 Release 1.4 adds STATUS.UNCORRECTABLE (interface document, Uncorrectable codewords) to release 1.3's released
 database in the metal layers alone. Every cell of release 1.3 keeps its master and place, fill included, and the
-change takes 15 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
+change takes 14 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
 that make applies to a copy of release 1.3's sources (``make eco-uncorrectable-copy``), as release 1.1's were.
 
 Function
@@ -787,8 +787,9 @@ in the constraints, and the sign-off configuration lists the flag's register as 
 Gates in spare types
 ~~~~~~~~~~~~~~~~~~~~
 
-The change is built from the spare kit alone. ``upd_valid`` already drives eight loads, so its flop's unused
-``Q_N`` output is taken and inverted. Bit 4 of the read value reaches ``ahb_hrdata[4]`` through an inverter of an
+The change is built from the spare kit alone. ``upd_valid`` and ``upd_counter[4]`` enter through their flops'
+unused ``Q_N`` outputs: ``upd_valid`` already drives eight loads, and ``upd_counter[4]``'s net, routed again with a
+new branch, came 2.4% over the antenna rule on a trial route (r52). Bit 4 of the read value reaches ``ahb_hrdata[4]`` through an inverter of an
 AND-OR gate's output (``value4_n``). Bit 3's read gate shows how the STATUS term enters a read: an OR-AND gate
 whose first input blocks the STATUS term unless the read completes (``read_block``) and whose other OR input is the
 STATUS term. Bit 4 gets the same gate in place of its inverter:
@@ -799,9 +800,6 @@ STATUS term. Bit 4 gets the same gate in place of its inverter:
    * - Net
      - Equation
      - Spare
-   * - ``uncorrectable_valid``
-     - INV(``upd_valid`` flop's ``Q_N``)
-     - ``sg13g2_inv_1``
    * - ``uncorrectable_low01_n``
      - NOR2(``upd_counter[0]``, ``upd_counter[1]``)
      - ``sg13g2_nor2_1``
@@ -811,15 +809,16 @@ STATUS term. Bit 4 gets the same gate in place of its inverter:
    * - ``uncorrectable_low_any``
      - NAND2(``low01_n``, ``low23_n``)
      - ``sg13g2_nand2_1``
-   * - ``uncorrectable_head_n``
-     - NAND2(``valid``, ``upd_counter[4]``)
-     - ``sg13g2_nand2_1``
-   * - ``uncorrectable_event``
-     - NOR2(``low_any``, ``head_n``), that is ``upd_valid && upd_counter == 16``
+   * - ``uncorrectable_low_none``
+     - INV(``low_any``)
+     - ``sg13g2_inv_1``
+   * - ``uncorrectable_head``
+     - NOR2(``upd_valid`` flop's ``Q_N``, ``upd_counter[4]`` flop's ``Q_N``)
      - ``sg13g2_nor2_1``
    * - ``uncorrectable_keep_n``
-     - NOR2(``event``, ``uncorrectable``)
-     - ``sg13g2_nor2_1``
+     - A21OI(``head``, ``low_none``, ``uncorrectable``), that is NOT((``upd_valid && upd_counter == 16``) OR
+       ``uncorrectable``)
+     - ``sg13g2_a21oi_1``
    * - ``uncorrectable_next``
      - NOR2(``keep_n``, ``zeroing``)
      - ``sg13g2_nor2_1``
@@ -872,7 +871,7 @@ in name order. On release 1.3's database (r49) that gives:
      - Longest new net
    * - core_clk
      - ``lower_left_1``, about (260, 716) um
-     - 5 NOR2, 2 NAND2, 1 INV, 1 flop
+     - 4 NOR2, 1 NAND2, 1 INV, 1 A21OI, 1 flop
      - the flag to the synchronizer, about 520 um
    * - hclk
      - ``ahb_1``, about (155, 1136) um
@@ -896,7 +895,7 @@ holds no lockup latch), and the tester's patterns would change. Off the chain, t
 stay on their tie nets, so they capture their functional input in every mode, and the chains, their lengths and
 ``tests/scan_shift`` are release 1.3's. The cost is test coverage: the flops and the eight core_clk gates are
 neither controlled nor observed by scan, test mode holds ``seen_term`` at 0, so of the hclk gates only the O21AI's
-B1 path to ``ahb_hrdata[4]`` is tested, and the old inverter drives nothing. That is about 100 stuck-at faults,
+B1 path to ``ahb_hrdata[4]`` is tested, and the old inverter drives nothing. That is about 90 stuck-at faults,
 under 0.1% of the block's.
 
 Routing with the other wires held
@@ -915,7 +914,9 @@ that neighbour is freed and routed with the change, up to three attempts, and th
 The estimate of nets rerouted, written before the first run, was 40: the 15 new nets of the first plan, the 14
 release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``status_select``, ``read_block``,
 ``value4_n``, the two clock leaves and the two reset nets), the old inverter's output and the 10 tie nets whose
-spare pins move. The release's goal is twice that, at most 80. The delay cell of the review adds one net.
+spare pins move. The release's goal is twice that, at most 80. The change as built touches 41: the delay cell of
+the review adds one net, and taking ``upd_counter[4]`` from its flop's ``Q_N`` (above) replaces the inverter's net
+and a tapped release net by one new net.
 ``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after.
 
 Limits of a metal-only change
@@ -925,7 +926,7 @@ The change adds, removes, moves and resizes no cell, so it can neither add a dio
 nor move the pass-through stage flop that the floorplan check finds 71.0 um from its edge, nor rebuild the clock
 tree, nor mend release 1.3's hold margin of 37 ps at bank 4's SRAM, which lies far from the change. A long new net
 that breaks the antenna rule would need a jumper to a higher metal near its gate, and the route step stops if any
-touched net is over the rule. The new paths are short: the core_clk cone is three gate levels from registers in the
+touched net is over the rule. The new paths are short: the core_clk cone is at most five gate levels from registers in the
 burst tracker and the bin engine, and the STATUS path a delay cell and three gates from the synchronizer, so the change aims at
 0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own paths, and at the
 release 1.3 figures of skew, insertion delay and worst hold (+0.037 ns) for the block.
