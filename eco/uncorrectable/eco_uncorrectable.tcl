@@ -227,6 +227,7 @@ set head_gate [take $core_cluster sg13g2_nor2_1 head]
 set keep_gate [take $core_cluster sg13g2_a21oi_1 keep_n]
 set next_gate [take $core_cluster sg13g2_nor2_1 flag_next]
 set flag_flop [take $core_cluster sg13g2_sdfrbp_1 u_bins.uncorrectable]
+set flag_buffer [take $bus_cluster sg13g2_buf_8 flag_arrival]
 set sync0_flop [take $bus_cluster sg13g2_sdfrbp_1 u_ahb.u_uncorrectable_sync.sync_stage\[0\]]
 set sync1_flop [take $bus_cluster sg13g2_sdfrbp_1 u_ahb.u_uncorrectable_sync.sync_stage\[1\]]
 set seen_delay [take $bus_cluster sg13g2_dlygate4sd3_1 seen_n]
@@ -408,8 +409,12 @@ connect $flag_flop RESET_B $core_reset
 connect $flag_flop Q $flag
 
 # Pass it to hclk and into STATUS bit 4
+# The flag's net runs about 520 um to the bus side and ends on a spare sg13g2_buf_8 beside the synchronizer, whose
+# input gate is three times a flop's D: ending on the flop's D, the routed net was twice over the antenna rule
+# (397 against 200 on Metal4, r52).
 # The synchronizer runs on an ungated hclk leaf and ahb_hrdata behind the hclk clock gate, whose clock comes about
 # 0.28 ns later at the fast corner, so the STATUS term passes a delay cell, as bit 3's does, to keep hold.
+set flag_arrived [new_net uncorrectable_arrived]
 set seen [new_net uncorrectable_sync]
 set sync_n [new_net uncorrectable_sync_n]
 set seen_n [new_net uncorrectable_seen_n]
@@ -420,7 +425,9 @@ foreach flop [list $sync0_flop $sync1_flop] {
   connect $flop CLK $bus_leaf
   connect $flop RESET_B $bus_reset
 }
-connect $sync0_flop D $flag
+connect $flag_buffer A $flag
+connect $flag_buffer X $flag_arrived
+connect $sync0_flop D $flag_arrived
 connect $sync0_flop Q $seen
 connect $sync1_flop D $seen
 connect $sync1_flop Q_N $sync_n

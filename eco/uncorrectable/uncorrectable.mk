@@ -96,7 +96,7 @@ $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc: $(UNC_SDC) $(UNC_RESULTS)/6_0_cha
 # spliced into the layout, which is read back with its do-not-touch marks.
 UNC_ROUTE_ENV = UNC_CHANGED_DB=$(UNC_RESULTS)/6_0_changed.odb UNC_TOUCHED=$(UNC_RESULTS)/touched.txt \
                 UNC_FREE=$(UNC_RESULTS)/free_nets.txt UNC_MARKS=$(UNC_RESULTS)/marks.txt UNC_RESULTS=$(UNC_RESULTS) \
-                UNC_REPORTS=$(UNC_REPORTS) UNC_ROUTE_END_ITERATION=20
+                UNC_REPORTS=$(UNC_REPORTS) UNC_ROUTE_END_ITERATION=12
 $(UNC_RESULTS)/6_final.odb: $(UNC_RESULTS)/6_0_changed.odb $(UNC_SOURCE)/eco_uncorrectable_route.tcl \
                             $(UNC_SOURCE)/splice_routes.py
 	rm -f $@ $(UNC_RESULTS)/6_0_routed.def $(UNC_RESULTS)/free_nets.txt
