@@ -624,3 +624,45 @@ the trial layout t1 started.
        alone. Then keep the check as it is.
      - The route step's antenna check on the touched nets; sign-off antenna on release 1.4's database. State: open
        until the release 1.4 run.
+   * - U4
+     - Routed from the database with every other wire held as special wires, the detailed router crashed while it
+       wrote its pin access points back (signal 11 in ``dbITerm::setAccessPoint``), after a clean route.
+     - high
+     - The route runs in a session of its own on a DEF of the held layout, and the routed nets are spliced into the
+       DEF of the changed layout, which is read back with its do-not-touch marks (``splice_routes.py``).
+     - ``make uncorrectable-eco``; ``tests/wire_hold`` on release 1.4's DEF. State: see the run records r51 and r52.
+   * - U5
+     - The held wires were taken from the wire path iterator, which gives segments and vias but not the router's
+       RECT patches. The router did not see the patches, and sign-off found a Metal2 short and five Metal2 spacing
+       violations between the change and held nets (r51; LVS reported the short too).
+     - high
+     - The hold step reads each held net's patches from the DEF and adds them to its special wires.
+     - Sign-off routing, drc and lvs on release 1.4's database. State: see the run record r52.
+   * - U6
+     - Read back from DEF, every LOCKED cell of release 1.3 came back FIRM, so the spares lost their protection
+       against later placement steps (``tests/spare_cells`` failed on r51).
+     - medium
+     - The change step writes the locked cells with the do-not-touch marks, and the last route step locks them
+       again.
+     - ``tests/spare_cells`` on release 1.4's database. State: see the run record r52.
+   * - U7
+     - Three bench runs for the flag took the bench to 14 runs, over sign-off's 12, and the test-mode sequence
+       toggled ``scan_clk`` while the design description gave it no period (sign-off bench, r51).
+     - medium
+     - The three sequences run in order as one run, ``uncorrectable``, and the copy's design description gives
+       ``scan_clk`` 40 ns.
+     - Sign-off design and bench on release 1.4's configuration. State: see the run record r52.
+   * - U8
+     - ``upd_counter[4]``'s release net, routed again whole with a new branch, came 2.4% over the antenna rule on
+       Metal4 (204.7 against 200, OpenROAD's check on the routed change of trial r52). Jumpers at global routing,
+       with or without a 30% margin, and after detailed routing did not mend it.
+     - medium
+     - The head term takes ``upd_counter[4]`` from its flop's unused ``Q_N``, so its release net is not touched.
+     - The route step's antenna check; sign-off antenna on release 1.4's database. State: see the run record r52.
+   * - U9
+     - With every other wire held, the router found no clean way to the second synchronizer flop's ``Q_N`` pin
+       past the held Metal2 wire of ``u_ahb.cw_binary_q[3]`` (one spacing violation after 20 iterations).
+     - low
+     - The route step frees such a neighbour and routes it with the change, and the record lists it. The wire check
+       holds it to release 1.3's wiring and fails, which ``signoff/pending`` lists as ``wire_hold_uncorrectable``.
+     - ``tests/wire_hold`` on release 1.4's DEF. State: open (listed), see the run record r52.

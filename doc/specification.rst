@@ -762,7 +762,7 @@ Release 1.4 metal-only change
 
 Release 1.4 adds STATUS.UNCORRECTABLE (interface document, Uncorrectable codewords) to release 1.3's released
 database in the metal layers alone. Every cell of release 1.3 keeps its master and place, fill included, and the
-change takes 14 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
+change takes 15 of its spare cells. The RTL, testbench and constraint changes are patches in ``eco/uncorrectable``
 that make applies to a copy of release 1.3's sources (``make eco-uncorrectable-copy``), as release 1.1's were.
 
 Function
@@ -825,8 +825,11 @@ STATUS term. Bit 4 gets the same gate in place of its inverter:
    * - ``uncorrectable``
      - flop, D = ``next``, core_clk, reset ``rst_n`` (core)
      - ``sg13g2_sdfrbp_1``
+   * - ``uncorrectable_arrived``
+     - BUF(``uncorrectable``), beside the synchronizer
+     - ``sg13g2_buf_8``
    * - ``uncorrectable_sync``
-     - flop, D = ``uncorrectable``, hclk, reset ``rst_n`` (hclk copy)
+     - flop, D = ``uncorrectable_arrived``, hclk, reset ``rst_n`` (hclk copy)
      - ``sg13g2_sdfrbp_1``
    * - ``uncorrectable_sync_n``
      - flop ``Q_N``, D = ``uncorrectable_sync``, hclk, reset ``rst_n`` (hclk copy)
@@ -849,7 +852,10 @@ the nets of bit 3's terms, and ``value4_n`` is bit 4's read value complemented. 
 and its output is disconnected and its net removed, since the router stops on a pin that no wire reaches. The
 synchronizer hangs on an ungated hclk leaf and ``ahb_hrdata`` behind the hclk clock gate, whose clock comes about
 0.28 ns later at the fast corner, so the STATUS term passes a spare delay cell, as bit 3's passes a hold buffer
-(without it, hold at ``ahb_hrdata[4]`` read -0.060 ns on r49's extraction with the new nets unwired). The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
+(without it, hold at ``ahb_hrdata[4]`` read -0.060 ns on r49's extraction with the new nets unwired). The flag's
+long net ends on a spare ``sg13g2_buf_8`` beside the synchronizer rather than on the flop's D pin: its input gate
+is 0.7254 um2 against the D pin's 0.2262, and the net, routed to the D pin on trial r52, was twice over the antenna
+rule (397 against 200 on Metal4) where the global router's jumper repair had found nothing to mend. The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
 function in the netlist (the registers by their RTL names, the gates by their types and pins from bit 3's
 saturation term), checks that each tapped net has room under the fanout limit of 8, and stops if any is missing.
 
@@ -875,7 +881,7 @@ in name order. On release 1.3's database (r49) that gives:
      - the flag to the synchronizer, about 520 um
    * - hclk
      - ``ahb_1``, about (155, 1136) um
-     - 1 NOR2, 1 NAND2, 1 O21AI, 1 delay cell, 2 flops
+     - 1 NOR2, 1 NAND2, 1 O21AI, 1 delay cell, 1 BUF8, 2 flops
      - a few tens of um
 
 The flag flop hangs on the nearest core_clk leaf net with room and no clock gate above it, so that it is clocked in
@@ -914,9 +920,9 @@ that neighbour is freed and routed with the change, up to three attempts, and th
 The estimate of nets rerouted, written before the first run, was 40: the 15 new nets of the first plan, the 14
 release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``status_select``, ``read_block``,
 ``value4_n``, the two clock leaves and the two reset nets), the old inverter's output and the 10 tie nets whose
-spare pins move. The release's goal is twice that, at most 80. The change as built touches 41: the delay cell of
+spare pins move. The release's goal is twice that, at most 80. The change as built touches 42: the delay cell of
 the review adds one net, and taking ``upd_counter[4]`` from its flop's ``Q_N`` (above) replaces the inverter's net
-and a tapped release net by one new net.
+and a tapped release net by one new net, and the buffer at the flag's end adds one.
 ``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after.
 
 Limits of a metal-only change
@@ -925,8 +931,9 @@ Limits of a metal-only change
 The change adds, removes, moves and resizes no cell, so it can neither add a diode nor a buffer beyond the spares,
 nor move the pass-through stage flop that the floorplan check finds 71.0 um from its edge, nor rebuild the clock
 tree, nor mend release 1.3's hold margin of 37 ps at bank 4's SRAM, which lies far from the change. A long new net
-that breaks the antenna rule would need a jumper to a higher metal near its gate, and the route step stops if any
-touched net is over the rule. The new paths are short: the core_clk cone is at most five gate levels from registers in the
-burst tracker and the bin engine, and the STATUS path a delay cell and three gates from the synchronizer, so the change aims at
-0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own paths, and at the
-release 1.3 figures of skew, insertion delay and worst hold (+0.037 ns) for the block.
+that breaks the antenna rule needs a jumper to a higher metal near its gate or a larger gate at its end, here a
+spare buffer, and the route step stops if any touched net is over the rule. The new paths are short: the core_clk
+cone is at most five gate levels from registers in the burst tracker and the bin engine, and the STATUS path a
+delay cell and three gates from the synchronizer, so the change aims at 0.3 ns of setup slack at the slow corner
+and 50 ps of hold slack at the fast corner on its own paths, and at the release 1.3 figures of skew, insertion
+delay and worst hold (+0.037 ns) for the block.
