@@ -593,8 +593,9 @@ the trial layout t1 started.
        codeword whose counter 16 was preloaded to 2^32 - 1, correctable codewords with 15 single-symbol runs and
        with one 15-symbol burst, a RS(528,514) codeword with L = 8 and eight roots, a clear and an ``rst_n`` reset
        after the flag is set, ``ahb_hresetn`` alone, and a MODE change between the codeword and the read.
-     - Bench run of the release 1.4 copy; sign-off bench, mutants and coverage on release 1.4's database. State:
-       open until the release 1.4 run.
+     - Bench run ``uncorrectable`` of the release 1.4 copy (codes and modes, 20 MODE changes, test mode; written
+       from the interface document before the RTL patch was read; seven hand-made RTL faults each failed it).
+       Trial r52: sign-off bench 18 of 18, mutants and coverage pass on release 1.4's configuration. Closed on r52.
    * - U2
      - The new STATUS path misses hold at the fast corner. The synchronizer's second flop
        (``spare_ahb_1_sdfrbp_1_39``) hangs on the ungated leaf ``clknet_5_25__leaf_hclk_tree`` (clock at
@@ -609,8 +610,8 @@ the trial layout t1 started.
        the second flop's Q_N and the NOR2. That delays only the new path, which has a whole hclk period of setup,
        and leaves the release paths into ``ahb_hrdata[4]`` as they are. The specification's gate table, the spare
        count and the touched-net count grow by one.
-     - Sign-off corners on release 1.4's database (hold at the fast corner, modes A and B). State: open until the
-       release 1.4 run.
+     - Trial r52 (``make change-paths-uncorrectable``, sign-off's extraction): hold at ``ahb_hrdata[4]`` +0.243 ns
+       in modes A and B at the fast corner, +0.269 ns in shift; sign-off slack 75 of 75. Closed on r52.
    * - U3
      - The flag net runs about 520 um from ``spare_lower_left_1_sdfrbp_1_38`` to the D pin of
        ``spare_ahb_1_sdfrbp_1_38``, whose gate area is 0.2262 um2. At the kit's cumulative ratio of 200 on Metal2
@@ -622,47 +623,50 @@ the trial layout t1 started.
      - Run ``repair_antennas -jumper_only`` between ``global_route`` and ``detailed_route`` in
        ``eco_uncorrectable_route.tcl``. Only the touched nets have guides, and a jumper adds wires and vias
        alone. Then keep the check as it is.
-     - The route step's antenna check on the touched nets; sign-off antenna on release 1.4's database. State: open
-       until the release 1.4 run.
+     - The fault was real: routed to the D pin on a trial build before r52, the flag net was at 397 against 200 on
+       Metal4, and the jumper repair found nothing to mend at global routing. The net now ends on a spare
+       ``sg13g2_buf_8`` (U8 for the other net). Trial r52: the route step's antenna check 0 nets, sign-off antenna
+       pass. Closed on r52.
    * - U4
      - Routed from the database with every other wire held as special wires, the detailed router crashed while it
        wrote its pin access points back (signal 11 in ``dbITerm::setAccessPoint``), after a clean route.
      - high
      - The route runs in a session of its own on a DEF of the held layout, and the routed nets are spliced into the
        DEF of the changed layout, which is read back with its do-not-touch marks (``splice_routes.py``).
-     - ``make uncorrectable-eco``; ``tests/wire_hold`` on release 1.4's DEF. State: see the run records r51 and r52.
+     - ``make uncorrectable-eco`` in r52; ``tests/wire_hold`` on r52's DEF: 1 of 41,987 nets outside the change
+       moved (U9). Closed on r52.
    * - U5
      - The held wires were taken from the wire path iterator, which gives segments and vias but not the router's
        RECT patches. The router did not see the patches, and sign-off found a Metal2 short and five Metal2 spacing
        violations between the change and held nets (r51; LVS reported the short too).
      - high
      - The hold step reads each held net's patches from the DEF and adds them to its special wires.
-     - Sign-off routing, drc and lvs on release 1.4's database. State: see the run record r52.
+     - Trial r52: 65,371 patches held; sign-off routing 6 of 6, drc and lvs pass. Closed on r52.
    * - U6
      - Read back from DEF, every LOCKED cell of release 1.3 came back FIRM, so the spares lost their protection
        against later placement steps (``tests/spare_cells`` failed on r51).
      - medium
      - The change step writes the locked cells with the do-not-touch marks, and the last route step locks them
        again.
-     - ``tests/spare_cells`` on release 1.4's database. State: see the run record r52.
+     - ``tests/spare_cells`` on r52: pass, 1,064 cells locked again. Closed on r52.
    * - U7
      - Three bench runs for the flag took the bench to 14 runs, over sign-off's 12, and the test-mode sequence
        toggled ``scan_clk`` while the design description gave it no period (sign-off bench, r51).
      - medium
      - The three sequences run in order as one run, ``uncorrectable``, and the copy's design description gives
        ``scan_clk`` 40 ns.
-     - Sign-off design and bench on release 1.4's configuration. State: see the run record r52.
+     - Trial r52: sign-off design 14 of 14, bench 18 of 18. Closed on r52.
    * - U8
      - ``upd_counter[4]``'s release net, routed again whole with a new branch, came 2.4% over the antenna rule on
        Metal4 (204.7 against 200, OpenROAD's check on the routed change of trial r52). Jumpers at global routing,
        with or without a 30% margin, and after detailed routing did not mend it.
      - medium
      - The head term takes ``upd_counter[4]`` from its flop's unused ``Q_N``, so its release net is not touched.
-     - The route step's antenna check; sign-off antenna on release 1.4's database. State: see the run record r52.
+     - Trial r52: the route step's antenna check 0 nets, sign-off antenna pass. Closed on r52.
    * - U9
      - With every other wire held, the router found no clean way to the second synchronizer flop's ``Q_N`` pin
        past the held Metal2 wire of ``u_ahb.cw_binary_q[3]`` (one spacing violation after 20 iterations).
      - low
      - The route step frees such a neighbour and routes it with the change, and the record lists it. The wire check
        holds it to release 1.3's wiring and fails, which ``signoff/pending`` lists as ``wire_hold_uncorrectable``.
-     - ``tests/wire_hold`` on release 1.4's DEF. State: open (listed), see the run record r52.
+     - ``tests/wire_hold`` on r52's DEF: fails on this net alone, listed. Open.

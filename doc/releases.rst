@@ -805,3 +805,30 @@ now left out, since they drive nothing.
 
 Release 1.3's routed layout of r49 with the spare clusters marked (``make image-spares``), and its core_clk tree
 with the clock gates in purple (``make image-clock-spares``).
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS.UNCORRECTABLE (interface document, Uncorrectable codewords) to release 1.3's released
+database as a metal-only change (specification, Release 1.4 metal-only change). The RTL, constraint and testbench
+changes are patches in ``eco/uncorrectable`` that make applies to a copy of release 1.3's sources. The change is a
+script on the routed database that finds its nets and spares by query and takes 15 spares from two clusters, and a
+routing step that routes only the touched nets with every other wire held as special wires, in a session of its
+own, and splices them back. ``signoff/cuesta_jta_uncorrectable.toml`` judges it with the locked limits, a frozen
+check against release 1.3's final database on base layers, ports, pins, pin order, outline and the top metals, and
+the change's goals (no cell added, removed, resized or moved, at most 80 nets rerouted, power within release 1.2's
+goals).
+
+Release 1.4 is not released yet. Its trial r52 built the change on r49's database (run record r51 and r52):
+SIGNOFF PASS with 30 passed, frozen 9 of 9 with 0 changes on every kept layer, 43 nets rerouted, power 67.42 mW
+and clock 19.06 mW, setup +0.521 ns (A), +0.497 ns (B), +17.305 ns (shift), hold +0.037 ns at the fast corner in
+every mode as release 1.3's, and the change's own paths at +1.199 ns of setup and +0.158 ns of hold. Skew and
+insertion equal release 1.3's. One neighbour's wire moved (``u_ahb.cw_binary_q[3]``), which ``tests/wire_hold``
+lists. The first trial, r51, found five faults in the method (design review U4 to U8).
+
+.. image:: change_uncorrectable_r52.png
+   :width: 50%
+   :alt: Spares and wires of the release 1.4 change, trial r52
+
+The change of trial r52: the taken spares in magenta, its routed wires and the freed neighbour's in cyan, over the
+dimmed layout between the AHB slave (top) and the burst tracker's side of the lower SRAM row (bottom).

@@ -923,7 +923,9 @@ release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``
 spare pins move. The release's goal is twice that, at most 80. The change as built touches 42: the delay cell of
 the review adds one net, and taking ``upd_counter[4]`` from its flop's ``Q_N`` (above) replaces the inverter's net
 and a tapped release net by one new net, and the buffer at the flag's end adds one.
-``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after.
+``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after. Sign-off's
+frozen check judges the base layers, and ``tests/metal_eco``'s comparison of the two GDS files stays only as the
+mask-level view: it shows which masks the change reuses.
 
 Limits of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -462,3 +462,25 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      -
      -
+   * - r51
+     - release 1.4 trial: the change built on r49's database (commit 5045faf), sign-off, own checks
+       (r51_r52_release_1_4_trials)
+     - SIGNOFF FAIL: routing, drc and lvs (held wires lacked the router's patches), bench (scan_clk period), record;
+       goals 12 of 12, 43 nets rerouted; spare_cells failed (LOCKED read back FIRM)
+     - +0.497 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 5
+     - 56.9% routed
+   * - r52
+     - release 1.4 trial: the change as built at a22278c on r49's database, sign-off with --record, --release,
+       own checks, change paths (r51_r52_release_1_4_trials)
+     - SIGNOFF PASS 30 passed, frozen 9 of 9, 43 nets rerouted, 15 spares, 67.42 mW; wire_hold and the floorplan
+       check listed
+     - +0.497 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 56.9% routed

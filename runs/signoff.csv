@@ -71,3 +71,21 @@ cuesta_jta_spares,setup_slack_ns,0.497293
 cuesta_jta_spares,synth_cells,27551
 cuesta_jta_spares,timed_endpoints,29941
 cuesta_jta_spares,wire_length_um,3.23338e+06
+cuesta_jta_uncorrectable,bench_bin_latency,231
+cuesta_jta_uncorrectable,bench_cw_cycles_528,132
+cuesta_jta_uncorrectable,bench_cw_cycles_544,135.9
+cuesta_jta_uncorrectable,bench_stream_end_ns,212524
+cuesta_jta_uncorrectable,bench_stream_start_ns,2574.1
+cuesta_jta_uncorrectable,cell_area_um2,782099
+cuesta_jta_uncorrectable,core_area_um2,2.7263e+06
+cuesta_jta_uncorrectable,die_area_um2,2.80053e+06
+cuesta_jta_uncorrectable,excepted_endpoints,756
+cuesta_jta_uncorrectable,exceptions,34
+cuesta_jta_uncorrectable,hold_slack_ns,0.036899
+cuesta_jta_uncorrectable,max_delays_ns,34.8021
+cuesta_jta_uncorrectable,period_ns,7.5294
+cuesta_jta_uncorrectable,power_mw,67.4196
+cuesta_jta_uncorrectable,setup_slack_ns,0.497295
+cuesta_jta_uncorrectable,synth_cells,27610
+cuesta_jta_uncorrectable,timed_endpoints,29959
+cuesta_jta_uncorrectable,wire_length_um,3.23574e+06
