@@ -169,6 +169,10 @@ and the worst hold path, the synchronizer's two stages (mode A, fast corner)::
 The new sinks arrive with their leaf neighbours within 1 ps: the flag flop at 1.999 ns (mode A, slow) as the bank 3
 registers on ``clknet_leaf_77_core_clk``, the synchronizer at 0.773 and 0.774 ns as the hclk registers on its leaf.
 
+``signoff run signoff/cuesta_jta_uncorrectable.toml --release``, with those rows in place: **SIGNOFF PASS**, 31
+passed, record 20 of 20. ``make signoff-verdict SIGNOFF_RELEASES=1.4`` on the two logs and the own checks' results:
+"releases 1.4: pass", with ``check_floorplan`` and ``wire_hold`` OPEN on their rows.
+
 r52 own checks
 --------------
 

@@ -4,45 +4,57 @@ CUESTA-JTA is the FEC jitter-tolerance analyzer of a PAM4 error-detector ASIC. I
 RS(528,514) codeword of the lane under test, counts corrected symbols, uncorrectable codewords and error bursts
 for each of 64 phases of the injected jitter tone in eight two-port 256x32 SRAMs, and carries the pattern
 generator's 257-bit bus across the die with a fixed two-cycle latency. It is one flat block in IHP SG13G2 at
-137.5 MHz, with an AHB-Lite slave for its registers and bins. The current release, 1.3, is release 1.2's function
-laid out again with 798 spare cells for later metal-only changes, and it is signed off.
+137.5 MHz, with an AHB-Lite slave for its registers and bins. Release 1.3 is release 1.2's function laid out again
+with 798 spare cells, and it is released (run r49). Release 1.4 adds STATUS.UNCORRECTABLE to release 1.3's
+released database in the metal layers alone. It is signed off on trial r52, which built the change on r49's
+database, and its release run, which builds release 1.3 from nothing and the change on it, has not run yet.
 
-<img src="doc/layout_routed_spares_r49.png" alt="Routed layout of release 1.3, run r49, spare clusters marked" width="480">
+<img src="doc/layout_routed_uncorrectable_r52.png" alt="Routed layout of release 1.4, trial r52" width="480">
 
-Release 1.3 routed, run r49, with its 19 spare clusters marked.
+Release 1.4 routed, trial r52. The change's wires are marked in magenta, left of the SRAM rows; the
+[change's own picture](doc/change_uncorrectable_r52.png) shows its 15 spares and wires.
 
 ## Targets and results
 
-Run r49 built release 1.3 from nothing in a fresh clone of its release commit 7213408 and judged it with `make
-signoff`. `signoff run` gave SIGNOFF PASS with 31 checks passed, the run with `--release` gave SIGNOFF PASS, and
-all eight own checks passed. Timing figures are at the slow corner (1.08 V, 125 C) unless marked. Fast-corner
-figures are estimates, because the SRAM has no -40 C view and its -55 C view stands in (integration notes,
-Estimates). Release 1.3 aims at more clock and hold margin than the specification asks, so that a metal-only change
-keeps some (specification, A metal-only change).
+r49 built release 1.3 from nothing in a fresh clone of its release commit 7213408 and judged it with `make
+signoff`: SIGNOFF PASS with 31 checks passed, `--release` SIGNOFF PASS, all eight own checks passing. r52 built
+release 1.4 on r49's database and judged it: SIGNOFF PASS with 30 passed (the run that wrote its record rows),
+`--release` SIGNOFF PASS with 31 passed and the record judged, and `make signoff-verdict` "releases 1.4: pass" with
+its own checks, two of them listed. Timing figures are at the slow corner (1.08 V, 125 C)
+unless marked. Fast-corner figures are estimates, because the SRAM has no -40 C view and its -55 C view stands in
+(integration notes, Estimates). Both releases aim at more clock and hold margin than the specification asks, so
+that a metal-only change keeps some (specification, A metal-only change).
 
-| Target | Limit, goal or aim | Release 1.3 | Run |
+| Target | Limit, goal or aim | Release 1.3 (r49) | Release 1.4 (r52) |
 |---|---|---|---|
-| Throughput, RS(544,514) | at most 136 cycles a codeword | 135.9 (bench) | r49 |
-| Throughput, RS(528,514) | at most 132 cycles a codeword | 132.0 (bench) | r49 |
-| Latency to the bins, polled | at most 265 core_clk cycles from a codeword's last beat | 231 (bench) | r49 |
-| Size | about 30,000 cells, at most 60,000 | 27,551 cells synthesized, 24,537 of them logic cells | r49 |
-| Die area | 2,780,000 to 2,820,000 um2 | 2,800,526 um2 (2116.80 x 1323.00 um) | r49 |
-| Ports, pins, pin order and outline | release 1.2's | unchanged (frozen check, 4 of 4) | r49 |
-| Setup, every mode and corner | no negative slack, 220 ps uncertainty (600 ps on hclk) | +0.582 ns (mode A), +0.497 ns (mode B), +17.253 ns (shift) | r49 |
-| Hold, every mode and corner | no negative slack, 50 ps uncertainty; aim 50 ps at the fast corner | +0.037 ns at the fast corner in every mode, aim missed | r49 |
-| Port budgets of the symbol bus, pass-through and AHB | the specification's, at the pins | met in every mode and corner | r49 |
-| core_clk skew, every mode | 0.6 ns; aim 0.55 ns | 0.401 ns (0.236 ns fast) | r49 |
-| core_clk insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.254 ns from fe_clk (mode A), 2.257 ns from ref_clk (mode B) | r49 |
-| ref_clk skew | 0.6 ns | 0.140 ns | r49 |
-| Static IR drop | at most 3% per rail | 0.18% (2.21 mV) | r49 |
-| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5 | r49 |
-| Power over the workload stream, mode A | at most 70 mW | 67.41 mW | r49 |
-| Clock network power | at most 20 mW | 19.05 mW | r49 |
-| Starting utilization | 52% within half a point | 51.58%, spares counted | r49 |
-| Switching simulation (requirement 6) | at least 20 switches, no core_clk pulse under 3.3 ns, every bin equal to the model | 24 switches under traffic, shortest pulses 3.676 ns high and 3.596 ns low, 0 of 2048 counters differ from zero start values and from seeds 11 and 12 | r49 |
+| Throughput, RS(544,514) and RS(528,514) | at most 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | 135.9 and 132.0 (bench) |
+| Latency to the bins, polled | at most 265 core_clk cycles from a codeword's last beat | 231 (bench) | 231 (bench) |
+| STATUS.UNCORRECTABLE after an uncorrectable codeword | a read starting 265 core_clk plus 8 hclk cycles after its last beat returns 1 | (reads 0) | rises within the bound in modes A and B and across 20 MODE changes (bench run `uncorrectable`, passing in r52's sign-off) |
+| Size | about 30,000 cells, at most 60,000 | 27,551 cells synthesized | 27,610 in the merged netlist; 43,162 placed cells, as release 1.3 |
+| Die area, ports, pins, pin order, outline | release 1.2's | 2,800,526 um2, frozen check 4 of 4 | equal to release 1.3's, frozen check with base layers and the top metals 9 of 9 |
+| Cells added, removed, resized, moved | 0 each (release 1.4 goals) | | 0, 0, 0, 0 |
+| Nets rerouted | at most 80 (twice the estimate of 40) | | 43 |
+| Spares taken and left | | 0 of 798 taken | 15 taken (8 in `lower_left_1`, 7 in `ahb_1`), 783 left |
+| Wires moved outside the change | none | | 1 net (`u_ahb.cw_binary_q[3]`, freed at a taken flop's pin), listed; no clock net |
+| Setup, mode A, B, shift | no negative slack, 220 ps uncertainty (600 ps on hclk) | +0.582, +0.497, +17.253 ns | +0.521, +0.497, +17.305 ns |
+| Setup of the change's own paths | aim 0.3 ns | | +1.199 ns (`ahb_hrdata[4]`) |
+| Hold, every mode, fast corner | no negative slack, 50 ps uncertainty; aim 50 ps | +0.037 ns, aim missed | +0.037 ns, as release 1.3 (aim: at least release 1.3's) |
+| Hold of the change's own paths, fast corner | aim 50 ps | | +0.158 ns (synchronizer) |
+| core_clk skew, every mode | 0.6 ns; aim 0.55 ns | 0.401 ns (0.236 ns fast) | 0.401 ns (0.236 ns fast) |
+| core_clk insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.254 ns (fe_clk, mode A), 2.257 ns (ref_clk, mode B) | 2.254 ns, 2.257 ns |
+| ref_clk skew | 0.6 ns | 0.140 ns | 0.140 ns |
+| Static IR drop | at most 3% per rail | 0.18% (2.21 mV) | 0.18% (2.21 mV) |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5 | TopMetal1 and 2 unchanged (frozen check) |
+| Power over the workload stream, mode A | at most 70 mW | 67.41 mW | 67.42 mW |
+| Clock network power | at most 20 mW | 19.05 mW | 19.06 mW |
+| Starting utilization | 52% within half a point | 51.58%, spares counted | 51.58% (release 1.3's floorplan) |
+| Switching simulation (requirement 6) | at least 20 switches, no core_clk pulse under 3.3 ns, every bin equal to the model | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged (r52) |
 
-The first three rows come from the testbench's figures, the skew and insertion rows from `tests/clock_skew`, the
-utilization from `tests/utilization`, the switching row from `tests/switching`, and the rest from `signoff run`.
+The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
+`tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
+from `make change-paths-uncorrectable`, the switching row from `tests/switching`, and the rest from `signoff run`.
+Release 1.4's figures are in [run record r51 and r52](runs/r51_r52_release_1_4_trials.rst).
 
 ## Releases
 
@@ -56,6 +68,7 @@ of each, with the runs that built it and side-by-side tables of their figures, i
 | 1.1 | 8c547cd | r34 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 6 of 6 | STATUS.SATURATED (see the interface document), an ECO on release 1.0's routed database: 210 cells added, none moved or removed |
 | 1.2 | 7213408, first released at 05c8e16 | r49, first r45 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the starting utilization (51.04%, listed) | release 1.1's function with 37 clock gates from synthesis, laid out again in release 1.1's outline and pins; 67.21 mW over the workload (release 1.1: 81.43 mW) |
 | 1.3 | 7213408 | r49 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 8 of 8; hold aim missed | release 1.2's function laid out again with 798 spare cells in 19 clusters, a clock tree planned round the SRAM rows on every level and a hold round |
+| 1.4 | not yet released | release run not yet run; trial r52 | r52: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed; own checks pass but the two listed (one neighbour's wire moved, the pass-through stage flop) | STATUS.UNCORRECTABLE as a metal-only change on release 1.3's released database: 15 spares taken, 43 nets rerouted, no cell added, removed or moved |
 
 r49 also rebuilt releases 1.0, 1.1 and 1.2 from nothing, and their final DEFs equal r45's line for line.
 
@@ -67,13 +80,14 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make signoff` | builds releases 1.1, 1.2 and 1.3 side by side from synthesis (release 1.0 and the release 1.1 ECO in `build/flow`, release 1.2 in `build/gated`, release 1.3 in `build/spares`, each with its closure ECO) and judges releases 1.2 and 1.3 |
-| `make signoff-1.3`, `make signoff-1.2` | builds and judges one of them |
+| `make signoff` | builds release 1.3 from synthesis in `build/spares` with its closure ECO, then the release 1.4 change on it in `build/uncorrectable`, and judges release 1.4 (also `make signoff-1.4`) |
+| `make signoff-1.3`, `make signoff-1.2` | builds and judges release 1.3 (with release 1.2, which its frozen check reads) or release 1.2 (with release 1.1) |
 | `make signoff-1.1`, `make signoff-1.0` | builds release 1.0 and its closure ECO, then for 1.1 the release 1.1 ECO, and runs the sign-off and own checks of each |
 | `make signoff-verdict` | the verdict from the logs in `build/signoff_logs` as they stand |
-| `make spares-eco`, `make gated-eco`, `make eco-saturation`, `make eco` | the database alone of release 1.3, 1.2, 1.1 or 1.0 |
-| `make own-checks-spares`, `make own-checks-gated`, `make own-checks-saturation`, `tests/run_own_checks.sh [CHECK ...]` | the own checks on the database of release 1.3, 1.2, 1.1 or 1.0 |
-| `make views-spares pin-table-spares`, `make views-gated pin-table-gated GATED_VIEWS_RUN=r45`, `make views-saturation`, `make views pin-table` | the hand-off views of release 1.3, 1.2, 1.1 or 1.0 (GDS, LEF, netlists, SPEF, mode SDCs and a Liberty model per mode and corner, each model checked against the flat block) and the tables of the pin and timing sheet |
+| `make uncorrectable-eco`, `make spares-eco`, `make gated-eco`, `make eco-saturation`, `make eco` | the database alone of release 1.4 (on release 1.3's), 1.3, 1.2, 1.1 or 1.0 |
+| `make own-checks-uncorrectable`, `make own-checks-spares`, `make own-checks-gated`, `make own-checks-saturation`, `tests/run_own_checks.sh [CHECK ...]` | the own checks on the database of release 1.4, 1.3, 1.2, 1.1 or 1.0 |
+| `make change-paths-uncorrectable`, `make image-uncorrectable` | the worst paths into the change's endpoints from sign-off's extraction, and the picture of its spares and wires |
+| `make views-uncorrectable pin-table-uncorrectable`, `make views-spares pin-table-spares`, `make views-gated pin-table-gated GATED_VIEWS_RUN=r45`, `make views-saturation`, `make views pin-table` | the hand-off views of release 1.4, 1.3, 1.2, 1.1 or 1.0 (GDS, LEF, netlists, SPEF, mode SDCs and a Liberty model per mode and corner, each model checked against the flat block) and the tables of the pin and timing sheet |
 | `make check-setup-spares check-floorplan-spares`, `make check-spares-fails` | the constraint and floorplan checks on release 1.3's placements, and their bad inputs |
 | `make metal-eco`, `make metal-eco-check` | the worked metal-only change on a release 1.3 database, and the comparison of its base layers |
 | `make image-spares`, `make image-clock-spares`, `make image-clock-gated`, `make image-clock` | the routed layout and core_clk tree pictures |
@@ -81,49 +95,58 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `tests/mutant_proofs/run.sh` | a property proof (SymbiYosys, abc pdr) that the Chien search is busy only with valid flags, which makes a mutant of the bins' idle term harmless, and the reversed property, which must fail; run by hand, not in CI |
 
 A judged release gets `signoff run` on its configuration (`signoff/cuesta_jta_gated.toml` for release 1.2,
-`signoff/cuesta_jta_spares.toml` for release 1.3), a run with `--release`, and all its own checks. Release 1.2 is
-frozen against release 1.1's database and release 1.3 against release 1.2's. The plain run passes with SIGNOFF PASS,
+`signoff/cuesta_jta_spares.toml` for release 1.3, `signoff/cuesta_jta_uncorrectable.toml` for release 1.4), a run
+with `--release`, and all its own checks, the constraint and floorplan checks on its placement among them. Release
+1.2 is frozen against release 1.1's database, release 1.3 against release 1.2's and release 1.4 against release
+1.3's, on base layers too. The plain run passes with SIGNOFF PASS,
 or with SIGNOFF OPEN when every failure stands in `signoff/pending`, and the run with `--release` passes with SIGNOFF
 PASS alone. An own check that fails is printed as OPEN with its reason when `signoff/pending` has a row for it and
-its release (`utilization_gated` is release 1.2's utilization). The target exits 0 only when both runs of each
+its release (`utilization_gated` is release 1.2's utilization, `wire_hold_uncorrectable` release 1.4's wire check). The target exits 0 only when both runs of each
 release pass and every own check passes or is OPEN. Any other failure, a check that did not run, or a row under
 which nothing fails makes it exit non-zero. The own checks are judged by `make signoff` apart from the `signoff`
 command, so a listed own check does not change the sign-off verdicts. In r49, `make signoff` ran for 5 h 17 min on
-eight threads, so it runs outside CI.
+eight threads, so it runs outside CI. Release 1.3's build alone took 4 h 27 min there, and release 1.4's change
+and judging about 1 h on r52.
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
 
 ## Open items
 
-- Hold aim of release 1.3 missed: +0.037 ns at the fast corner in every mode (sign-off, r49) against the aim of 50
-  ps, at bank 4's SRAM `B_DIN[8]`. The requirements' limit, no negative slack, is met. The hold round mends the SRAM
-  data pins to 0.08 ns in the ECO's own two-corner view before routing, and routing takes 43 ps of it back. A hold
-  round that judges those pins on the routed extraction one corner at a time, as sign-off does, has not been
+- Release 1.4's release run has not run. It is `make signoff` in a fresh clone of the release commit: release 1.3
+  built from nothing on release 1.3's thread count, `tests/release_base` showing its final DEF equal to r49's by
+  SHA-256, the change on it, and release 1.4 judged. Release 1.3's build alone took 4 h 27 min in r49.
+- One wire moved outside the change in r52: with every other wire held, the router could not reach the second
+  synchronizer flop's Q_N pin past the held Metal2 wire of `u_ahb.cw_binary_q[3]`, so the route step freed that
+  net. It is no clock net and sign-off times it as routed. `tests/wire_hold` fails on it and lists it
+  (`wire_hold_uncorrectable`). Mode A's worst setup path, from `ahb_haddr[2]` to `u_ahb.ahb_hrdata[13]`, lost 61 ps
+  (+0.582 to +0.521 ns) through `read_block`, a release net that the change taps and routes again whole.
+- OpenROAD's jumper repair mended no antenna in this change, at global routing or after detailed routing. The
+  change avoids the two nets that broke the rule on trial builds by taking `upd_counter[4]` from a flop's Q_N and
+  ending the long flag net on a spare `sg13g2_buf_8` (design review U8).
+- Hold aim of release 1.3 missed: +0.037 ns at the fast corner in every mode (sign-off, r49 and r52) against the
+  aim of 50 ps, at bank 4's SRAM `B_DIN[8]`. The requirements' limit, no negative slack, is met. A hold round that
+  judges the SRAM data pins on the routed extraction one corner at a time needs a new layout and has not been
   tried. A metal-only hold fix can take a spare delay cell, which adds 0.31 ns at the fast corner (r50).
-- Fanout room for a metal-only change is short in places (design review M4). Within 150 um of its centre, only
-  one of the 19 clusters has an fe_clk net with room, two have an hclk net with room, twelve have no reset net
-  with room, and five have no scan_en net with room (r49). The procedure uses the spare buffers to split a full
-  net, which no run has tried. Only a hold fix with a spare delay cell has been made (r50), on the trial r48 and
-  not on the released database. A change that takes a spare flop or splices a chain (M5) has not been made.
-  r50's change moved wires of 14 other nets, 11 of them clock trunks, with skew and insertion unchanged within 1
-  ps.
+- Fanout room for a metal-only change is short in places (design review M4). Release 1.4 found leaf and reset nets
+  with room near both of its clusters, so no spare buffer split a full net, and its flops stay off the scan chains,
+  so no chain was spliced (M5). Within 150 um of its centre, only one of the 19 clusters has an fe_clk net with
+  room, two have an hclk net with room, twelve have no reset net with room, and five have no scan_en net with
+  room (r49).
 - Within 500 um of their clusters' centres, only the solver (405), lower_left (296) and upper_left (251) groups
-  hold more spares than the 210 cells of release 1.1's change, and only the solver and lower_left groups more than
-  its 27 flops (r49). The fewest are fifo's 126 and ahb's 127. A change of that size elsewhere takes spares from
-  further away.
-- The floorplan check on release 1.3's legalized placement fails one item (r46, not run on r49's): the
-  pass-through stage flop `u_pass_through.west_stage[6]` lies 71.0 um from the west edge against the project's 60
-  um, as on release 1.2's r45 placement, so release 1.2's detailed placement moves it. The pass-through's timing
-  passes sign-off. The constraint and floorplan checks of release 1.3 came after the release commit and are not
-  part of `make signoff`, and neither is `make metal-eco`.
+  hold more spares than the 210 cells of release 1.1's change (r49). A change of that size elsewhere takes spares
+  from further away.
+- The floorplan check fails one item on the placements of releases 1.2, 1.3 and 1.4 (r45, r49, and r52 on r49's):
+  the pass-through stage flop `u_pass_through.west_stage[6]` lies 71.0 um from the west edge against the project's
+  60 um. The pass-through's timing passes sign-off. It is listed for each release, and a metal-only change cannot
+  move it.
 - Release 1.2's starting utilization is 51.04% (r43, r45, r49) against 52% within half a point, because the gates
   remove the enable multiplexers and the outline is release 1.1's. It stands in `signoff/pending` as
   `utilization_gated`, so `make signoff` prints it as OPEN. Both sign-off runs of release 1.2 pass with it, since
   the utilization is an own check.
 - Sign-off's rtl check leaves 4 of its 17,342 compare points (three Chien search flags and one more) resting on
-  20,000 random cycles rather than a proof, in releases 1.2 and 1.3. Equivalence with the synthesis is a full
-  proof.
+  20,000 random cycles rather than a proof, in releases 1.2 and 1.3, and 4 of 17,351 in release 1.4 (r52).
+  Equivalence with the synthesis is a full proof.
 
 ## Continuous integration
 
@@ -131,30 +154,34 @@ CI runs `make ci`, the checks run on every landing (test command). It runs two l
 minutes:
 
 - unit benches of the decoder, the bins and the clocks, the SRAM wrapper timing and `signoff run --only
-  lock,design,bench,coverage,mutants`, followed by release 1.1's patched copy, its bin engine unit bench and the
-  same sign-off groups on `signoff/cuesta_jta_saturation.toml`
+  lock,design,bench,coverage,mutants`, followed by the current release's patched copy (release 1.1's patches and
+  release 1.4's), its bin engine unit bench and the same sign-off groups on `signoff/cuesta_jta_uncorrectable.toml`
 - the flow of release 1.0 through global placement, then side by side on that database its constraint and
   floorplan checks, the four-state run, the scan shift on the placed netlist, `signoff run --early`, the floorplan
   check's bad inputs, and the spare cell check with its bad inputs on spares inserted into that placement
 
-`.ci/run` in a fresh clone of commit 40ca748 with an empty HOME and nothing else running passed 15 of 15 in 18 min
-57 s, under the 20 minutes with a minute to spare. The flow through global placement takes most of it.
+`.ci/run` in a fresh clone of commit 5045faf with an empty HOME passed 15 of 15 in 18 min 41 s, beside release 1.3's
+rebuild and release 1.4's change on eight of the 15 cores, so about a minute to spare. The flow through global
+placement takes most of it.
 
 ## Own checks
 
 These cover what the sign-off command does not measure. Each one was seen to fail on a bad input
 (`run_bad_input.sh` beside it, or the setting named).
 
-| Check | What it measures | Release 1.3 (r49) |
-|---|---|---|
-| `tests/clock_skew` | core_clk and ref_clk skew and insertion delay from the source pins, each mode at each corner, from the extracted SPEF, walking through the clock gates | PASS |
-| `tests/clock_gates` | the gates and their registers, by clock | PASS, 384 gates, 365 of them core_clk copies |
-| `tests/utilization` | starting utilization of the floorplan within half a point of 52%, spares counted | PASS, 51.58% |
-| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them with fe_clk and ref_clk free-running, stopped low and stopped high | PASS, 3 of 3, 76 spare flops off the chains with every pin tied |
-| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp or scan_out after reset | PASS |
-| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers | PASS |
-| `tests/switching` | requirement 6 on the routed netlist with SDF delays, from zero and from seeded start values | PASS, see the targets |
-| `tests/spare_cells` | the count of each spare type in every cluster, every input tied by a tie cell of its own cluster with at most eight loads, every output open, every spare LOCKED and do-not-touch | PASS, 798 spares and 266 tie cells in 19 clusters |
+| Check | What it measures | Release 1.3 (r49) | Release 1.4 (r52) |
+|---|---|---|---|
+| `tests/clock_skew` | core_clk and ref_clk skew and insertion delay from the source pins, each mode at each corner, from the extracted SPEF, walking through the clock gates | PASS | PASS, every figure as r49's, 3,296 sinks |
+| `tests/clock_gates` | the gates and their registers, by clock | PASS, 384 gates, 365 of them core_clk copies | PASS |
+| `tests/utilization` | starting utilization of the floorplan within half a point of 52%, spares counted | PASS, 51.58% | PASS, 51.58% |
+| `tests/scan_shift` | traces the eight chains and shifts four patterns through all of them with fe_clk and ref_clk free-running, stopped low and stopped high | PASS, 3 of 3, 76 spare flops off the chains with every pin tied | PASS, 3 of 3, the three taken flops off the chains with their scan pins tied |
+| `tests/four_state` | Icarus, no X or Z on sym_ready, ahb_hreadyout, ahb_hresp or scan_out after reset | PASS | PASS (patched synthesis) |
+| `tests/sram_timing` | exact latency and codeword spacing at the eight SRAM wrappers | PASS | PASS |
+| `tests/switching` | requirement 6 on the routed netlist with SDF delays, from zero and from seeded start values | PASS, see the targets | PASS, see the targets |
+| `tests/spare_cells` | the count of each spare type in every cluster, every input of a free spare tied by a tie cell of its own cluster with at most eight loads, every free output open, every spare LOCKED and do-not-touch; the spares that a change took (`SPARE_USED`) named with their roles, and the spares left in each cluster | PASS, 798 spares and 266 tie cells in 19 clusters | PASS, 15 used, 783 free |
+| constraint and floorplan checks | the constraint check and the floorplan check (`check-setup`, `check-floorplan`) on the release's legalized placement | not run in r49 (run later on r49's placement: 10 of 10, and 39 of 40, listed) | 10 of 10; 39 of 40, listed (release 1.3's placement) |
+| `tests/wire_hold` | every net's wiring and pins outside the change, against the release before | | FAIL, listed: 1 of 41,987 nets moved |
+| `tests/release_base` | the rebuilt release 1.3 final DEF against r49's SHA-256 | | PASS on r49's own DEF; the rebuild is the release run's |
 
 `tests/switching` starts every flop whose reset is tied high, and the SRAM models' output registers, from a known
 value before reset is released (`flop_init.pl`, `FLOP_INIT=0` leaves it out). Icarus starts them from X, and a
