@@ -208,6 +208,17 @@ Run by ``make signoff-own-1.4`` (every own check of release 1.4, the constraint 
      - PASS from zero start values and from seeds 11 and 12: 24 switches under traffic, shortest core_clk pulses
        3.676 ns high and 3.596 ns low, 0 of 2048 counters differ in each (wall time 32 min 46 s)
 
+Mutants, views and paths
+------------------------
+
+Sign-off's mutants drew 50 mutants of the patched RTL in r52, none on the new lines, and the five that survived
+are release 1.3's (r49: the same mutants, numbered 11, 15, 21, 90 and 92 there), with their reasons in the release
+history. The testbench's own seven mutants of the new lines were each caught by the ``uncorrectable`` run.
+``make views-uncorrectable pin-table-uncorrectable UNC_VIEWS_RUN=r52`` wrote release 1.4's hand-off views and
+the pin and timing sheet: the six Liberty models are within 5.6 ps of flat timing (tolerance 10 ps), and the
+sheet differs from r49's only in the scan-in hold window of shift (5 ps) and the AHB read's output times (10 ps
+slow, 4 ps fast), which the change's rerouted ``read_block`` moves.
+
 Masks reused
 ------------
 
