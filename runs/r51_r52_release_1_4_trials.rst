@@ -216,8 +216,9 @@ are release 1.3's (r49: the same mutants, numbered 11, 15, 21, 90 and 92 there),
 history. The testbench's own seven mutants of the new lines were each caught by the ``uncorrectable`` run.
 ``make views-uncorrectable pin-table-uncorrectable UNC_VIEWS_RUN=r52`` wrote release 1.4's hand-off views and
 the pin and timing sheet: the six Liberty models are within 5.6 ps of flat timing (tolerance 10 ps), and the
-sheet differs from r49's only in the scan-in hold window of shift (5 ps) and the AHB read's output times (10 ps
-slow, 4 ps fast), which the change's rerouted ``read_block`` moves.
+sheet differs from r49's only at the pass-through: shift's clock insertion to the ``pt_in`` stage is up to 5 ps
+earlier and the stage's hold slack up to 10 ps larger (1.274 against 1.264 ns, slow). The pass-through's west
+column lies beside the change's wires; the cause was not traced further.
 
 Masks reused
 ------------
