@@ -220,6 +220,19 @@ sheet differs from r49's only at the pass-through: shift's clock insertion to th
 earlier and the stage's hold slack up to 10 ps larger (1.274 against 1.264 ns, slow). The pass-through's west
 column lies beside the change's wires; the cause was not traced further.
 
+Bad inputs of the new and changed checks
+----------------------------------------
+
+- ``tests/wire_hold``: r49's DEF against itself passes (41,970 nets, 0 differ); copies with one signal wire moved by
+  5 database units, one via removed from a clock net and one VDD stripe end moved each fail with exactly that net
+  (``run_bad_input.sh``).
+- ``tests/release_base``: r49's DEF passes; a copy with one component moved fails (``run_bad_input.sh``).
+- ``tests/spare_cells`` with ``SPARE_USED``: on r49's database, a roles file naming a free spare as taken fails with
+  "taken for flag_next, drives nothing".
+- The chain trace with ``SPARE_USED``: r52's netlist passes (the three taken flops off the chains, 73 free spare
+  flops); a copy with the first synchronizer flop's scan enable moved from its tie net to ``scan_en`` fails ("SCE
+  not tied").
+
 Masks reused
 ------------
 
