@@ -789,8 +789,8 @@ Gates in spare types
 
 The change is built from the spare kit alone. ``upd_valid`` and ``upd_counter[4]`` enter through their flops'
 unused ``Q_N`` outputs: ``upd_valid`` already drives eight loads, and ``upd_counter[4]``'s net, routed again with a
-new branch, came 2.4% over the antenna rule on a trial route (r52). Bit 4 of the read value reaches ``ahb_hrdata[4]`` through an inverter of an
-AND-OR gate's output (``value4_n``). Bit 3's read gate shows how the STATUS term enters a read: an OR-AND gate
+new branch, came 2.4% over the antenna rule on a build before trial r52. Bit 4 of the read value reaches
+``ahb_hrdata[4]`` through an inverter of an AND-OR gate's output (``value4_n``). Bit 3's read gate shows how the STATUS term enters a read: an OR-AND gate
 whose first input blocks the STATUS term unless the read completes (``read_block``) and whose other OR input is the
 STATUS term. Bit 4 gets the same gate in place of its inverter:
 
@@ -854,9 +854,10 @@ synchronizer hangs on an ungated hclk leaf and ``ahb_hrdata`` behind the hclk cl
 0.28 ns later at the fast corner, so the STATUS term passes a spare delay cell, as bit 3's passes a hold buffer
 (without it, hold at ``ahb_hrdata[4]`` read -0.060 ns on r49's extraction with the new nets unwired). The flag's
 long net ends on a spare ``sg13g2_buf_8`` beside the synchronizer rather than on the flop's D pin: its input gate
-is 0.7254 um2 against the D pin's 0.2262, and the net, routed to the D pin on trial r52, was twice over the antenna
-rule (397 against 200 on Metal4) where the global router's jumper repair had found nothing to mend. The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its
-function in the netlist (the registers by their RTL names, the gates by their types and pins from bit 3's
+is 0.7254 um2 against the D pin's 0.2262, and the net, routed to the D pin on a build before trial r52, was twice
+over the antenna rule (397 against 200 on Metal4) where the global router's jumper repair had found nothing to
+mend. The script ``eco/uncorrectable/eco_uncorrectable.tcl`` finds each of these nets by its function in the
+netlist (the registers by their RTL names, the gates by their types and pins from bit 3's
 saturation term), checks that each tapped net has room under the fanout limit of 8, and stops if any is missing.
 
 Spares, clock and reset
@@ -888,7 +889,7 @@ The flag flop hangs on the nearest core_clk leaf net with room and no clock gate
 every cycle (``clknet_leaf_77_core_clk``, 5 loads before, 32 um away). The synchronizer's flops hang on the nearest
 ungated hclk leaf with room for two (``clknet_5_25__leaf_hclk_tree``, 5 loads before). Each reset pin goes to the
 nearest net of its reference register's reset buffer tree with room: the core reset tree of ``saturated`` and the
-hclk copy of ``rst_n`` of ``u_saturated_sync``. No leaf or reset net needs a split, so no spare buffer is taken.
+hclk copy of ``rst_n`` of ``u_saturated_sync``. No leaf or reset net needs a split, so no spare buffer is taken for one.
 A sink on an existing leaf comes within a few picoseconds of its neighbours, and ``tests/clock_skew`` measures the
 new sinks with the rest of the tree.
 
@@ -899,8 +900,8 @@ The three flops stay off the scan chains, as release 1.1's new flops did. Splice
 three flops and lose its balance, the flag flop's chain neighbours would have to share its leaf's tree (the kit
 holds no lockup latch), and the tester's patterns would change. Off the chain, their scan data and scan enable pins
 stay on their tie nets, so they capture their functional input in every mode, and the chains, their lengths and
-``tests/scan_shift`` are release 1.3's. The cost is test coverage: the flops and the eight core_clk gates are
-neither controlled nor observed by scan, test mode holds ``seen_term`` at 0, so of the hclk gates only the O21AI's
+``tests/scan_shift`` are release 1.3's. The cost is test coverage: the flops, the seven core_clk gates and the
+flag's buffer are neither controlled nor observed by scan, test mode holds ``seen_term`` at 0, so of the hclk gates only the O21AI's
 B1 path to ``ahb_hrdata[4]`` is tested, and the old inverter drives nothing. That is about 90 stuck-at faults,
 under 0.1% of the block's.
 
@@ -920,10 +921,9 @@ that neighbour is freed and routed with the change, up to three attempts, and th
 The estimate of nets rerouted, written before the first run, was 40: the 15 new nets of the first plan, the 14
 release nets that gain a load (five counter bits, ``zeroing``, ``test_mode``, ``status_select``, ``read_block``,
 ``value4_n``, the two clock leaves and the two reset nets), the old inverter's output and the 10 tie nets whose
-spare pins move. The release's goal is twice that, at most 80. The change as built touches 42: the delay cell of
-the review adds one net, and taking ``upd_counter[4]`` from its flop's ``Q_N`` (above) replaces the inverter's net
-and a tapped release net by one new net, and the buffer at the flag's end adds one.
-``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after. Sign-off's
+spare pins move. The release's goal is twice that, at most 80. The change as built touches 42 (17 new nets, 13
+tapped release nets, the old inverter's output and 11 tie nets), after the review's delay cell, the flag's buffer
+and ``upd_counter[4]`` taken from its flop's ``Q_N``. ``tests/wire_hold`` compares the wiring and pins of every net outside the change before and after. Sign-off's
 frozen check judges the base layers, and ``tests/metal_eco``'s comparison of the two GDS files stays only as the
 mask-level view: it shows which masks the change reuses.
 
