@@ -221,11 +221,13 @@ signoff-own-1.4: signoff-build-1.4
 # The patched copies and constraints are made once, ahead of the runs that read them side by side
 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: | $(GATED_SDC) $(UNC_SDC)
 
+# The run at the release bars goes beside the plain run, in a folder of its own, to save half an hour.
 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4: signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
-	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1
-	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --release --out build/signoff_release/$(SIGNOFF_CONFIG_$*) \
-	  > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*)_release.log 2>&1
+	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1 & \
+	signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --release --out build/signoff_release/$(SIGNOFF_CONFIG_$*) \
+	  > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*)_release.log 2>&1; \
+	wait
 
 # The placement checks run beside the others, from the project's own tree, with a log of their own.
 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: signoff-own-%:
