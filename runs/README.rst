@@ -484,3 +484,12 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      - 0
      - 56.9% routed
+   * - r53
+     - r52's database judged again by ``make signoff-run-1.4``, its two sign-off runs side by side (commit f2c2e40)
+     - SIGNOFF PASS 31 passed in both, record judged, 28 minutes
+     - +0.497 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 56.9% routed

@@ -173,6 +173,10 @@ registers on ``clknet_leaf_77_core_clk``, the synchronizer at 0.773 and 0.774 ns
 passed, record 20 of 20. ``make signoff-verdict SIGNOFF_RELEASES=1.4`` on the two logs and the own checks' results:
 "releases 1.4: pass", with ``check_floorplan`` and ``wire_hold`` OPEN on their rows.
 
+r53 judged r52's database once more through ``make signoff-run-1.4`` after the plain run and the run at the
+release bars were made to start side by side (commit f2c2e40): both SIGNOFF PASS, 31 passed, record judged, in 28
+minutes together.
+
 r52 own checks
 --------------
 
