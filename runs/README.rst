@@ -493,3 +493,12 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      - 0
      - 56.9% routed
+   * - r54
+     - release 1.3 built from nothing: make signoff-build-1.3 NUM_CORES=8 in a fresh clone of commit 5045faf
+     - final DEF equal to r49's byte for byte (tests/release_base PASS), 4 h 31 min
+     -
+     -
+     -
+     -
+     -
+     -

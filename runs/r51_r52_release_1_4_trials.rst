@@ -1,5 +1,5 @@
-r51 and r52: release 1.4 built on release 1.3's released database
-===================================================================
+r51 to r54: release 1.4 built on release 1.3's released database
+==================================================================
 
 Release 1.4 adds STATUS.UNCORRECTABLE to release 1.3 as a metal-only change (specification, Release 1.4 metal-only
 change). Both runs take r49's final database, the release run of release 1.3 at commit 7213408, read only, and build
@@ -245,9 +245,17 @@ fact: it compared r52's GDS with r49's on every layer that is not a metal or via
 and found all ten such layers equal (0 differences in each) and 331,146 placements before and after, none missing or
 added. Only the metal and via masks change.
 
-Not run in r51 or r52
+Release 1.3 rebuilt (r54)
+-------------------------
+
+r54 is ``make signoff-build-1.3 NUM_CORES=8`` in a fresh clone of commit 5045faf, whose release 1.3 inputs have
+the content of 7213408's: release 1.3 built from nothing on its own four threads a stage, beside r51 to r53 and two
+CI runs, in 4 h 31 min to the final DEF (r49: 4 h 27 min). ``tests/release_base`` on its final DEF: SHA-256
+6ca0f9fb...6e867989, equal to r49's, and the file equals r49's byte for byte.
+
+Not run in r51 to r54
 ---------------------
 
-Release 1.3 was not built again from nothing in either, so ``tests/release_base`` compared r49's own DEF; that
-rebuild and the whole chain in one ``make signoff`` are the release run's. ``make metal-eco-check``, the GDS
+The whole chain in one ``make signoff`` from a fresh clone of a release commit, release 1.3 built from nothing and
+release 1.4 changed on it and judged, is the release run's, and has not run. ``make metal-eco-check``, the GDS
 comparison, ran on r52's GDS through ``tests/metal_eco/run.sh`` as above; its bad input was not run again.

@@ -54,7 +54,7 @@ that a metal-only change keeps some (specification, A metal-only change).
 The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
 `tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
 from `make change-paths-uncorrectable`, the switching row from `tests/switching`, and the rest from `signoff run`.
-Release 1.4's figures are in [run record r51 and r52](runs/r51_r52_release_1_4_trials.rst).
+Release 1.4's figures are in [run record r51 to r54](runs/r51_r52_release_1_4_trials.rst).
 
 ## Releases
 
@@ -115,7 +115,8 @@ outlive it.
 
 - Release 1.4's release run has not run. It is `make signoff` in a fresh clone of the release commit: release 1.3
   built from nothing on release 1.3's thread count, `tests/release_base` showing its final DEF equal to r49's by
-  SHA-256, the change on it, and release 1.4 judged. Release 1.3's build alone took 4 h 27 min in r49.
+  SHA-256, the change on it, and release 1.4 judged. Release 1.3 alone was rebuilt from nothing in r54 (commit
+  5045faf, 4 h 31 min), and its final DEF equals r49's byte for byte.
 - One wire moved outside the change in r52: with every other wire held, the router could not reach the second
   synchronizer flop's Q_N pin past the held Metal2 wire of `u_ahb.cw_binary_q[3]`, so the route step freed that
   net. It is no clock net and sign-off times it as routed. `tests/wire_hold` fails on it and lists it
@@ -182,7 +183,7 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 | `tests/spare_cells` | the count of each spare type in every cluster, every input of a free spare tied by a tie cell of its own cluster with at most eight loads, every free output open, every spare LOCKED and do-not-touch; the spares that a change took (`SPARE_USED`) named with their roles, and the spares left in each cluster | PASS, 798 spares and 266 tie cells in 19 clusters | PASS, 15 used, 783 free |
 | constraint and floorplan checks | the constraint check and the floorplan check (`check-setup`, `check-floorplan`) on the release's legalized placement | not run in r49 (run later on r49's placement: 10 of 10, and 39 of 40, listed) | 10 of 10; 39 of 40, listed (release 1.3's placement) |
 | `tests/wire_hold` | every net's wiring and pins outside the change, against the release before | | FAIL, listed: 1 of 41,987 nets moved |
-| `tests/release_base` | the rebuilt release 1.3 final DEF against r49's SHA-256 | | PASS on r49's own DEF; the rebuild is the release run's |
+| `tests/release_base` | the rebuilt release 1.3 final DEF against r49's SHA-256 | | PASS on r49's own DEF (r52) and on release 1.3 rebuilt from nothing (r54) |
 
 `tests/switching` starts every flop whose reset is tied high, and the SRAM models' output registers, from a known
 value before reset is released (`flop_init.pl`, `FLOP_INIT=0` leaves it out). Icarus starts them from X, and a
