@@ -819,7 +819,14 @@ check against release 1.3's final database on base layers, ports, pins, pin orde
 the change's goals (no cell added, removed, resized or moved, at most 80 nets rerouted, power within release 1.2's
 goals).
 
-Release 1.4 is not released yet. Its trial r52 built the change on r49's database (run record r51 and r52):
+Release 1.4's release commit is f3bbda8 and its release run r55 (run record r55): ``make signoff NUM_CORES=8`` in
+a fresh clone built release 1.3 from nothing in 3 h 56 min, its final DEF equal to r49's by SHA-256, built the change
+on it in 12 min, its final DEF equal to r52's by SHA-256, and judged release 1.4 in 38 min: SIGNOFF PASS, 31 passed,
+``--release`` SIGNOFF PASS, 31 passed, every sign-off figure equal to r52's, own checks 10 passed and two open on
+their listed rows (``wire_hold_uncorrectable``, ``check_floorplan_uncorrectable``), "releases 1.4: pass", exit 0
+after 4 h 45 min. It did not judge release 1.3 again.
+
+Its trial r52 built the change on r49's database (run record r51 and r52):
 SIGNOFF PASS with 30 passed, frozen 9 of 9 with 0 changes on every kept layer, 43 nets rerouted, power 67.42 mW
 and clock 19.06 mW, setup +0.521 ns (A), +0.497 ns (B), +17.305 ns (shift), hold +0.037 ns at the fast corner in
 every mode as release 1.3's, and the change's own paths at +1.199 ns of setup and +0.158 ns of hold. Skew and

@@ -502,3 +502,14 @@ Each run that decided something has a record in this folder. Figures are at the 
      -
      -
      -
+   * - r55
+     - release run of release 1.4: make signoff NUM_CORES=8 in a fresh clone of commit f3bbda8, release 1.3 and the
+       change built from nothing, release 1.4 judged with sign-off, --release and every own check (r55_release_1_4)
+     - SIGNOFF PASS 31 passed in both; release 1.3's DEF equal to r49's and release 1.4's to r52's by SHA-256;
+       wire_hold and the floorplan check listed; make signoff exit 0 after 4 h 45 min
+     - +0.497 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 56.8% routed

@@ -6,12 +6,13 @@ for each of 64 phases of the injected jitter tone in eight two-port 256x32 SRAMs
 generator's 257-bit bus across the die with a fixed two-cycle latency. It is one flat block in IHP SG13G2 at
 137.5 MHz, with an AHB-Lite slave for its registers and bins. Release 1.3 is release 1.2's function laid out again
 with 798 spare cells, and it is released (run r49). Release 1.4 adds STATUS.UNCORRECTABLE to release 1.3's
-released database in the metal layers alone. It is signed off on trial r52, which built the change on r49's
-database, and its release run, which builds release 1.3 from nothing and the change on it, has not run yet.
+released database in the metal layers alone, and it is released (run r55, commit f3bbda8): its release run built
+release 1.3 from nothing, equal to r49's byte for byte, then the change on it, equal to trial r52's byte for byte,
+and judged it.
 
 <img src="doc/layout_routed_uncorrectable_r52.png" alt="Routed layout of release 1.4, trial r52" width="480">
 
-Release 1.4 routed, trial r52. The change's wires are marked in magenta, left of the SRAM rows; the
+Release 1.4 routed, trial r52, whose final DEF the release run r55 built again byte for byte. The change's wires are marked in magenta, left of the SRAM rows; the
 [change's own picture](doc/change_uncorrectable_r52.png) shows its 15 spares and wires.
 
 ## Targets and results
@@ -20,16 +21,19 @@ r49 built release 1.3 from nothing in a fresh clone of its release commit 721340
 signoff`: SIGNOFF PASS with 31 checks passed, `--release` SIGNOFF PASS, all eight own checks passing. r52 built
 release 1.4 on r49's database and judged it: SIGNOFF PASS with 30 passed (the run that wrote its record rows),
 `--release` SIGNOFF PASS with 31 passed and the record judged, and `make signoff-verdict` "releases 1.4: pass" with
-its own checks, two of them listed. Timing figures are at the slow corner (1.08 V, 125 C)
+its own checks, two of them listed. r55, release 1.4's release run, is `make signoff` in a fresh clone of commit
+f3bbda8: it built release 1.3 and the change from nothing and gave the same two SIGNOFF PASS verdicts (31 passed
+each), every sign-off figure equal to r52's, and "releases 1.4: pass" with the same two listed own checks; `make
+signoff` exited 0. Timing figures are at the slow corner (1.08 V, 125 C)
 unless marked. Fast-corner figures are estimates, because the SRAM has no -40 C view and its -55 C view stands in
 (integration notes, Estimates). Both releases aim at more clock and hold margin than the specification asks, so
 that a metal-only change keeps some (specification, A metal-only change).
 
-| Target | Limit, goal or aim | Release 1.3 (r49) | Release 1.4 (r52) |
+| Target | Limit, goal or aim | Release 1.3 (r49) | Release 1.4 (r55; rows marked r52 come from the trial's equal database) |
 |---|---|---|---|
 | Throughput, RS(544,514) and RS(528,514) | at most 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | 135.9 and 132.0 (bench) |
 | Latency to the bins, polled | at most 265 core_clk cycles from a codeword's last beat | 231 (bench) | 231 (bench) |
-| STATUS.UNCORRECTABLE after an uncorrectable codeword | a read starting 265 core_clk plus 8 hclk cycles after its last beat returns 1 | (reads 0) | rises within the bound in modes A and B and across 20 MODE changes (bench run `uncorrectable`, passing in r52's sign-off) |
+| STATUS.UNCORRECTABLE after an uncorrectable codeword | a read starting 265 core_clk plus 8 hclk cycles after its last beat returns 1 | (reads 0) | rises within the bound in modes A and B and across 20 MODE changes (bench run `uncorrectable`, passing in r55's sign-off) |
 | Size | about 30,000 cells, at most 60,000 | 27,551 cells synthesized | 27,610 in the merged netlist; 43,162 placed cells, as release 1.3 |
 | Die area, ports, pins, pin order, outline | release 1.2's | 2,800,526 um2, frozen check 4 of 4 | equal to release 1.3's, frozen check with base layers and the top metals 9 of 9 |
 | Cells added, removed, resized, moved | 0 each (release 1.4 goals) | | 0, 0, 0, 0 |
@@ -37,9 +41,9 @@ that a metal-only change keeps some (specification, A metal-only change).
 | Spares taken and left | | 0 of 798 taken | 15 taken (8 in `lower_left_1`, 7 in `ahb_1`), 783 left |
 | Wires moved outside the change | none | | 1 net (`u_ahb.cw_binary_q[3]`, freed at a taken flop's pin), listed; no clock net |
 | Setup, mode A, B, shift | no negative slack, 220 ps uncertainty (600 ps on hclk) | +0.582, +0.497, +17.253 ns | +0.521, +0.497, +17.305 ns |
-| Setup of the change's own paths | aim 0.3 ns | | +1.199 ns (`ahb_hrdata[4]`) |
+| Setup of the change's own paths | aim 0.3 ns | | +1.199 ns (`ahb_hrdata[4]`, r52) |
 | Hold, every mode, fast corner | no negative slack, 50 ps uncertainty; aim 50 ps | +0.037 ns, aim missed | +0.037 ns, as release 1.3 (aim: at least release 1.3's) |
-| Hold of the change's own paths, fast corner | aim 50 ps | | +0.158 ns (synchronizer) |
+| Hold of the change's own paths, fast corner | aim 50 ps | | +0.158 ns (synchronizer, r52) |
 | core_clk skew, every mode | 0.6 ns; aim 0.55 ns | 0.401 ns (0.236 ns fast) | 0.401 ns (0.236 ns fast) |
 | core_clk insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.254 ns (fe_clk, mode A), 2.257 ns (ref_clk, mode B) | 2.254 ns, 2.257 ns |
 | ref_clk skew | 0.6 ns | 0.140 ns | 0.140 ns |
@@ -49,12 +53,14 @@ that a metal-only change keeps some (specification, A metal-only change).
 | Clock network power | at most 20 mW | 19.05 mW | 19.06 mW |
 | Starting utilization | 52% within half a point | 51.58%, spares counted | 51.58% (release 1.3's floorplan) |
 | Switching simulation (requirement 6) | at least 20 switches, no core_clk pulse under 3.3 ns, every bin equal to the model | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged (r52) |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged (r55, as r52) |
 
 The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
 `tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
 from `make change-paths-uncorrectable`, the switching row from `tests/switching`, and the rest from `signoff run`.
-Release 1.4's figures are in [run record r51 to r54](runs/r51_r52_release_1_4_trials.rst).
+Release 1.4's figures are in [run record r55](runs/r55_release_1_4.rst) and, with the change's own paths, slack
+before and after at every mode and corner and the frozen check's figures, in
+[run record r51 to r54](runs/r51_r52_release_1_4_trials.rst).
 
 ## Releases
 
@@ -68,7 +74,7 @@ of each, with the runs that built it and side-by-side tables of their figures, i
 | 1.1 | 8c547cd | r34 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 6 of 6 | STATUS.SATURATED (see the interface document), an ECO on release 1.0's routed database: 210 cells added, none moved or removed |
 | 1.2 | 7213408, first released at 05c8e16 | r49, first r45 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the starting utilization (51.04%, listed) | release 1.1's function with 37 clock gates from synthesis, laid out again in release 1.1's outline and pins; 67.21 mW over the workload (release 1.1: 81.43 mW) |
 | 1.3 | 7213408 | r49 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 8 of 8; hold aim missed | release 1.2's function laid out again with 798 spare cells in 19 clusters, a clock tree planned round the SRAM rows on every level and a hold round |
-| 1.4 | not yet released | release run not yet run; trial r52 | r52: SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed; own checks pass but the two listed (one neighbour's wire moved, the pass-through stage flop) | STATUS.UNCORRECTABLE as a metal-only change on release 1.3's released database: 15 spares taken, 43 nets rerouted, no cell added, removed or moved |
+| 1.4 | f3bbda8 | r55, trial r52 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the two listed (one neighbour's wire moved, the pass-through stage flop); `make signoff` exit 0 | STATUS.UNCORRECTABLE as a metal-only change on release 1.3's released database: 15 spares taken, 43 nets rerouted, no cell added, removed or moved |
 
 r49 also rebuilt releases 1.0, 1.1 and 1.2 from nothing, and their final DEFs equal r45's line for line.
 
@@ -104,20 +110,17 @@ PASS alone. An own check that fails is printed as OPEN with its reason when `sig
 its release (`utilization_gated` is release 1.2's utilization, `wire_hold_uncorrectable` release 1.4's wire check). The target exits 0 only when both runs of each
 release pass and every own check passes or is OPEN. Any other failure, a check that did not run, or a row under
 which nothing fails makes it exit non-zero. The own checks are judged by `make signoff` apart from the `signoff`
-command, so a listed own check does not change the sign-off verdicts. In r49, `make signoff` ran for 5 h 17 min on
-eight threads, so it runs outside CI. Release 1.3's build alone took 4 h 27 min there, and release 1.4's change
-and judging about 1 h on r52.
+command, so a listed own check does not change the sign-off verdicts. In r55, `make signoff` ran for 4 h 45 min on
+eight threads on a quiet machine, so it runs outside CI: release 1.3's build 3 h 56 min (4 h 27 min in r49, beside
+the builds of releases 1.0 to 1.2, and 4 h 31 min in r54, beside other work), release 1.4's change 12 min and the judging 38 min. r55 built release 1.3
+and release 1.4 and judged release 1.4 only; release 1.3 was judged in its own release run, r49.
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
 
 ## Open items
 
-- Release 1.4's release run has not run. It is `make signoff` in a fresh clone of the release commit: release 1.3
-  built from nothing on release 1.3's thread count, `tests/release_base` showing its final DEF equal to r49's by
-  SHA-256, the change on it, and release 1.4 judged. Release 1.3 alone was rebuilt from nothing in r54 (commit
-  5045faf, 4 h 31 min), and its final DEF equals r49's byte for byte.
-- One wire moved outside the change in r52: with every other wire held, the router could not reach the second
+- One wire moved outside the change in r52 and r55: with every other wire held, the router could not reach the second
   synchronizer flop's Q_N pin past the held Metal2 wire of `u_ahb.cw_binary_q[3]`, so the route step freed that
   net. It is no clock net and sign-off times it as routed. `tests/wire_hold` fails on it and lists it
   (`wire_hold_uncorrectable`). Mode A's worst setup path, from `ahb_haddr[2]` to `u_ahb.ahb_hrdata[13]`, lost 61 ps
@@ -137,7 +140,7 @@ outlive it.
 - Within 500 um of their clusters' centres, only the solver (405), lower_left (296) and upper_left (251) groups
   hold more spares than the 210 cells of release 1.1's change (r49). A change of that size elsewhere takes spares
   from further away.
-- The floorplan check fails one item on the placements of releases 1.2, 1.3 and 1.4 (r45, r49, and r52 on r49's):
+- The floorplan check fails one item on the placements of releases 1.2, 1.3 and 1.4 (r45, r49, and r52 and r55 on r49's):
   the pass-through stage flop `u_pass_through.west_stage[6]` lies 71.0 um from the west edge against the project's
   60 um. The pass-through's timing passes sign-off. It is listed for each release, and a metal-only change cannot
   move it.
@@ -146,7 +149,7 @@ outlive it.
   `utilization_gated`, so `make signoff` prints it as OPEN. Both sign-off runs of release 1.2 pass with it, since
   the utilization is an own check.
 - Sign-off's rtl check leaves 4 of its 17,342 compare points (three Chien search flags and one more) resting on
-  20,000 random cycles rather than a proof, in releases 1.2 and 1.3, and 4 of 17,351 in release 1.4 (r52).
+  20,000 random cycles rather than a proof, in releases 1.2 and 1.3, and 4 of 17,351 in release 1.4 (r52, r55).
   Equivalence with the synthesis is a full proof.
 
 ## Continuous integration
@@ -171,7 +174,7 @@ it.
 These cover what the sign-off command does not measure. Each one was seen to fail on a bad input
 (`run_bad_input.sh` beside it, or the setting named).
 
-| Check | What it measures | Release 1.3 (r49) | Release 1.4 (r52) |
+| Check | What it measures | Release 1.3 (r49) | Release 1.4 (r55) |
 |---|---|---|---|
 | `tests/clock_skew` | core_clk and ref_clk skew and insertion delay from the source pins, each mode at each corner, from the extracted SPEF, walking through the clock gates | PASS | PASS, every figure as r49's, 3,296 sinks |
 | `tests/clock_gates` | the gates and their registers, by clock | PASS, 384 gates, 365 of them core_clk copies | PASS |
@@ -183,7 +186,7 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 | `tests/spare_cells` | the count of each spare type in every cluster, every input of a free spare tied by a tie cell of its own cluster with at most eight loads, every free output open, every spare LOCKED and do-not-touch; the spares that a change took (`SPARE_USED`) named with their roles, and the spares left in each cluster | PASS, 798 spares and 266 tie cells in 19 clusters | PASS, 15 used, 783 free |
 | constraint and floorplan checks | the constraint check and the floorplan check (`check-setup`, `check-floorplan`) on the release's legalized placement | not run in r49 (run later on r49's placement: 10 of 10, and 39 of 40, listed) | 10 of 10; 39 of 40, listed (release 1.3's placement) |
 | `tests/wire_hold` | every net's wiring and pins outside the change, against the release before | | FAIL, listed: 1 of 41,987 nets moved |
-| `tests/release_base` | the rebuilt release 1.3 final DEF against r49's SHA-256 | | PASS on r49's own DEF (r52) and on release 1.3 rebuilt from nothing (r54) |
+| `tests/release_base` | the rebuilt release 1.3 final DEF against r49's SHA-256 | | PASS on release 1.3 rebuilt from nothing in the release run (r55), as on r49's own DEF (r52) and in r54 |
 
 `tests/switching` starts every flop whose reset is tied high, and the SRAM models' output registers, from a known
 value before reset is released (`flop_init.pl`, `FLOP_INIT=0` leaves it out). Icarus starts them from X, and a
@@ -200,7 +203,8 @@ every one, and sign-off's equivalence check covers a lost reset as well.
 - [Interface](doc/interface.rst): ports, registers, resets, and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the faults found in the plan and the test or run that covers each.
 - [Pin and timing sheet](doc/pin_timing.rst): every port with its place, clock and budget, for the capture block
-  and pattern generator, from release 1.4's trial r52 (views within 5.6 ps of flat timing).
+  and pattern generator, from release 1.4's trial r52, whose database the release run r55 built again byte for byte (views within 5.6 ps
+  of flat timing).
 - [Integration notes](doc/integration.rst): how to place, supply and connect the block.
 - [Release history](doc/releases.rst): every release, its runs and its figures beside the release before.
 - [Runs](runs/README.rst): every run that decided something.
