@@ -124,6 +124,7 @@ include flow/spares.mk
 include flow/spares_checks.mk
 include flow/metal_eco.mk
 include eco/uncorrectable/uncorrectable.mk
+include eco/mends/mends.mk
 
 # Sign-off
 # The installed sign-off command judges each release's database in every mode and corner, and the own checks cover
@@ -149,22 +150,28 @@ SIGNOFF_BUILD_1.1 = eco-saturation
 SIGNOFF_BUILD_1.2 = gated-eco
 SIGNOFF_BUILD_1.3 = spares-eco
 SIGNOFF_BUILD_1.4 = uncorrectable-eco
+SIGNOFF_BUILD_1.5 = mends-eco
 SIGNOFF_BUILDS_1.2 = 1.1 1.2
 SIGNOFF_BUILDS_1.3 = 1.2 1.3
 SIGNOFF_BUILDS_1.4 = 1.3 1.4
+SIGNOFF_BUILDS_1.5 = 1.3 1.4 1.5
 SIGNOFF_CONFIG_1.2 = cuesta_jta_gated
 SIGNOFF_CONFIG_1.3 = cuesta_jta_spares
 SIGNOFF_CONFIG_1.4 = cuesta_jta_uncorrectable
+SIGNOFF_CONFIG_1.5 = cuesta_jta_mends
 OWN_CHECK_TAG_1.2 = gated
 OWN_CHECK_TAG_1.3 = spares
 OWN_CHECK_TAG_1.4 = uncorrectable
+OWN_CHECK_TAG_1.5 = mends
 OWN_CHECK_DIR_1.2 = $(GATED_CHECKS)
 OWN_CHECK_DIR_1.3 = $(SPARES_CHECKS)
 OWN_CHECK_DIR_1.4 = $(UNC_CHECKS)
+OWN_CHECK_DIR_1.5 = $(MENDS_CHECKS)
 OWN_CHECK_LIST_1.2 = clock_skew clock_gates utilization scan_shift sram_timing four_state switching check_setup \
                      check_floorplan
 OWN_CHECK_LIST_1.3 = $(OWN_CHECK_LIST_1.2) spare_cells
 OWN_CHECK_LIST_1.4 = $(OWN_CHECK_LIST_1.3) wire_hold release_base
+OWN_CHECK_LIST_1.5 = $(OWN_CHECK_LIST_1.4)
 
 # Placement of each release
 # The constraint and floorplan checks read it with the settings of the flow that built it, in a work folder of the
@@ -177,21 +184,26 @@ CHECK_ENV_1.3 = SCAN_SPARE_PATTERN='$(SPARES_FLOP_PATTERN)'
 CHECK_DB_1.4 = $(CHECK_DB_1.3)
 CHECK_MAKE_1.4 = $(CHECK_MAKE_1.3)
 CHECK_ENV_1.4 = $(CHECK_ENV_1.3)
+CHECK_DB_1.5 = $(CHECK_DB_1.3)
+CHECK_MAKE_1.5 = $(CHECK_MAKE_1.3)
+CHECK_ENV_1.5 = $(CHECK_ENV_1.3)
 
 # The patched copy runs the own checks with its own copy of the runner
 $(SAT_COPY)/design.json: tests/run_own_checks.sh
 
-.PHONY: signoff-1.2 signoff-1.3 signoff-1.4 signoff-verdict signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 \
-        signoff-build-1.4 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-own-1.2 signoff-own-1.3 \
-        signoff-own-1.4 check-setup-1.2 check-setup-1.3 check-setup-1.4 check-floorplan-1.2 check-floorplan-1.3 \
-        check-floorplan-1.4
+.PHONY: signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-verdict signoff-build-1.1 signoff-build-1.2 \
+        signoff-build-1.3 signoff-build-1.4 signoff-build-1.5 signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 \
+        signoff-run-1.5 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4 signoff-own-1.5 check-setup-1.2 \
+        check-setup-1.3 check-setup-1.4 check-setup-1.5 check-floorplan-1.2 check-floorplan-1.3 check-floorplan-1.4 \
+        check-floorplan-1.5
 
 # Build and judge releases
 # The releases' logs and own check results are cleared first, so that a run that did not happen leaves none.
-signoff signoff-1.4: SIGNOFF_RELEASES = 1.4
+signoff signoff-1.5: SIGNOFF_RELEASES = 1.5
 signoff-1.2: SIGNOFF_RELEASES = 1.2
 signoff-1.3: SIGNOFF_RELEASES = 1.3
-signoff signoff-1.2 signoff-1.3 signoff-1.4: | $(GATED_SDC) $(UNC_SDC)
+signoff-1.4: SIGNOFF_RELEASES = 1.4
+signoff signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5: | $(GATED_SDC) $(UNC_SDC)
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(patsubst %,$(SIGNOFF_LOGS)/%.log,$(call signoff_logs,$(SIGNOFF_RELEASES))) \
 	  $(foreach release,$(SIGNOFF_RELEASES),$(OWN_CHECK_DIR_$(release))/*.result)
@@ -204,7 +216,8 @@ signoff signoff-1.2 signoff-1.3 signoff-1.4: | $(GATED_SDC) $(UNC_SDC)
 # in order.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -S -j1
 signoff-build-1.4: signoff-build-1.3
-signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 signoff-build-1.4: signoff-build-%:
+signoff-build-1.5: signoff-build-1.4
+signoff-build-1.1 signoff-build-1.2 signoff-build-1.3 signoff-build-1.4 signoff-build-1.5: signoff-build-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD_$*) > $(SIGNOFF_LOGS)/release_$(subst .,_,$*)_build.log 2>&1
 
@@ -217,12 +230,15 @@ signoff-own-1.2: signoff-build-1.2
 signoff-own-1.3: signoff-build-1.3
 signoff-run-1.4: signoff-build-1.3 signoff-build-1.4
 signoff-own-1.4: signoff-build-1.4
+signoff-run-1.5: signoff-build-1.4 signoff-build-1.5
+signoff-own-1.5: signoff-build-1.5
 
 # The patched copies and constraints are made once, ahead of the runs that read them side by side
-signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: | $(GATED_SDC) $(UNC_SDC)
+signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-run-1.5 signoff-own-1.2 signoff-own-1.3 signoff-own-1.4 \
+signoff-own-1.5: | $(GATED_SDC) $(UNC_SDC)
 
 # The run at the release bars goes beside the plain run, in a folder of its own, to save half an hour.
-signoff-run-1.2 signoff-run-1.3 signoff-run-1.4: signoff-run-%:
+signoff-run-1.2 signoff-run-1.3 signoff-run-1.4 signoff-run-1.5: signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	-signoff run signoff/$(SIGNOFF_CONFIG_$*).toml > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG_$*).log 2>&1 & \
 	signoff run signoff/$(SIGNOFF_CONFIG_$*).toml --release --out build/signoff_release/$(SIGNOFF_CONFIG_$*) \
@@ -230,7 +246,7 @@ signoff-run-1.2 signoff-run-1.3 signoff-run-1.4: signoff-run-%:
 	wait
 
 # The placement checks run beside the others, from the project's own tree, with a log of their own.
-signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: signoff-own-%:
+signoff-own-1.2 signoff-own-1.3 signoff-own-1.4 signoff-own-1.5: signoff-own-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(OWN_CHECK_DIR_$*)/*.result
 	-OUT=$(OWN_CHECK_DIR_$*) CHECK_RELEASE=$* MAKE="$(MAKE)" tests/run_own_checks.sh check_setup check_floorplan \
@@ -245,14 +261,15 @@ signoff-own-1.2 signoff-own-1.3 signoff-own-1.4: signoff-own-%:
 check-setup-1.2 check-floorplan-1.2: CHECK_RELEASE = 1.2
 check-setup-1.3 check-floorplan-1.3: CHECK_RELEASE = 1.3
 check-setup-1.4 check-floorplan-1.4: CHECK_RELEASE = 1.4
+check-setup-1.5 check-floorplan-1.5: CHECK_RELEASE = 1.5
 CHECK_WORK = $(OWN_CHECK_DIR_$(CHECK_RELEASE))/placement
 check_release = $(CHECK_ENV_$(CHECK_RELEASE)) $(CHECK_MAKE_$(CHECK_RELEASE)) WORK_HOME=$(CHECK_WORK) NUM_CORES=1 \
                 $(1) CHECK_DB=$(CHECK_DB_$(CHECK_RELEASE)) CHECK_LEGAL=1
 
-check-setup-1.2 check-setup-1.3 check-setup-1.4: | $(GATED_SDC)
+check-setup-1.2 check-setup-1.3 check-setup-1.4 check-setup-1.5: | $(GATED_SDC)
 	$(call check_release,check-setup)
 
-check-floorplan-1.2 check-floorplan-1.3 check-floorplan-1.4: | $(GATED_SDC)
+check-floorplan-1.2 check-floorplan-1.3 check-floorplan-1.4 check-floorplan-1.5: | $(GATED_SDC)
 	rm -f $(CHECK_WORK)/objects/*/*/*/vars.tcl
 	$(call check_release,check-floorplan)
 
@@ -261,7 +278,7 @@ check-floorplan-1.2 check-floorplan-1.3 check-floorplan-1.4: | $(GATED_SDC)
 # at the release bars passes with SIGNOFF PASS alone. A log without a verdict is a run that did not end, and fails.
 # The own checks are judged by tests/run_own_checks.sh --verdict from their results. Without the builds, this
 # judges the logs and results as they stand.
-SIGNOFF_RELEASES ?= 1.4
+SIGNOFF_RELEASES ?= 1.5
 signoff_builds = $(subst .,_,$(sort $(foreach release,$(1),$(SIGNOFF_BUILDS_$(release)))))
 signoff_logs = $(patsubst %,release_%_build,$(call signoff_builds,$(1))) \
                $(foreach release,$(1),$(SIGNOFF_CONFIG_$(release)) $(SIGNOFF_CONFIG_$(release))_release \

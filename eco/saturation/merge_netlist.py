@@ -6,7 +6,13 @@ changed-register list, taking its next-state logic from the patched synthesis. T
 register is copied gate by gate up to registers, macros and ports, which are joined by name. Gates and nets of a
 copied cone get the prefix eco_synth_. The release logic that a changed register no longer reads is kept as it is.
 
-Usage: merge_netlist.py RELEASE_NETLIST PATCHED_NETLIST CHANGED_REGISTERS OUTPUT
+Usage: merge_netlist.py RELEASE_NETLIST PATCHED_NETLIST CHANGED_REGISTERS OUTPUT [--pins PIN,...] [--join NET,...]
+                        [--prefix PREFIX]
+
+--pins names the pins of a changed register that take the patched synthesis's nets (D alone by default), for a
+change that moves a register to another clock gate or reset. --join names nets, such as clock trees and resets,
+that are joined by name and not copied. --prefix replaces eco_synth_, so that a netlist merged once can be merged
+again.
 """
 
 import re
@@ -14,7 +20,7 @@ import sys
 
 CELL = re.compile(r"^\s*((?:sg13g2|RM_IHPSG13)\w*)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-OUTPUT_PINS = {"X", "Y", "Q", "Q_N"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PREFIX = "eco_synth_"
 
 
@@ -38,8 +44,8 @@ def is_register(kind):
 
 def prefixed(name):
     if name.startswith("\\"):
-        return "\\" + PREFIX + name[1:]
-    return PREFIX + name
+        return "\\" + prefix + name[1:]
+    return prefix + name
 
 
 def reference(net):
@@ -53,6 +59,13 @@ def register_name(instance):
 
 def main():
     release_path, patched_path, changed_path, output_path = sys.argv[1:5]
+    options = dict(zip(sys.argv[5::2], sys.argv[6::2]))
+    if set(options) - {"--pins", "--join", "--prefix"} or len(sys.argv[5:]) % 2:
+        sys.exit(f"merge_netlist: unknown options {sys.argv[5:]}")
+    changed_pins = options.get("--pins", "D").split(",")
+    joined = set(filter(None, options.get("--join", "").split(",")))
+    global prefix
+    prefix = options.get("--prefix", PREFIX)
     release_text, release_cells, _ = read(release_path)
     _, patched_cells, patched_drivers = read(patched_path)
     changed = {line.strip() for line in open(changed_path) if line.strip() and not line.startswith("#")}
@@ -60,6 +73,16 @@ def main():
     release_registers = {register_name(name): name for name, (kind, _) in release_cells.items() if is_register(kind)}
     release_nets = {net for _, pins in release_cells.values() for net in pins.values()}
     patched_registers = {register_name(name): name for name, (kind, _) in patched_cells.items() if is_register(kind)}
+
+    # Name an anonymous patched register after the release register that drives the same output net
+    release_by_output = {pins.get("Q"): register for register, name in release_registers.items()
+                         for pins in [release_cells[name][1]] if pins.get("Q")}
+    for register, name in list(patched_registers.items()):
+        output = patched_cells[name][1].get("Q")
+        if re.fullmatch(r"_\d+_", register) and output in release_by_output:
+            del patched_registers[register]
+            patched_registers[release_by_output[output]] = name
+    register_of = {name: register for register, name in patched_registers.items()}
     added = sorted(set(patched_registers) - set(release_registers))
     missing = sorted(set(changed) - set(release_registers))
     if missing:
@@ -80,13 +103,18 @@ def main():
     def map_net(net):
         if net in mapped:
             return mapped[net]
+        if net in joined:
+            if net not in release_nets:
+                sys.exit(f"merge_netlist: joined net {net} is not in the release netlist")
+            mapped[net] = net
+            return net
         if net not in patched_drivers or re.fullmatch(r"\d+'[hbd][0-9a-fA-F]+", net):
             mapped[net] = net
             return net
         driver, pin = patched_drivers[net]
         kind, pins = patched_cells[driver]
         if is_register(kind):
-            register = register_name(driver)
+            register = register_of.get(driver, register_name(driver))
             if register in release_registers:
                 mapped[net] = release_net(register, pin)
             else:
@@ -109,20 +137,29 @@ def main():
             if pin in OUTPUT_PINS:
                 map_net(net)
         new_cells.append((kind, name, pins))
-    for register in added + sorted(changed):
+    for register in added:
         kind, pins = patched_cells[patched_registers[register]]
         map_net(pins["D"])
+    for register in sorted(changed):
+        if register not in patched_registers:
+            sys.exit(f"merge_netlist: changed register {register} is not in the patched netlist")
+        kind, pins = patched_cells[patched_registers[register]]
+        for pin in changed_pins:
+            if pin not in pins:
+                sys.exit(f"merge_netlist: {register} has no pin {pin} in the patched netlist")
+            map_net(pins[pin])
 
-    # Write the release netlist with the changed registers' D pins on their copied cones
+    # Write the release netlist with the changed registers' pins on their copied cones
     merged = release_text
     for register in sorted(changed):
         name = release_registers[register]
         kind, pins = patched_cells[patched_registers[register]]
-        cone = map_net(pins["D"])
-        pattern = re.compile(r"(\s" + re.escape(name) + r"\s*\((?:[^;]*?))\.D\(([^()]*)\)", re.S)
-        merged, count = pattern.subn(lambda match: match.group(1) + f".D({reference(cone)})", merged, count=1)
-        if count != 1:
-            sys.exit(f"merge_netlist: D pin of {name} not found")
+        for pin in changed_pins:
+            cone = map_net(pins[pin])
+            pattern = re.compile(r"(\s" + re.escape(name) + r"\s*\((?:[^;]*?))\." + pin + r"\(([^()]*)\)", re.S)
+            merged, count = pattern.subn(lambda match: match.group(1) + f".{pin}({reference(cone)})", merged, count=1)
+            if count != 1:
+                sys.exit(f"merge_netlist: {pin} pin of {name} not found")
 
     # Join the clock and reset pins of added registers by name
     def connect(kind, pin, net):
