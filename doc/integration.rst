@@ -146,7 +146,7 @@ Clocks and modes
      - Frequency
      - Use
    * - ``fe_clk``
-     - 132.8125 MHz (A), up to 137.5 MHz (B)
+     - 132.8125 MHz (A), any rate up to 137.5 MHz (B)
      - forwarded with the symbol bus, asynchronous to every other clock
    * - ``ref_clk``
      - 137.5 MHz
@@ -166,24 +166,25 @@ the block's arcs and in the figures of the pin and timing sheet.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a synchronizer in each clock domain.
-No port accepts a transfer while the logic behind it is in reset.
+Both resets are active low and asynchronous, and each is released through a synchronizer in each clock domain.
+The AHB slave takes ``rst_n`` at the first hclk rising edge after it falls (interface document, Resets). No port
+accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 34 48
 
    * - Reset
      - Minimum low time
      - Effect
    * - ``rst_n``
-     - 100 ns
+     - the longest of 100 ns, three fe_clk cycles plus three ref_clk cycles, and two hclk cycles
      - decoder, FIFO, bins, clock mux control, MODE and CODE; starts a clear of the bins on release
    * - ``ahb_hresetn``
      - 2 hclk cycles
      - AHB bus state only
    * - both
-     - 100 ns
+     - the longest of 100 ns, three fe_clk cycles plus three ref_clk cycles, and two hclk cycles
      - as the two together
 
 The pass-through has no reset, so neither reset touches ``pt_out``.

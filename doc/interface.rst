@@ -23,7 +23,7 @@ except ``scan_out``.
      - in
      - 1
      -
-     - Clock forwarded with the symbol bus. 132.8125 MHz in mode A, up to 137.5 MHz in mode B.
+     - Clock forwarded with the symbol bus. 132.8125 MHz in mode A, any rate up to 137.5 MHz in mode B.
    * - ``sym_data``
      - in
      - 40
@@ -112,13 +112,17 @@ except ``scan_out``.
      - scan_clk
      - Eight scan chains. ``scan_out`` is low while ``test_mode`` is low.
 
+A bound that this page gives at the rated clocks holds with fe_clk at 132.8125 MHz or faster, ref_clk at 137.5 MHz
+and hclk at 50 MHz.
+
 Symbol bus
 ----------
 
 A beat transfers on a rising edge of ``fe_clk`` at which ``sym_valid`` and ``sym_ready`` are both high. The
 capture block holds a beat until it transfers. ``sym_ready`` is low while the analyzer is in reset and until the
-clear that follows reset has ended. At other times it falls only when the rate FIFO is full. In mode A, with one
-beat offered every cycle, ``sym_ready`` stays high once the FIFO has filled.
+clear that follows reset has ended. At other times it falls only when the rate FIFO is full as the fe_clk side sees
+it. That side counts reads through a synchronizer, so ``sym_ready`` can fall with fewer than 16 beats waiting. In
+mode A, with one beat offered every cycle, ``sym_ready`` falls only in a reset or a clear.
 
 A codeword is 136 beats for RS(544,514) and 132 beats for RS(528,514). Its first beat has ``sym_first`` high
 and carries the phase. The code of a codeword is the CODE register as seen in the fe_clk domain at the edge where
@@ -162,6 +166,7 @@ The bin of a codeword is ``sym_phase[7:2]`` of its first beat, one of 64. Each b
      - was uncorrectable
    * - 17 to 31
      - had a burst of length counter - 16: a maximal run of consecutive corrected positions. Each run adds one.
+       Runs do not wrap from position 0 to position n - 1.
 
 An uncorrectable codeword increments counter 16 only. A correctable one increments counter *L* and one burst
 counter for each run. Every counter is 32 bits and saturates at 2^32 - 1.
@@ -180,8 +185,11 @@ The slave takes 32-bit transfers (``hsize`` = 2) at word-aligned addresses. A tr
 as single transfers. A transfer with another size, an unaligned address or an address outside the map gets a
 two-cycle ERROR response.
 
-Register accesses complete with no wait state. A bin access waits until the core has done it, about six hclk
-cycles. An access that needs the core while the core is in reset gets an ERROR response at once (see Resets).
+Register accesses complete with no wait state. A bin access waits until the core has done it, with HREADYOUT low
+for at most 5 hclk cycles plus 9 core_clk cycles, which is at most 9 hclk cycles at the rated clocks. A MODE
+change-over in that time lengthens the wait by the time for which core_clk stops. An operation that is still in the
+core after ``ahb_hresetn`` cut the access that started it delays the next bin access until the core has done it
+(see Resets). Accesses during an ``rst_n`` reset are answered as given in Resets.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -203,19 +211,26 @@ cycles. An access that needs the core while the core is in reset gets an ERROR r
      - CLEAR
      - RW
      - Writing 1 to bit 0 starts a clear of all bins. Writing 0 does nothing. Bit 0 reads 1 while a clear is
-       pending or running.
+       pending or running. Other bits read 0.
    * - 0x000C
      - STATUS
      - RO
-     - Bit 0 RESET: the core is held in reset by ``rst_n``. Bit 1 CLEARING: a clear is pending or running.
-       Bit 2 SOURCE: the core clock source that the mux has enabled, 0 for fe_clk and 1 for ref_clk.
+     - Bit 0 RESET: reads 1 for every access that ``rst_n`` answers with ERROR (see Resets).
+       Bit 1 CLEARING: a clear is pending or running. It reads 1 while RESET does and until the clear that
+       follows the reset has ended.
+       Bit 2 SOURCE: the core clock source that the mux has enabled, 0 for fe_clk and 1 for ref_clk. At the
+       rated clocks, a STATUS read whose address phase starts 12 hclk cycles or more after the end of a MODE
+       write's data phase shows the new source. It never returns to the old source once it has shown the new
+       one.
        Bit 3 SATURATED (release 1.1, reads 0 in release 1.0): an update was lost on a full counter since the
        last clear (see Saturation). Bit 4 UNCORRECTABLE (release 1.4, reads 0 in earlier releases): a codeword
-       was uncorrectable since the last clear (see Uncorrectable codewords).
+       was uncorrectable since the last clear (see Uncorrectable codewords). Other bits read 0.
    * - 0x0010
      - CODEWORDS
      - RO
      - Codewords counted since the last clear, 32 bits, wrapping. Reads 0 while a clear is pending or running.
+       Outside a clear, a read whose address phase starts 265 core_clk cycles plus 8 hclk cycles after a
+       codeword's last beat counts it.
    * - 0x2000 to 0x3FFC
      - BINS
      - RW
@@ -227,13 +242,18 @@ MODE and CODE are reset by ``rst_n`` to 0. Writes to STATUS and CODEWORDS are ig
 Clear
 -----
 
-A clear is requested by a write to CLEAR, and by the end of every ``rst_n`` reset. The decoder then stops taking
-beats before the next first beat, the codewords already inside finish their updates, and all bins are zeroed in
-256 core_clk cycles. The decoder then resumes with the beats waiting in the FIFO. CODEWORDS reads 0 from the
-write to CLEAR until the clear ends, and then counts only codewords decoded after it. A write to CLEAR while a
-clear is pending or running has no further effect.
+A clear is requested by a write to CLEAR, and by the end of every ``rst_n`` reset. A write to CLEAR is judged at
+the end of its data phase, and it starts a clear unless one is then pending or running as the slave sees it. The
+decoder then stops taking beats before the next first beat, the codewords already inside finish their updates, and
+all bins are zeroed in 256 core_clk cycles. A clear waits for the remaining beats of a partly transferred codeword,
+and a first beat abandons it. The decoder then resumes with the beats waiting in the FIFO. CODEWORDS reads 0 from
+the write to CLEAR until the clear ends, and then counts only codewords decoded after it.
 
 The bin window answers ERROR while a clear is pending or running. Poll STATUS.CLEARING or CLEAR until it falls.
+With the decoder idle, a STATUS read whose address phase starts 330 core_clk cycles plus 10 hclk cycles after the
+end of the write's data phase returns CLEARING = 0. Under traffic, with a beat offered in every fe_clk cycle, the
+codeword in flight finishes first, and at the rated clocks the bound is 800 core_clk cycles plus 20 hclk cycles,
+a MODE change-over in that time included.
 
 Saturation
 ----------
@@ -267,9 +287,9 @@ A clear lowers the flag when its zeroing starts:
 * Every STATUS read that returns CLEARING = 0 after the clear returns SATURATED = 0, unless an update was lost by
   a codeword decoded after the clear. Such an update raises the flag again.
 
-The clear at the end of an ``rst_n`` reset acts in the same way, and SATURATED reads 0 while ``rst_n`` holds the
-core in reset. ``ahb_hresetn`` alone leaves the flag as it is. In test mode SATURATED reads 0, so that a STATUS read
-captured by a scan pattern gives the value of release 1.0.
+The clear at the end of an ``rst_n`` reset acts in the same way, and SATURATED reads 0 whenever RESET reads 1.
+``ahb_hresetn`` alone leaves the flag as it is. In test mode SATURATED reads 0, so that a STATUS read captured by a
+scan pattern gives the value of release 1.0.
 
 Uncorrectable codewords
 -----------------------
@@ -300,9 +320,9 @@ A clear lowers the flag when its zeroing starts, as it does SATURATED:
 * Every STATUS read that returns CLEARING = 0 after the clear returns UNCORRECTABLE = 0, unless a codeword decoded
   after the clear was uncorrectable. Such a codeword raises the flag again.
 
-The clear at the end of an ``rst_n`` reset acts in the same way, and UNCORRECTABLE reads 0 while ``rst_n`` holds
-the core in reset. ``ahb_hresetn`` alone leaves the flag as it is. In test mode UNCORRECTABLE reads 0, so that a
-STATUS read captured by a scan pattern gives the value of release 1.0.
+The clear at the end of an ``rst_n`` reset acts in the same way, and UNCORRECTABLE reads 0 whenever RESET reads 1.
+``ahb_hresetn`` alone leaves the flag as it is. In test mode UNCORRECTABLE reads 0, so that a STATUS read captured
+by a scan pattern gives the value of release 1.0.
 
 Requests that meet
 ------------------
@@ -328,18 +348,19 @@ on one counter always see each other's results, so no update is lost or counted 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer in each clock domain. Clocks
-``fe_clk``, ``ref_clk`` and ``hclk`` must run during a reset.
+Both resets are asynchronous and are released through a synchronizer in each clock domain. The AHB slave takes
+``rst_n`` at the first hclk rising edge after it falls, as given below. Clocks ``fe_clk``, ``ref_clk`` and ``hclk``
+must run during a reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 16 22 62
 
    * - Reset
      - Minimum low time
      - Effect
    * - ``rst_n`` alone
-     - 100 ns
+     - The longest of 100 ns, three fe_clk cycles plus three ref_clk cycles, and two hclk cycles
      - Resets the FIFO, decoder, bins pipeline, clock mux control, MODE, CODE, CLEAR and the codeword counter.
        core_clk stops low while it is low, with no short pulse, and restarts from fe_clk after release. Beats
        inside the analyzer are lost, and the bins are undefined until the clear that follows the release has
@@ -347,17 +368,29 @@ Both resets are asserted asynchronously and released through a synchronizer in e
    * - ``ahb_hresetn`` alone
      - 2 hclk cycles
      - Resets the slave's bus state: a transfer in progress is dropped and HREADYOUT is high. MODE, CODE, the bins,
-       the decoder and the clock source are untouched. A bin operation that the slave had already passed to the
-       core still completes in the core (a preload takes effect), and the next access that needs the core waits
-       for it.
+       the decoder and the clock source are untouched. The slave passes a bin operation to the core at the first
+       hclk rising edge after its address phase at which no earlier bin operation is outstanding. An
+       ``ahb_hresetn`` that falls at that edge passes the operation whole or not at all, and a register write that
+       completes at the edge where ``ahb_hresetn`` falls lands whole on the register that it addressed or not at
+       all. A bin operation that the slave had already passed to the core still completes in the core (a preload
+       takes effect), and the next access that needs the core waits for it.
    * - both
-     - 100 ns
+     - The longest of 100 ns, three fe_clk cycles plus three ref_clk cycles, and two hclk cycles
      - As ``rst_n`` and ``ahb_hresetn`` together.
 
-While ``rst_n`` is low, and until the third hclk rising edge after it rises, every access except a read of
-STATUS gets an ERROR response with no wait state. A bin access already waiting when ``rst_n`` falls ends at once
-with an ERROR response and its request is dropped. From the third hclk rising edge after ``rst_n`` rises, MODE,
-CODE, CLEAR and CODEWORDS answer normally, and the bin window answers ERROR until the clear after reset has ended.
+An access whose address phase is taken at the first hclk rising edge after ``rst_n`` falls is answered as it would
+have been before the fall. From the second hclk rising edge after the fall, every access except a read of STATUS
+gets its two-cycle ERROR response. From the third hclk rising edge after ``rst_n`` rises, MODE, CODE, CLEAR and
+CODEWORDS answer normally again, and the bin window answers ERROR until the clear after reset has ended. If
+``rst_n`` falls inside the setup and hold window of an hclk rising edge, that edge may or may not count as the first
+edge after the fall, so the access at the next edge gets one of the two outcomes, whole. MODE, CODE, CLEAR and
+CODEWORDS are in reset exactly when the slave answers ERROR for reset, so a register write taken at the first edge
+gets its OKAY response but leaves the register at its reset value.
+
+A bin access that is still waiting at the second hclk rising edge after the fall, whether it was waiting when
+``rst_n`` fell or was taken at the first edge, gets its two-cycle ERROR response from that edge, and its request is
+dropped. One that completes at the first edge returns the value that the core read, because a core reset never
+changes a read value that the slave is taking.
 
 The first effect of a release that the core shows at a port is the rise of ``sym_ready``, and its time is exact.
 Count the rising edges of ``fe_clk`` from the first one that samples ``rst_n`` high, which is edge 1. After a
@@ -411,5 +444,6 @@ With ``test_mode`` high every clock tree runs from ``scan_clk``, the reset synch
 
 Every scan flop, the core clock mux's own control flops included, runs on ``scan_clk`` in test mode, so
 ``fe_clk`` and ``ref_clk`` may run free or stand still during the test, and ``hclk`` must be held low. Change
-``test_mode`` only while ``rst_n`` is low, and keep ``rst_n`` low for at least 100 ns after ``test_mode`` falls
-with both sources running, because a scan load can leave both enables of the core clock mux set.
+``test_mode`` only while ``rst_n`` is low, and keep ``rst_n`` low for at least its minimum low time (see Resets)
+after ``test_mode`` falls with both sources running, because a scan load can leave both enables of the core clock
+mux set.

@@ -95,7 +95,9 @@ Syndromes
    Each beat updates the 2t syndromes S_j = r(alpha^j) by one Horner step over four symbols,
    S_j <- S_j alpha^(4j) + r0 alpha^(3j) + r1 alpha^(2j) + r2 alpha^j + r3, with constant multipliers. The
    finished set is copied into a holding register at the codeword's last beat, so the next codeword accumulates
-   while the solver works.
+   while the solver works. While a clear holds the decoder, a first beat offered at the FIFO's output closes the
+   codeword that is open in the syndrome unit without being taken, so that the decoder drains and the clear can
+   run. The beat is taken after the clear and starts the next codeword.
 
 Key-equation solver
    The inversionless Berlekamp-Massey algorithm runs 2t steps. Each step forms the discrepancy (t + 1 products),
@@ -282,10 +284,34 @@ synchronizer and a ``set_max_delay`` no longer than the receiving clock's period
 Resets
 ------
 
-``rst_n`` and ``ahb_hresetn`` are asserted asynchronously and released through a two-flop synchronizer in each
-domain. Their effects, minimum lengths and the port behaviour during and after them are in the interface
-document. The minimum length of ``rst_n``, 100 ns, covers the two source-clock cycles that the mux needs to
-switch its enables off at a falling edge and the two hclk edges that the core-in-reset flag needs.
+``rst_n`` and ``ahb_hresetn`` are released through a two-flop synchronizer (``cuesta_reset_sync``) in each domain.
+Each copy asserts at once except the hclk copy of ``rst_n`` (``u_hclk_core_reset_sync``, with ``ASSERT_ON_EDGE``
+set), whose first stage is cleared at once and whose second stage takes that at the next hclk rising edge. The
+slave's bus flops, which ``ahb_hresetn`` resets, decode their next state from this copy, and a copy that fell
+between two edges could reach them on different sides of an edge, so this copy changes only at hclk edges. It
+resets MODE, CODE, the clear request, the codeword count mirror and the slave's other core-side flops, and it is the
+flag for which the slave answers ERROR, so these registers are in reset exactly when the slave answers ERROR for
+reset.
+
+The slave's address-phase registers (register index, bin write flag and bin address) have no reset. The operation
+fields passed to the core (write flag, bin, counter and write data) follow those registers and HWDATA at every hclk
+edge while no bin operation is outstanding, and only the request toggle reads the bus state. A register write
+reaches MODE, CODE or the clear request through the registered write strobe, which ``ahb_hresetn`` clears, and the
+register index, which it does not. An ``ahb_hresetn`` that falls at the edge that passes a bin operation therefore
+passes it whole or not at all, and a register write that completes at the edge where ``ahb_hresetn`` falls lands
+whole on the register that it addressed or not at all. The core's read value register (``op_rdata``) has no reset,
+so a core reset never changes a read value that the slave is taking.
+
+The effects, minimum lengths and port behaviour of both resets are in the interface document. The minimum low time
+of ``rst_n``, alone or with ``ahb_hresetn``, is the longest of 100 ns, three fe_clk cycles plus three ref_clk
+cycles, and two hclk cycles. In mode B the fe_clk side of the mux holds its grant and the ref_clk side its
+acknowledge. After ``rst_n`` falls, the fe_clk side drops the grant at the third fe_clk edge, and the ref_clk side
+drops the acknowledge at the third ref_clk edge after the grant falls. Both must be done before the release, or the
+fe_clk enable cannot rise at the falling edge after fe_clk edge 2 of the release (interface document, Resets). MODE
+reaches the mux only through a two-flop synchronizer without reset in each source domain, so it must be 0 there
+before ``rst_n`` rises, or the mux would restart core_clk from ref_clk. The slave resets MODE at the first hclk
+rising edge after the fall, and the two hclk cycles make that edge come before the release. With fe_clk at
+132.8125 MHz or faster, 100 ns covers both.
 
 Size
 ----
@@ -371,8 +397,8 @@ chain ends on a synchronizer's first stage. In test mode the reset synchronizers
 from ``scan_clk``, the core clock mux's own flops included, so the tester drives ``scan_clk`` alone and
 ``fe_clk`` and ``ref_clk`` may run free or stand still. Shift mode holds ``test_mode`` high and leaves ``scan_en``
 free, so shift and stuck-at capture paths are both timed at 40 ns. ``test_mode`` must change only while ``rst_n``
-is low, and ``rst_n`` must stay low for at least 100 ns after ``test_mode`` falls with both sources running, because
-a scan load can leave both enables of the core clock mux set.
+is low, and ``rst_n`` must stay low for at least its minimum low time (section Resets) after ``test_mode`` falls
+with both sources running, because a scan load can leave both enables of the core clock mux set.
 
 ``scan_en`` reaches the 4,833 scan enables through a balanced buffer tree of fanout 8, built by script after global
 placement. Left to the repair step it became a chain of 70 buffers across the die (31 ns in run r15), and hold
