@@ -95,9 +95,10 @@ Syndromes
    Each beat updates the 2t syndromes S_j = r(alpha^j) by one Horner step over four symbols,
    S_j <- S_j alpha^(4j) + r0 alpha^(3j) + r1 alpha^(2j) + r2 alpha^j + r3, with constant multipliers. The
    finished set is copied into a holding register at the codeword's last beat, so the next codeword accumulates
-   while the solver works. While a clear holds the decoder, a first beat offered at the FIFO's output closes the
-   codeword that is open in the syndrome unit without being taken, so that the decoder drains and the clear can
-   run. The beat is taken after the clear and starts the next codeword.
+   while the solver works. While a clear holds the decoder and a first beat waits at the FIFO's output, the
+   syndrome unit reports itself empty, since the codeword open in it can no longer be completed. The decoder then
+   drains and the clear can run. The beat is taken after the clear and starts the next codeword, which abandons the
+   open one.
 
 Key-equation solver
    The inversionless Berlekamp-Massey algorithm runs 2t steps. Each step forms the discrepancy (t + 1 products),

@@ -123,7 +123,7 @@ reason = "release 1.5 is a metal-only change on release 1.4's released database:
 
 # Goals of the metal-only change
 # The change takes spares and adds, removes, resizes or moves no cell. Its nets rerouted are at most twice the
-# estimate in the specification (40, release 1.5 metal-only change).
+# estimate in the specification (45, release 1.5 metal-only change).
 
 [[goal]]
 figure = "cells_added"
@@ -143,7 +143,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 90
 
 # Power goals of release 1.2, over the same window as release 1.4's figures (67.42 and 19.06 mW, r55)
 

@@ -65,11 +65,12 @@ function_lane() {
   step function signoff_step signoff/cuesta_jta.toml build/ci/function --only lock,design,bench,coverage,mutants
 }
 
-# The current release runs on its patched copy of the design, release 1.1's patches and release 1.4's
+# The current release runs on its patched copy of the design, with the patches of releases 1.1, 1.4 and 1.5
 release_lane() {
-  step release_copy make --no-print-directory eco-uncorrectable-copy
-  step release_unit_bins build/eco_uncorrectable/tb/unit/run_bins_unit.sh 1
-  step release_function signoff_step signoff/cuesta_jta_uncorrectable.toml build/ci/release \
+  step release_copy make --no-print-directory eco-mends-copy
+  step release_unit_bins build/eco_mends/tb/unit/run_bins_unit.sh 1
+  step release_unit_resets build/eco_mends/tb/unit/run_resets_unit.sh
+  step release_function signoff_step signoff/cuesta_jta_mends.toml build/ci/release \
     --only lock,design,bench,coverage,mutants
 }
 
@@ -83,7 +84,7 @@ passed=0
 failed=0
 missed=()
 for name in unit_decoder unit_bins unit_clocks function sram_timing flow flow_checks four_state scan_shift early \
-            floorplan_check_fails spare_cells release_copy release_unit_bins release_function; do
+            floorplan_check_fails spare_cells release_copy release_unit_bins release_unit_resets release_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null
   if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then

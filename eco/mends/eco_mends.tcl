@@ -328,7 +328,11 @@ proc clock_sinks {net} {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     if {[regexp {^sg13g2_(buf|inv)} [master $inst]]} {
-      lappend sinks {*}[clock_sinks [pin_net $inst [expr {[string match *inv* [master $inst]] ? "Y" : "X"}]]]
+      set out [pin_net $inst [expr {[string match *inv* [master $inst]] ? "Y" : "X"}]]
+      # The tree builder's dummy loads drive nothing
+      if {$out ne "NULL"} {
+        lappend sinks {*}[clock_sinks $out]
+      }
     } else {
       lappend sinks $inst
     }
@@ -391,40 +395,125 @@ unmark $old_flip
 odb::dbNet_destroy $old_next
 note "toggle's old next-state cell [$old_flip getName] ([master $old_flip]) disconnected"
 
-# Close the open codeword at a first beat under hold
-# The open flop takes its old next state through an O21AI with NAND(hold, first) and beat_valid's Q_N, and an
-# inverter. hold and beat_first are taken from their buffer trees near the cluster.
-set old_open [pin_net $open_flop D]
-if {[llength [loads $old_open]] != 1} {
-  fail "the open flop's D net [$old_open getName] has other loads"
+# Report the syndrome unit empty while a first beat waits under hold
+# The masked busy, NOT(hold AND beat_valid AND beat_first) AND open, replaces the syndrome's busy at the one gate of
+# the decoder's idle term, found as the load of open's net whose cone reaches the clear sequence. Its inputs come
+# from the flops' unused Q_N outputs, and each long new net ends on a large input gate (a BUF8, an XNOR or a mux
+# select), so that no wire can hold more metal than the antenna rule allows for its gate.
+set hold_flop [free_q_n [register u_bins.hold]]
+set first_flop [free_q_n [register u_fifo.beat_first]]
+set open_flop [free_q_n $open_flop]
+proc reaches_clear {inst depth} {
+  set frontier [list $inst]
+  set seen [dict create]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [loads [$iterm getNet]] {
+          set other [$load getInst]
+          if {[dict exists $seen [$other getName]]} {
+            continue
+          }
+          dict set seen [$other getName] 1
+          if {![regexp {^sg13g2_s?dfrbp} [master $other]]} {
+            lappend next $other
+          } elseif {[string match {u_bins.clear_state*} [string map {\\ {}} [$other getName]]]} {
+            return 1
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
 }
-set hold_root [pin_net [register u_bins.hold] Q]
-set first_root [pin_net [register u_fifo.beat_first] Q]
-set open_cluster [nearest_cluster [list $open_flop $valid_flop [[driver $old_open] getInst]]]
-set point [cluster_point $open_cluster]
-set hold_net [tree_net $hold_root $point 1]
-set first_net [tree_net $first_root $point 1]
-set both_gate [take $open_cluster sg13g2_nand2_1 hold_first_n]
-set keep_gate [take $open_cluster sg13g2_o21ai_1 open_next_n]
-set open_inverter [take $open_cluster sg13g2_inv_1 open_next]
+set idle_pins {}
+set busy_nets [list [pin_net $open_flop Q]]
+for {set index 0} {$index < [llength $busy_nets]} {incr index} {
+  foreach iterm [loads [lindex $busy_nets $index]] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf} [master $inst]]} {
+      lappend busy_nets [pin_net $inst X]
+    } elseif {![regexp {^sg13g2_s?dfrbp} [master $inst]] && [reaches_clear $inst 8]} {
+      lappend idle_pins $iterm
+    }
+  }
+}
+if {[llength $idle_pins] != 1} {
+  fail "open's net reaches the clear sequence through [llength $idle_pins] gates, expected one"
+}
+set idle_pin [lindex $idle_pins 0]
+set idle_gate [$idle_pin getInst]
+set idle_pin_name [[$idle_pin getMTerm] getName]
+note "idle term: [$idle_gate getName] ([master $idle_gate]) pin $idle_pin_name on [[$idle_pin getNet] getName]"
+
+set mask_cluster [nearest_cluster [list $open_flop $valid_flop $hold_flop $first_flop]]
+set idle_cluster [nearest_cluster [list $idle_gate]]
+set hold_buffer [take $mask_cluster sg13g2_buf_8 hold_arrival]
+set first_buffer [take $mask_cluster sg13g2_buf_8 first_arrival]
+set both_gate [take $mask_cluster sg13g2_nor2_1 hold_first]
+set waiting_mux [take $mask_cluster sg13g2_mux2_1 first_waiting]
+set open_gate [take $mask_cluster sg13g2_xnor2_1 open_arrival]
+set busy_mux [take $mask_cluster sg13g2_mux2_1 busy_masked]
+set busy_buffer [take $idle_cluster sg13g2_buf_8 busy_arrival]
+set hold_n [new_net mends_hold_n]
+set first_n [new_net mends_beat_first_n]
 set valid_n [new_net mends_beat_valid_n]
-set hold_first_n [new_net mends_hold_first_n]
-set open_next_n [new_net mends_open_next_n]
-set open_next [new_net mends_open_next]
+set open_n [new_net mends_open_n]
+set hold_arrived [new_net mends_hold_arrived]
+set first_arrived [new_net mends_first_arrived]
+set hold_first [new_net mends_hold_first]
+set first_waiting [new_net mends_first_waiting]
+set open_arrived [new_net mends_open_arrived]
+set busy_masked [new_net mends_busy_masked]
+set busy_arrived [new_net mends_busy_arrived]
+connect $hold_flop Q_N $hold_n
+connect $first_flop Q_N $first_n
 connect $valid_flop Q_N $valid_n
-connect $both_gate A $hold_net
-connect $both_gate B $first_net
-connect $both_gate Y $hold_first_n
-connect $keep_gate A1 $hold_first_n
-connect $keep_gate A2 $valid_n
-connect $keep_gate B1 $old_open
-connect $keep_gate Y $open_next_n
-connect $open_inverter A $open_next_n
-connect $open_inverter Y $open_next
-connect $open_flop D $open_next
+connect $open_flop Q_N $open_n
+connect $hold_buffer A $hold_n
+connect $hold_buffer X $hold_arrived
+connect $first_buffer A $first_n
+connect $first_buffer X $first_arrived
+connect $both_gate A $hold_arrived
+connect $both_gate B $first_arrived
+connect $both_gate Y $hold_first
+connect $waiting_mux A0 $hold_first
+connect $waiting_mux S $valid_n
+connect $waiting_mux X $first_waiting
+connect $open_gate A $open_n
+connect $open_gate Y $open_arrived
+connect $busy_mux A0 $open_arrived
+connect $busy_mux S $first_waiting
+connect $busy_mux X $busy_masked
+connect $busy_buffer A $busy_masked
+connect $busy_buffer X $busy_arrived
+connect $idle_gate $idle_pin_name $busy_arrived
+
+# Remove the nets that the change leaves without a load
+# Their drivers keep their inputs. A net with a driver alone would stop the router on a pin that no guide reaches.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [loads $net]] == 0} {
+    set iterm [driver $net]
+    if {$iterm ne ""} {
+      unmark [$iterm getInst]
+      $iterm disconnect
+    }
+    unmark $net
+    odb::dbNet_destroy $net
+    note "net $name left without a load, removed"
+  }
+}
 
 foreach object $marked {
-  $object setDoNotTouch 1
+  if {![catch {$object getName}]} {
+    $object setDoNotTouch 1
+  }
 }
 
 # Report the change

@@ -161,21 +161,15 @@ diff -ruN a/rtl/cuesta_reset_sync.sv b/rtl/cuesta_reset_sync.sv
 diff -ruN a/rtl/cuesta_syndrome.sv b/rtl/cuesta_syndrome.sv
 --- a/rtl/cuesta_syndrome.sv
 +++ b/rtl/cuesta_syndrome.sv
-@@ -57,6 +57,8 @@
+@@ -85,7 +85,10 @@
    end
  
-   // Frame the beats
-+  // A first beat that waits under hold closes the open codeword, which can never be completed, so that the decoder
-+  // drains and the clear can start.
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       open <= 1'b0;
-@@ -70,6 +72,8 @@
-       open <= !last_beat;
-       last_beat <= (beat_count == (code ? 8'd130 : 8'd134));
-       beat_count <= beat_count + 8'd1;
-+    end else if (hold && beat_valid && beat_first) begin
-+      open <= 1'b0;
-     end
-   end
- 
+   // Hand the closing beat's Horner result straight to the solver
+-  assign busy = open;
++  // Report empty while a first beat waits under hold
++  // The open codeword can then never be completed, and the first beat, taken once the hold ends, abandons it. So the
++  // decoder drains and a clear can start.
++  assign busy = open && !(hold && beat_valid && beat_first);
+   assign done = extend && last_beat;
+   assign syndromes = horner;
+   assign done_code = code;
