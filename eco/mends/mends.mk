@@ -18,6 +18,7 @@ $(MENDS_COPY)/design.json: $(UNC_COPY)/design.json $(MENDS_PATCHES) $(SAT_SOURCE
 	for patch in $(MENDS_PATCHES); do \
 	  patch -d $(MENDS_COPY) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+	chmod +x $(MENDS_COPY)/tb/unit/*.sh
 	python3 $(SAT_SOURCE)/copy_design.py $@ $(MENDS_COPY) > $(MENDS_COPY)/design_from_root.json
 
 eco-mends-copy: $(MENDS_COPY)/design.json
