@@ -69,6 +69,8 @@ function_lane() {
 release_lane() {
   step release_copy make --no-print-directory eco-mends-copy
   step release_unit_bins build/eco_mends/tb/unit/run_bins_unit.sh 1
+  step release_unit_decoder build/eco_mends/tb/unit/run_decoder_unit.sh
+  step release_unit_clocks build/eco_mends/tb/unit/run_clocks_unit.sh 1
   step release_unit_resets build/eco_mends/tb/unit/run_resets_unit.sh
   step release_function signoff_step signoff/cuesta_jta_mends.toml build/ci/release \
     --only lock,design,bench,coverage,mutants
@@ -84,7 +86,8 @@ passed=0
 failed=0
 missed=()
 for name in unit_decoder unit_bins unit_clocks function sram_timing flow flow_checks four_state scan_shift early \
-            floorplan_check_fails spare_cells release_copy release_unit_bins release_unit_resets release_function; do
+            floorplan_check_fails spare_cells release_copy release_unit_bins release_unit_decoder release_unit_clocks \
+            release_unit_resets release_function; do
   echo "=== $name log"
   cat "$logs/$name.log" 2>/dev/null
   if [ -f "$logs/$name.result" ] && [ "$(cut -d' ' -f1 "$logs/$name.result")" = passed ]; then
