@@ -66,7 +66,8 @@ $(MENDS_RESULTS)/6_0_changed.odb: $(UNC_RESULTS)/6_final.odb $(MENDS_SOURCE)/eco
 
 # Route the change
 # As release 1.4's route step: a neighbour that the router leaves a violation against is freed and the change routed
-# again, up to three attempts, and the routed nets are spliced into the layout.
+# again, and the routed nets are spliced into the layout. A trial on release 1.3's routed database before its closure
+# ECO needed three attempts and freed five neighbours, so this change allows five.
 MENDS_ROUTE_ENV = UNC_CHANGED_DB=$(MENDS_RESULTS)/6_0_changed.odb UNC_TOUCHED=$(MENDS_RESULTS)/touched.txt \
                   UNC_FREE=$(MENDS_RESULTS)/free_nets.txt UNC_MARKS=$(MENDS_RESULTS)/marks.txt \
                   UNC_RESULTS=$(MENDS_RESULTS) UNC_REPORTS=$(MENDS_REPORTS) UNC_ROUTE_END_ITERATION=12
@@ -74,14 +75,14 @@ $(MENDS_RESULTS)/6_final.odb: $(MENDS_RESULTS)/6_0_changed.odb $(UNC_SOURCE)/eco
                               $(UNC_SOURCE)/splice_routes.py
 	rm -f $@ $(MENDS_RESULTS)/6_0_routed.def $(MENDS_RESULTS)/free_nets.txt
 	touch $(MENDS_RESULTS)/free_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  $(MENDS_ROUTE_ENV) UNC_ROUTE_STEP=hold \
 	    $(ORFS_MENDS) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_hold_$$attempt \
 	    || exit 1; \
 	  $(MENDS_ROUTE_ENV) UNC_ROUTE_STEP=route \
 	    $(ORFS_MENDS) run RUN_SCRIPT=$(CURDIR)/$(UNC_SOURCE)/eco_uncorrectable_route.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt \
 	    && break; \
-	  test $$attempt -lt 3 || exit 1; \
+	  test $$attempt -lt 5 || exit 1; \
 	  nets=$$(sed -n 's/^\s*srcs: //p' $(MENDS_REPORTS)/6_0_route_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
 	    | grep -vxF -f $(MENDS_RESULTS)/touched.txt | grep -vxF -f $(MENDS_RESULTS)/free_nets.txt); \
 	  test -n "$$nets" || exit 1; \
@@ -138,7 +139,8 @@ own-checks-mends: $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	exit $$status
 
 # Worst paths of the change
-# release 1.4's path report on this change's spares and the nets of its endpoints, from sign-off's extraction.
+# The worst setup path at the slow corner and hold path at the fast corner through each new net, in each mode, from
+# sign-off's own extraction of the changed database. Each mode and corner gets a session of its own.
 MENDS_PATHS = $(MENDS_WORK)/change_paths
 MENDS_SIGNOFF = build/signoff/cuesta_jta_mends
 .PHONY: change-paths-mends
@@ -150,9 +152,8 @@ change-paths-mends:
 	    log=$(MENDS_PATHS)/$${mode}_$${corner%%:*}.log; \
 	    PATHS_DB=$(MENDS_RESULTS)/6_final.odb PATHS_SDC=$(MENDS_LAYOUT_CONSTRAINTS)/cuesta_jta_$$mode.sdc \
 	      PATHS_SPEF=$(MENDS_SIGNOFF)/parasitics/$${corner#*:}.spef PATHS_CORNER=$${corner%%:*} PATHS_MODE=$$mode \
-	      PATHS_ROLES=$(MENDS_RESULTS)/roles.txt \
-	      timeout 1200 openroad -exit -no_init -threads 1 $(UNC_SOURCE)/report_change_paths.tcl > $$log 2>&1 || status=1; \
-	    grep "^Change paths" $$log || { echo "FAIL no change paths in $$log"; status=1; }; \
+	      timeout 1200 openroad -exit -no_init -threads 1 $(MENDS_SOURCE)/report_change_paths.tcl > $$log 2>&1 || status=1; \
+	    grep "^Change paths .* worst" $$log || { echo "FAIL no change paths in $$log"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
