@@ -670,3 +670,76 @@ the trial layout t1 started.
      - The route step frees such a neighbour and routes it with the change, and the record lists it. The wire check
        holds it to release 1.3's wiring and fails, which ``signoff/pending`` lists as ``wire_hold_uncorrectable``.
      - ``tests/wire_hold`` on r52's DEF: fails on this net alone, listed. Open.
+
+Release 1.5: reset crossings and the clear after a cut codeword
+---------------------------------------------------------------
+
+Three faults were found in released 1.4: a clear that never ends when it meets a partly transferred codeword, and
+two places where a flop of one reset takes data from a flop that the other reset clears asynchronously. The mends
+and the metal-only plan (specification, Release 1.5 metal-only change) were then read against the requirements,
+the released benches and release 1.3's databases, with a trial of the change on release 1.3's routed database before
+its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - Row
+     - Finding
+     - Severity
+     - Mend
+     - Test or run
+   * - F1
+     - Under a clear, the syndrome unit refuses a first beat but keeps its codeword open, waiting for beats that
+       cannot come. The decoder never reports idle, zeroing never starts, and the slave answers every bin access
+       with ERROR until ``rst_n``.
+     - serious
+     - The syndrome unit reports itself empty while a first beat waits under hold. The first beat, taken after the
+       clear, starts the next codeword and abandons the open one.
+     - Bench run ``clear`` of the release 1.5 copy (12 cut-codeword rounds, each of which hangs on release 1.4's
+       copy), and the decoder unit bench's cut-codeword part.
+   * - F2
+     - The slave's bus flops, which ``ahb_hresetn`` resets, decode their next state from the hclk copy of
+       ``rst_n``, which that reset clears between edges. Each flop can resolve the fall on its own, leaving
+       HREADYOUT low in the idle state (the fabric stalls) or giving a one-cycle ERROR. The core's read value,
+       cleared by ``rst_n``, meets the bus flops in the same way at a completing bin read.
+     - serious
+     - The hclk copy of ``rst_n`` asserts at an hclk edge (``ASSERT_ON_EDGE``) and resets MODE, CODE, the clear
+       request, the codeword count and the slave's other core-side flops. ``op_rdata`` has no reset.
+     - ``tb/unit/run_resets_unit.sh`` of the copy (four-state reset window at the address phase, launch and
+       completion edges), and the clocks unit bench's check of the hclk copy's assertion edge.
+   * - F3
+     - The operation fields and the request toggle, reset by ``rst_n``, load on a launch decoded from the bus state
+       and take the address-phase registers, all of which ``ahb_hresetn`` clears between edges. 45 flops resolve the
+       fall on their own, so a mixed operation can reach the core. The register write strobe and index feed MODE,
+       CODE and the clear request in the same way, and the index clears to MODE's.
+     - serious
+     - The address-phase registers have no reset, the fields load whenever no operation is outstanding, and only
+       the request toggle reads the launch.
+     - ``tb/unit/run_resets_unit.sh`` (launch and register-write edges).
+   * - F4
+     - The syndrome's flops lie 240 to 310 um from the nearest spare cluster. A mend in ``open``'s next state
+       needs a new wire of that length into its D pin (0.2262 um2), which may hold only about 226 um on one layer
+       under the antenna rule, the fault that release 1.4's row U3 met at 520 um.
+     - high
+     - Mask the syndrome's busy at the decoder's idle NOR4, beside cluster ``lower_left_2``, and start each long
+       new net at a flop's unused ``Q_N`` and end it on a BUF8, an XNOR input or a mux select.
+     - Trial on release 1.3's routed database: the route step's antenna check 0 nets.
+   * - F5
+     - The released decoder and clocks unit benches check the old behaviour: idle stays low while a cut codeword
+       is open under hold, and the hclk copy of ``rst_n`` asserts at once. They fail on the mended design.
+     - medium
+     - The copy's testbench patch changes those two checks to the new rules, and each new check fails on release
+       1.4's copy. The locked benches stay as they are and pass on release 1.0's sources in CI.
+     - The copy's four unit benches in CI's release lane.
+   * - F6
+     - A separate bench run for the cut codewords takes the bench to 13 runs, over sign-off's 12.
+     - medium
+     - The cut-codeword rounds end the ``clear`` run.
+     - Sign-off design and bench on the release 1.5 configuration.
+   * - F7
+     - The route step holds every other wire, and with release 1.4's three attempts the trial freed five
+       neighbours (two scan enable nets) before it routed clean.
+     - medium
+     - Up to five attempts. Each freed neighbour is listed by ``tests/wire_hold``.
+     - Trial: clean after three attempts.

@@ -169,3 +169,18 @@ views-mends: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	$(MENDS_VIEWS_MAKE) views
 pin-table-mends: | $(UNC_LAYOUT_CONSTRAINTS)/cuesta_jta_flow.sdc
 	$(MENDS_VIEWS_MAKE) pin-table
+
+# Picture of the change
+# The taken spares (magenta) and the routed wires of the change (cyan) over the dimmed routed layout, in the window
+# that holds the AHB slave's cluster, the syndrome's flops and the decoder's idle term. Release 1.4's scripts draw it.
+MENDS_IMAGE_WINDOW ?= 60 60 900 1260
+.PHONY: image-mends
+image-mends: $(MENDS_RESULTS)/6_final.gds
+	CHANGE_DB=$(MENDS_RESULTS)/6_final.odb CHANGE_ROLES=$(MENDS_RESULTS)/roles.txt \
+	  CHANGE_NETS=$(MENDS_RESULTS)/routed_nets.txt CHANGE_SPARES=$(MENDS_RESULTS)/change_spares.txt \
+	  CHANGE_WIRES=$(MENDS_RESULTS)/change_wires.txt \
+	  openroad -exit -no_init -threads 1 $(UNC_SOURCE)/change_boxes.tcl
+	IMAGE_GDS=$(MENDS_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  CHANGE_SPARES=$(MENDS_RESULTS)/change_spares.txt CHANGE_WIRES=$(MENDS_RESULTS)/change_wires.txt \
+	  IMAGE_WINDOW="$(MENDS_IMAGE_WINDOW)" IMAGE_PNG=$(MENDS_RESULTS)/change_mends.png \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(UNC_SOURCE)/change_image.py
