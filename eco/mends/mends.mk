@@ -24,10 +24,14 @@ $(MENDS_COPY)/design.json: $(UNC_COPY)/design.json $(MENDS_PATCHES) $(SAT_SOURCE
 eco-mends-copy: $(MENDS_COPY)/design.json
 
 # Synthesis of the patched RTL
-# Release 1.4's synthesis of the patched copy, with release 1.4's constraints, in a work folder of its own.
+# Release 1.4's synthesis of the patched copy, with release 1.4's constraints, in a work folder of its own. It waits
+# for the copy itself and starts from nothing, since the flow's own synthesis rule follows the project's sources, not
+# the copy's, so that a changed patch reaches it.
 MENDS_SYNTH_RESULTS = $(MENDS_WORK)/results/ihp-sg13g2/cuesta_jta/mends_synth
-$(MENDS_SYNTH_RESULTS)/1_2_yosys.v: $(MENDS_SOURCE)/rtl.patch $(UNC_SOURCE)/rtl.patch $(RTL) | $(UNC_SDC) \
-                                    $(MENDS_COPY)/design.json
+$(MENDS_SYNTH_RESULTS)/1_2_yosys.v: $(MENDS_COPY)/design.json $(MENDS_SOURCE)/rtl.patch $(UNC_SOURCE)/rtl.patch $(RTL) \
+                                    | $(UNC_SDC)
+	rm -rf $(MENDS_SYNTH_RESULTS) $(MENDS_WORK)/logs/ihp-sg13g2/cuesta_jta/mends_synth \
+	  $(MENDS_WORK)/objects/ihp-sg13g2/cuesta_jta/mends_synth
 	$(GATED_MAKE) WORK_HOME=$(MENDS_WORK) FLOW_VARIANT=mends_synth SDC_FILE=$(UNC_SDC) \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(MENDS_FILES))" synth
 

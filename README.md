@@ -86,18 +86,20 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 | Command | What it does |
 |---|---|
-| `make signoff` | builds release 1.3 from synthesis in `build/spares` with its closure ECO, then the release 1.4 change on it in `build/uncorrectable`, and judges release 1.4 (also `make signoff-1.4`) |
+| `make signoff` | builds release 1.3 from synthesis in `build/spares` with its closure ECO, then the release 1.4 change on it in `build/uncorrectable` and the release 1.5 change on that in `build/mends`, and judges release 1.5 (also `make signoff-1.5`) |
+| `make signoff-1.4` | builds releases 1.3 and 1.4 and judges release 1.4 |
 | `make signoff-1.3`, `make signoff-1.2` | builds and judges release 1.3 (with release 1.2, which its frozen check reads) or release 1.2 (with release 1.1) |
 | `make signoff-1.1`, `make signoff-1.0` | builds release 1.0 and its closure ECO, then for 1.1 the release 1.1 ECO, and runs the sign-off and own checks of each |
 | `make signoff-verdict` | the verdict from the logs in `build/signoff_logs` as they stand |
-| `make uncorrectable-eco`, `make spares-eco`, `make gated-eco`, `make eco-saturation`, `make eco` | the database alone of release 1.4 (on release 1.3's), 1.3, 1.2, 1.1 or 1.0 |
-| `make own-checks-uncorrectable`, `make own-checks-spares`, `make own-checks-gated`, `make own-checks-saturation`, `tests/run_own_checks.sh [CHECK ...]` | the own checks on the database of release 1.4, 1.3, 1.2, 1.1 or 1.0 |
-| `make change-paths-uncorrectable`, `make image-uncorrectable` | the worst paths into the change's endpoints from sign-off's extraction, and the picture of its spares and wires |
-| `make views-uncorrectable pin-table-uncorrectable`, `make views-spares pin-table-spares`, `make views-gated pin-table-gated GATED_VIEWS_RUN=r45`, `make views-saturation`, `make views pin-table` | the hand-off views of release 1.4, 1.3, 1.2, 1.1 or 1.0 (GDS, LEF, netlists, SPEF, mode SDCs and a Liberty model per mode and corner, each model checked against the flat block) and the tables of the pin and timing sheet |
+| `make mends-eco`, `make uncorrectable-eco`, `make spares-eco`, `make gated-eco`, `make eco-saturation`, `make eco` | the database alone of release 1.5 (on release 1.4's), 1.4 (on release 1.3's), 1.3, 1.2, 1.1 or 1.0 |
+| `make own-checks-mends`, `make own-checks-uncorrectable`, `make own-checks-spares`, `make own-checks-gated`, `make own-checks-saturation`, `tests/run_own_checks.sh [CHECK ...]` | the own checks on the database of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 |
+| `make change-paths-mends`, `make image-mends`, `make change-paths-uncorrectable`, `make image-uncorrectable` | for release 1.5 or 1.4, the worst paths through the change's new nets (1.5) or into its endpoints (1.4) from sign-off's extraction, and the picture of its spares and wires |
+| `make views-mends pin-table-mends`, `make views-uncorrectable pin-table-uncorrectable`, `make views-spares pin-table-spares`, `make views-gated pin-table-gated GATED_VIEWS_RUN=r45`, `make views-saturation`, `make views pin-table` | the hand-off views of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 (GDS, LEF, netlists, SPEF, mode SDCs and a Liberty model per mode and corner, each model checked against the flat block) and the tables of the pin and timing sheet |
 | `make check-setup-spares check-floorplan-spares`, `make check-spares-fails` | the constraint and floorplan checks on release 1.3's placements, and their bad inputs |
 | `make metal-eco`, `make metal-eco-check` | the worked metal-only change on a release 1.3 database, and the comparison of its base layers |
 | `make image-spares`, `make image-clock-spares`, `make image-clock-gated`, `make image-clock` | the routed layout and core_clk tree pictures |
-| `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones |
+| `tb/run_bench.sh [RUN ...]` | the top-level testbench in Verilator, every run or the named ones (release 1.0's sources; each release's patched copy in `build/eco_*` has its own) |
+| `build/eco_mends/tb/unit/run_resets_unit.sh [SEED ...]` | release 1.5's reset-window unit bench in Icarus, after `make eco-mends-copy` |
 | `tests/mutant_proofs/run.sh` | a property proof (SymbiYosys, abc pdr) that the Chien search is busy only with valid flags, which makes a mutant of the bins' idle term harmless, and the reversed property, which must fail; run by hand, not in CI |
 
 A judged release gets `signoff run` on its configuration (`signoff/cuesta_jta_gated.toml` for release 1.2,
