@@ -35,6 +35,24 @@ cuesta_jta_gated,setup_slack_ns,0.405321
 cuesta_jta_gated,synth_cells,27551
 cuesta_jta_gated,timed_endpoints,29949
 cuesta_jta_gated,wire_length_um,3.22982e+06
+cuesta_jta_mends,bench_bin_latency,231
+cuesta_jta_mends,bench_cw_cycles_528,132
+cuesta_jta_mends,bench_cw_cycles_544,135.9
+cuesta_jta_mends,bench_stream_end_ns,212524
+cuesta_jta_mends,bench_stream_start_ns,2574.1
+cuesta_jta_mends,cell_area_um2,782099
+cuesta_jta_mends,core_area_um2,2.7263e+06
+cuesta_jta_mends,die_area_um2,2.80053e+06
+cuesta_jta_mends,excepted_endpoints,752
+cuesta_jta_mends,exceptions,34
+cuesta_jta_mends,hold_slack_ns,0.036899
+cuesta_jta_mends,max_delays_ns,34.8021
+cuesta_jta_mends,period_ns,7.5294
+cuesta_jta_mends,power_mw,67.7479
+cuesta_jta_mends,setup_slack_ns,0.480263
+cuesta_jta_mends,synth_cells,28094
+cuesta_jta_mends,timed_endpoints,29815
+cuesta_jta_mends,wire_length_um,3.23887e+06
 cuesta_jta_saturation,bench_bin_latency,231
 cuesta_jta_saturation,bench_cw_cycles_528,132
 cuesta_jta_saturation,bench_cw_cycles_544,135.9

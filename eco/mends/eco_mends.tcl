@@ -243,8 +243,9 @@ set open_flop [register u_decoder.u_syndrome.open]
 set valid_flop [free_q_n [register u_fifo.beat_valid]]
 
 # Release the reset pins of the flops that lose their reset
-# Each pin moves from its reset net to a constant high. The constants come from the spare tie-high cell and the
-# spare inverters, whose inputs are tied low, of the cluster nearest each group of eight pins.
+# Each pin moves from its reset net to a constant high. The constants come from spare inverters, whose inputs stay
+# on their tie-low nets, of the cluster nearest each group of eight pins. The spare tie-high cell is left alone: it
+# has no pin connected, so sign-off's frozen check counts it as added once it drives a net (r56).
 set release_flops [concat $edge_stage $address_flops $read_flops]
 foreach flop $release_flops {
   if {[pin_net $flop RESET_B] eq "NULL"} {
@@ -253,9 +254,6 @@ foreach flop $release_flops {
 }
 set constant_count 0
 proc constant_driver {cluster} {
-  if {[free_count $cluster sg13g2_tiehi] > 0} {
-    return [list [take $cluster sg13g2_tiehi reset_off_$::constant_count] L_HI]
-  }
   if {[free_count $cluster sg13g2_inv_1] > 0} {
     return [list [take $cluster sg13g2_inv_1 reset_off_$::constant_count] Y]
   }
@@ -263,7 +261,7 @@ proc constant_driver {cluster} {
 }
 set room [dict create]
 dict for {cluster insts} $spares {
-  dict set room $cluster [expr {([free_count $cluster sg13g2_tiehi] + [free_count $cluster sg13g2_inv_1]) * $fanout_limit}]
+  dict set room $cluster [expr {[free_count $cluster sg13g2_inv_1] * $fanout_limit}]
 }
 set groups [dict create]
 foreach flop $release_flops {
@@ -289,7 +287,7 @@ dict for {cluster flops} $groups {
   for {set first 0} {$first < [llength $flops]} {incr first $fanout_limit} {
     lassign [constant_driver $cluster] inst pin
     if {$inst eq ""} {
-      fail "cluster $cluster has no tie-high or inverter left for the reset pins"
+      fail "cluster $cluster has no inverter left for the reset pins"
     }
     set net [new_net mends_reset_off_$constant_count]
     incr constant_count

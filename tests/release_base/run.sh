@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilt release 1.3 database
+# Rebuilt base database of a release
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -30,10 +30,10 @@ actual=$(sha256sum "$def" | awk '{ print $1 }')
 echo "release base: $def"
 echo "release base: SHA-256 $actual, released $expected"
 if [ "$actual" = "$expected" ]; then
-  echo "release base: the rebuilt release 1.3 database equals the released one"
+  echo "release base: the rebuilt database equals the released one"
   echo "1 passed, 0 failed"
   exit 0
 fi
-echo "release base: the rebuilt release 1.3 database differs from the released one"
+echo "release base: the rebuilt database differs from the released one"
 echo "0 passed, 1 failed"
 exit 1

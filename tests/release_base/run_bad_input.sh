@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilt release 1.3 database, bad input
+# Rebuilt base database of a release, bad input
 
 set -u
 cd "$(dirname "$0")/../.."
