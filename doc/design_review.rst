@@ -743,3 +743,11 @@ its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
      - medium
      - Up to five attempts. Each freed neighbour is listed by ``tests/wire_hold``.
      - Trial: clean after three attempts.
+   * - F8
+     - The patched synthesis, which the proof netlist copies its cones from, waited for the patched copy only as an
+       order-only prerequisite, and the flow's own synthesis rule follows the project's sources. A changed RTL
+       patch therefore left the synthesis of the copy taken before it. In r56 sign-off's equiv found 66 registers
+       behind the idle term different and gatesim hung bench run ``clear`` on ``files.synth``, while rtl passed.
+     - high
+     - The synthesis rule depends on the copy and removes its work folder first.
+     - r56: equiv 6 of 6 and gatesim pass on the rebuilt proof netlist.
