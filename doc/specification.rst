@@ -1,108 +1,3 @@
-
-Release 1.5 metal-only change
------------------------------
-
-Release 1.5 mends three faults of release 1.4 in the metal layers of its released database: a clear that never
-ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave. Every cell of release
-1.4 keeps its master and place, and the change takes 16 more spare cells. The RTL and testbench changes are patches
-in ``eco/mends`` that make applies to a copy of release 1.4's sources (``make eco-mends-copy``).
-
-Function
-~~~~~~~~
-
-The syndrome unit reports itself empty while a first beat waits under hold (section Syndromes):
-
-.. code-block:: systemverilog
-
-   assign busy = open && !(hold && beat_valid && beat_first);
-
-The hclk copy of ``rst_n`` asserts at an hclk edge (section Resets), so that the slave's bus flops never read it
-between edges. The slave's register index, bin write flag and bin address, and the bin engine's read value
-``op_rdata``, lose their resets. The operation fields load whenever no operation is outstanding, and the request
-toggle alone takes the launch:
-
-.. code-block:: systemverilog
-
-   end else if (!op_outstanding) begin
-     op_req_toggle <= op_req_toggle ^ op_launch;
-     op_write <= bin_write_q;
-
-Gates in spare types
-~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Equation
-     - Spare
-   * - ``mends_reset_off_N``
-     - constant 1 on the reset pins of the 48 flops that lose their reset, eight to a net
-     - ``sg13g2_tiehi``, or ``sg13g2_inv_1`` with its input on its tie-low net
-   * - ``mends_field_enable``
-     - XNOR2(``op_req_toggle`` ``Q_N``, ``u_op_ack_sync`` second stage ``Q_N``), to the field clock gate's GATE
-     - ``sg13g2_xnor2_1``
-   * - ``mends_toggle_next``
-     - XNOR2(``op_req_toggle`` ``Q_N``, ``op_launch``), to the toggle's D
-     - ``sg13g2_xnor2_1``
-   * - ``mends_hold_arrived``, ``mends_first_arrived``
-     - BUF(``hold`` ``Q_N``), BUF(``beat_first`` ``Q_N``)
-     - ``sg13g2_buf_8``
-   * - ``mends_hold_first``
-     - NOR2(``hold_arrived``, ``first_arrived``), that is ``hold && beat_first``
-     - ``sg13g2_nor2_1``
-   * - ``mends_first_waiting``
-     - MUX2(A0 = ``hold_first``, A1 = 0, S = ``beat_valid`` ``Q_N``)
-     - ``sg13g2_mux2_1``
-   * - ``mends_open_arrived``
-     - XNOR2(``open`` ``Q_N``, 0), that is ``open``
-     - ``sg13g2_xnor2_1``
-   * - ``mends_busy_masked``
-     - MUX2(A0 = ``open_arrived``, A1 = 0, S = ``first_waiting``)
-     - ``sg13g2_mux2_1``
-   * - ``mends_busy_arrived``
-     - BUF(``busy_masked``), beside the decoder's idle NOR4, whose busy input it takes
-     - ``sg13g2_buf_8``
-
-The constant inputs are the spares' own tie-low nets. The toggle's old inverter keeps its input, and its output net
-is removed, as are reset nets that the change leaves without a load. The syndrome's flops lie 240 to 310 um from the
-nearest cluster (``solver_1``) and the idle NOR4 about 500 um further, beside ``lower_left_2``. Every long new net
-therefore starts at a flop's unused ``Q_N`` and ends on a large input gate: a BUF8 (0.7254 um2), an XNOR input
-(0.4342 um2) or a mux select (0.4069 um2), which under the antenna rule of 200 may hold 145, 87 or 81 um2 of one
-layer, 400 to 725 um at 0.2 um width. The script ``eco/mends/eco_mends.tcl`` finds the registers by their RTL
-names, the field flops' clock gate through the clock tree, and the idle term as the one load of ``open``'s net whose
-cone reaches the clear sequence, and it stops if any is missing or any ``Q_N`` is taken.
-
-The estimate of nets rerouted, written before the first run on release 1.4's database, is 45: on release 1.3's clock
-tree database the change touches 41 nets (19 new nets, the constants' 7 among them, 9 reset nets, ``op_launch``,
-the toggle's old next state, ``open``'s buffered net and 6 tie nets), and a few neighbours may be freed for the
-router. The release's goal is twice that, at most 90. The route step is release 1.4's, with every other wire held,
-and ``tests/wire_hold`` compares every net outside the change with release 1.4.
-
-Tests
-~~~~~
-
-The bench run ``clear`` of the release 1.5 copy ends with codewords cut after 30 to 126 beats, and codewords of
-132 beats decoded as RS(544,514) after a CODE write, each with a clear requested while the cut codeword is in
-transfer. The unit bench ``tb/unit/run_resets_unit.sh`` of the copy drives
-``rst_n`` or ``ahb_hresetn`` unknown across one hclk edge in Icarus and lets every flop left unknown settle to a
-random value of its own, then checks the AHB-Lite response, the operation that reaches the core and the
-registers. The copy's decoder unit bench expects the decoder to report empty while a first beat waits under hold,
-and its clocks unit bench expects the hclk copy of ``rst_n`` at the first hclk rising edge after the fall. All four
-fail on release 1.4's copy.
-
-Scan
-~~~~
-
-No flop is taken, so the chains are release 1.4's. The new gates are neither controlled nor observed by scan, and
-the 48 flops that lose their reset no longer test their reset pins, about 160 stuck-at faults in all.
-
-Limits of the change
-~~~~~~~~~~~~~~~~~~~~
-
-The change aims at 0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own
-paths, and at release 1.4's figures of skew, insertion delay and worst hold for the block. The stage flop that the
-floorplan check finds 71.0 um from its edge, and release 1.3's hold margin at bank 4's SRAM, stay as they are.
 CUESTA-JTA specification
 ========================
 
@@ -1071,3 +966,108 @@ cone is at most five gate levels from registers in the burst tracker and the bin
 delay cell and three gates from the synchronizer, so the change aims at 0.3 ns of setup slack at the slow corner
 and 50 ps of hold slack at the fast corner on its own paths, and at the release 1.3 figures of skew, insertion
 delay and worst hold (+0.037 ns) for the block.
+
+Release 1.5 metal-only change
+-----------------------------
+
+Release 1.5 mends three faults of release 1.4 in the metal layers of its released database: a clear that never
+ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave. Every cell of release
+1.4 keeps its master and place, and the change takes 16 more spare cells. The RTL and testbench changes are patches
+in ``eco/mends`` that make applies to a copy of release 1.4's sources (``make eco-mends-copy``).
+
+Function
+~~~~~~~~
+
+The syndrome unit reports itself empty while a first beat waits under hold (section Syndromes):
+
+.. code-block:: systemverilog
+
+   assign busy = open && !(hold && beat_valid && beat_first);
+
+The hclk copy of ``rst_n`` asserts at an hclk edge (section Resets), so that the slave's bus flops never read it
+between edges. The slave's register index, bin write flag and bin address, and the bin engine's read value
+``op_rdata``, lose their resets. The operation fields load whenever no operation is outstanding, and the request
+toggle alone takes the launch:
+
+.. code-block:: systemverilog
+
+   end else if (!op_outstanding) begin
+     op_req_toggle <= op_req_toggle ^ op_launch;
+     op_write <= bin_write_q;
+
+Gates in spare types
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Equation
+     - Spare
+   * - ``mends_reset_off_N``
+     - constant 1 on the reset pins of the 48 flops that lose their reset, eight to a net
+     - ``sg13g2_tiehi``, or ``sg13g2_inv_1`` with its input on its tie-low net
+   * - ``mends_field_enable``
+     - XNOR2(``op_req_toggle`` ``Q_N``, ``u_op_ack_sync`` second stage ``Q_N``), to the field clock gate's GATE
+     - ``sg13g2_xnor2_1``
+   * - ``mends_toggle_next``
+     - XNOR2(``op_req_toggle`` ``Q_N``, ``op_launch``), to the toggle's D
+     - ``sg13g2_xnor2_1``
+   * - ``mends_hold_arrived``, ``mends_first_arrived``
+     - BUF(``hold`` ``Q_N``), BUF(``beat_first`` ``Q_N``)
+     - ``sg13g2_buf_8``
+   * - ``mends_hold_first``
+     - NOR2(``hold_arrived``, ``first_arrived``), that is ``hold && beat_first``
+     - ``sg13g2_nor2_1``
+   * - ``mends_first_waiting``
+     - MUX2(A0 = ``hold_first``, A1 = 0, S = ``beat_valid`` ``Q_N``)
+     - ``sg13g2_mux2_1``
+   * - ``mends_open_arrived``
+     - XNOR2(``open`` ``Q_N``, 0), that is ``open``
+     - ``sg13g2_xnor2_1``
+   * - ``mends_busy_masked``
+     - MUX2(A0 = ``open_arrived``, A1 = 0, S = ``first_waiting``)
+     - ``sg13g2_mux2_1``
+   * - ``mends_busy_arrived``
+     - BUF(``busy_masked``), beside the decoder's idle NOR4, whose busy input it takes
+     - ``sg13g2_buf_8``
+
+The constant inputs are the spares' own tie-low nets. The toggle's old inverter keeps its input, and its output net
+is removed, as are reset nets that the change leaves without a load. The syndrome's flops lie 240 to 310 um from the
+nearest cluster (``solver_1``) and the idle NOR4 about 500 um further, beside ``lower_left_2``. Every long new net
+therefore starts at a flop's unused ``Q_N`` and ends on a large input gate: a BUF8 (0.7254 um2), an XNOR input
+(0.4342 um2) or a mux select (0.4069 um2), which under the antenna rule of 200 may hold 145, 87 or 81 um2 of one
+layer, 400 to 725 um at 0.2 um width. The script ``eco/mends/eco_mends.tcl`` finds the registers by their RTL
+names, the field flops' clock gate through the clock tree, and the idle term as the one load of ``open``'s net whose
+cone reaches the clear sequence, and it stops if any is missing or any ``Q_N`` is taken.
+
+The estimate of nets rerouted, written before the first run on release 1.4's database, is 45: on release 1.3's clock
+tree database the change touches 41 nets (19 new nets, the constants' 7 among them, 9 reset nets, ``op_launch``,
+the toggle's old next state, ``open``'s buffered net and 6 tie nets), and a few neighbours may be freed for the
+router. The release's goal is twice that, at most 90. The route step is release 1.4's, with every other wire held,
+and ``tests/wire_hold`` compares every net outside the change with release 1.4.
+
+Tests
+~~~~~
+
+The bench run ``clear`` of the release 1.5 copy ends with codewords cut after 30 to 126 beats, and codewords of
+132 beats decoded as RS(544,514) after a CODE write, each with a clear requested while the cut codeword is in
+transfer. The unit bench ``tb/unit/run_resets_unit.sh`` of the copy drives
+``rst_n`` or ``ahb_hresetn`` unknown across one hclk edge in Icarus and lets every flop left unknown settle to a
+random value of its own, then checks the AHB-Lite response, the operation that reaches the core and the
+registers. The copy's decoder unit bench expects the decoder to report empty while a first beat waits under hold,
+and its clocks unit bench expects the hclk copy of ``rst_n`` at the first hclk rising edge after the fall. All four
+fail on release 1.4's copy.
+
+Scan
+~~~~
+
+No flop is taken, so the chains are release 1.4's. The new gates are neither controlled nor observed by scan, and
+the 48 flops that lose their reset no longer test their reset pins, about 160 stuck-at faults in all.
+
+Limits of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change aims at 0.3 ns of setup slack at the slow corner and 50 ps of hold slack at the fast corner on its own
+paths, and at release 1.4's figures of skew, insertion delay and worst hold for the block. The stage flop that the
+floorplan check finds 71.0 um from its edge, and release 1.3's hold margin at bank 4's SRAM, stay as they are.
