@@ -678,7 +678,7 @@ Three faults were found in released 1.4: a clear that never ends when it meets a
 two places where a flop of one reset takes data from a flop that the other reset clears asynchronously. The mends
 and the metal-only plan (specification, Release 1.5 metal-only change) were then read against the requirements,
 the released benches and release 1.3's databases, with a trial of the change on release 1.3's routed database before
-its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
+its closure ECO. Rows F1 to F3 are the faults, F4 to F7 come from that reading, and F8 and F9 from run r56.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +697,8 @@ its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
      - The syndrome unit reports itself empty while a first beat waits under hold. The first beat, taken after the
        clear, starts the next codeword and abandons the open one.
      - Bench run ``clear`` of the release 1.5 copy (12 cut-codeword rounds, each of which hangs on release 1.4's
-       copy), and the decoder unit bench's cut-codeword part.
+       copy), and the decoder unit bench's cut-codeword part. r56: the run passes in both sign-off runs of the
+       final build.
    * - F2
      - The slave's bus flops, which ``ahb_hresetn`` resets, decode their next state from the hclk copy of
        ``rst_n``, which that reset clears between edges. Each flop can resolve the fall on its own, leaving
@@ -724,7 +725,8 @@ its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
      - high
      - Mask the syndrome's busy at the decoder's idle NOR4, beside cluster ``lower_left_2``, and start each long
        new net at a flop's unused ``Q_N`` and end it on a BUF8, an XNOR input or a mux select.
-     - Trial on release 1.3's routed database: the route step's antenna check 0 nets.
+     - Trial on release 1.3's routed database: the route step's antenna check 0 nets. r56: 0 nets over the rule
+       in both builds, and sign-off's antenna check passes.
    * - F5
      - The released decoder and clocks unit benches check the old behaviour: idle stays low while a cut codeword
        is open under hold, and the hclk copy of ``rst_n`` asserts at once. They fail on the mended design.
@@ -742,7 +744,8 @@ its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
        neighbours (two scan enable nets) before it routed clean.
      - medium
      - Up to five attempts. Each freed neighbour is listed by ``tests/wire_hold``.
-     - Trial: clean after three attempts.
+     - Trial: clean after three attempts. r56: the same five freed and clean after three attempts in both builds,
+       listed as ``wire_hold_mends``.
    * - F8
      - The patched synthesis, which the proof netlist copies its cones from, waited for the patched copy only as an
        order-only prerequisite, and the flow's own synthesis rule follows the project's sources. A changed RTL
@@ -751,3 +754,10 @@ its closure ECO. Rows F1 to F3 are the faults, F4 to F8 come from that reading.
      - high
      - The synthesis rule depends on the copy and removes its work folder first.
      - r56: equiv 6 of 6 and gatesim pass on the rebuilt proof netlist.
+   * - F9
+     - A spare tie-high cell has no pin connected in the released database, so sign-off's frozen check counts one
+       that drives a net as an added cell. r56's first build took three as constants for the reset pins and failed
+       the goal ``cells_added`` with 3.
+     - high
+     - The constants come from spare inverters whose inputs stay on their tie-low nets.
+     - r56's final build: cells added 0, goals 12 of 12 in both sign-off runs.

@@ -839,3 +839,47 @@ lists. The first trial, r51, found five faults in the method (design review U4 t
 
 The change of trial r52: the taken spares in magenta, its routed wires and the freed neighbour's in cyan, over the
 dimmed layout between the AHB slave (top) and the burst tracker's side of the lower SRAM row (bottom).
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of release 1.4 as a metal-only change on its released database (specification,
+Release 1.5 metal-only change): a clear that never ended after a partly transferred codeword, and two reset-domain
+crossings in the AHB slave (design review F1 to F3). The RTL and testbench changes are patches in ``eco/mends`` that
+make applies to a copy of release 1.4's sources. The change takes 16 spares from four clusters and moves 48 reset
+pins to constants, the field clock gate's enable and the request toggle's next state to two XNORs, and the decoder's
+busy input to a masked copy. Its route step is release 1.4's, with every other wire held.
+``signoff/cuesta_jta_mends.toml`` judges it with the locked limits, a frozen check against release 1.4's final
+database on base layers, ports, pins, pin order, outline and the top metals, and the change's goals (no cell added,
+removed, resized or moved, at most 90 nets rerouted, power within release 1.2's goals).
+
+Run r56 (run record r56) rebuilt release 1.3 from synthesis and the release 1.4 change on it, both equal to their
+release runs' final DEFs by SHA-256, then built release 1.5 on them. Its first judging found two faults of the
+method: the proof netlist came from a synthesis of the RTL patch before its last form (design review F8), and the
+three spare tie-high cells that the change first took as constants count as added cells in the frozen check, since
+they have no pin connected before. The final build takes spare inverters alone. Judged with the steps of ``make
+signoff`` in the work tree, it gave SIGNOFF PASS with 31 passed plain and with ``--release`` (record 20 of 20
+against the first judging run's rows), frozen 9 of 9 with 0 changes, 46 nets rerouted (41 touched, 5 freed), power
+67.75 mW and clock 19.16 mW, setup +0.520 ns (A), +0.480 ns (B), +17.307 ns (shift), hold +0.037 ns at the fast
+corner in every mode as release 1.4's, and the change's own paths at +0.450 ns of setup and +0.111 ns of hold.
+Skew and insertion equal release 1.4's. Own checks: 10 passed, and two open on their listed rows
+(``wire_hold_mends``, five neighbours' wires moved, and ``check_floorplan_mends``), "releases 1.5: pass".
+
+.. image:: change_mends_r56.png
+   :width: 50%
+   :alt: Spares and wires of the release 1.5 change, run r56
+
+The change of r56's final build: the taken spares in magenta, its routed wires and the five freed neighbours' in
+cyan, over the dimmed layout from the AHB slave (top left) down to the syndrome's cluster and the decoder's idle term
+(bottom). The long wire on the left and along the bottom is a freed scan enable net.
+
+- Sign-off's mutants on release 1.5's configuration (r56 and CI) pass 2 of 2 items. The draw moved with the RTL
+  patch. Its survivors 11, 15, 21, 91 and 93 are release 1.0's 11, 15, 21, 90 and 92, with the reasons given there.
+  Survivor 10, ``ref_run`` stuck at 1 in the core clock mux's ref_clk enable, leaves that enable to fall through
+  the grant, which falls with fe_clk's own copy of ``rst_n``, a few cycles later in a reset on ref_clk. No port and
+  no bound of the specification shows it: the minimum low time of ``rst_n`` already covers the grant's handshake,
+  and the clocks unit bench of the copy passes with the mutant (scratch copy, seed 1). A survivor of the draw before
+  the exact release-edge checks of bench run ``resets`` (the bus reset synchronizer's first stage never reset) is
+  caught since.
+- The locked decoder and clocks unit benches check release 1.4's behaviour at a cut codeword under hold and at the
+  assertion of the hclk copy of ``rst_n``. Release 1.5's copy changes those two checks (design review F5).

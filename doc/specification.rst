@@ -978,7 +978,7 @@ in ``eco/mends`` that make applies to a copy of release 1.4's sources (``make ec
 Function
 ~~~~~~~~
 
-The syndrome unit reports itself empty while a first beat waits under hold (section Syndromes):
+The syndrome unit reports itself empty while a first beat waits under hold (section Decoder, Syndromes):
 
 .. code-block:: systemverilog
 
@@ -1005,8 +1005,9 @@ Gates in spare types
      - Equation
      - Spare
    * - ``mends_reset_off_N``
-     - constant 1 on the reset pins of the 48 flops that lose their reset, eight to a net
-     - ``sg13g2_tiehi``, or ``sg13g2_inv_1`` with its input on its tie-low net
+     - constant 1 on the reset pins of the 48 flops that lose their reset, at most eight to a net
+     - ``sg13g2_inv_1`` with its input on its tie-low net: two in ``engine_1``, four in ``ahb_1``, one in
+       ``upper_left_1`` (a spare tie-high cell would count as an added cell)
    * - ``mends_field_enable``
      - XNOR2(``op_req_toggle`` ``Q_N``, ``u_op_ack_sync`` second stage ``Q_N``), to the field clock gate's GATE
      - ``sg13g2_xnor2_1``

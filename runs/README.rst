@@ -513,3 +513,14 @@ Each run that decided something has a record in this folder. Figures are at the 
      - 0
      - 0
      - 56.8% routed
+   * - r56
+     - release 1.5, the mends on release 1.4: releases 1.3 and 1.4 rebuilt in the work tree, the change built twice
+       (spare tie-high constants, then spare inverters) and judged with the steps of make signoff (r56_release_1_5)
+     - releases 1.3 and 1.4 equal to r49's and r52's by SHA-256; first build failed the goal cells_added (3); final
+       build SIGNOFF PASS 31 passed in both, 46 nets rerouted; wire_hold (5 nets) and the floorplan check listed
+     - +0.480 (mode_b)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - 0
+     - 56.9% routed
