@@ -271,3 +271,22 @@ so a STATUS read captured by a scan pattern is unchanged. The flag's gates canno
 Software that polls STATUS.UNCORRECTABLE after each phase step should clear the bins at the step's start, wait for
 CLEARING to read 0, and read the flag once the step's last codeword has passed, with the delay that the interface
 document gives. Release 1.3 and earlier read 0 in bit 4.
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of release 1.4 as a metal-only change (specification, Release 1.5 metal-only
+change). Every cell of release 1.3 stays where it was, so take release 1.5's GDS, netlist, SPEF and timing models
+with release 1.3's LEF.
+
+At the ports: a clear that meets a partly transferred codeword ends, and the next first beat abandons that codeword
+(interface document, Clear). ``rst_n`` alone reaches the AHB slave at the first hclk rising edge after it falls, and
+an access from that edge on gets its whole two-cycle ERROR, so the minimum low time of ``rst_n`` includes two hclk
+cycles (Resets above). An ``ahb_hresetn`` that falls at the edge that passes a bin operation passes it whole or not
+at all, and a register write lands whole on the register that it addressed or not at all.
+
+The change takes 16 spare cells, none of them a flop, so the chains and their lengths are release 1.3's. The reset
+pins of 48 flops are now tied high: the second stage of the hclk copy of ``rst_n``, the slave's register index,
+bin write flag and bin address, and the core's read value. Patterns of release 1.3's test program that pulse a reset
+in capture expect these flops to clear, so generate the test program again, or simulate it again on release 1.5's
+netlist and drop the patterns that fail. The change's gates cannot be tested by scan.
