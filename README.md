@@ -236,8 +236,7 @@ every one, and sign-off's equivalence check covers a lost reset as well.
 - [Interface](doc/interface.rst): ports, registers, resets, and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the faults found in the plan and the test or run that covers each.
 - [Pin and timing sheet](doc/pin_timing.rst): every port with its place, clock and budget, for the capture block
-  and pattern generator, from release 1.4's trial r52, whose database the release run r55 built again byte for byte (views within 5.6 ps
-  of flat timing).
+  and pattern generator, from release 1.5's final database of run r56 (views within 5.5 ps of flat timing).
 - [Integration notes](doc/integration.rst): how to place, supply and connect the block.
 - [Release history](doc/releases.rst): every release, its runs and its figures beside the release before.
 - [Runs](runs/README.rst): every run that decided something.
