@@ -188,3 +188,26 @@ image-mends: $(MENDS_RESULTS)/6_final.gds
 	  CHANGE_SPARES=$(MENDS_RESULTS)/change_spares.txt CHANGE_WIRES=$(MENDS_RESULTS)/change_wires.txt \
 	  IMAGE_WINDOW="$(MENDS_IMAGE_WINDOW)" IMAGE_PNG=$(MENDS_RESULTS)/change_mends.png \
 	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(UNC_SOURCE)/change_image.py
+
+# Standard cell models side by side
+# The worst slack of each path group of release 1.5's routed database with the flow's standard cell models (those
+# that the flow and sign-off read) and with the kit's later revision, setup at the slow corner and hold at the fast
+# corner in each mode, on sign-off's extraction. A report for reading, not a check.
+MENDS_PROBE = $(MENDS_WORK)/liberty_probe
+.PHONY: liberty-probe-mends
+liberty-probe-mends:
+	mkdir -p $(MENDS_PROBE)
+	status=0; \
+	for libs in flow kit; do \
+	  for mode in mode_a mode_b shift; do \
+	    for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	      log=$(MENDS_PROBE)/$${libs}_$${mode}_$${corner%%:*}.log; \
+	      PROBE_DB=$(MENDS_RESULTS)/6_final.odb PROBE_SDC=$(MENDS_LAYOUT_CONSTRAINTS)/cuesta_jta_$$mode.sdc \
+	        PROBE_SPEF=$(MENDS_SIGNOFF)/parasitics/$${corner#*:}.spef PROBE_CORNER=$${corner%%:*} PROBE_MODE=$$mode \
+	        PROBE_LIBS=$$libs timeout 1200 openroad -exit -no_init -threads 1 $(MENDS_SOURCE)/liberty_probe.tcl \
+	        > $$log 2>&1 || status=1; \
+	      grep "^Liberty probe" $$log || { echo "FAIL no probe lines in $$log"; status=1; }; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status

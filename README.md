@@ -195,8 +195,9 @@ minutes:
   floorplan checks, the four-state run, the scan shift on the placed netlist, `signoff run --early`, the floorplan
   check's bad inputs, and the spare cell check with its bad inputs on spares inserted into that placement
 
-`.ci/run` in a fresh clone of commit 6a643d2 with an empty HOME passed 18 of 18 in 13 min 38 s, beside release
-1.3's rebuild on four threads. At commit b3ad94c it passed 15 of 15 in 14 min 3 s on a quiet machine
+`.ci/run` in a fresh clone of commit 7782fbc with an empty HOME passed 18 of 18 in 16 min 51 s, beside the
+release run r57's build of release 1.3 and four timing reports; at commit 6a643d2 it passed 18 of 18 in 13 min
+38 s, beside release 1.3's rebuild on four threads. At commit b3ad94c it passed 15 of 15 in 14 min 3 s on a quiet machine
 (15 min 12 s at commit 3c685d6),
 and at commit dd8a7a5 in 15 min 46 s beside a rebuild of release 1.3 on four threads. At commit 5045faf, beside that rebuild and release 1.4's change on eight of the 15
 cores, it took 18 min 41 s, so about a minute to spare under load. The flow through global placement takes most of
