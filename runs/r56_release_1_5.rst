@@ -106,6 +106,10 @@ SIGNOFF_RELEASES=1.5``.
 Final judging
 -------------
 
+``sha256sum`` on the final build's DEF::
+
+    f62bf6f4ff72a7a2d835fe00498189f4abea864518f4da5173313c8820e4233d  build/mends/.../mends/6_final.def
+
 The verdict (``make signoff-verdict SIGNOFF_RELEASES=1.5``)::
 
     cuesta_jta_mends: SIGNOFF PASS cuesta_jta_mends: 31 passed; not applicable: rebuilt, levels, faults
@@ -149,8 +153,28 @@ shift         +24.960 ns           +0.111 ns (``mends_toggle_next``)
 The worst setup path runs from ``u_bins.hold`` through ``mends_hold_arrived``, the NOR, both muxes and
 ``mends_busy_arrived`` into the idle NOR4 and on through the bin engine's grant to ``clock_gate_4``'s enable. Its
 slowest stage is the mux that drives the 500 um net ``mends_busy_masked`` (0.168 pF, 0.87 ns slew). Sign-off's own
-timing of the same endpoint in mode B at the slow corner gives +0.556 ns; the two figures have not been reconciled.
-Both meet the change's aim of 0.3 ns, and the change's hold aim of 50 ps is met.
+timing of the same endpoint in mode B at the slow corner gives +0.556 ns. The change path report reads the kit's
+standard cell models (Liberty revision 0.1.4), sign-off the flow platform's (0.1.3): with the flow's models the
+same report gives +0.556 ns of setup (mode B) and +0.132 ns of hold (mode A), in a scratch copy of the script. Both
+meet the change's aims of 0.3 ns and 50 ps.
+
+Standard cell models side by side
+---------------------------------
+
+``make liberty-probe-mends`` on the final database, after the judging: the worst slack of each path group with the
+flow's models and with the kit's, one session per mode and corner, on sign-off's extraction and in sign-off's
+order of reading. The flow's give sign-off's figures. The worst of each:
+
+======  =====================  =====================  =====================  =====================
+Mode    Setup, flow 0.1.3      Setup, kit 0.1.4       Hold fast, flow 0.1.3  Hold fast, kit 0.1.4
+======  =====================  =====================  =====================  =====================
+mode_a  +0.520 (ahb_hrdata)    +0.372 (ahb_hrdata)    +0.037 (B_DIN[8])      +0.002 (B_DIN[8])
+mode_b  +0.480 (beat_data)     +0.315 (beat_data)     +0.037 (B_DIN[8])      +0.002 (B_DIN[8])
+shift   +17.307                +17.281                +0.037 (B_DIN[8])      +0.002 (B_DIN[8])
+======  =====================  =====================  =====================  =====================
+
+The next hold paths with the kit's models are ``u_ahb.ahb_hrdata[5]`` at +0.031 ns and ``u_fifo.storage[15][2]``
+at +0.041 ns (+0.052 and +0.060 ns with the flow's).
 
 Own checks
 ----------

@@ -42,9 +42,9 @@ than the specification asks, so that a metal-only change keeps some (specificati
 | Spares taken and left | | 15 taken (8 in `lower_left_1`, 7 in `ahb_1`), 783 left | 16 more taken (6 in `ahb_1`, 6 in `solver_1`, 2 in `engine_1`, 1 in `upper_left_1`, 1 in `lower_left_2`), 767 left |
 | Wires moved outside the change | none | 1 net (`u_ahb.cw_binary_q[3]`), listed; no clock net | 5 nets, two of them scan enable nets, each freed at a pin that the change takes, listed; no clock net |
 | Setup, mode A, B, shift | no negative slack, 220 ps uncertainty (600 ps on hclk) | +0.521, +0.497, +17.305 ns | +0.520, +0.480, +17.307 ns |
-| Setup of the change's own paths | aim 0.3 ns | +1.199 ns (`ahb_hrdata[4]`, r52) | +0.450 ns (mode B, from `u_bins.hold` through the busy mask into the bin engine's clock gate enable) |
+| Setup of the change's own paths | aim 0.3 ns | +1.199 ns (`ahb_hrdata[4]`, r52) | +0.450 ns (mode B, from `u_bins.hold` through the busy mask into the bin engine's clock gate enable), with the kit's standard cell models; +0.556 ns with the flow's, which sign-off reads |
 | Hold, every mode, fast corner | no negative slack, 50 ps uncertainty; aim 50 ps | +0.037 ns, as release 1.3 | +0.037 ns, as release 1.3 |
-| Hold of the change's own paths, fast corner | aim 50 ps | +0.158 ns (synchronizer, r52) | +0.111 ns (the request toggle's next state) |
+| Hold of the change's own paths, fast corner | aim 50 ps | +0.158 ns (synchronizer, r52) | +0.111 ns (the request toggle's next state), with the kit's models; +0.132 ns with the flow's |
 | core_clk skew, every mode | 0.6 ns; aim 0.55 ns | 0.401 ns (0.236 ns fast) | 0.401 ns (0.236 ns fast) |
 | core_clk insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.254 ns (fe_clk, mode A), 2.257 ns (ref_clk, mode B) | 2.254 ns, 2.257 ns |
 | Static IR drop | at most 3% per rail | 0.18% (2.21 mV) | 0.18% (2.21 mV) |
@@ -58,8 +58,8 @@ than the specification asks, so that a metal-only change keeps some (specificati
 The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
 `tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
 from `make change-paths-mends` and `make change-paths-uncorrectable`, the switching row from `tests/switching`, and
-the rest from `signoff run`. Sign-off times the endpoint of release 1.5's worst own path at +0.556 ns, where the own
-path report, on the same extraction, gives +0.450 ns; the difference has not been traced. Release 1.5's figures
+the rest from `signoff run`. The flow and sign-off read the flow platform's standard cell models (revision 0.1.3),
+while the change path reports and `tests/clock_skew` read the kit's later revision (0.1.4). Release 1.5's figures
 and the course of r56 are in [run record r56](runs/r56_release_1_5.rst), release 1.4's in
 [run record r55](runs/r55_release_1_4.rst) and [run record r51 to r54](runs/r51_r52_release_1_4_trials.rst).
 
@@ -96,6 +96,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make mends-eco`, `make uncorrectable-eco`, `make spares-eco`, `make gated-eco`, `make eco-saturation`, `make eco` | the database alone of release 1.5 (on release 1.4's), 1.4 (on release 1.3's), 1.3, 1.2, 1.1 or 1.0 |
 | `make own-checks-mends`, `make own-checks-uncorrectable`, `make own-checks-spares`, `make own-checks-gated`, `make own-checks-saturation`, `tests/run_own_checks.sh [CHECK ...]` | the own checks on the database of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 |
 | `make change-paths-mends`, `make image-mends`, `make change-paths-uncorrectable`, `make image-uncorrectable` | for release 1.5 or 1.4, the worst paths through the change's new nets (1.5) or into its endpoints (1.4) from sign-off's extraction, and the picture of its spares and wires |
+| `make liberty-probe-mends` | the worst slack of each path group of release 1.5's database with the flow's standard cell models and with the kit's later revision, side by side (a report, not a check) |
 | `make views-mends pin-table-mends`, `make views-uncorrectable pin-table-uncorrectable`, `make views-spares pin-table-spares`, `make views-gated pin-table-gated GATED_VIEWS_RUN=r45`, `make views-saturation`, `make views pin-table` | the hand-off views of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 (GDS, LEF, netlists, SPEF, mode SDCs and a Liberty model per mode and corner, each model checked against the flat block) and the tables of the pin and timing sheet |
 | `make check-setup-spares check-floorplan-spares`, `make check-spares-fails` | the constraint and floorplan checks on release 1.3's placements, and their bad inputs |
 | `make metal-eco`, `make metal-eco-check` | the worked metal-only change on a release 1.3 database, and the comparison of its base layers |
@@ -138,8 +139,14 @@ outlive it.
   net and sign-off times them as routed. `tests/wire_hold` fails on exactly these and lists them (`wire_hold_mends`),
   as it lists release 1.4's one (`wire_hold_uncorrectable`, `u_ahb.cw_binary_q[3]`). Release 1.4's change cost mode
   A's worst path 61 ps (+0.582 to +0.521 ns) through the rerouted `read_block`.
-- Release 1.5's worst own path is timed at +0.450 ns by the change's path report and at +0.556 ns by sign-off on the
-  same extraction (mode B, slow corner, the bin engine's clock gate enable). The difference has not been traced.
+- The flow and sign-off time the block with the flow platform's standard cell models (Liberty revision 0.1.3); the
+  kit ships revision 0.1.4. `make liberty-probe-mends` timed release 1.5's database with both on sign-off's
+  extraction (r56): with the flow's models it gives sign-off's figures, and with the kit's the worst setup is
+  +0.372 ns (A), +0.315 ns (B) and +17.281 ns (shift), and the worst hold at the fast corner +0.002 ns at bank 4's
+  SRAM `B_DIN[8]` (+0.037 ns with the flow's), with `ahb_hrdata[5]` at +0.031 ns. Every slack stays positive, but
+  under the kit's models the hold margin is 2 ps. Which revision sign-off should read is not decided here. The
+  change path reports, `tests/clock_skew`, `make gating-paths` and `make metal-eco` read the kit's revision, so the
+  change's own paths read +0.450 ns with the kit's models where sign-off gives +0.556 ns.
 - The locked decoder and clocks unit benches check release 1.4's behaviour (idle stays low under hold with a cut
   codeword open, and the hclk copy of `rst_n` asserts at once), so on release 1.5's sources they fail on exactly
   those checks. Release 1.5's copy carries changed versions of both, which CI runs; the locked ones run in CI on
