@@ -280,10 +280,10 @@ change). Every cell of release 1.3 stays where it was, so take release 1.5's GDS
 with release 1.3's LEF.
 
 At the ports: a clear that meets a partly transferred codeword ends, and the next first beat abandons that codeword
-(interface document, Clear). ``rst_n`` alone reaches the AHB slave at the first hclk rising edge after it falls, and
-an access from that edge on gets its whole two-cycle ERROR, so the minimum low time of ``rst_n`` includes two hclk
-cycles (Resets above). An ``ahb_hresetn`` that falls at the edge that passes a bin operation passes it whole or not
-at all, and a register write lands whole on the register that it addressed or not at all.
+(interface document, Clear). ``rst_n`` alone reaches the AHB slave at the first hclk rising edge after it falls
+(interface document, Resets), so the minimum low time of ``rst_n`` includes two hclk cycles. An ``ahb_hresetn``
+that falls at the edge that passes a bin operation passes it whole or not at all, and a register write lands whole
+on the register that it addressed or not at all.
 
 The change takes 16 spare cells, none of them a flop, so the chains and their lengths are release 1.3's. The reset
 pins of 48 flops are now tied high: the second stage of the hclk copy of ``rst_n``, the slave's register index,
