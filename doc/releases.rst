@@ -865,6 +865,14 @@ corner in every mode as release 1.4's, and the change's own paths at +0.450 ns o
 Skew and insertion equal release 1.4's. Own checks: 10 passed, and two open on their listed rows
 (``wire_hold_mends``, five neighbours' wires moved, and ``check_floorplan_mends``), "releases 1.5: pass".
 
+Release 1.5's release commit is c5c3d1c and its release run r57 (run record r57): ``make signoff NUM_CORES=8`` in a
+fresh clone built release 1.3 from synthesis in 3 h 59 min, release 1.4's change in 12 min and release 1.5's in 29
+min, each final DEF equal by SHA-256 to r49's, r55's and r56's, and judged release 1.5 in 35 min: SIGNOFF PASS, 30
+passed, plain and with ``--release`` (record 20 of 20), every sign-off figure equal to r56's, own checks 10 passed
+and two open on their listed rows, "releases 1.5: pass", exit 0 after 5 h 15 min. Its lock check was not applicable,
+since the clone had no lock folder beside it; ``signoff lock`` in that clone afterwards, with the lock folder beside
+it, passed.
+
 .. image:: change_mends_r56.png
    :width: 50%
    :alt: Spares and wires of the release 1.5 change, run r56

@@ -9,7 +9,9 @@ with 798 spare cells, and it is released (run r49). Release 1.4 adds STATUS.UNCO
 released database in the metal layers alone, and it is released (run r55, commit f3bbda8): its release run built
 release 1.3 from nothing, equal to r49's byte for byte, then the change on it, equal to trial r52's byte for byte,
 and judged it. Release 1.5 mends a clear that never ended after a partly transferred codeword and two reset-domain
-crossings in the AHB slave, again in the metal layers alone, on release 1.4's released database (run r56).
+crossings in the AHB slave, again in the metal layers alone, on release 1.4's released database, and it is
+released (run r57, commit c5c3d1c): its release run built releases 1.3, 1.4 and 1.5 from nothing, each equal to its
+earlier build byte for byte, and judged release 1.5.
 
 <img src="doc/layout_routed_uncorrectable_r52.png" alt="Routed layout of release 1.4, trial r52" width="480">
 
@@ -21,14 +23,17 @@ in place, and [its change's picture](doc/change_mends_r56.png) shows its spares 
 
 r55, release 1.4's release run, is `make signoff` in a fresh clone of commit f3bbda8: it built release 1.3 and the
 change from nothing and gave SIGNOFF PASS (31 passed) plain and with `--release`, and "releases 1.4: pass" with two
-listed own checks. r56 rebuilt releases 1.3 and 1.4 in the work tree, each equal to its release run's final DEF by
-SHA-256, built the release 1.5 change on them and judged release 1.5 with the steps of `make signoff`: SIGNOFF PASS
-(31 passed) plain and with `--release`, and "releases 1.5: pass" with two listed own checks. Timing figures are at
-the slow corner (1.08 V, 125 C) unless marked. Fast-corner figures are estimates, because the SRAM has no -40 C
-view and its -55 C view stands in (integration notes, Estimates). The releases aim at more clock and hold margin
-than the specification asks, so that a metal-only change keeps some (specification, A metal-only change).
+listed own checks. r56 built the release 1.5 change in the work tree. r57, release 1.5's release run, is `make
+signoff` in a fresh clone of commit c5c3d1c: it built releases 1.3, 1.4 and 1.5 from nothing, with final DEFs equal
+by SHA-256 to r49's, r55's and r56's, and gave SIGNOFF PASS plain and with `--release`, and "releases 1.5: pass"
+with two listed own checks. Its two sign-off runs count 30 passed, since the clone had no lock folder beside it and
+the lock check was not applicable; `signoff lock` in the same clone afterwards passed. Every sign-off figure of r57
+equals r56's. Timing figures are at the slow corner (1.08 V, 125 C) unless marked. Fast-corner figures are
+estimates, because the SRAM has no -40 C view and its -55 C view stands in (integration notes, Estimates). The
+releases aim at more clock and hold margin than the specification asks, so that a metal-only change keeps some
+(specification, A metal-only change).
 
-| Target | Limit, goal or aim | Release 1.4 (r55) | Release 1.5 (r56) |
+| Target | Limit, goal or aim | Release 1.4 (r55) | Release 1.5 (r57) |
 |---|---|---|---|
 | Throughput, RS(544,514) and RS(528,514) | at most 136 and 132 cycles a codeword | 135.9 and 132.0 (bench) | 135.9 and 132.0 (bench) |
 | Latency to the bins, polled | at most 265 core_clk cycles from a codeword's last beat | 231 (bench) | 231 (bench) |
@@ -42,9 +47,9 @@ than the specification asks, so that a metal-only change keeps some (specificati
 | Spares taken and left | | 15 taken (8 in `lower_left_1`, 7 in `ahb_1`), 783 left | 16 more taken (6 in `ahb_1`, 6 in `solver_1`, 2 in `engine_1`, 1 in `upper_left_1`, 1 in `lower_left_2`), 767 left |
 | Wires moved outside the change | none | 1 net (`u_ahb.cw_binary_q[3]`), listed; no clock net | 5 nets, two of them scan enable nets, each freed at a pin that the change takes, listed; no clock net |
 | Setup, mode A, B, shift | no negative slack, 220 ps uncertainty (600 ps on hclk) | +0.521, +0.497, +17.305 ns | +0.520, +0.480, +17.307 ns |
-| Setup of the change's own paths | aim 0.3 ns | +1.199 ns (`ahb_hrdata[4]`, r52) | +0.450 ns (mode B, from `u_bins.hold` through the busy mask into the bin engine's clock gate enable), with the kit's standard cell models; +0.556 ns with the flow's, which sign-off reads |
+| Setup of the change's own paths | aim 0.3 ns | +1.199 ns (`ahb_hrdata[4]`, r52) | +0.450 ns (mode B, from `u_bins.hold` through the busy mask into the bin engine's clock gate enable), with the kit's standard cell models; +0.556 ns with the flow's, which sign-off reads (r56) |
 | Hold, every mode, fast corner | no negative slack, 50 ps uncertainty; aim 50 ps | +0.037 ns, as release 1.3 | +0.037 ns, as release 1.3 |
-| Hold of the change's own paths, fast corner | aim 50 ps | +0.158 ns (synchronizer, r52) | +0.111 ns (the request toggle's next state), with the kit's models; +0.132 ns with the flow's |
+| Hold of the change's own paths, fast corner | aim 50 ps | +0.158 ns (synchronizer, r52) | +0.111 ns (the request toggle's next state), with the kit's models; +0.132 ns with the flow's (r56) |
 | core_clk skew, every mode | 0.6 ns; aim 0.55 ns | 0.401 ns (0.236 ns fast) | 0.401 ns (0.236 ns fast) |
 | core_clk insertion delay from either source pin | 2.7 ns; aim 2.65 ns | 2.254 ns (fe_clk, mode A), 2.257 ns (ref_clk, mode B) | 2.254 ns, 2.257 ns |
 | Static IR drop | at most 3% per rail | 0.18% (2.21 mV) | 0.18% (2.21 mV) |
@@ -53,15 +58,17 @@ than the specification asks, so that a metal-only change keeps some (specificati
 | Clock network power | at most 20 mW | 19.06 mW | 19.16 mW |
 | Starting utilization | 52% within half a point | 51.58% (release 1.3's floorplan) | 51.58% (release 1.3's floorplan) |
 | Switching simulation (requirement 6) | at least 20 switches, no core_clk pulse under 3.3 ns, every bin equal to the model | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged | SIGNOFF PASS, 31 passed, record 20 of 20 |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged | SIGNOFF PASS, 30 passed (lock not applicable in the clone), record 20 of 20 |
 
 The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
 `tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
 from `make change-paths-mends` and `make change-paths-uncorrectable`, the switching row from `tests/switching`, and
-the rest from `signoff run`. The flow and sign-off read the flow platform's standard cell models (revision 0.1.3),
-while the change path reports and `tests/clock_skew` read the kit's later revision (0.1.4). Release 1.5's figures
-and the course of r56 are in [run record r56](runs/r56_release_1_5.rst), release 1.4's in
-[run record r55](runs/r55_release_1_4.rst) and [run record r51 to r54](runs/r51_r52_release_1_4_trials.rst).
+the rest from `signoff run`. The change's own-path rows of release 1.5 are r56's, on the same final DEF. The flow
+and sign-off read the flow platform's standard cell models (revision 0.1.3), while the change path reports and
+`tests/clock_skew` read the kit's later revision (0.1.4). Release 1.5's figures are in [run record
+r57](runs/r57_release_1_5.rst) and the course of its change in [run record r56](runs/r56_release_1_5.rst), release
+1.4's in [run record r55](runs/r55_release_1_4.rst) and [run record r51 to
+r54](runs/r51_r52_release_1_4_trials.rst).
 
 ## Releases
 
@@ -76,7 +83,7 @@ of each, with the runs that built it and side-by-side tables of their figures, i
 | 1.2 | 7213408, first released at 05c8e16 | r49, first r45 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the starting utilization (51.04%, listed) | release 1.1's function with 37 clock gates from synthesis, laid out again in release 1.1's outline and pins; 67.21 mW over the workload (release 1.1: 81.43 mW) |
 | 1.3 | 7213408 | r49 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 8 of 8; hold aim missed | release 1.2's function laid out again with 798 spare cells in 19 clusters, a clock tree planned round the SRAM rows on every level and a hold round |
 | 1.4 | f3bbda8 | r55, trial r52 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the two listed (one neighbour's wire moved, the pass-through stage flop); `make signoff` exit 0 | STATUS.UNCORRECTABLE as a metal-only change on release 1.3's released database: 15 spares taken, 43 nets rerouted, no cell added, removed or moved |
-| 1.5 | not yet released | r56 (work tree) | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the two listed (five neighbours' wires moved, the pass-through stage flop) | three faults mended as a metal-only change on release 1.4's released database: a clear that never ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave; 16 spares taken, 46 nets rerouted, no cell added, removed or moved |
+| 1.5 | c5c3d1c | r57, work tree r56 | SIGNOFF PASS, 30 passed (lock not applicable in the clone; `signoff lock` passed after), and `--release` SIGNOFF PASS; own checks pass but the two listed (five neighbours' wires moved, the pass-through stage flop); `make signoff` exit 0 | three faults mended as a metal-only change on release 1.4's released database: a clear that never ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave; 16 spares taken, 46 nets rerouted, no cell added, removed or moved |
 
 r49 also rebuilt releases 1.0, 1.1 and 1.2 from nothing, and their final DEFs equal r45's line for line.
 
@@ -120,20 +127,19 @@ which nothing fails makes it exit non-zero. The own checks are judged by `make s
 command, so a listed own check does not change the sign-off verdicts. In r55, `make signoff` ran for 4 h 45 min on
 eight threads on a quiet machine, so it runs outside CI: release 1.3's build 3 h 56 min (4 h 27 min in r49, beside
 the builds of releases 1.0 to 1.2, and 4 h 31 min in r54, beside other work), release 1.4's change 12 min and the judging 38 min. r55 built release 1.3
-and release 1.4 and judged release 1.4 only; release 1.3 was judged in its own release run, r49. In r56 release 1.5's
-final change took 22 min to build and its judging 33 min (the sign-off runs 26 min, the switching check the
-longest), on releases 1.3 and 1.4 rebuilt in the work tree.
+and release 1.4 and judged release 1.4 only; release 1.3 was judged in its own release run, r49. In r57, release
+1.5's release run, `make signoff` ran for 5 h 15 min on eight threads, with other work beside it for parts of the
+run: release 1.3's build 3 h 59 min, release 1.4's change 12 min, release 1.5's change 29 min and the judging 35
+min (the sign-off runs 29 min beside the own checks, the switching check the longest). It judged release 1.5 only.
 
 `build/` is where every run writes. Make it a link to a folder outside the checkout if you want results to
 outlive it.
 
 ## Open items
 
-- Release 1.5 has no release run yet: r56 judged it in the work tree with the steps of `make signoff`, one at a
-  time, on releases 1.3 and 1.4 rebuilt there, and `make signoff` itself did not run to its end on the final build.
-  In r56 a test script change made the saturation copy newer, which put release 1.3's synthesis out of date in the
-  work tree, so `make signoff` began release 1.3 again and was stopped.
-- Five wires moved outside release 1.5's change in r56 (`_12680_`, `net18677`, `scan_en_tree_0_208_out`,
+- Release 1.5's release run r57 judged the lock only by `signoff lock` after the run: its clone had no lock folder
+  beside it, so both sign-off runs printed the lock check as not applicable and counted 30 passed.
+- Five wires moved outside release 1.5's change in r56 and r57 (`_12680_`, `net18677`, `scan_en_tree_0_208_out`,
   `scan_en_tree_0_214_out`, `_10903_`): with every other wire held, the router left a short or spacing violation
   against each at a pin that the change takes, so the route step freed them over three attempts. None is a clock
   net and sign-off times them as routed. `tests/wire_hold` fails on exactly these and lists them (`wire_hold_mends`),
@@ -165,7 +171,7 @@ outlive it.
   cells as constants; the final build's `--release` run judged its record against them, 20 of 20.
 - OpenROAD's jumper repair mended no antenna in release 1.4's change. Both changes end their long nets on large
   input gates, and release 1.5's route step found no net over the rule.
-- Hold aim of release 1.3 missed: +0.037 ns at the fast corner in every mode (sign-off, r49 to r56) against the
+- Hold aim of release 1.3 missed: +0.037 ns at the fast corner in every mode (sign-off, r49 to r57) against the
   aim of 50 ps, at bank 4's SRAM `B_DIN[8]`. The requirements' limit, no negative slack, is met. A hold round that
   judges the SRAM data pins on the routed extraction one corner at a time needs a new layout and has not been
   tried. A metal-only hold fix can take a spare delay cell, which adds 0.31 ns at the fast corner (r50).
@@ -177,7 +183,7 @@ outlive it.
   hold more spares than the 210 cells of release 1.1's change (r49). A change of that size elsewhere takes spares
   from further away. A spare tie-high cell has no pin connected, so sign-off's frozen check counts it as added once
   it drives a net (r56); release 1.5 takes its constants from spare inverters.
-- The floorplan check fails one item on the placements of releases 1.2 to 1.5 (r45, r49, r52, r55, r56): the
+- The floorplan check fails one item on the placements of releases 1.2 to 1.5 (r45, r49, r52, r55, r56, r57): the
   pass-through stage flop `u_pass_through.west_stage[6]` lies 71.0 um from the west edge against the project's
   60 um. The pass-through's timing passes sign-off. It is listed for each release, and a metal-only change cannot
   move it.
@@ -187,7 +193,7 @@ outlive it.
   the utilization is an own check.
 - Sign-off's rtl check leaves 4 of its compare points (three Chien search flags and one more) resting on 20,000
   random cycles rather than a proof: 4 of 17,342 in releases 1.2 and 1.3, 4 of 17,351 in releases 1.4 and 1.5
-  (r52, r55, r56). Equivalence with the synthesis is a full proof.
+  (r52, r55, r56, r57). Equivalence with the synthesis is a full proof.
 
 ## Continuous integration
 
@@ -215,7 +221,7 @@ it.
 These cover what the sign-off command does not measure. Each one was seen to fail on a bad input
 (`run_bad_input.sh` beside it, or the setting named).
 
-| Check | What it measures | Release 1.3 (r49) | Release 1.4 (r55) | Release 1.5 (r56) |
+| Check | What it measures | Release 1.3 (r49) | Release 1.4 (r55) | Release 1.5 (r57) |
 |---|---|---|---|---|
 | `tests/clock_skew` | core_clk and ref_clk skew and insertion delay from the source pins, each mode at each corner, from the extracted SPEF, walking through the clock gates | PASS | PASS, every figure as r49's, 3,296 sinks | PASS, every figure as release 1.4's |
 | `tests/clock_gates` | the gates and their registers, by clock | PASS, 384 gates, 365 of them core_clk copies | PASS | PASS, 384 gates |
@@ -227,7 +233,7 @@ These cover what the sign-off command does not measure. Each one was seen to fai
 | `tests/spare_cells` | the count of each spare type in every cluster, every input of a free spare tied by a tie cell of its own cluster with at most eight loads, every free output open, every spare LOCKED and do-not-touch; the spares that a change took (`SPARE_USED`) named with their roles, and the spares left in each cluster | PASS, 798 spares and 266 tie cells in 19 clusters | PASS, 15 used, 783 free | PASS, 31 used (16 by release 1.5), 767 free |
 | constraint and floorplan checks | the constraint check and the floorplan check (`check-setup`, `check-floorplan`) on the release's legalized placement | not run in r49 (run later on r49's placement: 10 of 10, and 39 of 40, listed) | 10 of 10; 39 of 40, listed (release 1.3's placement) | 10 of 10; 39 of 40, listed (release 1.3's placement) |
 | `tests/wire_hold` | every net's wiring and pins outside the change, against the release before | | FAIL, listed: 1 of 41,987 nets moved | FAIL, listed: 5 of 42,008 nets moved outside the 41 of the change |
-| `tests/release_base` | the rebuilt final DEF of the release below against its release run's SHA-256 | | PASS on release 1.3 rebuilt from nothing in the release run (r55), as on r49's own DEF (r52) and in r54 | PASS on release 1.4 rebuilt in the work tree (r56), against r52's SHA-256 |
+| `tests/release_base` | the rebuilt final DEF of the release below against its release run's SHA-256 | | PASS on release 1.3 rebuilt from nothing in the release run (r55), as on r49's own DEF (r52) and in r54 | PASS on release 1.4 rebuilt from nothing in the release run (r57), as in the work tree (r56), against r52's SHA-256 |
 
 `tests/switching` starts every flop whose reset is tied high, and the SRAM models' output registers, from a known
 value before reset is released (`flop_init.pl`, `FLOP_INIT=0` leaves it out). Icarus starts them from X, and a
@@ -244,7 +250,8 @@ every one, and sign-off's equivalence check covers a lost reset as well.
 - [Interface](doc/interface.rst): ports, registers, resets, and the outcome wherever requests meet.
 - [Design review](doc/design_review.rst): the faults found in the plan and the test or run that covers each.
 - [Pin and timing sheet](doc/pin_timing.rst): every port with its place, clock and budget, for the capture block
-  and pattern generator, from release 1.5's final database of run r56 (views within 5.5 ps of flat timing).
+  and pattern generator, from release 1.5's final database of run r56, whose final DEF the release run r57 built
+  again byte for byte (views within 5.5 ps of flat timing).
 - [Integration notes](doc/integration.rst): how to place, supply and connect the block.
 - [Release history](doc/releases.rst): every release, its runs and its figures beside the release before.
 - [Runs](runs/README.rst): every run that decided something.
