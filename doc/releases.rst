@@ -870,8 +870,8 @@ fresh clone built release 1.3 from synthesis in 3 h 59 min, release 1.4's change
 min, each final DEF equal by SHA-256 to r49's, r55's and r56's, and judged release 1.5 in 35 min: SIGNOFF PASS, 30
 passed, plain and with ``--release`` (record 20 of 20), every sign-off figure equal to r56's, own checks 10 passed
 and two open on their listed rows, "releases 1.5: pass", exit 0 after 5 h 15 min. Its lock check was not applicable,
-since the clone had no lock folder beside it; ``signoff lock`` in that clone afterwards, with the lock folder beside
-it, passed.
+since the clone had no lock folder beside it; with the lock folder beside the clone, both sign-off runs made again
+on the same build gave SIGNOFF PASS, 31 passed, every other figure unchanged.
 
 .. image:: change_mends_r56.png
    :width: 50%

@@ -527,7 +527,8 @@ Each run that decided something has a record in this folder. Figures are at the 
    * - r57
      - release run of release 1.5: make signoff NUM_CORES=8 in a fresh clone of commit c5c3d1c, releases 1.3, 1.4
        and 1.5 built from nothing, release 1.5 judged with sign-off, --release and every own check (run record r57)
-     - SIGNOFF PASS 30 passed in both, lock not applicable in the clone (signoff lock passed after); final DEFs of
+     - SIGNOFF PASS 30 passed in both, lock not applicable in the clone (31 passed in both when made again with the
+       lock folder beside it); final DEFs of
        releases 1.3, 1.4 and 1.5 equal to r49's, r55's and r56's by SHA-256; wire_hold and the floorplan check
        listed; make signoff exit 0 after 5 h 15 min
      - +0.480 (mode_b)

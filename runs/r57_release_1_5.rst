@@ -9,11 +9,19 @@ constraint and floorplan checks on the placement that release 1.5 keeps (release
 1.3 and 1.4; r49 and r55 did. Other work shared the machine for parts of the run: a CI run, timing reports and the
 standard cell model probe of run record r56.
 
-The clone lay in a folder with no lock folder beside it, so the ``lock`` check of both sign-off runs was not
-applicable (``N/A lock  there is no ../shared/lock, so nothing was compared``), and each run counted 30 passed
-where r56's counted 31. After the run, ``signoff lock`` in the same clone, with the lock folder put beside it for
-that command alone, gave ``LOCK PASS`` (0 of 15 locked files missing or changed, 0 pending rows off the locked
-list). The commits after c5c3d1c touch none of the locked files.
+The clone lay in a folder with no lock folder beside it, so the ``lock`` check of both sign-off runs of ``make
+signoff`` was not applicable (``N/A lock  there is no ../shared/lock, so nothing was compared``), and each run
+counted 30 passed where r56's counted 31. After the run, with the lock folder put beside the clone, ``signoff lock``
+gave ``LOCK PASS`` (0 of 15 locked files missing or changed, 0 pending rows off the locked list), and both sign-off
+runs were made again in the same clone on the same build, side by side, each with its own ``--out``, in 32 min
+(15:21 to 15:53, beside a CI run)::
+
+    SIGNOFF PASS cuesta_jta_mends: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cuesta_jta_mends: 31 passed; not applicable: rebuilt, levels, faults   (--release, record 20 of 20)
+
+Their ``report.json`` files equal those of ``make signoff``'s runs key by key but the lock check, the run times, the
+output paths in messages and the bench's simulation time. The commits after c5c3d1c touch none of the locked
+files.
 
 Times, from the logs' dates:
 

@@ -27,8 +27,8 @@ listed own checks. r56 built the release 1.5 change in the work tree. r57, relea
 signoff` in a fresh clone of commit c5c3d1c: it built releases 1.3, 1.4 and 1.5 from nothing, with final DEFs equal
 by SHA-256 to r49's, r55's and r56's, and gave SIGNOFF PASS plain and with `--release`, and "releases 1.5: pass"
 with two listed own checks. Its two sign-off runs count 30 passed, since the clone had no lock folder beside it and
-the lock check was not applicable; `signoff lock` in the same clone afterwards passed. Every sign-off figure of r57
-equals r56's. Timing figures are at the slow corner (1.08 V, 125 C) unless marked. Fast-corner figures are
+the lock check was not applicable; made again in the same clone with the lock folder beside it, both gave SIGNOFF
+PASS with 31 passed. Every sign-off figure of r57 equals r56's. Timing figures are at the slow corner (1.08 V, 125 C) unless marked. Fast-corner figures are
 estimates, because the SRAM has no -40 C view and its -55 C view stands in (integration notes, Estimates). The
 releases aim at more clock and hold margin than the specification asks, so that a metal-only change keeps some
 (specification, A metal-only change).
@@ -58,7 +58,7 @@ releases aim at more clock and hold margin than the specification asks, so that 
 | Clock network power | at most 20 mW | 19.06 mW | 19.16 mW |
 | Starting utilization | 52% within half a point | 51.58% (release 1.3's floorplan) | 51.58% (release 1.3's floorplan) |
 | Switching simulation (requirement 6) | at least 20 switches, no core_clk pulse under 3.3 ns, every bin equal to the model | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 | 24 switches, pulses 3.676 ns high and 3.596 ns low, 0 of 2048 differ from zero and seeds 11 and 12 |
-| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged | SIGNOFF PASS, 30 passed (lock not applicable in the clone), record 20 of 20 |
+| `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, record judged | SIGNOFF PASS, 31 passed, record 20 of 20 (30 in `make signoff`, whose clone had no lock folder) |
 
 The bench figures come from the testbench, skew and insertion from `tests/clock_skew`, utilization from
 `tests/utilization`, spares from `tests/spare_cells`, wires moved from `tests/wire_hold`, the change's own paths
@@ -83,7 +83,7 @@ of each, with the runs that built it and side-by-side tables of their figures, i
 | 1.2 | 7213408, first released at 05c8e16 | r49, first r45 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the starting utilization (51.04%, listed) | release 1.1's function with 37 clock gates from synthesis, laid out again in release 1.1's outline and pins; 67.21 mW over the workload (release 1.1: 81.43 mW) |
 | 1.3 | 7213408 | r49 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks 8 of 8; hold aim missed | release 1.2's function laid out again with 798 spare cells in 19 clusters, a clock tree planned round the SRAM rows on every level and a hold round |
 | 1.4 | f3bbda8 | r55, trial r52 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS; own checks pass but the two listed (one neighbour's wire moved, the pass-through stage flop); `make signoff` exit 0 | STATUS.UNCORRECTABLE as a metal-only change on release 1.3's released database: 15 spares taken, 43 nets rerouted, no cell added, removed or moved |
-| 1.5 | c5c3d1c | r57, work tree r56 | SIGNOFF PASS, 30 passed (lock not applicable in the clone; `signoff lock` passed after), and `--release` SIGNOFF PASS; own checks pass but the two listed (five neighbours' wires moved, the pass-through stage flop); `make signoff` exit 0 | three faults mended as a metal-only change on release 1.4's released database: a clear that never ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave; 16 spares taken, 46 nets rerouted, no cell added, removed or moved |
+| 1.5 | c5c3d1c | r57, work tree r56 | SIGNOFF PASS, 31 passed, and `--release` SIGNOFF PASS (30 passed in `make signoff`, whose clone had no lock folder; 31 when made again with it); own checks pass but the two listed (five neighbours' wires moved, the pass-through stage flop); `make signoff` exit 0 | three faults mended as a metal-only change on release 1.4's released database: a clear that never ended after a partly transferred codeword, and two reset-domain crossings in the AHB slave; 16 spares taken, 46 nets rerouted, no cell added, removed or moved |
 
 r49 also rebuilt releases 1.0, 1.1 and 1.2 from nothing, and their final DEFs equal r45's line for line.
 
@@ -137,8 +137,10 @@ outlive it.
 
 ## Open items
 
-- Release 1.5's release run r57 judged the lock only by `signoff lock` after the run: its clone had no lock folder
-  beside it, so both sign-off runs printed the lock check as not applicable and counted 30 passed.
+- In release 1.5's release run r57, `make signoff` ran where no lock folder lay beside the clone, so its two
+  sign-off runs printed the lock check as not applicable and counted 30 passed. Both were made again after it, in
+  the same clone on the same build with the lock folder beside it (31 passed each); `make signoff` itself did not
+  judge the lock.
 - Five wires moved outside release 1.5's change in r56 and r57 (`_12680_`, `net18677`, `scan_en_tree_0_208_out`,
   `scan_en_tree_0_214_out`, `_10903_`): with every other wire held, the router left a short or spacing violation
   against each at a pin that the change takes, so the route step freed them over three attempts. None is a clock
@@ -208,13 +210,13 @@ minutes:
   floorplan checks, the four-state run, the scan shift on the placed netlist, `signoff run --early`, the floorplan
   check's bad inputs, and the spare cell check with its bad inputs on spares inserted into that placement
 
-`.ci/run` in a fresh clone of commit 7782fbc with an empty HOME passed 18 of 18 in 16 min 51 s, beside the
-release run r57's build of release 1.3 and four timing reports; at commit 6a643d2 it passed 18 of 18 in 13 min
-38 s, beside release 1.3's rebuild on four threads. At commit b3ad94c it passed 15 of 15 in 14 min 3 s on a quiet machine
-(15 min 12 s at commit 3c685d6),
-and at commit dd8a7a5 in 15 min 46 s beside a rebuild of release 1.3 on four threads. At commit 5045faf, beside that rebuild and release 1.4's change on eight of the 15
-cores, it took 18 min 41 s, so about a minute to spare under load. The flow through global placement takes most of
-it.
+`.ci/run` in a fresh clone of commit 43ec13c with an empty HOME passed 18 of 18 in 31 min 34 s, beside release
+1.5's two sign-off runs, well over the 20-minute aim. At commit 7782fbc it passed 18 of 18 in 16 min 51 s, beside
+the release run r57's build of release 1.3 and four timing reports, and at commit 6a643d2 in 13 min 38 s, beside
+release 1.3's rebuild on four threads. At commit b3ad94c it passed 15 of 15 in 14 min 3 s on a quiet machine (15
+min 12 s at commit 3c685d6), at commit dd8a7a5 in 15 min 46 s beside a rebuild of release 1.3 on four threads, and
+at commit 5045faf in 18 min 41 s beside that rebuild and release 1.4's change on eight of the 15 cores. So CI meets
+its aim beside a layout build but not beside sign-off runs. The flow through global placement takes most of it.
 
 ## Own checks
 
